@@ -1,0 +1,169 @@
+# bbr_top: four bbr_band partitions plus the top-level logic
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "TopMetal2"
+top_supply_layer = "TopMetal2"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# core clock: 118 MHz in mission, capture, BIST and TAP modes; 25 MHz in scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "bist", "tap"]
+period_ns = 8.474
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "shift", "capture", "bist", "tap"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "shift", "capture", "bist", "tap"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+# detector interface, west edge
+[[timing.port]]
+name = "pix_in*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# compressor interface, east edge
+[[timing.port]]
+name = "pix_out*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# APB, south edge
+[[timing.port]]
+name = "paddr*"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "psel"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "penable"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pwrite"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pwdata*"
+modes = ["func", "bist"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "prdata*"
+modes = ["func", "bist"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pready"
+modes = ["func", "bist"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pslverr"
+modes = ["func", "bist"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# JTAG, south edge: 40% of the TCK period
+[[timing.port]]
+name = "tms"
+modes = ["func", "shift", "capture", "bist", "tap"]
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tdi"
+modes = ["func", "shift", "capture", "bist", "tap"]
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tdo"
+modes = ["func", "shift", "capture", "bist", "tap"]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan, south edge: 40% of the shift period
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# remaining ports: clocks, resets and static test controls
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "bist", "tap"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 996
+
+[[goal]]
+figure = "bench_correction_line_times"
+max = 48
