@@ -1,0 +1,208 @@
+========================
+Mildew-BBR design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it and recomputing its budgets. Each fault
+below was shown with its failing case, and the plan was corrected for each.
+Rows R1 to R8 and M1 to M5 come from the first pass, and rows S1 to S4 from a
+second pass over the corrected plan. The last column names the testbench run or
+sign-off check that covers the row. No run has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - The top sent an absolute offset and the warp added it into u0 and v0 at
+       a line start, so it was counted twice. With a true error of 1.5 pixels
+       the applied error ran 0, -1.5, -1.5, 0, +1.5, +1.5 and never settled,
+       and the next segment load wiped the offset.
+     - serious
+     - Target and applied offsets live in their own registers in
+       ``bbr_warp``. An update replaces the target, and segment loads never
+       touch either.
+     - converge: a known band offset converges within two corrections and
+       stays converged across a segment load
+     - not run
+   * - R2
+     - With one butterfly a correction took 49 line times against the limit
+       of 48: capture 32, two forward transforms 10, normalization 1, inverse
+       5, fit 1, and the pass drains.
+     - serious
+     - Each captured row is transformed during its own line, and the peak
+       search is fused into the last inverse pass. The slot is 46 lines with
+       one butterfly and 44 with two.
+     - workload: figure ``correction_line_times`` at most 48
+     - not run
+   * - R3
+     - Registering ``pix_out_ready`` at the partition port made the partition
+       see ready a cycle late. It either loaded a pixel over one that a full
+       slice had refused or waited for each acceptance, 500 pixels per 1,000
+       cycles.
+     - serious
+     - Each stream boundary has one cycle of ready latency. The receiver
+       accepts the beats sent after it lowers ready, and each boundary slice
+       has two extra entries.
+     - backpressure: random detector and compressor backpressure, checked
+       for lost, repeated and reordered pixels, and full rate with ready held
+       at 1
+     - not run
+   * - R4
+     - A vertical offset step could read an overwritten strip-buffer line or
+       stall. With the writer on the slack line a -2 line step made the next
+       line read line a + 6 in place of a - 2, and a +3 line step stalled
+       about two line times.
+     - serious
+     - The applied vertical offset moves by at most half a line per output
+       line, the residual is clamped, and the writer frees a line only when
+       neither the current nor the next output line, with its pending step,
+       needs it.
+     - vstep: corrections of -3 and +3 lines, with and without output
+       backpressure, against the model
+     - not run
+   * - R5
+     - A flat, saturated or featureless patch gave a correction from no data.
+       CORDIC vectoring of (0, 0) gave every bin the same unit vector, the
+       peak search picked a tie and the fit divided by zero. A noise patch
+       gave a random jump of up to 16 pixels.
+     - serious
+     - Bins below a magnitude floor are zeroed. Results with low AC energy, a
+       low peak-to-mean ratio or a fit denominator that is not positive are
+       rejected and counted, and accepted residuals are clamped.
+     - reject: flat, saturated and noise patches give no update and raise the
+       reject count
+     - not run
+   * - R6
+     - The bands started output lines independently. A band that needed lines
+       y to y + 5 started three line times after one that needed y - 1 to
+       y + 2, so the compressor's alignment by fixed latency failed and the
+       line boundary of an offset update was undefined.
+     - serious
+     - Partitions raise ``line_ready``, the top broadcasts ``line_go`` to all
+       four in one cycle with the offset update, and line changes are fetched
+       ahead so that no band has a bubble inside a line.
+     - workload: with the compressor always ready, pixel k of line y leaves
+       all four bands in the same cycle
+     - not run
+   * - R7
+     - Memory BIST never read through port B of the two-port macros. A stuck
+       ``B_DOUT`` bit passed a port-A March C- and then corrupted every
+       spectrum.
+     - serious
+     - The top's engine marches each two-port macro through port A and then
+       port B, with a result for each port.
+     - bist: on the final netlist from the TAP, a forced fault on a port-B
+       read bit reports that macro, port and first failing address
+     - not run
+   * - R8
+     - The IR split was judged at average workload power. The correlator
+       macros draw about 18.5 mW while transforming and about 6 mW averaged
+       over a correction, so a 1.6% result could be 2.2% at 1.25 times full
+       load.
+     - serious
+     - Power and drop at both levels are analysed in a window of the workload
+       inside a transform pass with four bands streaming. The workload marks
+       the window.
+     - workload window figures, and the top's IR drop check in sign-off,
+       which reports that window and its power
+     - not run
+   * - M1
+     - The row of partitions was wider than the die: 40 + 4 x 915 + 75 + 40 =
+       3,815 um against 3,790 um.
+     - minor
+     - Partitions are about 908 um wide, and the outline is derived from
+       utilization at RTL freeze with the sum shown in the specification.
+     - floorplan check in CI on the placed design (not yet written)
+     - not run
+   * - M2
+     - Bank arbitration gave the write priority and still relied on a write
+       buffer, so a colliding read slipped and cost a bubble.
+     - minor
+     - Reads win and the write waits in a one-word buffer, which always
+       drains.
+     - workload: at least 996 pixels per 1,000 cycles, and backpressure
+     - not run
+   * - M3
+     - The macro datasheet forbids an access one cycle before and after a
+       change of the BIST enable, and the macro model does not check it.
+     - minor
+     - One idle cycle with both memory enables low is kept on each side of
+       the switch, and the streams are held during BIST.
+     - bist, with an assertion at the memory wrappers (not yet written)
+     - not run
+   * - M4
+     - Four horizontal products and their sum in one stage came to 7.4 to
+       8.2 ns at the slow corner against 8.2 ns available.
+     - minor
+     - The products are registered and summed in the next stage. The
+       partition's latency budget is 10 cycles and the top's 2.
+     - setup timing of ``bbr_band`` at the slow corner in sign-off
+     - not run
+   * - M5
+     - Chains that ended in band 3's lockup latch launched ``scan_out`` half a
+       cycle late over a 2 mm route, about 3.9 ns against 3.75 ns left.
+     - minor
+     - Each chain runs through the four partitions first and ends in the
+       top's segment, so a top flop launches ``scan_out``.
+     - shift-mode timing in sign-off, and the scan shift simulation through
+       every chain (not yet written)
+     - not run
+   * - S1
+     - An offset that arrived with ``line_go`` moved the line that
+       ``line_ready`` had already approved. Line 104 was not yet written when
+       a target 2 lines further down arrived with the ``line_go`` of a line
+       that then needed it.
+     - serious
+     - The target is stored at ``line_go`` and the applied offsets move from
+       the next line start. ``line_ready`` and the buffer release for the next
+       line use the stored target.
+     - vstep
+     - not run
+   * - S2
+     - Nothing tied a segment load to its first output line, so the bands
+       could switch models on different lines.
+     - serious
+     - Each segment carries its first and last line numbers into a shadow set
+       and becomes active at its first line. ``line_ready`` stays low for a
+       line that no present segment covers.
+     - workload: segment loads in all bands, each output line checked
+       against the model, and converge across a segment load
+     - not run
+   * - S3
+     - Memory BIST erased the buffered lines, and the held streams would have
+       resumed on zeros.
+     - serious
+     - After BIST the streams stay held until ``rst_n``. The interface
+       specification states that BIST discards every buffered pixel and any
+       correction in progress.
+     - bist: a start while streaming, no pixel until ``rst_n``, normal
+       output after it
+     - not run
+   * - S4
+     - The release of ``presetn`` was neither synchronized nor timed.
+     - serious
+     - ``presetn`` is released through a two-stage synchronizer on ``pclk``,
+       bypassed in test mode, and ``pready`` is low until the APB domain has
+       left reset. The registers that carry an access across the handshake
+       keep their value through a reset, so a write in flight completes with
+       its own data or is dropped.
+     - reset runs: ``presetn`` alone at its minimum length in each cycle of a
+       transfer, with an access in the first cycle after release, and apb
+     - not run
+
+The following were also worked through the plan and found to hold:
+the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the
+slow corner), the macro orientations and pin edges, the one-cycle broadcast
+over about 2 mm, the pixel port budgets, three slices over 3.3 mm, the channel
+tracks (about 130 nets against about 740 tracks), the drop on the partition's
+TopMetal1 straps (about 3 mV), chain balance, and a designed clock trunk within
+the 5.1 ns insertion limit (estimated at 3.5 to 4 ns). Utilization may come
+out nearer 58% than 54% on the planned outline, which is why the outline is
+derived from the first placed cell area.

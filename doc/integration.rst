@@ -1,0 +1,162 @@
+============================
+Mildew-BBR integration notes
+============================
+
+Mildew-BBR is delivered as the hardened top ``bbr_top``, which contains four
+placed instances of the hardened partition ``bbr_band``. The chip sees only
+``bbr_top``. Its ports are listed in the Mildew-BBR interface specification,
+and its function in the Mildew-BBR specification. These notes give what the
+chip must provide and what it receives.
+
+
+Clocks
+======
+
+=========  =========  ===================================================================
+Clock      Frequency  Source
+=========  =========  ===================================================================
+``clk``    118 MHz    the chip's core clock, also used by the detector interface and the
+                      compressor; driven at 25 MHz by the tester in scan shift
+``pclk``   50 MHz     the APB bus clock
+``tck``    20 MHz     the JTAG test clock pin
+=========  =========  ===================================================================
+
+The three clocks are asynchronous to each other, and the block needs no
+relation between them. It contains no PLL or divider. Its only clock mux puts
+the ``pclk`` domain on ``clk`` in test mode.
+
+The insertion delay of ``clk`` inside the block is at most 5.1 ns to every flop
+and macro clock pin, with a skew of at most 0.7 ns. The detector interface and
+the compressor must be clocked to the same insertion, because the pixel port
+delays below are measured from that clock.
+
+
+Resets
+======
+
+==============  =====================================================================
+Reset           Requirement
+==============  =====================================================================
+``rst_n``       core reset, asserted at any time, also without a clock
+``presetn``     APB interface reset, normally the APB bus reset
+``trst_n``      TAP reset, from the JTAG reset pin
+==============  =====================================================================
+
+Each reset is asserted asynchronously and released inside the block through a
+two-stage synchronizer on its own clock. The three need no order between them,
+and each may be applied alone. Each must be held low for at least its minimum
+length, given in the specification's section Resets. The lengths are counted
+with all three clocks running, because they cover the synchronizers and the
+handshakes between the domains.
+After each ``rst_n`` the software writes the samples and the configuration
+again, because the core reset clears them.
+
+
+Test
+====
+
+``test_mode`` is static. It is 1 during scan shift and capture and 0 in
+mission mode and during memory BIST. While it is 1 the reset synchronizers are
+bypassed, so the tester drives ``rst_n``, ``presetn`` and ``trst_n`` directly,
+and the ``pclk`` domain is clocked from ``clk``.
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, one
+per tester channel, with ``scan_en`` selecting shift. Shift runs at 25 MHz and
+capture at 118 MHz on ``clk``. Each chain ends in a flop of the top, which
+launches ``scan_out`` on the rising edge. The TAP is not on the chains.
+
+Memory BIST of all 20 macros is run from the TAP with ``test_mode`` at 0,
+through the BIST_CTRL and BIST_STAT data registers described in the interface
+specification. It erases the pixel buffers, so the streams stay held until the
+next ``rst_n``.
+
+
+IDCODE
+======
+
+The IDCODE register reads 0x1BB2_D001. Its manufacturer field, bits [11:1],
+is 0 and must be assigned at chip integration. It is a constant in ``bbr_tap``
+at the top, so a new value changes only the top's netlist and layout, and the
+partitions stay as they are.
+
+
+Hand-off views
+==============
+
+Each level is handed over with the views below, all from the same routed
+database.
+
+==============  ==========================================================
+View            Use
+==============  ==========================================================
+GDS             layout for chip assembly
+LEF             abstract for chip placement and routing
+Liberty         timing model, slow and fast corners
+netlist         Verilog after the last ECO, scan chains stitched
+SPEF            extracted parasitics, slow and fast corners
+SDC             constraints, one set per mode
+==============  ==========================================================
+
+The scan chain description, the BIST description and their simulations on the
+final netlist are handed over with the views. The make target and the output
+folder of each view are set with the Makefile.
+
+
+Supply
+======
+
+VDD and VSS are each fed by six taps on TopMetal2 along the north edge, spread
+along the edge clear of the ``clk`` and ``rst_n`` pins at its centre. The
+block's static drop budget of 2% per rail at 1.25 times full-load power is
+counted from these taps, so the chip's grid must deliver the supply at the
+taps. Full load is four bands streaming while the correlator transforms. The
+final tap positions and the full-load current are set from the first
+placement and the power analysis.
+
+The top routes up to TopMetal2 and the partitions up to TopMetal1. The LEF
+abstract gives the obstructions that the chip's routing must respect.
+
+
+Pins
+====
+
+===========  ==============================================================
+Edge         Pins
+===========  ==============================================================
+north        ``clk`` and ``rst_n`` at the centre, supply taps on TopMetal2
+west         ``pix_in<b>_*`` of the four bands, within the north strip
+east         ``pix_out<b>_*`` of the four bands, within the north strip
+south        APB, JTAG, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+===========  ==============================================================
+
+The south pins lie at the mouths of the channels between the partitions and
+of the side margins. Pixel inputs are registered at the west end of the top
+strip and pixel outputs are launched from registers at its east end.
+
+
+Port timing
+===========
+
+The port delays are the time outside the block, measured from the clock edge
+at the external register. Each clock has a setup uncertainty of 250 ps and a
+hold uncertainty of 50 ps. Ports are modelled as driven by ``sg13g2_buf_4``
+and loaded with 20 fF.
+
+=========================================================  ========  ============  =============
+Ports                                                      Clock     Input delay   Output delay
+=========================================================  ========  ============  =============
+``pix_in<b>_data``, ``pix_in<b>_valid``                    ``clk``   3.8 ns
+``pix_in<b>_ready``                                        ``clk``                 3.8 ns
+``pix_out<b>_ready``                                       ``clk``   3.4 ns
+``pix_out<b>_data``, ``pix_out<b>_valid``                  ``clk``                 3.4 ns
+``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``   ``pclk``  10 ns
+``prdata``, ``pready``, ``pslverr``                        ``pclk``                10 ns
+``tms``, ``tdi``                                           ``tck``   20 ns (40%)
+``tdo``                                                    ``tck``                 20 ns (40%)
+``scan_in``                                                ``clk``   16 ns (40%)
+``scan_out``                                               ``clk``                 16 ns (40%)
+=========================================================  ========  ============  =============
+
+The scan budgets apply in shift at 25 MHz. ``tdo`` changes on the falling edge
+of ``tck``. ``clk``, ``pclk``, ``tck``, the resets, ``scan_en`` and
+``test_mode`` carry no port delay.

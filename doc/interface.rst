@@ -1,0 +1,503 @@
+==================================
+Mildew-BBR interface specification
+==================================
+
+Mildew-BBR has four pixel input streams on its west edge and four pixel output
+streams on its east edge, one pair per band, all on ``clk``. Software programs
+the warp models and the correlator over APB on ``pclk``, and the production
+test runs through the scan ports and an IEEE 1149.1 TAP on ``tck``. Inside,
+each band is one instance of the partition ``bbr_band``, whose ports are
+specified here as well because they are the hand-off boundary between the two
+levels. Function and arithmetic are given in the Mildew-BBR specification.
+
+
+Top-level ports
+===============
+
+The ports of ``bbr_top`` are listed below. The stream ports exist once per band
+b = 0 to 3.
+
+=====================  ====  =====  ==============  ==================================================
+Port                   Dir   Width  Timed on        Function
+=====================  ====  =====  ==============  ==================================================
+``clk``                in    1                      core clock, 118 MHz (25 MHz in scan shift)
+``rst_n``              in    1      asynchronous    core reset, active low
+``pclk``               in    1                      APB clock, 50 MHz
+``presetn``            in    1      asynchronous    APB interface reset, active low
+``paddr``              in    12     ``pclk``        byte address
+``psel``               in    1      ``pclk``        select
+``penable``            in    1      ``pclk``        access phase
+``pwrite``             in    1      ``pclk``        1 for a write
+``pwdata``             in    32     ``pclk``        write data
+``prdata``             out   32     ``pclk``        read data
+``pready``             out   1      ``pclk``        transfer done
+``pslverr``            out   1      ``pclk``        transfer error, valid with ``pready``
+``tck``                in    1                      TAP clock, 20 MHz
+``tms``                in    1      ``tck``         TAP mode select
+``tdi``                in    1      ``tck``         TAP data in
+``tdo``                out   1      ``tck`` fall    TAP data out
+``trst_n``             in    1      asynchronous    TAP reset, active low
+``scan_in``            in    20     ``clk``         scan chain inputs
+``scan_out``           out   20     ``clk``         scan chain outputs
+``scan_en``            in    1      ``clk``         scan shift enable
+``test_mode``          in    1      static          test mode, 0 in mission
+``pix_in<b>_data``     in    16     ``clk``         source pixel of band b
+``pix_in<b>_valid``    in    1      ``clk``         source pixel valid
+``pix_in<b>_ready``    out   1      ``clk``         source pixel accepted
+``pix_out<b>_data``    out   16     ``clk``         resampled pixel of band b
+``pix_out<b>_valid``   out   1      ``clk``         resampled pixel valid
+``pix_out<b>_ready``   in    1      ``clk``         resampled pixel accepted
+=====================  ====  =====  ==============  ==================================================
+
+Pixel streams
+-------------
+
+At the top's edge ports the ordinary valid/ready rule holds, and a beat
+transfers at a rising ``clk`` edge at which valid and ready are both 1. Each source line
+is 1,024 pixels in raster order with no line marker, and source lines are
+numbered from 0 at the end of ``rst_n``. Each output line is 1,024 pixels in
+order, and output lines are numbered from 0 as well. A band's input is
+stalled only by that band's strip buffer, so the detector may deliver the bands at
+different times.
+
+With the compressor always ready, pixel k of output line y leaves all four
+bands in the same cycle. The latency and the throughput are given in the
+specification's section Pipeline and latency.
+
+
+Partition ports
+===============
+
+``bbr_band`` registers its functional inputs at the port and drives its
+outputs from registers.
+
+====================  ====  =====  ===================================================================
+Port                  Dir   Width  Function
+====================  ====  =====  ===================================================================
+``clk``               in    1      core clock
+``rst_n``             in    1      core reset, active low, asserted asynchronously
+``test_mode``         in    1      static test mode
+``scan_en``           in    1      scan shift enable
+``scan_in``           in    20     scan segment inputs (unused in the RTL, stitched by the flow)
+``scan_out``          out   20     scan segment outputs (tied 0 in the RTL, stitched by the flow)
+``band_id``           in    2      band number, tied at the top (``u_band<n>`` gets n)
+``pix_in_data``       in    16     source pixel
+``pix_in_valid``      in    1      source pixel presented
+``pix_in_ready``      out   1      partition can take source pixels
+``pix_out_data``      out   16     resampled pixel
+``pix_out_valid``     out   1      resampled pixel presented
+``pix_out_ready``     in    1      top can take resampled pixels
+``mdl_valid``         in    1      segment word valid
+``mdl_band``          in    2      band the word is for
+``mdl_index``         in    4      word index
+``mdl_data``          in    32     segment word
+``line_go``           in    1      one-cycle pulse, all partitions start their next output line
+``line_ready``        out   1      the next output line can start
+``ofs_valid``         in    1      with ``line_go``, a new target offset for band ``ofs_band``
+``ofs_band``          in    2      band of the offset update
+``ofs_u``             in    16     new horizontal target offset, signed Q8.8 pixels
+``ofs_v``             in    16     new vertical target offset, signed Q8.8 lines
+``bist_start``        in    1      one-cycle pulse, run March C- on the four banks
+``bist_done``         out   1      BIST finished, held until ``rst_n``
+``bist_fail``         out   4      per bank, a miscompare was seen
+``bist_fail_addr``    out   36     per bank k in bits [9k+8:9k], the first failing address
+====================  ====  =====  ===================================================================
+
+Stream boundary rule
+--------------------
+
+The rule holds at the partition stream ports in both directions and at the
+partition-facing side of each top slice. Both sides register the boundary
+signals, and ready reaches the sender with one cycle of latency. The sender
+registers the ready it receives and presents a beat (valid = 1, from a
+register) only in a cycle after one in which that registered ready was 1. The
+receiver accepts each beat that is presented, including a beat that arrives
+after it has lowered ready, so a beat with valid = 1 is always taken.
+
+When ready is 0 from cycle m on, the beats of cycles m and m + 1 can still
+arrive. A receiver therefore lowers ready while it still has room for two
+beats, which is why each boundary slice has two entries more than a plain
+slice. A check at the port tests that valid is 1 in cycle n only if ready was
+1 in cycle n - 1 or in cycle n - 2.
+
+Line control
+------------
+
+``line_go`` is a one-cycle pulse that reaches all four partitions in the same
+cycle. The top issues it only when all four ``line_ready`` are 1, and then
+ignores ``line_ready`` for at least the next four cycles. A partition lowers
+``line_ready`` within two cycles of its port register capturing ``line_go``.
+The conditions under which ``line_ready`` rises are given in the
+specification's section Line control. After ``line_go`` the partition produces
+exactly 1,024 pixels of the new line, and a ``line_go`` that arrives during a
+line starts the new line directly after its last pixel.
+
+``ofs_valid``, ``ofs_band``, ``ofs_u`` and ``ofs_v`` are read only in the cycle
+of ``line_go``. The partition whose ``band_id`` equals ``ofs_band`` stores the
+new target at that ``line_go``, and its applied offsets move toward it from
+the next line start. The top never sends an update for band 0.
+
+Segment bus
+-----------
+
+The segment bus has no backpressure. A partition takes the word in each cycle
+in which ``mdl_valid`` is 1 and ``mdl_band`` equals its ``band_id``, and
+writes it into its shadow segment at ``mdl_index``. Words 0 to 7 may come in
+any order. Word 8 commits the shadow and therefore comes last. Indices 9 to 15
+are not used. The top sends a segment only into a free shadow slot. The
+earliest cycle after the ``line_go`` of a shadow's first line at which the
+top may send the next segment's first word is set with the RTL.
+
+=====  ========  ==========================================================================
+Index  Word      Format
+=====  ========  ==========================================================================
+0      U0        signed Q16.16 pixels, start column of the segment's first line
+1      V0        signed Q16.16 lines, start line of the segment's first line
+2      DU        signed Q8.24 pixels per output pixel
+3      DV        signed Q8.24 lines per output pixel
+4      DU0       signed Q8.24 pixels per output line, increment of u0
+5      DV0       signed Q8.24 lines per output line, increment of v0
+6      DDU       signed, 2^-32 pixels per output pixel per output line, increment of du
+7      DDV       signed, 2^-32 lines per output pixel per output line, increment of dv
+8      LINES     [15:0] first line, [31:16] last line, commits the shadow
+=====  ========  ==========================================================================
+
+BIST ports
+----------
+
+``bist_start`` starts the partition's engine. ``bist_done`` rises at the end
+and stays 1 until ``rst_n``. ``bist_fail`` and ``bist_fail_addr`` are defined
+while ``bist_done`` is 1. From ``bist_start`` on the partition holds
+``pix_in_ready`` at 0, emits no pixels, keeps ``line_ready`` at 0 and discards
+its buffered lines, until ``rst_n``.
+
+
+APB
+===
+
+The APB port is a 32-bit AMBA 3 APB slave with wait states and error
+response. Addresses are byte addresses of 32-bit words. The ID register is held
+in the APB interface and answers without crossing to ``clk``, also while the
+core is in reset. The other registers live in the ``clk`` domain. An access
+to one of them is carried across by a handshake and returns with ``pready``
+after a few ``pclk`` cycles of wait states.
+
+An access completes with ``pslverr`` = 1, read data 0 and no effect when any
+of these holds:
+
+* the address is not listed below, which includes all addresses that are not
+  word aligned,
+* it is a write to a read-only register or a read of SMP_PUSH,
+* it is a push onto a full sample queue,
+* it reaches a register other than ID while the core is in reset.
+
+Bits outside the listed fields read as 0.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 6 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D42_0100
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] RUN, the line sequencer may issue ``line_go``.
+       [1] CORR_EN, correlation slots capture and correct.
+       [3:2] CORR_BAND, 0 for bands 1, 2 and 3 in turn, 1 to 3 for that band
+       in every slot.
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [0] BIST_HOLD, BIST has run since ``rst_n`` and the streams are held.
+       [1] CORR_BUSY, a slot is capturing or computing.
+       [3:2] CORR_BAND, band of the current slot.
+       [31:16] LINE, output lines started, wrapping.
+   * - 0x010
+     - SMP_LINE
+     - RW
+     - 0
+     - [15:0] output line of the staged sample
+   * - 0x014
+     - SMP_U0
+     - RW
+     - 0
+     - U0 of the staged sample, Q16.16
+   * - 0x018
+     - SMP_V0
+     - RW
+     - 0
+     - V0 of the staged sample, Q16.16
+   * - 0x01C
+     - SMP_DU
+     - RW
+     - 0
+     - DU of the staged sample, Q8.24
+   * - 0x020
+     - SMP_DV
+     - RW
+     - 0
+     - DV of the staged sample, Q8.24
+   * - 0x024
+     - SMP_PUSH
+     - WO
+     - none
+     - [1:0] band. Pushes the staged sample onto that band's queue.
+   * - 0x028
+     - SMP_LEVEL
+     - RO
+     - 0
+     - Queue levels, 0 to 4. [3:0] band 0, [7:4] band 1, [11:8] band 2,
+       [15:12] band 3.
+   * - 0x040
+     - CORR_WIN_X
+     - RW
+     - 496
+     - [9:0] first column of the patch, at most 992
+   * - 0x044
+     - CORR_AC_MIN
+     - RW
+     - 0x0000_1000
+     - AC energy threshold, compared as AC < CORR_AC_MIN << 8
+   * - 0x048
+     - CORR_PR_MIN
+     - RW
+     - 0x0000_0800
+     - [15:0] peak-to-mean threshold, unsigned Q8.8 (8.0)
+   * - 0x04C
+     - CORR_FLOOR
+     - RW
+     - 0x0000_0040
+     - [23:0] magnitude floor of the cross-power bins
+   * - 0x050
+     - CORR_STEP
+     - RW
+     - 0x0200_0200
+     - [15:0] STEP_U, [31:16] STEP_V, clamp of the residual, Q8.8
+   * - 0x054
+     - CORR_COUNT
+     - RO
+     - 0
+     - [15:0] accepted results, [31:16] rejected results
+   * - 0x058
+     - CORR_LAST
+     - RO
+     - 0
+     - last residual before clamping, [15:0] ru, [31:16] rv, Q8.8
+   * - 0x05C
+     - CORR_CAUSE
+     - RO
+     - 0
+     - Last result. [0] accepted, [1] AC energy low, [2] peak-to-mean ratio
+       low, [3] fit denominator not positive.
+   * - 0x060
+     - CORR_INTERVAL
+     - RO
+     - 0
+     - line starts between the last two results
+   * - 0x064
+     - TARGET1
+     - RO
+     - 0
+     - target offset of band 1, [15:0] tu, [31:16] tv, Q8.8
+   * - 0x068
+     - TARGET2
+     - RO
+     - 0
+     - target offset of band 2, as TARGET1
+   * - 0x06C
+     - TARGET3
+     - RO
+     - 0
+     - target offset of band 3, as TARGET1
+
+A value of CORR_WIN_X above 992 gives an undefined patch. The result of a slot
+becomes visible in CORR_COUNT, CORR_LAST, CORR_CAUSE, CORR_INTERVAL and the
+TARGET registers when line P(k + 1) starts, so it is safe to read once
+STATUS.LINE is at least P(k + 1) + 1.
+
+Programming the models
+----------------------
+
+A sample is staged in SMP_LINE, SMP_U0, SMP_V0, SMP_DU and SMP_DV and pushed
+onto a band's queue by a write of the band number to SMP_PUSH. Each queue holds
+four samples. The model forms a segment from each pair of consecutive samples
+of a band, so a band needs two samples before its first line can start.
+
+Output lines count from 0 after ``rst_n``, so the first sample of each band
+must be for line 0. Two consecutive samples of a band must be for different
+lines, and their difference is taken modulo 2^16. ``line_ready`` stays low for
+a line that no present segment covers, so all four bands wait at the end of a
+band's last segment until its next sample is pushed. ``rst_n`` clears the
+registers that configure the core, so the samples and the configuration are
+written again after each core reset, with CTRL last.
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is clocked
+by ``tck``, is not on the scan chains and changes ``tdo`` on the falling edge
+of ``tck``. ``tdo`` is driven at all times and carries data only in Shift-IR
+and Shift-DR.
+
+============  =====  ========  =========================================================
+Instruction   Code   DR bits   Function
+============  =====  ========  =========================================================
+IDCODE        0001   32        device identification, selected in Test-Logic-Reset
+BYPASS        1111   1         bypass, also selected by all unlisted codes
+BIST_CTRL     1000   1         Update-DR with 1 starts memory BIST
+BIST_STAT     1001   242       BIST result, captured in Capture-DR, shifted LSB first
+============  =====  ========  =========================================================
+
+Capture-IR loads 0001. The value shifted out of BIST_CTRL has no meaning.
+
+The IDCODE value is 0x1BB2_D001: version 0x1 in [31:28], part number 0xBB2D in
+[27:12], manufacturer 0x000 in [11:1] and 1 in [0]. The manufacturer field is
+assigned at chip integration.
+
+An Update-DR of 1 in BIST_CTRL sends a start request to the ``clk`` domain,
+which starts all five BIST engines together. The request is a four-phase
+handshake, and an Update-DR of 1 while the previous request has not yet been
+acknowledged and released is ignored.
+
+=============================  ==============================================================
+BIST_STAT bits                 Content
+=============================  ==============================================================
+[0]                            done, all five engines finished
+[1]                            pass, done and no miscompare in any macro port
+[2 + 10p]                      fail flag of macro port p, p = 0 to 23
+[11 + 10p : 3 + 10p]           first failing address of macro port p
+=============================  ==============================================================
+
+Ports 0 to 15 are band p div 4, bank p mod 4. Ports 16 to 23 are the
+correlator macros, macro (p - 16) div 2, with port A for even p and port B for
+odd p. The fail fields are defined while done is 1.
+
+
+Resets
+======
+
+The minimum lengths and the internal effect of each reset are given in the
+specification's section Resets. At the ports each reset behaves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - ``pix_in<b>_ready`` and ``pix_out<b>_valid`` are 0 at the top and at
+       every partition. APB accesses to registers other than ID complete with
+       ``pslverr`` = 1 and read data 0. The TAP works, and BIST_STAT shows
+       done = 0.
+     - Ready rises no earlier than the second ``clk`` edge after the release,
+       except in test mode, and a beat presented earlier waits for it. Source
+       and output lines count from 0. An APB access that begins within five
+       ``pclk`` cycles of the release may complete normally or with
+       ``pslverr`` (the order is free). Later accesses complete normally.
+   * - ``presetn``
+     - ``pready`` is 0 and no access is accepted. Streams, correlation and
+       BIST go on.
+     - ``pready`` stays 0 until the APB interface has left reset, two ``pclk``
+       edges after the release. An access that begins in the first cycle after
+       the release waits in that time and then completes normally.
+   * - ``trst_n``
+     - The TAP is in Test-Logic-Reset with IDCODE selected. Streams, APB and a
+       running BIST go on.
+     - The TAP follows ``tms`` only once its synchronizer has released, by
+       the third rising ``tck`` edge after the release. The host holds ``tms``
+       at 1 until then, so that the TAP stays in Test-Logic-Reset.
+
+
+Concurrent requests
+===================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - APB write and core update of one register
+     - Never meet. APB writes only CTRL, the SMP staging registers, SMP_PUSH
+       and the CORR configuration registers, and the core writes none of
+       them. The core writes only read-only registers.
+   * - Push and model pop on one sample queue in one cycle
+     - Both take effect and the level is unchanged. When the queue is full the
+       push may be taken or refused with ``pslverr`` (the order is free).
+   * - Staging write and push
+     - Never meet. APB accesses complete one after another in the core, so a
+       push takes the staged values written before it.
+   * - Correlator configuration written during a slot
+     - CTRL.CORR_EN and CTRL.CORR_BAND are read when a slot's first line
+       starts, and a change takes effect from the next slot. A slot that runs
+       while CORR_WIN_X, CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR or CORR_STEP
+       changes may use the old or the new value of each (the order is free).
+       Its result is still either a clamped update or a rejection. Writing them
+       while STATUS.CORR_BUSY is 0 avoids this.
+   * - CTRL.RUN cleared during a line
+     - The line in progress completes, and no ``line_go`` follows once the
+       write has reached the core.
+   * - Strip-buffer read and write on one bank
+     - The read wins and the write waits in the bank's one-word buffer. They
+       never address one word, because a line is read only once it is
+       written and is overwritten only once no line needs it.
+   * - Offset update and segment activation at one line start
+     - Both take effect. The segment sets u0, v0, du and dv, the applied
+       offsets step from the target stored before this ``line_go``, and the
+       new target applies from the next line start.
+   * - Offset update and ``line_ready`` of the next line
+     - ``line_ready`` and the release of strip-buffer lines for the next line
+       use the target stored at this ``line_go``.
+   * - Segment word and shadow activation
+     - Never meet, because the top sends a segment only into a free shadow
+       slot. The earliest cycle for that is set with the RTL.
+   * - ``line_go`` during a line
+     - The new line starts directly after the last pixel of the current line.
+   * - BIST start while streaming
+     - Each partition lowers ``pix_in_ready`` and takes and discards the beats
+       that the boundary rule still lets through. At the top's edge at most
+       the beats that fill the input slices are still accepted. No pixel
+       leaves a partition after the start, and beats already in the top's
+       output slices may or may not be delivered (the order is free). No
+       ``line_go`` follows and a correction in progress is discarded without a
+       result. BIST discards all buffered pixels, and the streams stay held
+       until ``rst_n``.
+   * - BIST start while BIST runs or after it
+     - No effect. ``bist_done`` and the results stay until ``rst_n``.
+   * - BIST_STAT capture while BIST runs
+     - done and pass read 0, and the fail fields have no meaning.
+   * - ``rst_n`` during a transfer
+     - Pixels in flight are lost, and a line in progress is cut. An APB access
+       in flight completes normally or with ``pslverr``, and in both cases the
+       core registers hold their reset values after the release. A running
+       BIST stops and its results are cleared. A segment being sent is lost.
+       A BIST request that stands at the release is acknowledged and dropped,
+       so BIST_CTRL is written again to start BIST.
+   * - ``presetn`` during a transfer
+     - The access in flight is abandoned. A write either completes in the core
+       with its own address and data or is dropped, never with other data. A
+       read's data is lost.
+   * - ``trst_n`` during a transfer
+     - A shift in progress is lost. A BIST start request that has not reached
+       the ``clk`` domain may or may not start BIST (the order is free). A run
+       once started completes.

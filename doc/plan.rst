@@ -1,0 +1,847 @@
+========================
+Mildew-BBR specification
+========================
+
+Mildew-BBR resamples the four spectral bands of a push-frame imager onto a
+common grid. Each band is warped by its own inverse geometric model and
+filtered with a four-by-four windowed-sinc kernel at one pixel per cycle. A
+phase correlator at the top measures the residual offset of bands 1 to 3
+against band 0 and feeds it back into their warps. The block is built in IHP
+SG13G2 at 118 MHz as two levels: the partition ``bbr_band``, hardened once and
+placed four times (``u_band0`` to ``u_band3``), and the top ``bbr_top``.
+
+Ports, registers and the interface rules are given in the Mildew-BBR
+interface specification. This document gives the function, the arithmetic, the
+test structures and the physical plan.
+
+
+Levels
+======
+
+=============  ==============================  =============  ==========================================
+Level          Role                            Planned cells  Memories
+=============  ==============================  =============  ==========================================
+``bbr_band``   hardened partition, one band    17,000         4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``bbr_top``    top level with four partitions  14,000 own     4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+=============  ==============================  =============  ==========================================
+
+The top contains the following units.
+
+==================  ========  ===============================================================
+Unit                Clock     Function
+==================  ========  ===============================================================
+``bbr_apb_regs``    ``pclk``  APB slave, register handshake to ``clk``
+``bbr_model``       ``clk``   attitude-sample queues, segment computation, line sequencer
+``bbr_corr``        ``clk``   patch capture, transforms, normalization, peak and fit
+``bbr_tap``         ``tck``   IEEE 1149.1 TAP with the BIST control and status registers
+``bbr_bist_sched``  ``clk``   starts the five BIST engines together and gathers their results
+``bbr_mbist``       ``clk``   BIST engine of the four correlator macros
+``bbr_slice``       ``clk``   valid/ready register slices on the pixel streams
+==================  ========  ===============================================================
+
+``N_BFLY``, the number of correlator butterflies, is the sizing parameter of
+the top. It is 1 or 2 and is set after the first synthesis to bring the top
+nearest to its planned cell count.
+
+
+Clocks and modes
+================
+
+=========  ========================================  ==============================================
+Clock      Period                                    Use
+=========  ========================================  ==============================================
+``clk``    8.474 ns (118 MHz), 40 ns in scan shift   partitions, core logic at the top, BIST, scan
+``pclk``   20 ns                                     APB interface
+``tck``    50 ns                                     TAP
+=========  ========================================  ==============================================
+
+The three clocks are asynchronous to each other. Each has a setup
+uncertainty of 250 ps and a hold uncertainty of 50 ps. Setup and hold are met
+at the slow corner (1.08 V, 125 C) with OCV, and hold is also met at the fast
+corner.
+
+===========  ====================================================  ======================================
+Mode         Case analysis                                         Timed
+===========  ====================================================  ======================================
+``func``     ``test_mode`` = 0, ``scan_en`` = 0                    mission paths, APB, JTAG
+``shift``    ``test_mode`` = 1, ``scan_en`` = 1, 40 ns ``clk``     scan chains and scan ports
+``capture``  ``test_mode`` = 1, ``scan_en`` = 0                    at-speed capture at 118 MHz
+``bist``     ``test_mode`` = 0, ``scan_en`` = 0, BIST select 1     BIST engines and macro BIST ports
+``tap``      ``test_mode`` = 0, ``rst_n`` = 0, ``presetn`` = 0     TAP, its data registers, JTAG ports
+===========  ====================================================  ======================================
+
+The partition has the first four modes. ``test_mode`` is static. In test mode
+the ``pclk`` domain is clocked from ``clk`` through ``bbr_clock_mux``, so all
+scanned registers are on ``clk``, and the reset synchronizers are bypassed so
+that the tester controls reset. The TAP stays on ``tck`` and off the chains
+because it controls the test.
+
+
+Data flow
+=========
+
+Strip buffer
+------------
+
+Source pixels arrive on the band's input stream in raster order, 1,024 per
+line, without line markers. Source lines are numbered from 0 at the end of
+``rst_n``. The input packer gathers four pixels into a 64-bit word, with column
+4w + i in bits [16i+15:16i] of word w. Line L is stored in bank L mod 4, half
+h = (L div 4) mod 2, at address 256h + (column div 4). The four banks hold
+eight lines, and any four consecutive lines lie in four different banks.
+
+Reads win the bank port. A word that meets a read waits in a one-word write
+buffer. The packer makes at most one word every four cycles and each bank is
+read about once in four cycles, so the buffer always drains. A line counts as
+written when its last word is in the macro.
+
+Source line W overwrites the slot of line W - 8. It may be written only when
+line W - 8 is below the lowest line needed by the current output line and by
+the next output line, the next line taken with its pending vertical step. An
+output line needs its lines from its ``line_go`` until its last pixel has been
+read from the strip buffer, and it frees them then rather than at the next
+``line_go``. With dv0 = 2 and a half-line offset step the next line can need
+nine lines counted from the current line's lowest, and holding them until the
+next ``line_go`` would deadlock. Until a segment covering the next
+output line is present its needs are not known, so the writer stops once it
+holds eight lines. The input stream is not ready while the next word cannot be
+accepted. A band whose buffer is full stalls only that band's input.
+
+Warp address generator
+----------------------
+
+``bbr_warp`` holds the active model segment and steps it once per output line
+and once per pixel, as given in Warp arithmetic. The integer parts of the
+source coordinates select lines and columns, and the top five fraction bits
+select one of 32 filter phases per axis. The correlator offset is kept in its
+own target and applied registers, which segment loads leave alone.
+
+Window and filters
+------------------
+
+``bbr_window`` reads all four banks in one cycle, at the current word of each
+of the four source lines, and keeps two words per line, which is eight columns
+by four lines. Any four adjacent columns are then present. The next word is
+fetched ahead of need. When the integer source line changes inside an output
+line one line of the window is replaced, which takes two reads in one bank. The
+change is predicted from the linear model and fetched ahead, so it costs no
+bubble.
+
+``bbr_vfilt`` applies the vertical phase's four taps to each of the four
+columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).
+``bbr_hfilt`` applies the horizontal phase across the four results (4
+multipliers) and rounds and clamps to 16 bits. Both coefficient tables are
+constant logic in ``bbr_coef_rom``. ``bbr_out`` holds a skid buffer deep enough
+for every pixel in flight, so the pipeline stalls on a registered credit and
+never on the combinational ready of the port.
+
+Border pixels whose source lies outside the band are taken from the nearest
+valid pixel.
+
+Top
+---
+
+The streams pass through register slices at the top: an input slice at the
+west end of the strip and an output slice pair at the east end, the second of
+which is the output port register. The partition registers its inputs at
+the port and drives its outputs from registers, so the top sees only
+register-to-port paths. The partition side of each slice follows the one-cycle
+ready latency of the stream boundary rule in the interface specification, so
+each boundary slice has two entries more than a plain slice. ``line_go`` and
+the offset update are one register-to-register transfer in one cycle, over
+about 2 mm, from registers at the centre of the strip to the input registers
+of all four partitions.
+
+Line control
+------------
+
+All four bands start each output line together. Each partition raises
+``line_ready`` when its next output line can start, and the line sequencer in
+``bbr_model`` broadcasts ``line_go`` to all four in one cycle when all four
+are ready. An offset update travels with ``line_go``. With the compressor
+always ready, pixel k of output line y leaves all four bands in the same
+cycle.
+
+A partition raises ``line_ready`` for its next output line y + 1 when all of
+these hold:
+
+* a present segment covers y + 1 (the active segment's last line is at least
+  y + 1, or the shadow segment's first line is y + 1),
+* every source line that y + 1 needs is written, with y + 1's vertical step
+  computed from the stored target,
+* the output buffer has room for the pipeline,
+* no BIST has run since ``rst_n``,
+* no ``line_go`` is outstanding.
+
+After ``line_go`` the partition produces exactly 1,024 pixels of the new line
+in order and then waits for the next ``line_go``. A ``line_go`` that arrives
+while a line is still being produced starts the new line directly after its
+last pixel.
+
+Segments
+--------
+
+A segment is the model of one band over a range of output lines: the start
+values U0, V0, DU and DV, the per-line increments DU0, DV0, DDU and DDV, and
+its first and last output lines. Each partition has an active segment and one
+shadow segment. Segment words for the partition's band are written into the
+shadow, and the last word (LINES) commits it. At the line start of the
+shadow's first line the shadow becomes active and the shadow slot is free
+again. Each band therefore switches models on the line that its segment
+names, whatever the cycle in which the segment arrived. The top sends a
+segment only into a free shadow slot and tracks the occupancy itself from the
+line numbers.
+
+Pipeline and latency
+--------------------
+
+The latency from the register that drives a bank address to the partition's
+output register is at most 10 cycles. The top adds exactly two, an output slice
+and the output port register, for all bands alike. The pixel path from
+strip-buffer address to the top's registered output is therefore at most 12
+cycles and equal in all bands, because the compressor aligns the bands by it.
+
+=====  ==========================================================
+Stage  Work
+=====  ==========================================================
+1      bank address register
+2      macro read
+3      read capture, placed next to the macro's pins
+4      window select
+5      vertical multiply, first stage
+6      vertical multiply, second stage
+7      vertical sum and rounding
+8      horizontal multiply, products registered
+9      horizontal sum, rounding and clamp
+10     partition output register
+11     top output slice
+12     top output port register
+=====  ==========================================================
+
+The read data of a macro is captured next to its pins and used only in the
+next cycle, because the macro's clock-to-output at the slow corner is 6.42 ns
+(6.56 ns for the two-port macro). The four horizontal products are registered
+before their sum, because products and sum together do not fit one period at
+the slow corner.
+
+Inside a line the throughput is one pixel per band per cycle. With the detector
+and the compressor always ready and the source lines written before they are
+needed, a line takes at most 1,028 cycles, so at least 996 pixels leave each
+band per 1,000 cycles.
+
+
+Number formats
+==============
+
+All arithmetic is two's complement on exact integers. Sums wrap at their
+register width, and within the model limits none overflows.
+
+=======================================  ========================================  =====
+Quantity                                 Format                                    Bits
+=======================================  ========================================  =====
+pixel                                    unsigned                                  16
+u0, v0 (per-line start)                  signed, unit 2^-32 pixel (Q16.32)         48
+du, dv (per-pixel step)                  signed, unit 2^-32 (Q8.32)                40
+u, v (per-pixel coordinate)              signed, unit 2^-32 (Q16.32)               48
+target and applied offsets               signed Q8.8 pixels or lines               16
+filter coefficient                       signed, scale 1024                        12
+vertical filter result                   signed                                    19
+patch sample                             signed                                    16
+spectrum and normalized bin              complex, signed 16 + 16                   32
+twiddle factor                           signed, scale 16384                       16
+cross-power bin                          complex, signed 23 + 23                   46
+CORDIC angle                             2^16 = one turn (pi = 32768)              16
+AC energy                                unsigned                                  40
+=======================================  ========================================  =====
+
+
+Warp arithmetic
+===============
+
+Internal coordinates are integer counts of 2^-32 pixel. A U0 or V0 word
+w (Q16.16) enters as w << 16. A DU, DV, DU0 or DV0 word (Q8.24) enters as
+w << 8. A DDU or DDV word is already in units of 2^-32 and enters sign
+extended.
+
+Line stepping
+-------------
+
+Output lines are counted from 0 after ``rst_n`` in 16 bits. At the start of
+output line y::
+
+    if y is the first line of the segment that becomes active:
+        u0, v0, du, dv = U0, V0, DU, DV          (that segment's start values)
+    else:
+        u0 += du0;  v0 += dv0;  du += ddu;  dv += ddv   (active segment)
+
+Offsets
+-------
+
+Each partition keeps a target offset (tu, tv) and an applied offset (au, av),
+all 0 after ``rst_n``. An offset update for the partition's band replaces the
+target at the ``line_go`` that carries it. It moves the applied offsets only
+from the next line start, because ``line_ready`` had already approved the
+line that this ``line_go`` starts. ``line_ready`` and the writer use the stored
+target for the next line's vertical step.
+
+At the start of line y, before any update carried by its own ``line_go`` is
+stored::
+
+    au = tu
+    av = av + clamp(tv - av, -128, +128)
+
+The horizontal offset follows the target at once, and the vertical offset
+moves toward it by at most half a line per output line, so the strip buffer
+always holds the lines of the next output line. The start coordinates of line
+y are::
+
+    us = u0 + (au << 24)
+    vs = v0 + (av << 24)
+
+Pixel stepping
+--------------
+
+Pixel k (0 to 1,023) of line y has the coordinates u = us + k * du and
+v = vs + k * dv, accumulated exactly per pixel. Its integer parts are
+iu = floor(u / 2^32) and iv = floor(v / 2^32), and its phases pu and pv are
+bits [31:27] of u and v. The source taps are the columns iu - 1 + t and the
+lines iv - 1 + t for t = 0 to 3. A column is clamped to [0, 1023] and a line
+to 0 or above. The signed 16-bit integer part limits source lines to 32,767.
+
+An output line with ve = vs + 1023 * dv needs the source lines from
+floor(min(vs, ve)) - 1 to floor(max(vs, ve)) + 2, clamped to 0 or above, in
+line units.
+
+Model limits
+------------
+
+The output is defined only for models within these limits:
+
+* \|1023 * dv\| < 2 lines, so that the integer source line changes by at most
+  two along a line and its taps span at most six lines,
+* 0.5 <= du <= 1.5,
+* 0 <= dv0 <= 2, so that line starts move up only through offset steps.
+
+Four of the eight buffered lines serve the taps, two serve the change of the
+integer line along a line, one is being written and one is slack.
+
+
+Filters
+=======
+
+Coefficients
+------------
+
+The table has 32 phases of four signed 12-bit taps at a scale of 1024. It is
+a Lanczos-2 windowed sinc. For phase p, f = p / 32, and tap t = 0 to 3 at
+distance d = (t - 1) - f::
+
+    L(d)    = sinc(d) * sinc(d / 2)  for |d| < 2, else 0
+    sinc(x) = sin(pi x) / (pi x),  sinc(0) = 1
+    c[p][t] = round_half_away(1024 L(d) / (L(d0) + L(d1) + L(d2) + L(d3)))
+
+The tap of largest magnitude is then adjusted so that the four taps sum to
+exactly 1024. Tap 0 weights column or line floor - 1 and tap 3 weights
+floor + 2. The table is generated by ``model/coef.py``, which also writes
+``rtl/bbr_coef_rom.sv``. Three rows serve as a check: phase 0 is
+(0, 1024, 0, 0), phase 1 is (-19, 1021, 22, 0) after the adjustment, and phase
+16 is (-64, 576, 576, -64).
+
+Vertical and horizontal passes
+------------------------------
+
+For each of the four columns j::
+
+    vs_j = sum over t of pix[line iv-1+t][column iu-1+j] * c[pv][t]
+    vr_j = (vs_j + 512) >>> 10            signed 19 bits, not clamped
+
+Across the columns::
+
+    hs  = sum over j of vr_j * c[pu][j]
+    out = clamp((hs + 512) >>> 10, 0, 65535)
+
+Pixels are unsigned, coefficients signed, and ``>>>`` is an arithmetic shift
+that rounds toward minus infinity.
+
+
+Model update
+============
+
+``bbr_model`` keeps a queue of four attitude samples per band, pushed over APB.
+A sample is {line, U0, V0, DU, DV} in the segment word formats. Segment k of a
+band runs from sample k's line to sample k + 1's line minus one. When samples k
+and k + 1 are queued and the band's shadow slot is free, one serial divider,
+shared by the bands in turn, computes::
+
+    N   = line[k+1] - line[k]                  16 bits, 1 to 65,535
+    DU0 = trunc(((U0[k+1] - U0[k]) << 8) / N)   and DV0 alike
+    DDU = trunc(((DU[k+1] - DU[k]) << 8) / N)   and DDV alike
+
+``trunc`` rounds toward zero and the results saturate to signed 32 bits. The
+model then sends the words U0[k], V0[k], DU[k], DV[k], DU0, DV0, DDU, DDV and
+LINES = {line[k+1] - 1, line[k]} on the segment bus and pops sample k.
+
+The line sequencer counts output lines from 0 after ``rst_n`` in 16 bits. It
+issues ``line_go`` from a register in the centre of the top when CTRL.RUN is 1,
+all four ``line_ready`` are 1 and a hold-off of at least four cycles after
+the previous ``line_go`` has passed. When the correlator has an update waiting,
+the update goes out with that ``line_go``.
+
+
+Correlator
+==========
+
+Schedule
+--------
+
+The correlator works in slots of P output lines, P = 46 with ``N_BFLY`` = 1
+and P = 44 with ``N_BFLY`` = 2. Slot k covers output lines Pk to Pk + P - 1.
+Its band is b(k) = 1 + (k mod 3), or CTRL.CORR_BAND when that field is not 0.
+If CTRL.CORR_EN is 1 when line Pk starts, the slot captures output rows Pk to
+Pk + 31 of band 0 and of band b(k) at columns WIN_X to WIN_X + 31 and
+computes a result. The result, an update or a rejection, is issued with the
+``line_go`` of line P(k + 1). The line sequencer holds that ``line_go`` until
+the result is ready. The correction interval is P line times against the
+limit of 48, and each band is corrected every 3P line times.
+
+The patches are taken from each band's output stream where its beats enter
+the top's output slice. The correlator counts columns and lines of each band
+itself from ``rst_n``. Because all bands start lines together, both patches
+arrive over the same 32 line times.
+
+Each spectrum of 1,024 samples occupies two of the two-port macros, banked by
+the parity of the ten index bits. The two operands of a butterfly then lie
+in different macros, and results are written back in place, with the pipeline
+drained between passes. Each captured row's two 32-point transforms (160
+butterflies) run in the same line after the row is captured, so only the
+column passes remain after capture.
+
+Budget
+------
+
+The budget below is for ``N_BFLY`` = 1 with lines at full rate (1,028 cycles).
+It starts after the last captured row's transforms and ends at the ``line_go``
+of line P(k + 1), which leaves 13 line times (13,364 cycles).
+
+=========================================  ========
+Work                                       Cycles
+=========================================  ========
+column passes of both spectra              5,120
+cross power and normalization              1,024
+inverse transform, 10 passes of one array  5,120
+peak search (fused into the last pass)     0
+sub-pixel fit                              about 100
+pass drains                                about 200
+total                                      about 11,600
+=========================================  ========
+
+With ``N_BFLY`` = 2 the column passes of the two spectra run side by side
+(2,560 cycles), and the total of about 9,000 cycles fits the 11 line times
+(11,308 cycles) of a 44-line slot.
+
+Forward transform
+-----------------
+
+The patch sample is x[r][c] = pixel - 32768 as signed 16 bits, for r and c
+from 0 to 31, with imaginary part 0. The two-dimensional transform runs along
+the rows first (five stages along c) and then along the columns (five stages
+along r). Each one-dimensional transform is radix-2 decimation in time, with
+its input in bit-reversed order and its output in natural order, so x[r][c] is
+stored at position (rev5(r), rev5(c)), where rev5 reverses five bits, and the
+spectrum bin (ky, kx) ends at position (ky, kx). In stage s
+(0 to 4) the pairs are (i, i + 2^s) within groups of 2^(s+1), with j = i mod 2^s
+and twiddle w = W^(j * 2^(4-s)), W = exp(-2 pi i / 32). The twiddle table holds,
+for m = 0 to 15::
+
+    wr[m] = round_half_away( 16384 cos(2 pi m / 32))
+    wi[m] = round_half_away(-16384 sin(2 pi m / 32))
+
+The butterfly on complex 16-bit operands a and b is::
+
+    tr = (br*wr - bi*wi + 8192) >>> 14
+    ti = (br*wi + bi*wr + 8192) >>> 14
+    a' = sat16((a + t) >>> 1)          per component
+    b' = sat16((a - t) >>> 1)          per component
+
+t is kept at full width, and sat16 limits to [-32768, 32767].
+
+Cross power and normalization
+-----------------------------
+
+One bin is processed per cycle in natural order k = (ky, kx). With a the bin of
+band 0's spectrum and b the bin of band b(k)'s, the cross power is::
+
+    cr = (ar*br + ai*bi) >>> 10
+    ci = (ai*br - ar*bi) >>> 10
+
+The magnitude and angle come from a 12-iteration CORDIC in vectoring mode with
+the angle table A[i] = round_half_away(atan(2^-i) * 32768 / pi), i = 0 to 11
+(8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)::
+
+    if cr < 0:  x = -cr, y = -ci, z = -32768
+    else:       x = cr,  y = ci,  z = 0
+    for i = 0 to 11:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    m = x,  angle = z (16 bits, wrapping)
+
+The DC bin k = (0, 0) and all bins with m < CORR_FLOOR are set to 0, so that
+a flat patch does not produce a unit vector in each bin. The other bins
+become the rotation of (R, 0), R = 4974, by their angle z, with the same table.
+The CORDIC gain brings R to a magnitude of about 8191::
+
+    if z >= 16384 or z < -16384:  x = -R, y = 0, z = z - 32768 (wrapping)
+    else:                         x = R,  y = 0
+    for i = 0 to 11:
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+    N[k] = (x, y) as signed 16
+
+The AC energy is the sum of m over all bins except (0, 0), floored bins
+included, in 40 bits.
+
+Inverse transform
+-----------------
+
+The inverse transform of N runs along the rows first and then along the
+columns. Each one-dimensional transform is radix-2 decimation in frequency,
+with natural-order input and bit-reversed output. In stage s (0 to 4) the
+distance is d = 2^(4-s), the pairs are (i, i + d) within groups of 2d, j = i
+mod d, and the twiddle is the conjugate of the forward table entry
+m = j * 2^s, that is (wr[m], -wi[m]). With (wr', wi') that conjugate the
+butterfly is::
+
+    a'  = sat16((a + b) >>> 1)                     per component
+    e   = a - b                                    17 bits per component
+    b'r = sat16((er*wr' - ei*wi' + 16384) >>> 15)
+    b'i = sat16((er*wi' + ei*wr' + 16384) >>> 15)
+
+The correlation surface r[y][x] is the real part of the result at natural
+index (y, x), that is at storage position (rev5(y), rev5(x)).
+
+Peak, rejection and fit
+-----------------------
+
+The peak (py, px) is the largest r, and ties go to the lowest 32y + x.
+S is the sum of \|r\| over all 1,024 points. With c the peak value and indices
+wrapping mod 32, the neighbours are l = r[py][px-1], rr = r[py][px+1],
+up = r[py-1][px] and dn = r[py+1][px]. A result is rejected, counted and
+gives no update when any of these holds:
+
+=============================  ===========================================
+Cause                          Condition
+=============================  ===========================================
+AC energy low                  AC < CORR_AC_MIN << 8
+peak-to-mean ratio low         (c << 18) < CORR_PR_MIN * S
+horizontal fit denominator     dx_den = 2c - l - rr <= 0
+vertical fit denominator       dy_den = 2c - up - dn <= 0
+=============================  ===========================================
+
+CORR_PR_MIN is unsigned Q8.8, so the second test is peak / mean <
+CORR_PR_MIN / 256. An accepted result is fitted by a serial divider. The
+vertex of the parabola through l, c and rr lies (rr - l) / (2 dx_den) from
+the peak, and fx and fy give it in Q.8 pixels, rounding toward zero::
+
+    fx = trunc(((rr - l) * 128) / dx_den)
+    fy = trunc(((dn - up) * 128) / dy_den)
+    sx = px if px < 16 else px - 32,   sy alike
+    ru = -(sx * 256 + fx)
+    rv = -(sy * 256 + fy)
+
+The residual (ru, rv) is signed Q8.8. It is clamped to [-STEP_U, STEP_U] and
+[-STEP_V, STEP_V] (2 pixels and 2 lines by default), and band b(k)'s new
+target is sat16(target + clamped residual). The update goes to the partitions
+as ``ofs_u``, ``ofs_v`` and ``ofs_band`` = b(k). Because the target is the old
+target plus the residual, the loop settles once the residual is zero. Band 0's
+target stays 0. The sign of the residual is checked by the closed-loop run of
+the testbench.
+
+
+Resets
+======
+
+Each of the three clock domains has its own reset, asserted asynchronously and
+released through a two-stage synchronizer on that clock (``bbr_reset_sync``).
+In test mode the synchronizers are bypassed and the reset port drives the
+reset directly. While a domain is in reset, no port behind it accepts a
+transfer.
+
+=============  ========  ========================  ======================================
+Reset          Domain    Minimum low time          Synchronizers
+=============  ========  ========================  ======================================
+``rst_n``      ``clk``   16 clk cycles, 135.6 ns   one in each partition, one at the top
+``presetn``    ``pclk``  4 pclk cycles, 80 ns      one in the APB interface
+``trst_n``     ``tck``   2 tck cycles, 100 ns      one in the TAP
+=============  ========  ========================  ======================================
+
+``rst_n`` alone clears every ``clk`` register: strip-buffer pointers, warp,
+filters, output buffers, line sequencer, sample queues, correlator, targets and
+applied offsets, BIST engines and results, the BIST hold, and the registers
+that APB reaches in the core, configuration included. Output and source lines
+count from 0 again, and the pixels in flight are lost. Memory contents are not
+cleared and are not needed. The APB interface keeps running and answers
+accesses to core registers with an error, and the TAP keeps running. The
+minimum of 16 cycles (135.6 ns) exceeds three ``pclk`` periods (60 ns), which
+the APB side needs to see the core reset through its synchronizer and to clear
+an access in flight on the APB side.
+
+``presetn`` alone clears only the APB interface state: the request and
+acknowledge state, ``pready`` and the read data register. ``pready`` stays low
+until the APB domain has left reset. The registers that hold the address and
+data of an access across the handshake are not reset, so a write in flight
+either completes in the core with its own data or is dropped. The core keeps
+streaming and correlating. The clk side sees the request fall and lowers its
+acknowledge within three ``clk`` cycles (25.4 ns), well inside the minimum of
+four ``pclk`` cycles, so the handshake is idle when the APB interface leaves
+reset.
+
+``trst_n`` alone puts the TAP controller into Test-Logic-Reset, loads IDCODE
+into the instruction register and drops the BIST start request. A BIST run
+already started continues, and its results stay until ``rst_n``. The minimum
+of two ``tck`` cycles (100 ns) covers the three ``clk`` cycles in which the
+clk side sees the request fall.
+
+Because ``rst_n`` is asynchronous, the five synchronizers of the ``clk``
+domain can release it one cycle apart. The streams and the line control wait
+for a ready or ``line_ready`` that a level in reset holds low, and the segment
+bus carries nothing until samples have been pushed over APB after the reset.
+The BIST start is the one transfer without such a handshake. A BIST request
+that stands while ``rst_n`` is released is acknowledged and dropped, so BIST
+starts only from a new request, which reaches the scheduler several cycles
+after every synchronizer has released.
+
+
+Crossings
+=========
+
+Single bits cross through ``bbr_sync2`` (two flops). Words cross by a
+four-phase level request and acknowledge, with the data held in registers
+without reset (``bbr_cdc_handshake``). No crossing uses a toggle handshake,
+because the reset of one side would then fake a request.
+
+=====================  ==============  ===================================================
+Signal                 Direction       Method
+=====================  ==============  ===================================================
+APB register access    pclk to clk     four-phase handshake, address and write data held
+read data and error    clk to pclk     returned with the acknowledge, held
+core reset state       clk to pclk     ``bbr_sync2``
+BIST start             tck to clk      four-phase handshake
+BIST result            clk to tck      handshake, held (static from done until ``rst_n``)
+=====================  ==============  ===================================================
+
+The registers that APB reaches, except ID, live in the ``clk`` domain, so
+those accesses take wait states. In test mode the ``pclk`` domain runs on
+``clk`` and its crossings are timed as ordinary paths.
+
+
+Test structures
+===============
+
+Scan chains
+-----------
+
+There are 20 scan chains, matching the tester's channels. Each partition has
+20 segments and the top has 20. Chain i runs from ``scan_in[i]`` through
+segment i of ``u_band0``, ``u_band1``, ``u_band2`` and ``u_band3`` and then the
+top's segment i to ``scan_out[i]``. Each level's flops are split into 20
+segments of nearly equal length and stitched in placement order. The four
+partitions are copies of one hardened block, so chains differ only by the
+spread of segment lengths, a few flops against the limit that the longest
+chain is within 3% of the mean. The partition declares its 20 segment ports in
+the RTL, and the flow stitches them.
+
+Each clock gate is ``sg13g2_slgcp_1`` behind ``bbr_clock_gate`` with its test
+enable on ``scan_en``, so gated registers shift. Chains end in a top flop,
+which launches ``scan_out`` on the rising edge, because a chain that ended in
+band 3's lockup latch would launch half a cycle late over a 2 mm route.
+
+Lockup latches
+--------------
+
+Each partition segment ends in a lockup latch (``sg13g2_dllrq_1``) placed at
+its ``scan_out`` pin. The latch is transparent while ``clk`` is low, so its output changes half a
+shift cycle after the launching edge, which covers any skew between partition clocks. The top adds a latch wherever
+its chain changes clock branch.
+
+Memory BIST
+-----------
+
+``bbr_mbist`` runs March C- (10N) through the macros' BIST ports at 118 MHz:
+{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)} with
+all-zero and all-one backgrounds, up meaning addresses 0 to 511. The partition
+engine tests its four banks in parallel. The top engine tests the four
+correlator macros in parallel, through port A and then through port B, because
+a port-A march never reads through ``B_DOUT``. Read data is compared at the
+capture register. Each macro port keeps a sticky fail flag and the first
+failing address in march order.
+
+``bbr_bist_sched`` starts all five engines together when the TAP requests it,
+and BIST is done when all five are done. The top engine sets the length, about
+10,250 ``clk`` cycles (87 us). One idle cycle with both memory enables low is
+kept before the switch to the BIST ports and after the switch back, because
+the macro needs no access one cycle either side of a BIST-enable change and its
+model does not check this.
+
+BIST erases the strip buffer and the spectra. From the start of BIST each
+partition holds its input not ready, emits no pixels, keeps ``line_ready`` low
+and discards its buffered lines, and a correction in progress is discarded.
+This hold lasts until ``rst_n``, so the streams cannot resume on erased lines.
+Results stay until ``rst_n``.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle. The four partitions stand in a row, west to east
+in band order, along the south part of the die, with channels of at most
+25 um between them and margins of 40 um at the west, east and south edges. The
+top logic fills a strip along the north edge.
+
+The outline is fixed at RTL freeze from 54% utilization in the partitions.
+Utilization is standard-cell area (without fill and tap cells) plus macro area
+over the partition's core. The partition's core area is therefore::
+
+    A_p = (A_cells + 4 * 150,102 um2) / 0.54
+
+with A_cells the placed standard-cell area and 150,102 um2 the area of one
+784.48 x 191.34 um macro. With the strip height s fixed by the top, the die
+width 80 + 4w + 75 and the die height 40 + A_p / w + s must be in the ratio
+1.5:1, which gives the partition width w as the positive root of::
+
+    4 w^2 - (1.5 s - 95) w - 1.5 A_p = 0
+
+The planned figures correspond to 17,000 cells at an average of 22.2 um2
+(A_cells = 377,800 um2) and a strip of 490 um.
+
+=====================================  ============================  ===================
+Size                                   Planned                       Final
+=====================================  ============================  ===================
+partition core area A_p                1,811,460 um2                 from first placement
+partition (w x h)                      908 x 1,995 um                from first placement
+die width, 40 + 4 x 908 + 3 x 25 + 40  3,787 um                      from first placement
+die height, 3,787 / 1.5                2,525 um                      from first placement
+north strip                            490 um                        from first placement
+partition utilization                  54%                           from first placement
+=====================================  ============================  ===================
+
+The final figures are set from the first placement. If the cells come out at
+58% on the planned outline, which is possible because the kit has no
+full-adder cell and its scan flop is 68.9 um2, the same method gives
+partitions of 938 x 2,074 um and a die of 3,907 x 2,604 um. The derivation
+neglects the partition's core margin, which the final figures include.
+
+Partition
+---------
+
+All partition pins are on the north edge, 200 signal pins
+along 908 um. The four macros are horizontal strips in two back-to-back pairs,
+each macro's pin edge facing a logic band. From north to south the partition
+holds:
+
+=====================  ===========  ======================================================
+Row                    Orientation  Content
+=====================  ===========  ======================================================
+north band                          ports, input packer, warp, BIST engine
+bank 0                 MX           pins facing north
+bank 1                 R0           pins facing south
+centre band                         window and filters, capture registers of banks 1 and 2
+bank 2                 MX           pins facing north
+bank 3                 R0           pins facing south
+south band                          capture and drive registers of bank 3
+=====================  ===========  ======================================================
+
+The macros take 4 x 191.34 = 765 um of the 1,995 um height. The remaining
+1,230 um, less the macro halos, is shared between the three bands in
+proportion to their cells and is set from the first placement. The width
+leaves 908 - 784.48 = 123.5 um beside the macros for the halos and the side
+margin that carries the clock trunk south. Read data is captured next to the
+macro pins, because after the 6.42 ns clock-to-output only about 1.2 ns of the
+period remains for wire, setup and clock variation after uncertainty and 5%
+derate.
+
+Top strip
+---------
+
+The four correlator macros (685.49 x 219.77 um, R0) lie in a row along the
+north side of the strip with their pins facing south, two west and two east of
+a gap at the centre where ``clk`` and ``rst_n`` enter. The stream slices run
+along the south side of the strip above the partition ports, and the line
+sequencer's broadcast registers sit at the strip's centre. The strip's area
+less the macros is about 1,250,000 um2, ample for the top's cells, the
+slices and the broadcast wiring.
+
+Channels and margins
+--------------------
+
+The 130 south-edge signals (83 APB, 5 JTAG, 42 scan) run north through the
+three channels and the two side margins, because the partitions use all
+layers up to TopMetal1. On the vertical routing layers Metal2 and Metal4 at a
+pitch of 0.42 um, a 25 um channel has about 119 tracks and a 40 um margin
+about 190, about 740 in all. Their clocks of 50, 20 and 25 MHz leave ample
+time for the long route.
+
+
+Power grid
+==========
+
+The requirement allows a static drop of 2% per rail at 1.25 times full-load
+power. Drop scales with current, so at full-load power the limit is 1.6%. The
+drops of the two levels add, so the limit is shared out.
+
+=============  =================================  =======  =============
+Level          Path                               Share    At 1.08 V
+=============  =================================  =======  =============
+``bbr_top``    taps to partition supply pins      0.6%     6.5 mV
+``bbr_band``   partition supply pins to cells     1.0%     10.8 mV
+total                                             1.6%     17.3 mV
+=============  =================================  =======  =============
+
+Full load is four bands streaming while the correlator runs its butterflies.
+The correlator macros draw about three times as much during a transform pass
+as averaged over a correction, so the power and drop analysis at both levels
+uses a window of the workload inside a column or inverse transform pass. The
+workload marks that window by its first and last output lines.
+
+The partition's grid is on Metal5 and TopMetal1, and its supply pins are the
+north ends of its TopMetal1 straps. The partition is fed only at that end, so
+the straps are wide, about 15% of the width per rail (136 um). At 0.021 ohm per
+square a strap set of that width has 0.021 x 1,995 / 136 = 0.31 ohm end to
+end, and a load spread evenly along it sees a drop of I x 0.15 ohm at the far
+end. The planning estimate for that drop is about 3 mV, which leaves the rest
+of the partition's share to Metal5, the vias and the Metal1 rails. The
+partition's analysis is fed at the points where the top's strap lands, not
+along its whole straps.
+
+The top's grid uses TopMetal1 and TopMetal2 in the strip. It is fed by six
+taps per rail on TopMetal2 along the north edge, planned evenly at about 630 um
+apart and clear of the clock pins at the centre. A TopMetal2 strap across each
+partition's north end joins the partition's pins. No other supply strap of the
+top crosses a partition, so the two analyses add without overlap.
+
+
+Clock tree
+==========
+
+``clk`` enters at the centre of the north edge. A balanced trunk on upper metal
+runs east and west along the strip to the ``clk`` pin at the centre of each
+partition's north edge, and to the top's branches. Inside a partition a
+trunk runs south through the side margin past both macro pairs. The longest
+route is about 4 mm: 1.4 mm along the strip to an outer partition, about
+0.25 mm down to its north edge and about 2.4 mm inside it to the south band.
+
+Insertion delay is at most 5.1 ns to every flop and macro clock pin, with a
+skew of at most 0.7 ns, flat across both levels, because the detector
+interface and the compressor are built to that insertion. The limit holds
+through the test clock muxes and the clock gates. The twenty macro strips block
+Metal1 to Metal4, so the trunks avoid them. The whole tree was estimated at 3.5
+to 4 ns, which leaves at least 1.1 ns under the limit.
+
+The partition's insertion at its ``clk`` pin, taken from its timing views, is
+the target to which the top balances its sinks, and the trunk to each
+partition's pin takes the rest of the limit. The figure is set from the
+partition's first clock tree. The insertion and skew are measured by a
+script of the project at both corners on the flat design. Lockup latches cover
+whatever skew remains between partition clocks in shift.
