@@ -270,7 +270,7 @@ Register map
    * - 0x044
      - CORR_AC_MIN
      - RW
-     - 0x0000_1000
+     - 0x0000_0100
      - AC energy threshold, compared as AC < CORR_AC_MIN << 8
    * - 0x048
      - CORR_PR_MIN

@@ -177,7 +177,7 @@ module bbr_core_regs (
       sample_du        <= '0;
       sample_dv        <= '0;
       corr_win_x       <= 10'd496;
-      corr_ac_min      <= 32'h0000_1000;
+      corr_ac_min      <= 32'h0000_0100;
       corr_pr_min      <= 16'h0800;
       corr_floor       <= 24'h00_0040;
       corr_step_u      <= 16'h0200;

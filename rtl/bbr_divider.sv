@@ -24,16 +24,21 @@ module bbr_divider #(
   logic [COUNT_WIDTH-1:0]    count;
   logic [DIVIDEND_WIDTH-1:0] bits;
   logic [DIVISOR_WIDTH-1:0]  denominator;
-  logic [DIVISOR_WIDTH-1:0]  partial;
+  logic [DIVISOR_WIDTH+1:0]  partial;
   logic                      negative_dividend;
   logic                      negative_quotient;
 
-  // restoring step on magnitudes
-  logic [DIVISOR_WIDTH:0] trial;
-  logic [DIVISOR_WIDTH:0] difference;
+  // non-restoring step on magnitudes: the sign of the partial remainder picks add or
+  // subtract, and the quotient bits come out as in restoring division
+  logic [DIVISOR_WIDTH+1:0] trial;
+  logic [DIVISOR_WIDTH+1:0] step_operand;
+  logic                     step_add;
+  logic [DIVISOR_WIDTH+1:0] next_partial;
 
-  assign trial = {partial, bits[DIVIDEND_WIDTH-1]};
-  assign difference = trial - {1'b0, denominator};
+  assign trial = {partial[DIVISOR_WIDTH:0], bits[DIVIDEND_WIDTH-1]};
+  assign step_add = partial[DIVISOR_WIDTH+1];
+  assign step_operand = {2'b00, denominator} ^ {(DIVISOR_WIDTH + 2){!step_add}};
+  assign next_partial = trial + step_operand + (DIVISOR_WIDTH + 2)'(!step_add);
 
   // one negation serves the dividend before and the quotient after the steps
   logic [DIVIDEND_WIDTH-1:0] bits_negated;
@@ -73,13 +78,8 @@ module bbr_divider #(
         end
 
         SHIFT: begin
-          if (difference[DIVISOR_WIDTH]) begin
-            partial <= trial[DIVISOR_WIDTH-1:0];
-            bits <= {bits[DIVIDEND_WIDTH-2:0], 1'b0};
-          end else begin
-            partial <= difference[DIVISOR_WIDTH-1:0];
-            bits <= {bits[DIVIDEND_WIDTH-2:0], 1'b1};
-          end
+          partial <= next_partial;
+          bits <= {bits[DIVIDEND_WIDTH-2:0], !next_partial[DIVISOR_WIDTH+1]};
           count <= count - 1'b1;
           if (count == COUNT_WIDTH'(1)) begin
             state <= SIGN;

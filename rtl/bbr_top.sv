@@ -251,6 +251,7 @@ module bbr_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .hold          (bist_hold),
     .cfg_enable    (corr_enable),
     .cfg_band      (corr_band_select),
     .cfg_win_x     (corr_win_x),

@@ -260,7 +260,7 @@ module bbr_apb_unit_tb;
     expect_read(CTRL, 32'h0, 1'b0, "ctrl reset");
     expect_read(STATUS, 32'hA5C3_000D, 1'b0, "status");
     expect_read(CORR_WIN_X, 32'd496, 1'b0, "win_x reset");
-    expect_read(12'h044, 32'h0000_1000, 1'b0, "ac_min reset");
+    expect_read(12'h044, 32'h0000_0100, 1'b0, "ac_min reset");
     expect_read(12'h048, 32'h0000_0800, 1'b0, "pr_min reset");
     expect_read(12'h04C, 32'h0000_0040, 1'b0, "floor reset");
     expect_read(CORR_STEP, 32'h0200_0200, 1'b0, "step reset");
