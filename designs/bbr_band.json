@@ -1,0 +1,101 @@
+{
+  "top": "bbr_band",
+  "files": [
+    "rtl/bbr_bank_port.sv",
+    "rtl/bbr_clock_gate.sv",
+    "rtl/bbr_coef_rom.sv",
+    "rtl/bbr_hfilt.sv",
+    "rtl/bbr_in_pack.sv",
+    "rtl/bbr_mbist.sv",
+    "rtl/bbr_out.sv",
+    "rtl/bbr_reset_sync.sv",
+    "rtl/bbr_sram_1p.sv",
+    "rtl/bbr_strip_ctrl.sv",
+    "rtl/bbr_vfilt.sv",
+    "rtl/bbr_warp.sv",
+    "rtl/bbr_window.sv",
+    "rtl/bbr_band.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "bbr_top_tb",
+    "files": [
+      "rtl/bbr_apb_regs.sv",
+      "rtl/bbr_bist_sched.sv",
+      "rtl/bbr_cdc_handshake.sv",
+      "rtl/bbr_clock_mux.sv",
+      "rtl/bbr_cordic_rot.sv",
+      "rtl/bbr_cordic_vec.sv",
+      "rtl/bbr_core_regs.sv",
+      "rtl/bbr_corr.sv",
+      "rtl/bbr_corr_bfly.sv",
+      "rtl/bbr_corr_capture.sv",
+      "rtl/bbr_corr_ctrl.sv",
+      "rtl/bbr_corr_fit.sv",
+      "rtl/bbr_corr_norm.sv",
+      "rtl/bbr_corr_peak.sv",
+      "rtl/bbr_corr_seq.sv",
+      "rtl/bbr_divider.sv",
+      "rtl/bbr_model.sv",
+      "rtl/bbr_slice.sv",
+      "rtl/bbr_sram_2p.sv",
+      "rtl/bbr_sync2.sv",
+      "rtl/bbr_tap.sv",
+      "rtl/bbr_twiddle_rom.sv",
+      "rtl/bbr_top.sv",
+      "tb/bbr_tb_pkg.sv",
+      "tb/bbr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_band0",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=converge",
+      "+test=vstep",
+      "+test=reject",
+      "+test=apb",
+      "+test=bist",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=crossing",
+      "+test=test_mode"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/system.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/bbr_band/config.mk",
+    "sdc": [
+      "constraints/bbr_band.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,76 @@
+include = "signoff/bbr_band.limits.toml"
+design = "designs/bbr_band.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional ones after floorplan and the segments are stitched in placement order, so the RTL leaves scan_in unread and scan_out tied low"
+
+# the top's correlator memory, needed only because the partition is tested where it stands in bbr_top
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# implementation: flow results and the timing modes
+[files]
+synth = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/1_2_yosys.v"
+odb = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.odb"
+gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bbr_band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbr_band_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bbr_band_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bbr_band_bist.sdc"]
+
+# partition port budgets: the top launches and captures every partition port in a register of its own
+[[timing.port]]
+name = "pix_*"
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "mdl_*"
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = "ofs_*"
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = "line_*"
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "band_id*"
+input_ns = [0.1, 5.0]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
