@@ -6,12 +6,23 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each fault
 below was shown with its failing case, and the plan was corrected for each.
 Rows R1 to R8 and M1 to M5 come from the first pass, and rows S1 to S4 from a
-second pass over the corrected plan. The last column names the testbench run or
-sign-off check that covers the row. No run has been made yet.
+second pass over the corrected plan. The last two columns name the testbench
+run or sign-off check that covers the row and its outcome so far.
+
+The ten runs of the top-level testbench (workload, backpressure, converge,
+vstep, reject, apb, bist, reset, crossing and test_mode) pass at both levels
+under ``signoff run --only lock,design,bench``. The netlist BIST check
+(``check_bist_netlist.sh``) ran memory BIST from the TAP on the synthesized
+netlists of both levels. It reported a stuck cell forced in band 2, bank 1 at
+its address and a stuck port-B read bit forced in correlator macro 2 at its
+port and address, and every other port passed. The four-state reset check
+(``check_fourstate.sh``) passes. Timing sign-off, the floorplan check, the
+scan shift simulation, BIST on the final netlist and the IR drop analysis have
+not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 31 18 6
+   :widths: 4 30 7 28 17 14
 
    * - ID
      - Failing case
@@ -30,7 +41,7 @@ sign-off check that covers the row. No run has been made yet.
        touch either.
      - converge: a known band offset converges within two corrections and
        stays converged across a segment load
-     - not run
+     - passed
    * - R2
      - With one butterfly a correction took 49 line times against the limit
        of 48: capture 32, two forward transforms 10, normalization 1, inverse
@@ -40,7 +51,7 @@ sign-off check that covers the row. No run has been made yet.
        search is fused into the last inverse pass. The slot is 46 lines with
        one butterfly and 44 with two.
      - workload: figure ``correction_line_times`` at most 48
-     - not run
+     - passed, 46 line times
    * - R3
      - Registering ``pix_out_ready`` at the partition port made the partition
        see ready a cycle late. It either loaded a pixel over one that a full
@@ -53,7 +64,7 @@ sign-off check that covers the row. No run has been made yet.
      - backpressure: random detector and compressor backpressure, checked
        for lost, repeated and reordered pixels, and full rate with ready held
        at 1
-     - not run
+     - passed
    * - R4
      - A vertical offset step could read an overwritten strip-buffer line or
        stall. With the writer on the slack line a -2 line step made the next
@@ -66,7 +77,7 @@ sign-off check that covers the row. No run has been made yet.
        needs it.
      - vstep: corrections of -3 and +3 lines, with and without output
        backpressure, against the model
-     - not run
+     - passed
    * - R5
      - A flat, saturated or featureless patch gave a correction from no data.
        CORDIC vectoring of (0, 0) gave every bin the same unit vector, the
@@ -78,7 +89,7 @@ sign-off check that covers the row. No run has been made yet.
        rejected and counted, and accepted residuals are clamped.
      - reject: flat, saturated and noise patches give no update and raise the
        reject count
-     - not run
+     - passed
    * - R6
      - The bands started output lines independently. A band that needed lines
        y to y + 5 started three line times after one that needed y - 1 to
@@ -90,7 +101,7 @@ sign-off check that covers the row. No run has been made yet.
        ahead so that no band has a bubble inside a line.
      - workload: with the compressor always ready, pixel k of line y leaves
        all four bands in the same cycle
-     - not run
+     - passed
    * - R7
      - Memory BIST never read through port B of the two-port macros. A stuck
        ``B_DOUT`` bit passed a port-A March C- and then corrupted every
@@ -100,7 +111,8 @@ sign-off check that covers the row. No run has been made yet.
        port B, with a result for each port.
      - bist: on the final netlist from the TAP, a forced fault on a port-B
        read bit reports that macro, port and first failing address
-     - not run
+     - passed on the synthesized netlists, not run yet on the final
+       netlist
    * - R8
      - The IR split was judged at average workload power. The correlator
        macros draw about 18.5 mW while transforming and about 6 mW averaged
@@ -112,23 +124,23 @@ sign-off check that covers the row. No run has been made yet.
        the window.
      - workload window figures, and the top's IR drop check in sign-off,
        which reports that window and its power
-     - not run
+     - window reported by workload, IR drop not run yet
    * - M1
      - The row of partitions was wider than the die: 40 + 4 x 915 + 75 + 40 =
        3,815 um against 3,790 um.
      - minor
      - Partitions are about 908 um wide, and the outline is derived from
        utilization at RTL freeze with the sum shown in the specification.
-     - floorplan check in CI on the placed design (not yet written)
-     - not run
+     - floorplan check in CI on the placed design
+     - not run yet
    * - M2
      - Bank arbitration gave the write priority and still relied on a write
        buffer, so a colliding read slipped and cost a bubble.
      - minor
-     - Reads win and the write waits in a one-word buffer, which always
+     - Reads win and the word waits in a two-word write queue, which always
        drains.
      - workload: at least 996 pixels per 1,000 cycles, and backpressure
-     - not run
+     - passed, 999 pixels per 1,000 cycles
    * - M3
      - The macro datasheet forbids an access one cycle before and after a
        change of the BIST enable, and the macro model does not check it.
@@ -136,15 +148,16 @@ sign-off check that covers the row. No run has been made yet.
      - One idle cycle with both memory enables low is kept on each side of
        the switch, and the streams are held during BIST.
      - bist, with an assertion at the memory wrappers (not yet written)
-     - not run
+     - bist passed, assertion not written yet
    * - M4
      - Four horizontal products and their sum in one stage came to 7.4 to
        8.2 ns at the slow corner against 8.2 ns available.
      - minor
      - The products are registered and summed in the next stage. The
-       partition's latency budget is 10 cycles and the top's 2.
+       partition's output register is 8 cycles after the bank address
+       register, and the top adds 2.
      - setup timing of ``bbr_band`` at the slow corner in sign-off
-     - not run
+     - not run yet
    * - M5
      - Chains that ended in band 3's lockup latch launched ``scan_out`` half a
        cycle late over a 2 mm route, about 3.9 ns against 3.75 ns left.
@@ -152,8 +165,8 @@ sign-off check that covers the row. No run has been made yet.
      - Each chain runs through the four partitions first and ends in the
        top's segment, so a top flop launches ``scan_out``.
      - shift-mode timing in sign-off, and the scan shift simulation through
-       every chain (not yet written)
-     - not run
+       every chain
+     - not run yet
    * - S1
      - An offset that arrived with ``line_go`` moved the line that
        ``line_ready`` had already approved. Line 104 was not yet written when
@@ -164,7 +177,7 @@ sign-off check that covers the row. No run has been made yet.
        the next line start. ``line_ready`` and the buffer release for the next
        line use the stored target.
      - vstep
-     - not run
+     - passed
    * - S2
      - Nothing tied a segment load to its first output line, so the bands
        could switch models on different lines.
@@ -174,7 +187,7 @@ sign-off check that covers the row. No run has been made yet.
        line that no present segment covers.
      - workload: segment loads in all bands, each output line checked
        against the model, and converge across a segment load
-     - not run
+     - passed
    * - S3
      - Memory BIST erased the buffered lines, and the held streams would have
        resumed on zeros.
@@ -184,7 +197,7 @@ sign-off check that covers the row. No run has been made yet.
        correction in progress.
      - bist: a start while streaming, no pixel until ``rst_n``, normal
        output after it
-     - not run
+     - passed
    * - S4
      - The release of ``presetn`` was neither synchronized nor timed.
      - serious
@@ -193,9 +206,10 @@ sign-off check that covers the row. No run has been made yet.
        left reset. The registers that carry an access across the handshake
        keep their value through a reset, so a write in flight completes with
        its own data or is dropped.
-     - reset runs: ``presetn`` alone at its minimum length in each cycle of a
-       transfer, with an access in the first cycle after release, and apb
-     - not run
+     - reset and crossing: ``presetn`` alone during a transfer, swept over
+       every cycle of a write's crossing, with an access in the first cycle
+       after release, and apb
+     - passed
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the

@@ -48,8 +48,26 @@ and each may be applied alone. Each must be held low for at least its minimum
 length, given in the specification's section Resets. The lengths are counted
 with all three clocks running, because they cover the synchronizers and the
 handshakes between the domains.
+
 After each ``rst_n`` the software writes the samples and the configuration
-again, because the core reset clears them.
+again, because the core reset clears them. An APB access to a core register
+or a BIST start made just after ``rst_n`` is released can be refused or
+dropped, and after ``trst_n`` the TAP ignores its first ``tck`` edges. The
+software and the test program therefore wait for the times given in the
+interface specification's section Resets.
+
+
+Streaming
+=========
+
+The output line rate follows the input. An output line starts only once every
+source line it needs is in the strip buffer, and because the detector and the
+output both move one pixel per cycle, the detector stays only as far ahead as
+it was when the lines began. A downward vertical offset step, or any step that
+needs source lines further ahead, then stalls all four bands until those lines
+arrive. To avoid this, the software sets CTRL.RUN only once the detector has
+filled the strip buffers, as the testbench does. A full buffer shows as
+``pix_in<b>_ready`` held at 0.
 
 
 Test
@@ -67,8 +85,8 @@ launches ``scan_out`` on the rising edge. The TAP is not on the chains.
 
 Memory BIST of all 20 macros is run from the TAP with ``test_mode`` at 0,
 through the BIST_CTRL and BIST_STAT data registers described in the interface
-specification. It erases the pixel buffers, so the streams stay held until the
-next ``rst_n``.
+specification. It runs once per ``rst_n`` and erases the pixel buffers, so the
+streams stay held until the next ``rst_n``.
 
 
 IDCODE

@@ -68,8 +68,10 @@ specification's section Pipeline and latency.
 Partition ports
 ===============
 
-``bbr_band`` registers its functional inputs at the port and drives its
-outputs from registers.
+``bbr_band`` registers every functional input at the port and drives its
+outputs from registers. ``test_mode``, which feeds the reset synchronizer, and
+``scan_en``, which drives the test enables of the clock gates, are static in
+each mode and are not registered.
 
 ====================  ====  =====  ===================================================================
 Port                  Dir   Width  Function
@@ -124,10 +126,11 @@ Line control
 ------------
 
 ``line_go`` is a one-cycle pulse that reaches all four partitions in the same
-cycle. The top issues it only when all four ``line_ready`` are 1, and then
-ignores ``line_ready`` for at least the next four cycles. A partition lowers
-``line_ready`` within two cycles of its port register capturing ``line_go``.
-The conditions under which ``line_ready`` rises are given in the
+cycle. The top registers the four ``line_ready``, issues ``line_go`` only when
+all four registered values are 1 and then ignores them for the next six
+cycles, so ``line_go`` pulses are at least seven cycles apart. A partition
+lowers ``line_ready`` in the cycle after its port register captures
+``line_go``. The conditions under which ``line_ready`` rises are given in the
 specification's section Line control. After ``line_go`` the partition produces
 exactly 1,024 pixels of the new line, and a ``line_go`` that arrives during a
 line starts the new line directly after its last pixel.
@@ -135,7 +138,8 @@ line starts the new line directly after its last pixel.
 ``ofs_valid``, ``ofs_band``, ``ofs_u`` and ``ofs_v`` are read only in the cycle
 of ``line_go``. The partition whose ``band_id`` equals ``ofs_band`` stores the
 new target at that ``line_go``, and its applied offsets move toward it from
-the next line start. The top never sends an update for band 0.
+the next line start. ``ofs_band``, ``ofs_u`` and ``ofs_v`` keep their last
+value between updates. The top never sends an update for band 0.
 
 Segment bus
 -----------
@@ -144,9 +148,10 @@ The segment bus has no backpressure. A partition takes the word in each cycle
 in which ``mdl_valid`` is 1 and ``mdl_band`` equals its ``band_id``, and
 writes it into its shadow segment at ``mdl_index``. Words 0 to 7 may come in
 any order. Word 8 commits the shadow and therefore comes last. Indices 9 to 15
-are not used. The top sends a segment only into a free shadow slot. The
-earliest cycle after the ``line_go`` of a shadow's first line at which the
-top may send the next segment's first word is set with the RTL.
+are ignored. The top sends a segment only into a free shadow slot. A
+partition's shadow slot is free from the cycle after its port register
+captures the ``line_go`` of the shadow's first line. The top sends the next
+segment only after the first pixel of that line has left the partition.
 
 =====  ========  ==========================================================================
 Index  Word      Format
@@ -165,33 +170,39 @@ Index  Word      Format
 BIST ports
 ----------
 
-``bist_start`` starts the partition's engine. ``bist_done`` rises at the end
-and stays 1 until ``rst_n``. ``bist_fail`` and ``bist_fail_addr`` are defined
-while ``bist_done`` is 1. From ``bist_start`` on the partition holds
-``pix_in_ready`` at 0, emits no pixels, keeps ``line_ready`` at 0 and discards
-its buffered lines, until ``rst_n``.
+``bist_start`` starts the partition's engine. The partition's BIST hold is
+set in the cycle after its port register captures ``bist_start``. From the
+cycle after that the engine runs, ``pix_in_ready``, ``pix_out_valid`` and
+``line_ready`` are 0, and the buffered lines are discarded, until ``rst_n``.
+``bist_done`` rises at the end and stays 1 until ``rst_n``. ``bist_fail`` and
+``bist_fail_addr`` are defined while ``bist_done`` is 1, and the address of a
+passing bank is 0.
 
 
 APB
 ===
 
 The APB port is a 32-bit AMBA 3 APB slave with wait states and error
-response. Addresses are byte addresses of 32-bit words. The ID register is held
-in the APB interface and answers without crossing to ``clk``, also while the
-core is in reset. The other registers live in the ``clk`` domain. An access
-to one of them is carried across by a handshake and returns with ``pready``
-after a few ``pclk`` cycles of wait states.
+response. Addresses are byte addresses of 32-bit words, and all 12 address
+bits are decoded. The slave takes a transfer in its setup cycle, on ``psel``,
+and does not check ``penable``. The ID register is held in the APB interface
+and answers in the access cycle with no wait states, also while the core is in
+reset. The other registers live in the ``clk`` domain. An access to one of
+them is carried across by a handshake and returns with ``pready`` after a few
+``pclk`` cycles of wait states.
 
-An access completes with ``pslverr`` = 1, read data 0 and no effect when any
-of these holds:
+An access completes with ``pslverr`` = 1 and no effect when any of these
+holds:
 
 * the address is not listed below, which includes all addresses that are not
   word aligned,
-* it is a write to a read-only register or a read of SMP_PUSH,
-* it is a push onto a full sample queue,
-* it reaches a register other than ID while the core is in reset.
+* it is a write to a read-only register, ID included, or a read of SMP_PUSH,
+* it is a push onto a sample queue at level 4,
+* it reaches a register other than ID while the APB interface sees the core in
+  reset.
 
-Bits outside the listed fields read as 0.
+Read data is 0 on every error and on every write. Bits outside the listed
+fields are ignored on a write and read as 0.
 
 Register map
 ------------
@@ -223,9 +234,10 @@ Register map
      - RO
      - 0
      - [0] BIST_HOLD, BIST has run since ``rst_n`` and the streams are held.
-       [1] CORR_BUSY, a slot is capturing or computing.
-       [3:2] CORR_BAND, band of the current slot.
-       [31:16] LINE, output lines started, wrapping.
+       [1] CORR_BUSY, from the start of a capture until its result is taken.
+       [3:2] CORR_BAND, band of the most recent capture.
+       [31:16] LINE, output lines started, wrapping. It counts up in the cycle
+       after ``line_go``.
    * - 0x010
      - SMP_LINE
      - RW
@@ -266,7 +278,8 @@ Register map
      - CORR_WIN_X
      - RW
      - 496
-     - [9:0] first column of the patch, at most 992
+     - [9:0] first column of the patch. A written value above 992 is stored
+       as 992.
    * - 0x044
      - CORR_AC_MIN
      - RW
@@ -296,18 +309,21 @@ Register map
      - CORR_LAST
      - RO
      - 0
-     - last residual before clamping, [15:0] ru, [31:16] rv, Q8.8
+     - residual of the last accepted result before clamping, [15:0] ru,
+       [31:16] rv, Q8.8
    * - 0x05C
      - CORR_CAUSE
      - RO
      - 0
      - Last result. [0] accepted, [1] AC energy low, [2] peak-to-mean ratio
-       low, [3] fit denominator not positive.
+       low, [3] fit denominator not positive. Every cause that holds is set,
+       and bit 0 only when none holds (a flat or saturated patch gives 0xA).
    * - 0x060
      - CORR_INTERVAL
      - RO
      - 0
-     - line starts between the last two results
+     - [15:0] line number at which the last result was taken less that of
+       the result before, wrapping, the first counted from line 0
    * - 0x064
      - TARGET1
      - RO
@@ -324,10 +340,10 @@ Register map
      - 0
      - target offset of band 3, as TARGET1
 
-A value of CORR_WIN_X above 992 gives an undefined patch. The result of a slot
-becomes visible in CORR_COUNT, CORR_LAST, CORR_CAUSE, CORR_INTERVAL and the
-TARGET registers when line P(k + 1) starts, so it is safe to read once
-STATUS.LINE is at least P(k + 1) + 1.
+The result of a slot becomes visible when line P(k + 1) starts, so it is safe
+to read once STATUS.LINE is at least P(k + 1) + 1. CORR_COUNT, CORR_CAUSE and
+CORR_INTERVAL change with every result, and CORR_LAST and the TARGET registers
+only with an accepted one.
 
 Programming the models
 ----------------------
@@ -351,8 +367,10 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is clocked
 by ``tck``, is not on the scan chains and changes ``tdo`` on the falling edge
-of ``tck``. ``tdo`` is driven at all times and carries data only in Shift-IR
-and Shift-DR.
+of ``tck``. ``tdo`` is driven at all times, carries data only in Shift-IR and
+Shift-DR and is 0 in every other state. The instruction and data registers
+take their new value at the rising ``tck`` edge that leaves Update-IR or
+Update-DR, half a cycle later than IEEE 1149.1 specifies.
 
 ============  =====  ========  =========================================================
 Instruction   Code   DR bits   Function
@@ -363,7 +381,8 @@ BIST_CTRL     1000   1         Update-DR with 1 starts memory BIST
 BIST_STAT     1001   242       BIST result, captured in Capture-DR, shifted LSB first
 ============  =====  ========  =========================================================
 
-Capture-IR loads 0001. The value shifted out of BIST_CTRL has no meaning.
+Capture-IR loads 0001 and BIST_CTRL captures 0. BIST_STAT captures all zeros
+until the TAP has seen done through its synchronizer.
 
 The IDCODE value is 0x1BB2_D001: version 0x1 in [31:28], part number 0xBB2D in
 [27:12], manufacturer 0x000 in [11:1] and 1 in [0]. The manufacturer field is
@@ -371,8 +390,11 @@ assigned at chip integration.
 
 An Update-DR of 1 in BIST_CTRL sends a start request to the ``clk`` domain,
 which starts all five BIST engines together. The request is a four-phase
-handshake, and an Update-DR of 1 while the previous request has not yet been
-acknowledged and released is ignored.
+handshake. An Update-DR of 1 is ignored while the previous request has not
+yet been acknowledged and released, while the core is in reset, and shortly
+after ``rst_n`` as given in Resets. BIST runs once per ``rst_n``, and later
+requests are acknowledged and ignored. Test-Logic-Reset does not drop a
+pending request, and ``trst_n`` does.
 
 =============================  ==============================================================
 BIST_STAT bits                 Content
@@ -380,7 +402,7 @@ BIST_STAT bits                 Content
 [0]                            done, all five engines finished
 [1]                            pass, done and no miscompare in any macro port
 [2 + 10p]                      fail flag of macro port p, p = 0 to 23
-[11 + 10p : 3 + 10p]           first failing address of macro port p
+[11 + 10p : 3 + 10p]           first failing address of macro port p (0 if none)
 =============================  ==============================================================
 
 Ports 0 to 15 are band p div 4, bank p mod 4. Ports 16 to 23 are the
@@ -404,25 +426,28 @@ specification's section Resets. At the ports each reset behaves as follows.
    * - ``rst_n``
      - ``pix_in<b>_ready`` and ``pix_out<b>_valid`` are 0 at the top and at
        every partition. APB accesses to registers other than ID complete with
-       ``pslverr`` = 1 and read data 0. The TAP works, and BIST_STAT shows
-       done = 0.
+       ``pslverr`` = 1 and read data 0. The TAP works, BIST_STAT captures all
+       zeros, and an Update-DR of BIST_CTRL is ignored.
      - Ready rises no earlier than the second ``clk`` edge after the release,
        except in test mode, and a beat presented earlier waits for it. Source
-       and output lines count from 0. An APB access that begins within five
-       ``pclk`` cycles of the release may complete normally or with
-       ``pslverr`` (the order is free). Later accesses complete normally.
+       and output lines count from 0. An APB access that begins within four
+       ``pclk`` cycles of the release may be refused with ``pslverr`` and no
+       effect, and later accesses are served. An Update-DR of 1 in BIST_CTRL
+       up to about 140 ns after the release starts nothing, and one from about
+       150 ns on starts BIST (measured at the nominal clocks).
    * - ``presetn``
      - ``pready`` is 0 and no access is accepted. Streams, correlation and
        BIST go on.
      - ``pready`` stays 0 until the APB interface has left reset, two ``pclk``
        edges after the release. An access that begins in the first cycle after
-       the release waits in that time and then completes normally.
+       the release waits in that time and then completes normally. The first
+       access to a register other than ID can take two more wait states.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected. Streams, APB and a
        running BIST go on.
-     - The TAP follows ``tms`` only once its synchronizer has released, by
-       the third rising ``tck`` edge after the release. The host holds ``tms``
-       at 1 until then, so that the TAP stays in Test-Logic-Reset.
+     - The TAP ignores the first two rising ``tck`` edges after the release
+       and follows ``tms`` from the third. The host holds ``tms`` at 1 for
+       those edges, so that the TAP stays in Test-Logic-Reset.
 
 
 Concurrent requests
@@ -442,25 +467,27 @@ resource, or states that the order is free.
        and the CORR configuration registers, and the core writes none of
        them. The core writes only read-only registers.
    * - Push and model pop on one sample queue in one cycle
-     - Both take effect and the level is unchanged. When the queue is full the
-       push may be taken or refused with ``pslverr`` (the order is free).
+     - Both take effect and the level is unchanged. A push that finds the
+       queue at level 4 is refused with ``pslverr``, even when the model pops
+       in the same cycle.
    * - Staging write and push
      - Never meet. APB accesses complete one after another in the core, so a
        push takes the staged values written before it.
    * - Correlator configuration written during a slot
-     - CTRL.CORR_EN and CTRL.CORR_BAND are read when a slot's first line
-       starts, and a change takes effect from the next slot. A slot that runs
-       while CORR_WIN_X, CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR or CORR_STEP
-       changes may use the old or the new value of each (the order is free).
-       Its result is still either a clamped update or a rejection. Writing them
-       while STATUS.CORR_BUSY is 0 avoids this.
+     - CTRL.CORR_EN, CTRL.CORR_BAND and CORR_WIN_X are read when a slot's
+       first line starts, and a change takes effect from the next slot.
+       CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR and CORR_STEP are read when each is
+       used, so a slot that runs while one of them changes may use the old or
+       the new value (the order is free). Its result is still either a clamped
+       update or a rejection. Writing them while STATUS.CORR_BUSY is 0 avoids
+       this.
    * - CTRL.RUN cleared during a line
      - The line in progress completes, and no ``line_go`` follows once the
        write has reached the core.
    * - Strip-buffer read and write on one bank
-     - The read wins and the write waits in the bank's one-word buffer. They
-       never address one word, because a line is read only once it is
-       written and is overwritten only once no line needs it.
+     - The read wins and the word waits in the partition's two-word write
+       queue. They never address one word, because a line is read only once
+       it is written and is overwritten only once no line needs it.
    * - Offset update and segment activation at one line start
      - Both take effect. The segment sets u0, v0, du and dv, the applied
        offsets step from the target stored before this ``line_go``, and the
@@ -470,7 +497,7 @@ resource, or states that the order is free.
        use the target stored at this ``line_go``.
    * - Segment word and shadow activation
      - Never meet, because the top sends a segment only into a free shadow
-       slot. The earliest cycle for that is set with the RTL.
+       slot (see Segment bus).
    * - ``line_go`` during a line
      - The new line starts directly after the last pixel of the current line.
    * - BIST start while streaming
@@ -485,11 +512,12 @@ resource, or states that the order is free.
    * - BIST start while BIST runs or after it
      - No effect. ``bist_done`` and the results stay until ``rst_n``.
    * - BIST_STAT capture while BIST runs
-     - done and pass read 0, and the fail fields have no meaning.
+     - Every bit reads 0.
    * - ``rst_n`` during a transfer
      - Pixels in flight are lost, and a line in progress is cut. An APB access
-       in flight completes normally or with ``pslverr``, and in both cases the
-       core registers hold their reset values after the release. A running
+       in flight ends with ``pslverr``, or normally if the core had already
+       acknowledged it. No write lands after the core reset ends, so the core
+       registers hold their reset values after the release. A running
        BIST stops and its results are cleared. A segment being sent is lost.
        A BIST request that stands at the release is acknowledged and dropped,
        so BIST_CTRL is written again to start BIST.
@@ -498,6 +526,6 @@ resource, or states that the order is free.
        with its own address and data or is dropped, never with other data. A
        read's data is lost.
    * - ``trst_n`` during a transfer
-     - A shift in progress is lost. A BIST start request that has not reached
-       the ``clk`` domain may or may not start BIST (the order is free). A run
-       once started completes.
+     - A shift in progress is lost. ``trst_n`` drops a pending BIST start
+       request, which may or may not have started BIST already (the order is
+       free). A run once started completes.

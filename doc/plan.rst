@@ -40,8 +40,18 @@ Unit                Clock     Function
 ==================  ========  ===============================================================
 
 ``N_BFLY``, the number of correlator butterflies, is the sizing parameter of
-the top. It is 1 or 2 and is set after the first synthesis to bring the top
-nearest to its planned cell count.
+the top. It is 1 or 2 and was set after the first synthesis to bring the top
+nearest to its planned cell count. It is 1. Synthesis with Yosys gives the
+counts below, both well above the plan.
+
+====================================  ==============
+Netlist                               Cells (Yosys)
+====================================  ==============
+``bbr_band``, flat                    about 33,000
+``bbr_top`` without the correlator    about 11,650
+correlator, ``N_BFLY`` = 1            22,626
+correlator, ``N_BFLY`` = 2            30,427
+====================================  ==============
 
 
 Clocks and modes
@@ -90,22 +100,38 @@ line, without line markers. Source lines are numbered from 0 at the end of
 h = (L div 4) mod 2, at address 256h + (column div 4). The four banks hold
 eight lines, and any four consecutive lines lie in four different banks.
 
-Reads win the bank port. A word that meets a read waits in a one-word write
-buffer. The packer makes at most one word every four cycles and each bank is
-read about once in four cycles, so the buffer always drains. A line counts as
-written when its last word is in the macro.
+The packer holds three gathered pixels and a two-word write queue. Reads win
+the bank port. A write is granted in a cycle in which its bank has no read and
+takes place in the next cycle, so there is at most one write every two
+cycles. The packer fills a word at most every four cycles and each bank is
+read about once in four cycles, so the queue always drains. A line counts as
+written after the write cycle of its last word.
+
+``pix_in_ready`` is a register, and a beat that it grants reaches the port
+register three cycles later. Ready therefore stays 1 only while the stored
+pixels, plus the cycles among the last three in which ready was 1, plus one,
+come to at most 11, the capacity of the gather registers and the queue. A band
+whose buffer is full stalls only that band's input.
 
 Source line W overwrites the slot of line W - 8. It may be written only when
-line W - 8 is below the lowest line needed by the current output line and by
-the next output line, the next line taken with its pending vertical step. An
-output line needs its lines from its ``line_go`` until its last pixel has been
-read from the strip buffer, and it frees them then rather than at the next
-``line_go``. With dv0 = 2 and a half-line offset step the next line can need
-nine lines counted from the current line's lowest, and holding them until the
-next ``line_go`` would deadlock. Until a segment covering the next
-output line is present its needs are not known, so the writer stops once it
-holds eight lines. The input stream is not ready while the next word cannot be
-accepted. A band whose buffer is full stalls only that band's input.
+line W - 8 lies below the lowest line needed by each of these lines:
+
+* the output line being read, from its fill cycle until the read of its last
+  pixel is issued,
+* a started output line that the reads have not reached yet,
+* the next output line, taken with its pending vertical step.
+
+While the next line is not known, the lines of the last started line are kept
+in its place, and before the first line starts, lines 0 to 7 are kept. An
+output line frees its lines once the read of its last pixel is issued rather
+than at the next ``line_go``, because with dv0 = 2 and a half-line offset step
+the next line can need nine lines counted from the current line's lowest, and
+holding them until the next ``line_go`` would deadlock.
+
+One line more is kept while the active or the present shadow segment has DV0
+below 0.75 lines per line. Without it a segment with DV0 = 0 and V0 = 2.25 and
+a target step of -2 lines sent with line 5 gave wrong pixels from line 6 on,
+because line y + 2 needed a source line that had already been overwritten.
 
 Warp address generator
 ----------------------
@@ -121,19 +147,23 @@ Window and filters
 
 ``bbr_window`` reads all four banks in one cycle, at the current word of each
 of the four source lines, and keeps two words per line, which is eight columns
-by four lines. Any four adjacent columns are then present. The next word is
-fetched ahead of need. When the integer source line changes inside an output
-line one line of the window is replaced, which takes two reads in one bank. The
-change is predicted from the linear model and fetched ahead, so it costs no
-bubble.
+by four lines. Any four adjacent columns are then present. Each output line
+begins with one fill cycle that loads the first word of every bank in use.
+After it a column word is read in the same cycle as the pixel that first
+needs it. When the integer source line changes inside an output line one line
+of the window is replaced, which takes two reads in one bank. The first word
+of the new line is read up to two pixels ahead into a spare register, so the
+change costs no bubble, and none was measured. Banks that no tap uses at the
+top border are not read.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).
 ``bbr_hfilt`` applies the horizontal phase across the four results (4
 multipliers) and rounds and clamps to 16 bits. Both coefficient tables are
-constant logic in ``bbr_coef_rom``. ``bbr_out`` holds a skid buffer deep enough
-for every pixel in flight, so the pipeline stalls on a registered credit and
-never on the combinational ready of the port.
+constant logic in ``bbr_coef_rom``. ``bbr_out`` has nine entries, one for every
+pixel that can be in flight between issue and the output register, and pixels
+are issued against nine credits. The pipeline therefore stalls on a credit and
+never on the ready of the port.
 
 Border pixels whose source lies outside the band are taken from the nearest
 valid pixel.
@@ -141,16 +171,27 @@ valid pixel.
 Top
 ---
 
-The streams pass through register slices at the top: an input slice at the
-west end of the strip and an output slice pair at the east end, the second of
-which is the output port register. The partition registers its inputs at
-the port and drives its outputs from registers, so the top sees only
-register-to-port paths. The partition side of each slice follows the one-cycle
-ready latency of the stream boundary rule in the interface specification, so
-each boundary slice has two entries more than a plain slice. ``line_go`` and
-the offset update are one register-to-register transfer in one cycle, over
-about 2 mm, from registers at the centre of the strip to the input registers
-of all four partitions.
+The streams pass through register slices at the top, an input slice at the
+west end of the strip and two output slices at the east end. The partition
+registers its inputs at the port and drives its outputs from registers, so the
+top sees only register-to-port paths. The partition side of each slice follows
+the one-cycle ready latency of the stream boundary rule in the interface
+specification.
+
+============  =======  ======================================================
+Slice         Entries  Behaviour
+============  =======  ======================================================
+input         1        registers the partition's ready, shows a beat only
+                       after a cycle in which that ready was 1
+first output  4        takes every beat presented, lowers ready once 2 are
+                       filled
+port          2        skid register, drives the output port
+============  =======  ======================================================
+
+The BIST hold flushes every slice and holds its ready and valid at 0.
+``line_go`` and the offset update are one register-to-register transfer in one
+cycle, over about 2 mm, from registers at the centre of the strip to the input
+registers of all four partitions.
 
 Line control
 ------------
@@ -165,11 +206,11 @@ cycle.
 A partition raises ``line_ready`` for its next output line y + 1 when all of
 these hold:
 
-* a present segment covers y + 1 (the active segment's last line is at least
-  y + 1, or the shadow segment's first line is y + 1),
+* a present segment covers y + 1 (the active segment does when y is not its
+  last line, the shadow segment when its first line is y + 1),
 * every source line that y + 1 needs is written, with y + 1's vertical step
   computed from the stored target,
-* the output buffer has room for the pipeline,
+* the output buffer is empty,
 * no BIST has run since ``rst_n``,
 * no ``line_go`` is outstanding.
 
@@ -185,21 +226,25 @@ A segment is the model of one band over a range of output lines: the start
 values U0, V0, DU and DV, the per-line increments DU0, DV0, DDU and DDV, and
 its first and last output lines. Each partition has an active segment and one
 shadow segment. Segment words for the partition's band are written into the
-shadow, and the last word (LINES) commits it. At the line start of the
-shadow's first line the shadow becomes active and the shadow slot is free
-again. Each band therefore switches models on the line that its segment
-names, whatever the cycle in which the segment arrived. The top sends a
-segment only into a free shadow slot and tracks the occupancy itself from the
-line numbers.
+shadow, and the last word (LINES) commits it. At the ``line_go`` of the
+shadow's first line the shadow is copied into the active segment, which frees
+the shadow slot. Each band therefore switches models on the line that its
+segment names, whatever the cycle in which the segment arrived.
+
+The plan of the next line, its start values and source lines, is frozen from
+its ``line_go`` until the line starts. A shadow commit restarts the plan only
+when no ``line_go`` is outstanding. The top sends a segment only into a free
+shadow slot and tracks the occupancy itself, as given in Model update.
 
 Pipeline and latency
 --------------------
 
-The latency from the register that drives a bank address to the partition's
-output register is at most 10 cycles. The top adds exactly two, an output slice
-and the output port register, for all bands alike. The pixel path from
-strip-buffer address to the top's registered output is therefore at most 12
-cycles and equal in all bands, because the compressor aligns the bands by it.
+The partition's output register is 8 cycles after the register that drives a
+bank address. The top adds exactly two, the first output slice and the port
+slice, for all bands alike. The top's output port register is therefore 10
+cycles after the address register, 11 stages counted with it against the 12
+allowed, and equal in all bands, because the compressor aligns the bands by
+it.
 
 =====  ==========================================================
 Stage  Work
@@ -208,14 +253,13 @@ Stage  Work
 2      macro read
 3      read capture, placed next to the macro's pins
 4      window select
-5      vertical multiply, first stage
-6      vertical multiply, second stage
-7      vertical sum and rounding
-8      horizontal multiply, products registered
-9      horizontal sum, rounding and clamp
-10     partition output register
-11     top output slice
-12     top output port register
+5      vertical products
+6      vertical sum and rounding
+7      horizontal products
+8      horizontal sum, rounding and clamp
+9      partition output register
+10     top first output slice
+11     top port slice, the output port register
 =====  ==========================================================
 
 The read data of a macro is captured next to its pins and used only in the
@@ -226,8 +270,16 @@ the slow corner.
 
 Inside a line the throughput is one pixel per band per cycle. With the detector
 and the compressor always ready and the source lines written before they are
-needed, a line takes at most 1,028 cycles, so at least 996 pixels leave each
-band per 1,000 cycles.
+needed, a line takes 1,025 cycles, the fill cycle and 1,024 pixels, so 999
+pixels leave each band per 1,000 cycles.
+
+The output line rate follows the input. A line whose source lines are not yet
+written waits for them, and because the input and the output both move one
+pixel per cycle, the input stays only as far ahead as it was when the lines
+began. A downward vertical step, or any step that needs lines further ahead,
+therefore stalls the output until those lines arrive, about one line time for
+a step of one line, unless the input runs ahead. The testbench lets the strip
+buffers fill before it sets CTRL.RUN.
 
 
 Number formats
@@ -340,12 +392,12 @@ distance d = (t - 1) - f::
     sinc(x) = sin(pi x) / (pi x),  sinc(0) = 1
     c[p][t] = round_half_away(1024 L(d) / (L(d0) + L(d1) + L(d2) + L(d3)))
 
-The tap of largest magnitude is then adjusted so that the four taps sum to
-exactly 1024. Tap 0 weights column or line floor - 1 and tap 3 weights
-floor + 2. The table is generated by ``model/coef.py``, which also writes
-``rtl/bbr_coef_rom.sv``. Three rows serve as a check: phase 0 is
-(0, 1024, 0, 0), phase 1 is (-19, 1021, 22, 0) after the adjustment, and phase
-16 is (-64, 576, 576, -64).
+The first tap of largest magnitude, counted from t = 0, is then adjusted so
+that the four taps sum to exactly 1024. Tap 0 weights column or line
+floor - 1 and tap 3 weights floor + 2. The table is generated by
+``model/coef.py``, which also writes ``rtl/bbr_coef_rom.sv``. Three rows serve
+as a check: phase 0 is (0, 1024, 0, 0), phase 1 is (-19, 1021, 22, 0) after
+the adjustment, and phase 16 is (-64, 576, 576, -64).
 
 Vertical and horizontal passes
 ------------------------------
@@ -353,7 +405,7 @@ Vertical and horizontal passes
 For each of the four columns j::
 
     vs_j = sum over t of pix[line iv-1+t][column iu-1+j] * c[pv][t]
-    vr_j = (vs_j + 512) >>> 10            signed 19 bits, not clamped
+    vr_j = (vs_j + 512) >>> 10      bits [28:10] of the 29-bit sum, not clamped
 
 Across the columns::
 
@@ -371,21 +423,34 @@ Model update
 A sample is {line, U0, V0, DU, DV} in the segment word formats. Segment k of a
 band runs from sample k's line to sample k + 1's line minus one. When samples k
 and k + 1 are queued and the band's shadow slot is free, one serial divider,
-shared by the bands in turn, computes::
+shared by the bands with the lowest ready band served first, computes::
 
     N   = line[k+1] - line[k]                  16 bits, 1 to 65,535
     DU0 = trunc(((U0[k+1] - U0[k]) << 8) / N)   and DV0 alike
     DDU = trunc(((DU[k+1] - DU[k]) << 8) / N)   and DDV alike
 
-``trunc`` rounds toward zero and the results saturate to signed 32 bits. The
-model then sends the words U0[k], V0[k], DU[k], DV[k], DU0, DV0, DDU, DDV and
-LINES = {line[k+1] - 1, line[k]} on the segment bus and pops sample k.
+``trunc`` rounds toward zero and the results saturate to signed 32 bits. N = 0
+lies outside the range, and the divider then gives 0xFFFF_FFFF for a difference
+of 0 or more and 0x0000_0001 for a negative one. The model sends the words
+U0[k], V0[k], DU[k], DV[k], DU0, DV0, DDU, DDV and
+LINES = {line[k+1] - 1, line[k]} on the segment bus and pops sample k. Words 0
+to 3 go out back to back, words 4 to 7 each as its division finishes, about 45
+cycles apart, and word 8 right after word 7, so a segment takes about 190
+cycles.
+
+The model counts a band's shadow slot free when the first pixel of its
+segment's first line leaves the partition, which it sees on the partition's
+output stream. That is never earlier than the partition frees the slot, and a
+band takes at most one segment per line. No segment starts under the BIST hold.
 
 The line sequencer counts output lines from 0 after ``rst_n`` in 16 bits. It
-issues ``line_go`` from a register in the centre of the top when CTRL.RUN is 1,
-all four ``line_ready`` are 1 and a hold-off of at least four cycles after
-the previous ``line_go`` has passed. When the correlator has an update waiting,
-the update goes out with that ``line_go``.
+registers the four ``line_ready`` and issues ``line_go`` from a register in
+the centre of the top when CTRL.RUN is 1, the BIST hold is off, all four
+registered ``line_ready`` are 1 and the hold-off given in the interface
+specification's section Line control has passed. At a slot boundary (see
+Schedule) it also waits for the correlator's ``result_ready`` and takes the
+result with that ``line_go``. An accepted result goes out with it as an offset
+update.
 
 
 Correlator
@@ -395,14 +460,26 @@ Schedule
 --------
 
 The correlator works in slots of P output lines, P = 46 with ``N_BFLY`` = 1
-and P = 44 with ``N_BFLY`` = 2. Slot k covers output lines Pk to Pk + P - 1.
-Its band is b(k) = 1 + (k mod 3), or CTRL.CORR_BAND when that field is not 0.
+and P = 44 with ``N_BFLY`` = 2. Slot k covers output lines Pk to Pk + P - 1,
+counted from ``rst_n``. When the 16-bit line number wraps, a new slot begins at
+line 0, and the slot cut short by the wrap, with fewer than P lines, captures
+nothing. The band of slot k is b(k) = 1 + (k mod 3), or CTRL.CORR_BAND when
+that field is not 0, and the rotation counts every slot, captured or not.
+
 If CTRL.CORR_EN is 1 when line Pk starts, the slot captures output rows Pk to
 Pk + 31 of band 0 and of band b(k) at columns WIN_X to WIN_X + 31 and
-computes a result. The result, an update or a rejection, is issued with the
-``line_go`` of line P(k + 1). The line sequencer holds that ``line_go`` until
-the result is ready. The correction interval is P line times against the
-limit of 48, and each band is corrected every 3P line times.
+computes a result. The window column, the band and the first line are latched
+at that line start. CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR and CORR_STEP are
+read when each is used.
+
+The result, an update or a rejection, is taken with the ``line_go`` of line
+P(k + 1). ``result_ready`` is registered and is 0 only while a captured slot is
+still computing and the next line start is its boundary, so the line sequencer
+holds that ``line_go`` until the result is ready. ``result_taken`` pulses with
+every boundary ``line_go``, line 0 included, and takes a result only when one
+is waiting. A slot whose boundary arrives while the previous result is still
+untaken is skipped. The correction interval is P line times against the limit
+of 48, and each band is corrected every 3P line times.
 
 The patches are taken from each band's output stream where its beats enter
 the top's output slice. The correlator counts columns and lines of each band
@@ -410,18 +487,21 @@ itself from ``rst_n``. Because all bands start lines together, both patches
 arrive over the same 32 line times.
 
 Each spectrum of 1,024 samples occupies two of the two-port macros, banked by
-the parity of the ten index bits. The two operands of a butterfly then lie
-in different macros, and results are written back in place, with the pipeline
-drained between passes. Each captured row's two 32-point transforms (160
-butterflies) run in the same line after the row is captured, so only the
-column passes remain after capture.
+the parity of the ten index bits, with a bin stored as {im[31:16], re[15:0]}.
+The two operands of a butterfly then lie in different macros, and results are
+written back in place, with the pipeline drained between passes. Each captured
+row's two 32-point transforms (160 butterflies) run in the same line after the
+row is captured, so only the column passes remain after capture. The
+normalized bins replace band 0's spectrum, and the inverse transform runs in
+band 0's two macros.
 
 Budget
 ------
 
-The budget below is for ``N_BFLY`` = 1 with lines at full rate (1,028 cycles).
-It starts after the last captured row's transforms and ends at the ``line_go``
-of line P(k + 1), which leaves 13 line times (13,364 cycles).
+The budget below is for ``N_BFLY`` = 1 with lines at full rate (1,025 cycles).
+A result must be ready by the ``line_go`` of line P(k + 1), 14 line times
+(14,350 cycles) after the last captured row. The estimate starts after that
+row's own transforms.
 
 =========================================  ========
 Work                                       Cycles
@@ -436,8 +516,9 @@ total                                      about 11,600
 =========================================  ========
 
 With ``N_BFLY`` = 2 the column passes of the two spectra run side by side
-(2,560 cycles), and the total of about 9,000 cycles fits the 11 line times
-(11,308 cycles) of a 44-line slot.
+(2,560 cycles). As built, the result follows the last captured pixel by
+11,734 cycles (11.41 line times) with ``N_BFLY`` = 1, and by 9,156 cycles with
+``N_BFLY`` = 2 against the 12 line times (12,300 cycles) of a 44-line slot.
 
 Forward transform
 -----------------
@@ -498,7 +579,9 @@ The CORDIC gain brings R to a magnitude of about 8191::
     N[k] = (x, y) as signed 16
 
 The AC energy is the sum of m over all bins except (0, 0), floored bins
-included, in 40 bits.
+included, in 40 bits. One clock gate covers both CORDIC pipelines (1,304
+flops). It is enabled from the start of normalization until one cycle after
+the last normalized bin is written.
 
 Inverse transform
 -----------------
@@ -538,9 +621,11 @@ vertical fit denominator       dy_den = 2c - up - dn <= 0
 =============================  ===========================================
 
 CORR_PR_MIN is unsigned Q8.8, so the second test is peak / mean <
-CORR_PR_MIN / 256. An accepted result is fitted by a serial divider. The
-vertex of the parabola through l, c and rr lies (rr - l) / (2 dx_den) from
-the peak, and fx and fy give it in Q.8 pixels, rounding toward zero::
+CORR_PR_MIN / 256. The test is signed, so a negative peak always rejects, and a
+zero sum S does not reject on this rule. An accepted result is fitted by a
+serial divider. The vertex of the parabola through l, c and rr lies
+(rr - l) / (2 dx_den) from the peak, and fx and fy give it in Q.8 pixels,
+rounding toward zero::
 
     fx = trunc(((rr - l) * 128) / dx_den)
     fy = trunc(((dn - up) * 128) / dy_den)
@@ -553,8 +638,8 @@ The residual (ru, rv) is signed Q8.8. It is clamped to [-STEP_U, STEP_U] and
 target is sat16(target + clamped residual). The update goes to the partitions
 as ``ofs_u``, ``ofs_v`` and ``ofs_band`` = b(k). Because the target is the old
 target plus the residual, the loop settles once the residual is zero. Band 0's
-target stays 0. The sign of the residual is checked by the closed-loop run of
-the testbench.
+target stays 0. The converge run of the testbench checks the sign of the
+residual in closed loop.
 
 
 Resets
@@ -598,17 +683,19 @@ reset.
 ``trst_n`` alone puts the TAP controller into Test-Logic-Reset, loads IDCODE
 into the instruction register and drops the BIST start request. A BIST run
 already started continues, and its results stay until ``rst_n``. The minimum
-of two ``tck`` cycles (100 ns) covers the three ``clk`` cycles in which the
-clk side sees the request fall.
+of two ``tck`` cycles (100 ns) covers the three ``clk`` cycles in which the clk
+side sees the request fall.
 
 Because ``rst_n`` is asynchronous, the five synchronizers of the ``clk``
 domain can release it one cycle apart. The streams and the line control wait
 for a ready or ``line_ready`` that a level in reset holds low, and the segment
 bus carries nothing until samples have been pushed over APB after the reset.
-The BIST start is the one transfer without such a handshake. A BIST request
-that stands while ``rst_n`` is released is acknowledged and dropped, so BIST
-starts only from a new request, which reaches the scheduler several cycles
-after every synchronizer has released.
+The BIST start is the one transfer without such a handshake. The scheduler's
+request synchronizer and its acknowledge reset to 1, so a request that still
+stands when the core leaves reset is acknowledged and never run. The TAP sees
+the acknowledge high and ignores an update of BIST_CTRL until it has fallen.
+BIST therefore starts only from a new request, which reaches the scheduler
+several cycles after every synchronizer has released.
 
 
 Crossings
@@ -617,7 +704,15 @@ Crossings
 Single bits cross through ``bbr_sync2`` (two flops). Words cross by a
 four-phase level request and acknowledge, with the data held in registers
 without reset (``bbr_cdc_handshake``). No crossing uses a toggle handshake,
-because the reset of one side would then fake a request.
+because the reset of one side would then fake a request. The source's
+acknowledge synchronizer resets to 1, so after a reset the source waits to see
+the acknowledge low before it raises a new request. The request synchronizer
+resets to 0, and the destination raises the acknowledge only while it still
+sees the request.
+
+The APB side learns the core's reset state through a two-flop synchronizer of
+the synchronized core reset. While it sees the core in reset it refuses an
+access at once and raises no request.
 
 =====================  ==============  ===================================================
 Signal                 Direction       Method
@@ -651,9 +746,14 @@ chain is within 3% of the mean. The partition declares its 20 segment ports in
 the RTL, and the flow stitches them.
 
 Each clock gate is ``sg13g2_slgcp_1`` behind ``bbr_clock_gate`` with its test
-enable on ``scan_en``, so gated registers shift. Chains end in a top flop,
-which launches ``scan_out`` on the rising edge, because a chain that ended in
-band 3's lockup latch would launch half a cycle late over a 2 mm route.
+enable on ``scan_en``, so gated registers shift. The partition has 10, on the
+nine shadow segment words and on the active segment's copy of the increments.
+The top has 17, one on each entry of the four sample queues and one on the
+correlator's CORDIC pipelines.
+
+Chains end in a top flop, which launches ``scan_out`` on the rising edge,
+because a chain that ended in band 3's lockup latch would launch half a cycle
+late over a 2 mm route.
 
 Lockup latches
 --------------
@@ -667,20 +767,34 @@ Memory BIST
 -----------
 
 ``bbr_mbist`` runs March C- (10N) through the macros' BIST ports at 118 MHz:
-{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)} with
-all-zero and all-one backgrounds, up meaning addresses 0 to 511. The partition
-engine tests its four banks in parallel. The top engine tests the four
-correlator macros in parallel, through port A and then through port B, because
-a port-A march never reads through ``B_DOUT``. Read data is compared at the
-capture register. Each macro port keeps a sticky fail flag and the first
-failing address in march order.
+{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}, where 0 and
+1 are all-zero and all-one words and up means addresses 0 to 511. The first
+and last elements, which March C- allows in either address order, run upward.
+The partition engine tests its four banks in parallel. The top engine tests
+the four correlator macros in parallel, through port A and then through port
+B, because a port-A march never reads through ``B_DOUT``. Read data is
+compared at the capture register, two cycles after the read. Each macro port
+keeps a sticky fail flag and the first failing address in march order.
 
-``bbr_bist_sched`` starts all five engines together when the TAP requests it,
-and BIST is done when all five are done. The top engine sets the length, about
-10,250 ``clk`` cycles (87 us). One idle cycle with both memory enables low is
-kept before the switch to the BIST ports and after the switch back, because
-the macro needs no access one cycle either side of a BIST-enable change and its
-model does not check this.
+A start pulse in cycle s makes an engine busy from s + 1, raises its BIST
+enable in s + 2 and issues the first operation in s + 3. Two idle cycles
+separate the port-A and port-B marches. After the last operation, in cycle e,
+the enable stays 1 for two idle cycles and is 0 in the third, and done is 1
+from e + 4. An engine is busy for 5,125 cycles with single-port macros and
+10,247 cycles (86.8 us) with two-port macros, so the top engine sets the
+length of BIST.
+
+``bbr_bist_sched`` starts all five engines together when the TAP requests it.
+Its done bit, set when all five engines are done, and its pass bit are
+registered on ``clk``.
+
+One idle cycle with both memory enables low is kept before the switch to the
+BIST ports and after the switch back, because the macro needs no access one
+cycle either side of a BIST-enable change and its model does not check this.
+In the partition the engine starts one cycle after the hold register is set.
+At the top the hold rises with the start pulse and gates the functional
+enables of the correlator macros before the BIST enable rises. Under the hold
+no new segment starts and no ``line_go`` is issued.
 
 BIST erases the strip buffer and the spectra. From the start of BIST each
 partition holds its input not ready, emits no pixels, keeps ``line_ready`` low
