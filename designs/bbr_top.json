@@ -92,6 +92,7 @@
       "+test=converge",
       "+test=vstep",
       "+test=reject",
+      "+test=skew",
       "+test=apb",
       "+test=bist",
       "+test=reset +verilator+rand+reset+2",

@@ -9,9 +9,9 @@ Rows R1 to R8 and M1 to M5 come from the first pass, and rows S1 to S4 from a
 second pass over the corrected plan. The last two columns name the testbench
 run or sign-off check that covers the row and its outcome so far.
 
-The ten runs of the top-level testbench (workload, backpressure, converge,
-vstep, reject, apb, bist, reset, crossing and test_mode) pass at both levels
-under ``signoff run --only lock,design,bench``. The netlist BIST check
+The eleven runs of the top-level testbench (workload, backpressure, converge,
+vstep, reject, skew, apb, bist, reset, crossing and test_mode) pass at both
+levels under ``signoff run --only lock,design,bench``. The netlist BIST check
 (``check_bist_netlist.sh``) ran memory BIST from the TAP on the synthesized
 netlists of both levels. It reported a stuck cell forced in band 2, bank 1 at
 its address and a stuck port-B read bit forced in correlator macro 2 at its

@@ -13,6 +13,7 @@ import numpy as np
 import coef
 import corr
 import system
+from band import Band
 from system import (
     CORR_AC_MIN,
     CORR_STEP,
@@ -138,7 +139,36 @@ def reject():
     )
 
 
-CASE_BUILDERS = [plain, workload, converge, vstep, reject]
+# 1.9 lines of vertical skew over a line, Q8.24
+STEEP_DV = 31160
+
+
+def skew():
+    # Band 0 starts 64 pixels left of the band with a steep downward skew, and its line change moves one pixel further
+    # into the line on each line, from pixel 2 on. Its last segment starts every line 2^-16 lines short of a line
+    # boundary, with a per-pixel step that grows by 5 * 2^-32 lines from line to line, so that the boundary is
+    # crossed late in the line and a little earlier on each line.
+    first_v0 = (4 << 16) - 3 * STEEP_DV // 512
+    steep_lines = 32
+    flat_v0 = (44 << 16) - 1
+    band0 = [
+        (0, q16(-64.0), first_v0, q24(1.0), STEEP_DV),
+        (steep_lines, q16(-64.0), first_v0 + (steep_lines << 16) - steep_lines * STEEP_DV // 256, q24(1.0), STEEP_DV),
+        (40, q16(2.0), flat_v0, q24(0.5), 0),
+        (91, q16(2.0), flat_v0 + (51 << 16), q24(1.5), 1),
+    ]
+    upward = Warp(u0=1.0, v0=5.3, du=1.5, dv=-STEEP_DV / (1 << 24), du0=0.0, dv0=1.0)
+    top_border = Warp(u0=0.4, v0=-2.6, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
+    return Case(
+        "skew",
+        88,
+        [(KIND_TEXTURE, 0, 0), (KIND_TEXTURE, 1, 0), (KIND_TEXTURE, 0, 1), (KIND_TEXTURE, -1, -1)],
+        [band0, upward.samples([0, 104]), top_border.samples([0, 104]), COMMON_WARP.samples([0, 48, 96, 144])],
+        CTRL_RUN,
+    )
+
+
+CASE_BUILDERS = [plain, workload, converge, vstep, reject, skew]
 
 
 def hex_file(words):
@@ -240,12 +270,37 @@ def expect_reject(run):
     require(all(record.target == 0 and record.last == 0 for record in slots), "reject: a target moved")
 
 
+def row_changes(samples, lines):
+    band = Band(None)
+    pending = system.segments(samples)
+    changes = []
+    for y in range(lines):
+        if pending and band.shadow_free():
+            band.load(pending.pop(0))
+        band.line_start(y)
+        _, v = band.coordinates()
+        changes.append((np.nonzero(np.diff(v >> 32))[0] + 1).tolist())
+    return changes
+
+
+def expect_skew(run):
+    require(not run.checked_slots(), "skew: the correlator ran")
+    changes = row_changes(run.case.samples[0], run.case.lines)
+    steep = run.case.samples[0][1][0]
+    flat = run.case.samples[0][2][0]
+    require(all(changes[y][0] == y + 2 for y in range(steep)), "skew: band 0 does not change line at pixel y + 2")
+    require(all(len(changes[y]) == 2 for y in range(steep)), "skew: band 0 does not change line twice per line")
+    crossed = [y for y in range(flat, run.case.lines) if changes[y]]
+    require(len(crossed) >= 30, f"skew: band 0 crosses a line boundary in only {len(crossed)} flat lines")
+
+
 EXPECTATIONS = {
     "plain": expect_plain,
     "workload": expect_workload,
     "converge": expect_converge,
     "vstep": expect_vstep,
     "reject": expect_reject,
+    "skew": expect_skew,
 }
 
 

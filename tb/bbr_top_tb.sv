@@ -179,8 +179,9 @@ module bbr_top_tb;
       image_ey[b] = image[3 * b + 2];
     end
     $display("case %s: %0d writes, %0d lines, %0d correlator slots", name, stim[0], lines_expected, slots_expected);
-    watchdog_ns = 3.0e5 + (test_name == "backpressure" || test_name == "vstep" ? 3.0 : 1.5) * 1100.0 * clk_period *
-                  real'(lines_expected + 16 + (test_name == "reset" ? 60 : 0) + (test_name == "bist" ? 30 : 0));
+    watchdog_ns = 3.0e5 + (test_name == "backpressure" || test_name == "vstep" || test_name == "skew" ? 3.0 : 1.5) *
+                  1100.0 * clk_period * real'(lines_expected + 16 + (test_name == "reset" ? 60 : 0) +
+                                               (test_name == "bist" ? 60 : 0) + (test_name == "test_mode" ? 120 : 0));
   endtask
 
   // a reset that starts at power-up acts at the first clock edges only, since a random start may give it no edge
@@ -196,6 +197,12 @@ module bbr_top_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // a reset pulse that ends between two clock edges restarts the streams all the same
+  bit restart = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    restart <= !rst_n;
 
   function automatic bit flow_bit(int mode);
     case (mode)
@@ -250,7 +257,7 @@ module bbr_top_tb;
       logic [31:0] line;
       column = source_column[b];
       line = source_line[b];
-      if (!rst_n) begin
+      if (!rst_n || restart) begin
         column = '0;
         line = '0;
         pix_in_valid[b] <= source_enable;
@@ -277,10 +284,10 @@ module bbr_top_tb;
     // sink: crc of every line against the case
     always @(posedge clk) begin
       logic [31:0] crc;
-      if (!rst_n) begin
-        if (reset_checks && pix_out_valid[b])
+      if (!rst_n || restart) begin
+        if (reset_checks && !rst_n && pix_out_valid[b])
           report($sformatf("pix_out%0d_valid high while rst_n is low", b));
-        if (reset_checks && pix_in_ready[b])
+        if (reset_checks && !rst_n && pix_in_ready[b])
           report($sformatf("pix_in%0d_ready high while rst_n is low", b));
         out_column[b] <= 0;
         out_line[b] <= 0;
@@ -696,6 +703,15 @@ module bbr_top_tb;
     update_time = $realtime - tck_period;
   endtask
 
+  task automatic wait_bist_done(output logic [255:0] status);
+    real started;
+    started = $realtime;
+    do begin
+      #10000.0;
+      read_bist_status(status);
+    end while (!status[0] && $realtime - started < 400000.0);
+  endtask
+
   // power-on: all resets from time zero, released one after another
   task automatic power_on();
     reset_checks = 1'b0;
@@ -841,7 +857,7 @@ module bbr_top_tb;
     return lowest;
   endfunction
 
-  // with the compressor always ready a line has at most four idle cycles
+  // with the compressor always ready and the source lines written, a line takes its fill cycle and 1,024 pixels
   function automatic void check_line_periods(int first, int last);
     longint period;
     longint shortest;
@@ -854,7 +870,7 @@ module bbr_top_tb;
       period = line_cycle[0][line + 1] - line_cycle[0][line];
       if (period < shortest)
         shortest = period;
-      if (period > COLUMNS + 4)
+      if (period != COLUMNS + 1)
         report($sformatf("line %0d starts %0d cycles after line %0d", line + 1, period, line));
       if (period > longest) begin
         longest = period;
@@ -1023,6 +1039,25 @@ module bbr_top_tb;
     check_line_periods(SLOT_LINES + 28, lines_expected - 1);
   endtask
 
+  // Band 0 changes source line inside the pixels clamped at its left border, on a steep skew that leaves the strip
+  // buffer one line of room. From its third sample on its sink stalls at random, so that the per-pixel steps are held
+  // in every cycle of a stall while its flat lines cross a line boundary.
+  task automatic run_skew();
+    int flat;
+    set_flow(1'b0, 1'b0);
+    check_alignment = 1'b1;
+    load_case("skew");
+    source_enable = 1'b1;
+    power_on();
+    replay_stim();
+    flat = int'(pushed[0][2][0][15:0]);
+    wait_lines(flat);
+    check_alignment = 1'b0;
+    sink_random[0] = 1'b1;
+    wait_lines(lines_expected);
+    check_line_periods(1, flat - 1);
+  endtask
+
   task automatic run_reject();
     set_flow(1'b0, 1'b0);
     check_alignment = 1'b1;
@@ -1123,7 +1158,6 @@ module bbr_top_tb;
     logic [3:0] captured;
     logic [31:0] word;
     real update_time;
-    real started;
 
     load_case("plain");
     source_enable = 1'b1;
@@ -1164,11 +1198,7 @@ module bbr_top_tb;
     $display("BIST started at %0.1f ns with line %0d streaming", update_time, lines_done());
     #(64.0 * clk_period);
     check_hold = 1'b1;
-    started = $realtime;
-    do begin
-      #10000.0;
-      read_bist_status(status);
-    end while (!status[0] && $realtime - started < 400000.0);
+    wait_bist_done(status);
     $display("BIST done after %0.1f us", ($realtime - update_time) / 1000.0);
     if (status[1:0] !== 2'b11)
       report($sformatf("BIST status: done %0d pass %0d", status[0], status[1]));
@@ -1198,7 +1228,36 @@ module bbr_top_tb;
     read_bist_status(status);
     if (status[1:0] !== 2'b00)
       report($sformatf("BIST status after rst_n: done %0d pass %0d", status[0], status[1]));
+    wait_lines(3);
+
+    // rst_n in the middle of a march clears the run, the streams go on, and the next BIST passes
+    start_bist(update_time);
+    #(64.0 * clk_period);
+    check_hold = 1'b1;
+    #30000.0;
+    read_bist_status(status);
+    if (status[1:0] !== 2'b00)
+      report($sformatf("BIST status while the march runs: done %0d pass %0d", status[0], status[1]));
+    check_hold = 1'b0;
+    pulse_reset(RESET_CORE);
+    replay_stim();
+    read_ok(REG_STATUS, word);
+    if (word[0] !== 1'b0)
+      report("STATUS.BIST_HOLD high after rst_n stopped a BIST");
+    read_bist_status(status);
+    if (status[1:0] !== 2'b00)
+      report($sformatf("BIST status after rst_n stopped a BIST: done %0d pass %0d", status[0], status[1]));
     wait_lines(lines_expected);
+    start_bist(update_time);
+    #(64.0 * clk_period);
+    check_hold = 1'b1;
+    wait_bist_done(status);
+    if (status[1:0] !== 2'b11)
+      report($sformatf("BIST status after a stopped BIST: done %0d pass %0d", status[0], status[1]));
+    for (int p = 0; p < 24; p++)
+      if (status[2 + 10 * p] !== 1'b0)
+        report($sformatf("BIST fail on macro port %0d at address %0d after a stopped BIST", p,
+                         status[3 + 10 * p +: 9]));
   endtask
 
   // an access presented while presetn is low is not accepted
@@ -1395,7 +1454,10 @@ module bbr_top_tb;
   // test mode: the apb domain on clk and every reset synchronizer bypassed, with scan_en low
   task automatic run_test_mode();
     logic [31:0] data;
+    logic [255:0] status;
+    real update_time;
     bit error;
+    int reset_columns [2] = '{500, 1020};
     load_case("plain");
     test_mode = 1'b1;
     source_enable = 1'b1;
@@ -1447,10 +1509,52 @@ module bbr_top_tb;
     core_release_time = $realtime;
     replay_stim();
     wait_lines(6);
+    check_matched("after rst_n in test mode");
+
+    // rst_n between two clock edges, with the pipeline full and with the last pixels of a line in flight
+    foreach (reset_columns[i]) begin
+      wait (out_column[0] == reset_columns[i]);
+      reset_between_edges();
+      replay_stim();
+      wait_lines(2);
+      check_matched($sformatf("after rst_n between two edges at pixel %0d", reset_columns[i]));
+    end
+
+    // the same in each of the first cycles of a BIST started in mid-line, after which the streams run normally
+    for (int delay = 0; delay < 4; delay++) begin
+      wait (out_column[0] == 100);
+      start_bist(update_time);
+      @(posedge clk iff !pix_out_valid[0]);
+      repeat (delay) @(posedge clk);
+      reset_between_edges();
+      replay_stim();
+      wait_lines(2);
+      check_matched($sformatf("after rst_n %0d cycles into a BIST in test mode", delay));
+    end
+
+    // and a BIST after them runs to the end and passes
+    start_bist(update_time);
+    wait_bist_done(status);
+    if (status[1:0] !== 2'b11)
+      report($sformatf("BIST in test mode after the resets: done %0d pass %0d", status[0], status[1]));
+  endtask
+
+  // Test mode only. With the synchronizers bypassed, a pulse between two rising edges resets every register without
+  // clocking it, so a register that is cleared only by being clocked in reset keeps its value.
+  task automatic reset_between_edges();
+    @(posedge clk);
+    #(0.2 * clk_period);
+    rst_n = 1'b0;
+    #(0.6 * clk_period);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  function automatic void check_matched(string when);
     for (int b = 0; b < 4; b++)
       if (lines_matched[b] != out_line[b])
-        report($sformatf("band %0d: %0d of %0d lines matched in test mode", b, lines_matched[b], out_line[b]));
-  endtask
+        report($sformatf("band %0d: %0d of %0d lines matched %s", b, lines_matched[b], out_line[b], when));
+  endfunction
 
   // resets swept over every cycle of a crossing
   task automatic run_crossing();
@@ -1616,6 +1720,7 @@ module bbr_top_tb;
       "converge":     run_converge();
       "vstep":        run_vstep();
       "reject":       run_reject();
+      "skew":         run_skew();
       "apb":          run_apb();
       "bist":         run_bist();
       "reset":        run_reset();
