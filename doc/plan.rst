@@ -153,8 +153,13 @@ After it a column word is read in the same cycle as the pixel that first
 needs it. When the integer source line changes inside an output line one line
 of the window is replaced, which takes two reads in one bank. The first word
 of the new line is read up to two pixels ahead into a spare register, so the
-change costs no bubble, and none was measured. Banks that no tap uses at the
-top border are not read.
+change costs no bubble, and none was measured. A change on pixel 1 cannot be
+served this way, because the fill cycle and pixel 0 read every bank. The line
+plan therefore decodes pixel 1 as well, and once ``line_go`` has arrived the
+first word of a line entered on pixel 1 is read into a second spare register
+in any cycle in which its bank is idle. Only when no such cycle comes before
+the line starts is that change read as above, at the cost of one cycle. Banks
+that no tap uses at the top border are not read.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).

@@ -145,10 +145,11 @@ STEEP_DV = 31160
 
 def skew():
     # Band 0 starts 64 pixels left of the band with a steep downward skew, and its line change moves one pixel further
-    # into the line on each line, from pixel 2 on. Its last segment starts every line 2^-16 lines short of a line
+    # into the line on each line, from pixel 1 on. Its last segment starts every line 2^-16 lines short of a line
     # boundary, with a per-pixel step that grows by 5 * 2^-32 lines from line to line, so that the boundary is
-    # crossed late in the line and a little earlier on each line.
-    first_v0 = (4 << 16) - 3 * STEEP_DV // 512
+    # crossed late in the line and a little earlier on each line. Band 2 comes down from the top border and crosses a
+    # line boundary on pixel 1 of every line.
+    first_v0 = (4 << 16) - STEEP_DV // 512
     steep_lines = 32
     flat_v0 = (44 << 16) - 1
     band0 = [
@@ -158,7 +159,7 @@ def skew():
         (91, q16(2.0), flat_v0 + (51 << 16), q24(1.5), 1),
     ]
     upward = Warp(u0=1.0, v0=5.3, du=1.5, dv=-STEEP_DV / (1 << 24), du0=0.0, dv0=1.0)
-    top_border = Warp(u0=0.4, v0=-2.6, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
+    top_border = Warp(u0=0.4, v0=-3.00025, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
     return Case(
         "skew",
         88,
@@ -288,10 +289,12 @@ def expect_skew(run):
     changes = row_changes(run.case.samples[0], run.case.lines)
     steep = run.case.samples[0][1][0]
     flat = run.case.samples[0][2][0]
-    require(all(changes[y][0] == y + 2 for y in range(steep)), "skew: band 0 does not change line at pixel y + 2")
+    require(all(changes[y][0] == y + 1 for y in range(steep)), "skew: band 0 does not change line at pixel y + 1")
     require(all(len(changes[y]) == 2 for y in range(steep)), "skew: band 0 does not change line twice per line")
     crossed = [y for y in range(flat, run.case.lines) if changes[y]]
     require(len(crossed) >= 30, f"skew: band 0 crosses a line boundary in only {len(crossed)} flat lines")
+    border = row_changes(run.case.samples[2], run.case.lines)
+    require(all(changes == [1] for changes in border), "skew: band 2 does not change line at pixel 1 of every line")
 
 
 EXPECTATIONS = {

@@ -153,6 +153,12 @@ module bbr_band (
   logic        pixel_refill;
   logic        pixel_first;
   logic        pixel_last;
+  logic        pixel_lead;
+  logic        lead_request;
+  logic [7:0]  lead_word;
+  logic        lead_half;
+  logic [1:0]  lead_bank;
+  logic        lead_taken;
 
   bbr_warp u_warp (
     .clk               (clk),
@@ -190,7 +196,13 @@ module bbr_band (
     .pixel_change_bank (pixel_change_bank),
     .pixel_refill      (pixel_refill),
     .pixel_first       (pixel_first),
-    .pixel_last        (pixel_last)
+    .pixel_last        (pixel_last),
+    .pixel_lead        (pixel_lead),
+    .lead_request      (lead_request),
+    .lead_word         (lead_word),
+    .lead_half         (lead_half),
+    .lead_bank         (lead_bank),
+    .lead_taken        (lead_taken)
   );
 
   // window
@@ -225,6 +237,12 @@ module bbr_band (
     .pixel_refill      (pixel_refill),
     .pixel_first       (pixel_first),
     .pixel_last        (pixel_last),
+    .pixel_lead        (pixel_lead),
+    .lead_request      (lead_request),
+    .lead_word         (lead_word),
+    .lead_half         (lead_half),
+    .lead_bank         (lead_bank),
+    .lead_taken        (lead_taken),
     .credit            (credit),
     .issue             (issue),
     .issue_start       (issue_start),

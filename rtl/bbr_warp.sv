@@ -34,7 +34,13 @@ module bbr_warp (
   output logic [1:0]  pixel_change_bank,
   output logic        pixel_refill,
   output logic        pixel_first,
-  output logic        pixel_last
+  output logic        pixel_last,
+  output logic        pixel_lead,
+  output logic        lead_request,
+  output logic [7:0]  lead_word,
+  output logic        lead_half,
+  output logic [1:0]  lead_bank,
+  input  logic        lead_taken
 );
 
   // shadow segment, one gated word register per segment word
@@ -150,6 +156,9 @@ module bbr_warp (
   logic               first_v_carry_low_next;
   logic [12:0]        first_v_mid;
   logic               first_v_carry_mid;
+  logic signed [20:0] lead_u;
+  logic signed [20:0] lead_v;
+  logic               lead_change;
 
   logic [15:0]        next_line;
   logic               shadow_starts;
@@ -195,6 +204,28 @@ module bbr_warp (
   assign low_line  = (ve_lower ? ve_floor : vs_floor) - 18'sd1;
   assign high_line = (ve_lower ? vs_floor : ve_floor) + 18'sd2;
 
+  // pixel 1 of the planned line against pixel 0, as in the pixel decode below;
+  // a lead taken for a pixel 1 that turns out to refill is left unused
+  logic signed [17:0] lead_column;
+  logic [7:0]         lead_column_word;
+  logic signed [15:0] lead_first_row;
+  logic signed [15:0] lead_row;
+  logic signed [16:0] lead_row_start;
+  logic               lead_up;
+  logic               lead_down;
+  logic               lead_enters;
+  logic signed [16:0] lead_line;
+
+  assign lead_column      = {{2{lead_u[20]}}, lead_u[20:5]} - 18'sd1;
+  assign lead_column_word = lead_column < 18'sd0 ? 8'd0 : (lead_column > 18'sd1023 ? 8'd255 : lead_column[9:2]);
+  assign lead_first_row   = next_vs[47:32];
+  assign lead_row         = lead_v[20:5];
+  assign lead_row_start   = {lead_row[15], lead_row} - 17'sd1;
+  assign lead_up          = lead_row == lead_first_row + 16'sd1;
+  assign lead_down        = lead_row == lead_first_row - 16'sd1;
+  assign lead_enters      = (lead_up && lead_row >= -16'sd1) || (lead_down && !lead_row_start[16]);
+  assign lead_line        = lead_up ? lead_row_start + 17'sd3 : lead_row_start;
+
   // the plan of an approved line is frozen from its line_go to its start
   assign plan_request = commit || (shadow_commit && !go_pending && !line_go);
 
@@ -232,6 +263,12 @@ module bbr_warp (
       first_v_carry_mid      <= 1'b0;
       next_low    <= 16'd0;
       next_high   <= 17'd0;
+      lead_u      <= 21'sd0;
+      lead_v      <= 21'sd0;
+      lead_change <= 1'b0;
+      lead_word   <= 8'd0;
+      lead_half   <= 1'b0;
+      lead_bank   <= 2'd0;
     end else if (stop) begin
       plan_stage <= 3'd0;
       next_valid <= 1'b0;
@@ -305,10 +342,23 @@ module bbr_warp (
         end
 
         3'd6: begin
-          plan_stage <= 3'd0;
-          next_valid <= 1'b1;
+          plan_stage <= 3'd7;
           next_low   <= low_line < 18'sd0 ? 16'd0 : low_line[15:0];
           next_high  <= high_line < 18'sd0 ? 17'd0 : high_line[16:0];
+
+          // coordinates of pixel 1
+          lead_u <= next_us[47:27] + {{8{next_du[39]}}, next_du[39:27]} + {20'd0, first_u_carry_mid};
+          lead_v <= next_vs[47:27] + {{8{next_dv[39]}}, next_dv[39:27]} + {20'd0, first_v_carry_mid};
+        end
+
+        // line change on pixel 1, decoded as the generator will
+        3'd7: begin
+          plan_stage  <= 3'd0;
+          next_valid  <= 1'b1;
+          lead_change <= lead_enters;
+          lead_word   <= lead_column_word;
+          lead_half   <= !lead_line[16] && lead_line[2];
+          lead_bank   <= lead_line[1:0];
         end
 
         default: begin
@@ -352,6 +402,30 @@ module bbr_warp (
       if (line_go && ofs_valid && ofs_band == band_id) begin
         target_u <= ofs_u;
         target_v <= ofs_v;
+      end
+    end
+  end
+
+  // the fill and pixel 0 read every bank, so the first word of a line entered
+  // on pixel 1 is read between line_go and the line start
+  logic lead_fetched;
+  logic line_lead;
+
+  assign lead_request = !stop && go_pending && next_valid && lead_change;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_fetched <= 1'b0;
+      line_lead    <= 1'b0;
+    end else if (stop) begin
+      lead_fetched <= 1'b0;
+      line_lead    <= 1'b0;
+    end else begin
+      if (commit) begin
+        lead_fetched <= 1'b0;
+        line_lead    <= lead_fetched || lead_taken;
+      end else if (lead_taken) begin
+        lead_fetched <= 1'b1;
       end
     end
   end
@@ -508,6 +582,7 @@ module bbr_warp (
 
   assign pixel_first       = pixel_count == 10'd0;
   assign pixel_last        = pixel_count == 10'd1023;
+  assign pixel_lead        = line_lead && pixel_count == 10'd1;
   assign pixel_refill      = pixel_first || !(same_word || next_word) || !(same_row || row_up || row_down);
   assign pixel_advance     = !pixel_refill && next_word;
   assign pixel_change      = !pixel_refill && (enters_up || enters_down);

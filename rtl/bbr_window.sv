@@ -17,6 +17,12 @@ module bbr_window (
   input  logic         pixel_refill,
   input  logic         pixel_first,
   input  logic         pixel_last,
+  input  logic         pixel_lead,
+  input  logic         lead_request,
+  input  logic [7:0]   lead_word,
+  input  logic         lead_half,
+  input  logic [1:0]   lead_bank,
+  output logic         lead_taken,
   input  logic         credit,
   output logic         issue,
   output logic         issue_start,
@@ -44,6 +50,7 @@ module bbr_window (
     logic        refill;
     logic        first;
     logic        last;
+    logic        lead;
   } pixel_t;
 
   typedef struct packed {
@@ -52,7 +59,10 @@ module bbr_window (
     logic        spare;
     logic [1:0]  spare_bank;
     logic        shift;
+    logic        lead;
+    logic [1:0]  lead_bank;
     logic        change;
+    logic        from_lead;
     logic [1:0]  change_bank;
     logic [11:0] column;
     logic [7:0]  bank;
@@ -80,7 +90,8 @@ module bbr_window (
     change_bank: pixel_change_bank,
     refill:      pixel_refill,
     first:       pixel_first,
-    last:        pixel_last
+    last:        pixel_last,
+    lead:        pixel_lead
   };
 
   assign pixel_ready = count != 3'd4;
@@ -125,6 +136,9 @@ module bbr_window (
   logic       wait_ahead;
   logic       head_shift;
   logic [3:0] pixel_read;
+  logic       head_spare;
+  logic       near_spare;
+  logic       far_spare;
   logic       spare_free;
   logic       early_near;
   logic       early_far;
@@ -144,7 +158,7 @@ module bbr_window (
   // a refill pixel waits until the look-ahead is full again, so that the
   // entering line of a change two pixels later can still be fetched early
   assign slot_fill     = !stop && head_valid && head.refill && !fill_done;
-  assign slot_prefetch = !stop && head_valid && head.change && !spare_pending;
+  assign slot_prefetch = !stop && head_valid && head_spare && !spare_pending;
   assign wait_ahead    = head.refill && !far_valid && pixel_valid;
   assign issue         = !stop && head_valid && !slot_fill && !slot_prefetch && !wait_ahead && credit;
   assign issue_start   = slot_fill && head.first;
@@ -157,10 +171,14 @@ module bbr_window (
     assign pixel_read[b] = issue && head.used[b] && (head_shift || (head.change && head.change_bank == 2'(b)));
   end
 
-  // an entering line is fetched early into the spare word whenever its bank is free
-  assign spare_free = !spare_pending || head.change;
-  assign early_near = issue && near_valid && near.change && spare_free && !pixel_read[near.change_bank];
-  assign early_far  = issue && !early_near && far_valid && far.change && !(near_valid && near.change) && spare_free && !pixel_read[far.change_bank];
+  // an entering line is fetched early into the spare word whenever its bank is
+  // free, unless its first word was read ahead of the line start
+  assign head_spare = head.change && !head.lead;
+  assign near_spare = near.change && !near.lead;
+  assign far_spare  = far.change && !far.lead;
+  assign spare_free = !spare_pending || head_spare;
+  assign early_near = issue && near_valid && near_spare && spare_free && !pixel_read[near.change_bank];
+  assign early_far  = issue && !early_near && far_valid && far_spare && !(near_valid && near_spare) && spare_free && !pixel_read[far.change_bank];
   assign prefetch   = slot_prefetch || early_near || early_far;
 
   always_comb begin
@@ -179,15 +197,24 @@ module bbr_window (
     end
   end
 
+  // the next line's lead word takes any cycle in which its bank is idle
+  logic       lead_owned;
+  logic [3:0] lead_read;
+
   for (genvar b = 0; b < 4; b++) begin : g_read
     logic prefetch_read;
+    logic fill_read;
 
     assign prefetch_read  = prefetch && prefetch_bank == 2'(b);
-    assign read_enable[b] = pixel_read[b] || (slot_fill && head.used[b]) || prefetch_read;
+    assign fill_read      = slot_fill && head.used[b];
+    assign lead_read[b]   = lead_request && !lead_owned && !stop && lead_bank == 2'(b) && !pixel_read[b] && !fill_read && !prefetch_read;
+    assign read_enable[b] = pixel_read[b] || fill_read || prefetch_read || lead_read[b];
 
     always_comb begin
       if (prefetch_read) begin
         read_addr[9*b +: 9] = {prefetch_half[b], prefetch_word};
+      end else if (lead_read[b]) begin
+        read_addr[9*b +: 9] = {lead_half, lead_word};
       end else if (slot_fill) begin
         read_addr[9*b +: 9] = {head.half[b], head.word};
       end else begin
@@ -211,9 +238,23 @@ module bbr_window (
       end
       if (prefetch) begin
         spare_pending <= 1'b1;
-      end else if (issue && head.change) begin
+      end else if (issue && head_spare) begin
         spare_pending <= 1'b0;
       end
+    end
+  end
+
+  assign lead_taken = |lead_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_owned <= 1'b0;
+    end else if (stop) begin
+      lead_owned <= 1'b0;
+    end else if (lead_taken) begin
+      lead_owned <= 1'b1;
+    end else if (issue && head.lead) begin
+      lead_owned <= 1'b0;
     end
   end
 
@@ -227,7 +268,10 @@ module bbr_window (
     spare:       prefetch,
     spare_bank:  prefetch_bank,
     shift:       head_shift,
+    lead:        lead_taken,
+    lead_bank:   lead_bank,
     change:      head.change,
+    from_lead:   head.lead,
     change_bank: head.change_bank,
     column:      head.column,
     bank:        head.bank,
@@ -256,6 +300,7 @@ module bbr_window (
   logic [63:0] window_low [4];
   logic [63:0] window_high [4];
   logic [63:0] spare;
+  logic [63:0] lead_spare;
   logic [63:0] low_word [4];
   logic [63:0] high_word [4];
   logic [63:0] picked [4];
@@ -271,7 +316,7 @@ module bbr_window (
 
     always_comb begin
       if (entering) begin
-        low_word[b] = spare;
+        low_word[b] = current.from_lead ? lead_spare : spare;
       end else if (current.shift) begin
         low_word[b] = window_high[b];
       end else begin
@@ -308,6 +353,14 @@ module bbr_window (
       spare <= 64'd0;
     end else if (current.spare) begin
       spare <= capture[64*current.spare_bank +: 64];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_spare <= 64'd0;
+    end else if (current.lead) begin
+      lead_spare <= capture[64*current.lead_bank +: 64];
     end
   end
 

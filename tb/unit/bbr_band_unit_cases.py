@@ -106,6 +106,13 @@ def main():
     steep_up = dict(u0=2.2, v0=3.3, du=0.995, dv=-0.0019, du0=0.0, dv0=1.001, ddu=0.0, ddv=0.0)
     write_case("skew_up", 0, 24, (system.KIND_TEXTURE, 3, 9), segment_list(warp_samples(**steep_up, lines=[0, 30])))
 
+    # line change on pixel 1 of every line, down and up, with and without a word step on the same pixel
+    first = []
+    for k, (u0, v0, dv) in enumerate([(4.3, 2.0, 0.0019), (0.3, 2.0, 0.0019), (4.3, 3.0, -0.0019), (0.3, 3.0, -0.0019)]):
+        first += segment_list(warp_samples(u0=u0, v0=v0 - dv / 2, du=1.0, dv=dv, du0=0.0, dv0=1.0, ddu=0.0,
+                                           ddv=0.0, lines=[8 * k, 8 * k + 8]))
+    write_case("first_change", 3, 32, (system.KIND_TEXTURE, 3, 9), first)
+
     # slowest and fastest horizontal steps, right border reached
     write_case("fast", 1, 16, (system.KIND_TEXTURE, 0, 0), segment_list(warp_samples(
         u0=-1.3, v0=0.4, du=1.5, dv=0.0004, du0=0.01, dv0=1.0, ddu=0.0, ddv=0.0, lines=[0, 20])))

@@ -339,6 +339,7 @@ module bbr_band_unit_tb;
   int    max_line;
   int    rate;
   int    min_rate;
+  int    line_limit;
 
   initial begin
     rst_n          = 1'b0;
@@ -425,6 +426,10 @@ module bbr_band_unit_tb;
                  min_line, max_line, rate, lines - 1);
         if ($value$plusargs("min_rate=%d", min_rate) && rate < min_rate) begin
           $display("ERROR rate below %0d", min_rate);
+          errors++;
+        end
+        if ($value$plusargs("max_line=%d", line_limit) && max_line > line_limit) begin
+          $display("ERROR a line took %0d cycles, more than %0d", max_line, line_limit);
           errors++;
         end
       end
