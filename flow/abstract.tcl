@@ -1,0 +1,22 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# the views take clock and inputs as ideal at the boundary, because the top times its own drivers;
+# a driving cell here would count the clock port's driver into every arc
+set input [open $::env(RESULTS_DIR)/$::env(STAGE).sdc]
+set output [open $::env(OUT)/views.sdc w]
+foreach line [split [read $input] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+read_sdc $::env(OUT)/views.sdc
+
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) -cell_name $::env(DESIGN_NAME) $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
+write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef

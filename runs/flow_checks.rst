@@ -1,0 +1,42 @@
+======================
+Flow checks and CI run
+======================
+
+Two checks of the project's own guard the flow. ``flow/place_checks.tcl`` runs inside global placement at both
+levels and stops the flow on a constraint that matches nothing, an unclocked register, a port or endpoint left
+untimed (an asynchronous input or a partition's reset pin may be timed by a set_max_delay alone), a macro that is
+not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and a supply pin off its net or
+a supply net in pieces. ``scripts/check_floorplan.tcl`` (``make check-floorplan``) holds the placed partition and
+the flow's settings to the floorplan and scan targets: routing layers, supply pins on the top layer, pin sides,
+keep-outs, bank order and orientation, utilization, and the 20 chains traced from ``scan_in`` to ``scan_out``.
+
+Each was seen to fail on a bad input. A copy of the flow's constraints with one more line naming a port that does
+not exist (``set_false_path -from [get_ports pix_in_strobe]``) stopped the placement check::
+
+    [WARNING STA-0366] port 'pix_in_strobe' not found.
+    [WARNING STA-0471] no valid objects specified for -from.
+    Error: check_flow_bad.tcl, 3 constraints do not cover the design
+
+A copy of the placed partition with bank 0 turned from MX to R0 failed the floorplan check::
+
+    FAIL macro g_bank\[0\].u_sram/u_macro has no keep-out of 5 um around it
+    FAIL bank g_bank\[0\].u_sram/u_macro is placed R0, the floorplan has MX so that its pins face their logic band
+    Error: check_floorplan.tcl, 311 2 floorplan checks failed on bbr_band
+
+On the first real netlist the floorplan check also failed, for the reason that led to the derived outline::
+
+    utilization 73.1% (cells 706012 um2, macros 600410 um2, core 1786589 um2)
+    FAIL utilization is 73.1%, the outline is sized for 54%
+
+``signoff run --early`` passes at both levels, on the partition's globally placed database and on the top's
+netlist (the top's also on its placed database). The top's run has no Liberty for the partition yet, so paths
+into the partitions are not judged there.
+
+CI
+==
+
+``.ci/run`` with an empty ``HOME`` (``env -i HOME=$(mktemp -d) PATH=$PATH .ci/run``) in a fresh copy of the
+working tree with its own build folder passed in 14 minutes 24 seconds: sign-off's lock, design, bench and
+mutants at both levels (3 and 5 minutes of mutants), the partition through global placement, both early runs and
+the floorplan check. That copy held an empty ``tb/pending``; with the working tree's row ``bbr_band:mutants``,
+which no longer fails, sign-off asks for the row to go and CI fails.
