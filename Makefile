@@ -35,7 +35,7 @@ define hash
 endef
 
 .PHONY: all synth-band floorplan-band gp-band place-band abstract-band synth-top floorplan-top gp-top place-top \
-	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci clean-flow FORCE
+	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
 
@@ -161,10 +161,17 @@ check-floorplan-top: $(TOP)/gp.done
 		RUN_LOG_NAME_STEM=check_floorplan
 
 signoff-ci:
-	$(SIGNOFF) run signoff/bbr_band.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/bbr_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/bbr_band.toml --only lock,design,bench,coverage,mutants --out build/signoff/bbr_band.ci
+	$(SIGNOFF) run signoff/bbr_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bbr_top.ci
 
-ci: signoff-ci gp-band early check-floorplan
+check-cases:
+	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --selftest
+
+check-fourstate:
+	scripts/check_fourstate.sh
+
+ci: check-cases signoff-ci check-fourstate gp-band early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW)/bbr_band $(FLOW)/bbr_top

@@ -129,10 +129,10 @@ not been run yet.
      - The row of partitions was wider than the die: 40 + 4 x 915 + 75 + 40 =
        3,815 um against 3,790 um.
      - minor
-     - Partitions are about 908 um wide, and the outline is derived from
-       utilization at RTL freeze with the sum shown in the specification.
+     - The outline is derived from utilization with the sum shown in the
+       specification: 40 + 4 x 1,100.16 + 3 x 25 + 40 = 4,555.64 um.
      - floorplan check in CI on the placed design
-     - not run yet
+     - passed on the placed partition (53.7%)
    * - M2
      - Bank arbitration gave the write priority and still relied on a write
        buffer, so a colliding read slipped and cost a bubble.

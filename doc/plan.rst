@@ -835,28 +835,35 @@ width 80 + 4w + 75 and the die height 40 + A_p / w + s must be in the ratio
 The planned figures correspond to 17,000 cells at an average of 22.2 um2
 (A_cells = 377,800 um2) and a strip of 490 um.
 
-=====================================  ============================  ===================
-Size                                   Planned                       Final
-=====================================  ============================  ===================
-partition core area A_p                1,811,460 um2                 from first placement
-partition (w x h)                      908 x 1,995 um                from first placement
-die width, 40 + 4 x 908 + 3 x 25 + 40  3,787 um                      from first placement
-die height, 3,787 / 1.5                2,525 um                      from first placement
-north strip                            490 um                        from first placement
-partition utilization                  54%                           from first placement
-=====================================  ============================  ===================
+=====================================  ====================  ==========================
+Size                                   Planned               Derived from placement
+=====================================  ====================  ==========================
+standard-cell area A_cells             377,800 um2           789,072 um2
+partition core area A_p                1,811,460 um2         2,573,000 um2
+partition core (w x h)                 --                    1,090.56 x 2,362.50 um
+partition outline                      908 x 1,995 um        1,100.16 x 2,370.06 um
+die width, 40 + 4w + 3 x 25 + 40       3,787 um              4,555.64 um
+die height, width / 1.5                2,525 um              3,037.09 um
+die area                               9.56 mm2              13.84 mm2
+north strip                            490 um                627.03 um
+partition utilization                  54%                   53.7% after placement
+=====================================  ====================  ==========================
 
-The final figures are set from the first placement. If the cells come out at
-58% on the planned outline, which is possible because the kit has no
-full-adder cell and its scan flop is 68.9 um2, the same method gives
-partitions of 938 x 2,074 um and a die of 3,907 x 2,604 um. The derivation
-neglects the partition's core margin, which the final figures include.
+The partition maps to about 59,000 placed cells (4,379 registers) where the
+plan estimated 17,000, so the first placement on the planned outline reached
+76% utilization. The derived figures take the placed cell area after repair.
+With the partition core fixed by utilization, the partition width was chosen
+so that the strip that the 1.5:1 die leaves above the row of partitions holds
+the top's own 835,000 um2 of cells and its four correlator macros at about
+55%, which the quadratic above does not capture because the strip grows with
+the die. The derivation and its runs are recorded under runs/ (bbr_band
+placement at 118 MHz).
 
 Partition
 ---------
 
 All partition pins are on the north edge, 200 signal pins
-along 908 um. The four macros are horizontal strips in two back-to-back pairs,
+along 1,100 um. The four macros are horizontal strips in two back-to-back pairs,
 each macro's pin edge facing a logic band. From north to south the partition
 holds:
 
@@ -872,10 +879,10 @@ bank 3                 R0           pins facing south
 south band                          capture and drive registers of bank 3
 =====================  ===========  ======================================================
 
-The macros take 4 x 191.34 = 765 um of the 1,995 um height. The remaining
-1,230 um, less the macro halos, is shared between the three bands in
-proportion to their cells and is set from the first placement. The width
-leaves 908 - 784.48 = 123.5 um beside the macros for the halos and the side
+The macros take 4 x 191.34 = 765 um of the 2,362 um core height. The north
+band takes a quarter of the remaining logic height, because synthesis puts
+76% of the logic in the window and filters of the centre band. The width
+leaves 1,090.56 - 784.48 = 306 um beside the macros for the halos and the side
 margin that carries the clock trunk south. Read data is captured next to the
 macro pins, because after the 6.42 ns clock-to-output only about 1.2 ns of the
 period remains for wire, setup and clock variation after uncertainty and 5%
