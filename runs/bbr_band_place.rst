@@ -35,18 +35,18 @@ partitions, holds the top's own 835,000 um2 of cells and its four correlator mac
 2,370.06 um. The die is then 40 + 4 x 1,100.16 + 3 x 25 + 40 = 4,555.64 um wide and 3,037.09 um high, and the strip
 is 627.03 um high.
 
-=====================  ==============  ===============  ===============
-Figure                 planned outline  derived outline  current RTL
-=====================  ==============  ===============  ===============
-outline (um)           908 x 1,996     1,100 x 2,370    1,100 x 2,370
-setup WNS (ns)         -0.727          -0.117           -0.001
-setup TNS (ns)         -12.07          -0.121           -0.001
-hold WNS, ideal (ns)   -0.608          -0.418           -0.443
-cell area (um2)        789,072         767,870          782,636
-utilization            77.8%           53.1%            53.7%
-=====================  ==============  ===============  ===============
+====================  ===============  ===============  =============  ==============
+Figure                planned outline  derived outline  edited RTL     commit df8a0ec
+====================  ===============  ===============  =============  ==============
+outline (um)          908 x 1,996      1,100 x 2,370    1,100 x 2,370  1,100 x 2,370
+setup WNS (ns)        -0.727           -0.117           -0.001         +0.009
+setup TNS (ns)        -12.07           -0.121           -0.001         0.000
+hold WNS, ideal (ns)  -0.608           -0.418           -0.443         -0.462
+cell area (um2)       789,072          767,870          782,636        781,712
+utilization           77.8%            53.1%            53.7%          53.6%
+====================  ===============  ===============  =============  ==============
 
-The last column is the run on the RTL as it stood after the remaining edits to the warp and window, with
+The fourth column is the run on the RTL as it stood during the last edits to the warp and window, with
 ``scan_en`` bounded by a set_max_delay of 16 ns (it changes only between scan shifts) and chains ordered by clock
 branch, which cut the lockup latches from 75 to 30. Its worst path runs from the window's line state to its pixel
 registers::
@@ -56,7 +56,17 @@ registers::
     cell area 782636 um2, macro area 600410 um2, core area 2576448 um2
     utilization 53.7%
 
-The whole partition flow, synthesis to detailed placement, took 7.5 minutes on eight threads. Global placement
+The last column is ``make place-band`` on the committed RTL that reads the first word of a pixel-1 line change
+ahead of the line (commit df8a0ec)::
+
+    worst slack max 0.009
+    tns max 0.000
+    cells 58850 (buffers and inverters 12140, registers 4379)
+    cell area 781712 um2, macro area 600410 um2, core area 2576448 um2
+    utilization 53.6%
+
+Synthesis of the committed RTL took 3 minutes on one thread, and floorplan to detailed placement about 4 minutes
+on eight threads. Global placement
 stopped at its 10% overflow target (0.099).
 
 Not checked

@@ -2,7 +2,8 @@ run,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,u
 planned outline,bbr_band,detailed placement,-11.601,-9165.5,-0.536,-,-,758399,76.1,57006,bbr_band_place.rst
 planned outline with placement repair,bbr_band,detailed placement,-0.727,-12.07,-0.608,-,-,789072,77.8,58580,bbr_band_place.rst
 derived outline,bbr_band,detailed placement,-0.117,-0.121,-0.418,-,-,767870,53.1,57551,bbr_band_place.rst
-current RTL,bbr_band,detailed placement,-0.001,-0.001,-0.443,-,-,782636,53.7,58972,bbr_band_place.rst
+edited RTL,bbr_band,detailed placement,-0.001,-0.001,-0.443,-,-,782636,53.7,58972,bbr_band_place.rst
+commit df8a0ec,bbr_band,detailed placement,0.009,0.000,-0.462,-,-,781712,53.6,58850,bbr_band_place.rst
 first run,bbr_top,detailed placement,-3.289,-1242.4,-0.212,-,-,922996,-,56898,bbr_top_place.rst
 scan_en bound,bbr_top,detailed placement,-0.222,-1.870,-0.348,-,-,918995,-,56658,bbr_top_place.rst
 current RTL,bbr_top,detailed placement,-0.310,-3.662,-0.282,-,-,918667,54.0 (strip),56553,bbr_top_place.rst
