@@ -47,6 +47,35 @@ The strip holds 918,667 um2 of cells and 602,604 um2 of correlator macros on 2,8
 derived outline. The top's own steps took 13 minutes on eight threads, of which ``repair_design`` took 8.
 Global placement stopped at its 10% overflow target (0.099).
 
+Rebuffer chains
+===============
+
+``make place-top`` on the committed RTL (commit df8a0ec, the partition views from its own placement at +0.009 ns)
+came out at -0.615 ns, outside the budget. The worst path ran from the model unit's band select into the serial
+divider, and 3.4 ns of it was a chain of about 40 ``sg13g2_buf_1`` cells that ``repair_timing`` had strung on it::
+
+    Startpoint: u_model/band[1]$_DFFE_PN0P_
+    Endpoint: u_model/u_divider/quotient[10]$_DFFE_PN0P_
+         1    0.004    0.047    0.176    4.137 ^ u_model/rebuffer12021/X (sg13g2_buf_1)
+         ...
+         1    0.004    0.043    0.105    7.584 ^ u_model/rebuffer11990/X (sg13g2_buf_1)
+    worst slack max -0.615
+
+The repair hook after detailed placement (``flow/repair_setup.tcl``) now removes every rebuffer whose only load is
+another rebuffer and repairs again without inserting buffers. It removed 35 such cells at the top and none in the
+partition, whose result stayed at +0.009 ns::
+
+    rebuffer chains: 35 buffers
+    worst slack max -0.406
+    tns max -0.408
+    cells 56686 (buffers and inverters 12394, registers 7392)
+
+The worst path is now the scan path from the rotation CORDIC's last register to ``scan_out[12]``, which the flow's
+own constraints time against the 118 MHz clock although scan shifts at 25 MHz; the sign-off modes time it at the
+shift period. The run is within the -0.42 ns budget with 14 ps to spare, so the next pass should bound
+``scan_out`` in the flow's constraints as it already bounds ``scan_en``, and look at the model unit's divider
+operand path, which the chain hid.
+
 Not checked
 ===========
 

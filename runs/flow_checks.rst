@@ -35,8 +35,10 @@ into the partitions are not judged there.
 CI
 ==
 
-``.ci/run`` with an empty ``HOME`` (``env -i HOME=$(mktemp -d) PATH=$PATH .ci/run``) in a fresh copy of the
-working tree with its own build folder passed in 14 minutes 24 seconds: sign-off's lock, design, bench and
-mutants at both levels (3 and 5 minutes of mutants), the partition through global placement, both early runs and
-the floorplan check. That copy held an empty ``tb/pending``; with the working tree's row ``bbr_band:mutants``,
-which no longer fails, sign-off asks for the row to go and CI fails.
+``.ci/run`` with an empty ``HOME`` (``env -i HOME=$(mktemp -d) PATH=$PATH .ci/run``) on a clean clone of commit
+df8a0ec, with a build folder of its own, passed in 15 minutes 11 seconds (84 CPU-minutes): the model's case check
+and self-test, sign-off's lock, design, bench, coverage and mutants at both levels (205 s and 308 s of mutants),
+the four-state reset check, the partition through global placement, both early runs and the floorplan check. The
+lock check reads N/A there, because the clone has no locked copy beside it to compare with. An earlier run on a
+copy of the working tree took 14 minutes 24 seconds and failed only while the partition's mutant row was still
+listed after its mutants had come to pass, since sign-off asks for such a row to go.

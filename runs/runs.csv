@@ -7,3 +7,5 @@ commit df8a0ec,bbr_band,detailed placement,0.009,0.000,-0.462,-,-,781712,53.6,58
 first run,bbr_top,detailed placement,-3.289,-1242.4,-0.212,-,-,922996,-,56898,bbr_top_place.rst
 scan_en bound,bbr_top,detailed placement,-0.222,-1.870,-0.348,-,-,918995,-,56658,bbr_top_place.rst
 current RTL,bbr_top,detailed placement,-0.310,-3.662,-0.282,-,-,918667,54.0 (strip),56553,bbr_top_place.rst
+commit df8a0ec,bbr_top,detailed placement,-0.615,-1.252,-0.254,-,-,920079,54.0 (strip),56725,bbr_top_place.rst
+rebuffer chains removed,bbr_top,detailed placement,-0.406,-0.408,-0.254,-,-,919863,54.0 (strip),56686,bbr_top_place.rst

@@ -46,7 +46,8 @@ Open items:
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit df8a0ec.
+Figures come from the runs named, on the RTL of commit df8a0ec; the top's placement also uses the repair hook
+that strips rebuffer chains (runs/bbr_top_place.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -57,8 +58,8 @@ Figures come from the runs named, on the RTL of commit df8a0ec.
 | Size (sign-off) | at most 1.5 times planned | band 51,359 against 51,000, top 44,432 against 42,000, both listed in signoff/pending | `signoff run --only size` |
 | Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 15 of 20, top 29 of 30 and 17 of 20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | band 99.2% and 99.3%, top 99.7% and 99.3% | `signoff run --only coverage` |
-| Placed setup slack, slow corner | >= -0.42 ns | band BAND_WNS ns, top TOP_WNS ns | make place-band, place-top |
-| Partition utilization | 54% | BAND_UTIL | make place-band |
+| Placed setup slack, slow corner | >= -0.42 ns | band +0.009 ns, top -0.406 ns | make place-band, place-top |
+| Partition utilization | 54% | 53.6% | make place-band |
 | Early sign-off (constraints, taps) | PARTIAL, no failure | both levels | make early |
 | Four-state reset | no control output unknown | pass | scripts/check_fourstate.sh |
 | Memory BIST from the TAP | 24 ports pass, faults located | pass on synthesized netlists | scripts/check_bist_netlist.sh |
