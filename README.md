@@ -38,8 +38,9 @@ Open items:
 - the outline is derived but not yet added to the limits as a die-area goal;
 - the die is 13.84 mm2 against the plan's 9.56 mm2, because the partition
   places about 59,000 cells against the 17,000 estimated and the top's own
-  logic is about 34,000 cells against 14,000 (the correlator alone synthesizes
-  to 22,600 with one butterfly);
+  logic synthesizes to 44,432 logic cells against 14,000 (the correlator
+  takes about 29,000 of them with one butterfly); both levels miss sign-off's
+  size bar, as signoff/pending lists;
 - the TAP updates IR and DR on the rising edge that leaves Update-IR and
   Update-DR, half a cycle later than IEEE 1149.1's falling edge; this is stated
   in the interface specification and is not observable at the pins.
