@@ -34,7 +34,7 @@ define hash
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-.PHONY: all synth-band floorplan-band gp-band place-band abstract-band synth-top floorplan-top gp-top place-top \
+.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top views-top handoff \
 	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
@@ -43,7 +43,7 @@ all: place-band place-top
 
 BAND_SYNTH := $(BAND_RTL) $(wildcard constraints/bbr_band*.sdc) flow/bbr_band/config.mk
 BAND_FLOORPLAN := flow/scan_replace.tcl flow/tracks.tcl flow/layers.tcl flow/bbr_band/macros.tcl flow/bbr_band/keepouts.tcl flow/bbr_band/pdn.tcl
-BAND_PLACE := flow/repair_setup.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_band/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
+BAND_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_band/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
 
 $(BAND)/synth.hash: FORCE
 	$(call hash,$(BAND_SYNTH))
@@ -79,25 +79,76 @@ floorplan-band: $(BAND)/floorplan.done
 gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
-# partition views for the top, each corner in a session of its own
-$(BAND)/abstract.hash: $(BAND)/place.hash FORCE
+# clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/repair_lib.tcl
+
+$(BAND)/cts.hash: $(BAND)/place.hash FORCE
+	$(call hash,$< $(BAND_CTS))
+
+$(BAND)/cts.done: $(BAND)/cts.hash $(BAND)/place.done
+	$(call orfs,bbr_band,$(BAND_RTL)) clean_cts do-cts
+	touch $@
+
+$(BAND)/grt.done: $(BAND)/cts.done
+	$(call orfs,bbr_band,$(BAND_RTL)) clean_route do-5_1_grt
+	touch $@
+
+$(BAND)/route.done: $(BAND)/grt.done
+	$(call orfs,bbr_band,$(BAND_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(BAND)/final.done: $(BAND)/route.done
+	$(call orfs,bbr_band,$(BAND_RTL)) do-finish do-gds
+	$(call picture,$(BAND_RESULTS)/6_final.odb,$(BAND)/bbr_band_final)
+	touch $@
+
+cts-band: $(BAND)/cts.done
+grt-band: $(BAND)/grt.done
+route-band: $(BAND)/route.done
+final-band: $(BAND)/final.done
+
+# partition views for the top's flow from the partition's clock-tree stage, so that the top starts while the partition
+# routes; each corner in a session of its own. The hand-off views come from the routed partition (views-band).
+$(BAND)/abstract.hash: $(BAND)/cts.hash FORCE
 	$(call hash,$< flow/abstract.tcl)
 
-$(BAND)/abstract.done: $(BAND)/abstract.hash $(BAND)/place.done
+$(BAND)/abstract.done: $(BAND)/abstract.hash $(BAND)/cts.done
 	mkdir -p $(BAND)/abstract
-	$(call orfs,bbr_band,$(BAND_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=3_place \
+	$(call orfs,bbr_band,$(BAND_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=4_cts \
 		OUT=$(CURDIR)/$(BAND)/abstract CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,bbr_band,$(BAND_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=3_place \
+	$(call orfs,bbr_band,$(BAND_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=4_cts \
 		OUT=$(CURDIR)/$(BAND)/abstract CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
 	touch $@
 
 abstract-band: $(BAND)/abstract.done
 
+# hand-off views of a routed level: LEF and a Liberty view per corner, each corner in a session of its own
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+STDCELL_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+define views
+	mkdir -p $(3)
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+		OUT=$(CURDIR)/$(3) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+		OUT=$(CURDIR)/$(3) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+		OUT=$(CURDIR)/$(3) CORNERS=typ TYP_LIB_FILES="$(STDCELL_TYP) $(4)" RUN_LOG_NAME_STEM=views_typ
+endef
+
+$(BAND)/views.hash: $(BAND)/cts.hash FORCE
+	$(call hash,$< flow/abstract.tcl)
+
+$(BAND)/views.done: $(BAND)/views.hash $(BAND)/final.done
+	$(call views,bbr_band,$(BAND_RTL),$(BAND)/views,$(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib)
+	touch $@
+
+views-band: $(BAND)/views.done
+
 # top
 
 TOP_SYNTH := $(TOP_RTL) $(wildcard constraints/bbr_top*.sdc) flow/bbr_top/config.mk
 TOP_FLOORPLAN := flow/scan_replace.tcl flow/tracks.tcl flow/layers.tcl flow/bbr_top/macros.tcl flow/bbr_top/keepouts.tcl flow/bbr_top/pdn.tcl flow/bbr_top/supply_taps.tcl
-TOP_PLACE := flow/repair_setup.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_top/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
+TOP_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_top/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
 
 $(TOP)/synth.hash: $(TOP)/bbr_band_ports.sv FORCE
 	$(call hash,$(TOP_SYNTH))
@@ -135,6 +186,60 @@ $(TOP)/place.done: $(TOP)/gp.done
 		| tee $(TOP)/place_report.txt
 	$(call picture,$(TOP_RESULTS)/3_place.odb,$(TOP)/bbr_top_place)
 	touch $@
+
+# clock tree, routing, fill and GDS; the GDS takes in the routed partition's
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/bbr_top/antenna_guard.tcl
+
+$(TOP)/cts.hash: $(TOP)/place.hash FORCE
+	$(call hash,$< $(TOP_CTS))
+
+$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done
+	$(call orfs,bbr_top,$(TOP_RTL)) clean_cts do-cts
+	touch $@
+
+$(TOP)/grt.done: $(TOP)/cts.done
+	$(call orfs,bbr_top,$(TOP_RTL)) clean_route do-5_1_grt
+	touch $@
+
+$(TOP)/route.done: $(TOP)/grt.done
+	$(call orfs,bbr_top,$(TOP_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP)/final.done: $(TOP)/route.done $(BAND)/final.done
+	$(call orfs,bbr_top,$(TOP_RTL)) do-finish do-gds
+	$(call picture,$(TOP_RESULTS)/6_final.odb,$(TOP)/bbr_top_final)
+	touch $@
+
+cts-top: $(TOP)/cts.done
+grt-top: $(TOP)/grt.done
+route-top: $(TOP)/route.done
+final-top: $(TOP)/final.done
+
+$(TOP)/views.hash: $(TOP)/cts.hash FORCE
+	$(call hash,$< flow/abstract.tcl)
+
+$(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
+	$(call views,bbr_top,$(TOP_RTL),$(TOP)/views,$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+		$(CURDIR)/$(BAND)/views/bbr_band_typ.lib)
+	touch $@
+
+views-top: $(TOP)/views.done
+
+# hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+HANDOFF := build/handoff
+define handoff
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_fast.lib $(3)/$(1)_typ.lib $(HANDOFF)/$(1)/
+endef
+
+handoff: $(BAND)/views.done $(TOP)/views.done
+	$(call handoff,bbr_band,$(BAND_RESULTS),$(BAND)/views)
+	$(call handoff,bbr_top,$(TOP_RESULTS),$(TOP)/views)
+	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done

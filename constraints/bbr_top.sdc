@@ -21,6 +21,10 @@ set_false_path -from [get_clocks clk] -to [get_ports {prdata* pready pslverr}]
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
+# a chain's last top flop launches scan_out on the rising edge, and in shift mode the port has 24 ns before the
+# 40% shift budget; the flow times scan_out at the mission period, so it gives the path that whole period here
+set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
+
 # scan_en changes only between scan shifts at 25 MHz, so the flow bounds its spread to the scan enables by 40% of
 # the shift period instead of timing it against the mission clock
 set_max_delay -ignore_clock_latency 16.0 -from [get_ports scan_en]

@@ -16,7 +16,13 @@ close $input
 close $output
 read_sdc $::env(OUT)/views.sdc
 
-estimate_parasitics -placement
+# extracted parasitics once the partition is routed, placement estimates before
+set spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) -cell_name $::env(DESIGN_NAME) $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef

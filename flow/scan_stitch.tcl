@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
   set tie [odb::dbInst_create $block $tie_low "scan_off_tie_[llength [$block getInsts]]"]
   $tie setLocation {*}[$inst getLocation]
   $tie setPlacementStatus PLACED
-  set tie_net [odb::dbNet_create $block [$tie getName]]
+  # a net never takes its driver's name: a netlist may not use one name for an instance and a net
+  set tie_net [odb::dbNet_create $block "[$tie getName]_lo"]
   [$tie findITerm L_LO] connect $tie_net
   [$inst findITerm SCE] connect $tie_net
   [$inst findITerm SCD] connect $tie_net
@@ -75,7 +76,7 @@ proc add_lockup {block latch_master tie_high data clock_net near name} {
     $inst setLocation {*}[$near getLocation]
     $inst setPlacementStatus PLACED
   }
-  set tie_net [odb::dbNet_create $block "${name}_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_hi"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data

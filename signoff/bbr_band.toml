@@ -74,3 +74,13 @@ input_pct = [0.0, 40.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# power on the workload's full-load stretch; the partition is fed where the top's joining TopMetal2 pair crosses its
+# TopMetal1 straps (VSS strap 2,334.06 to 2,346.06 um and VDD strap 2,350.06 to 2,362.06 um up the partition)
+[power]
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
+sources.VDD = [["TopMetal1", 127.49, 2356.06], ["TopMetal1", 309.25, 2356.06], ["TopMetal1", 491.01, 2356.06],
+  ["TopMetal1", 672.77, 2356.06], ["TopMetal1", 854.53, 2356.06], ["TopMetal1", 1036.29, 2356.06]]
+sources.VSS = [["TopMetal1", 36.61, 2340.06], ["TopMetal1", 218.37, 2340.06], ["TopMetal1", 400.13, 2340.06],
+  ["TopMetal1", 581.89, 2340.06], ["TopMetal1", 763.65, 2340.06], ["TopMetal1", 945.41, 2340.06]]

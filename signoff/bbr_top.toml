@@ -33,9 +33,18 @@ sdc = ["constraints/bbr_top_bist.sdc"]
 name = "tap"
 sdc = ["constraints/bbr_top_tap.sdc"]
 
-# the partition, hardened on its own; its views join once it is routed
+# the partition, hardened on its own: the abstract that the top was laid out with, the routed partition's GDS, and
+# timing views written from the routed partition, one corner a session
 [[macro]]
 name = "bbr_band"
+lef = "build/flow/bbr_band/abstract/bbr_band.lef"
+gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds"
+lib = { slow = "build/flow/bbr_band/views/bbr_band_slow.lib", typical = "build/flow/bbr_band/views/bbr_band_typ.lib", fast = "build/flow/bbr_band/views/bbr_band_fast.lib" }
+
+# power on the workload's full-load stretch, fed at the top's supply pins on its northmost TopMetal2 straps
+[power]
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
 
 # Budgets beyond the specification's modes. In test mode the APB registers run on clk and the tester drives the
 # bus like the other test pins. Interfaces idle in a mode keep their active figures so that every port is

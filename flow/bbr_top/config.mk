@@ -57,3 +57,4 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
+include $(PROJECT_DIR)/flow/bbr_top/route.mk

@@ -1,0 +1,22 @@
+# the partition from the clock tree to GDS; kept apart from config.mk so that these settings rebuild only the
+# stages that read them
+
+# clock tree: the library's fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# routing: the layer adjustments are in layers.tcl; antennas are repaired at global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# the bank macros' layouts join the GDS
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds

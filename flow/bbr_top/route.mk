@@ -1,0 +1,24 @@
+# the top from the clock tree to GDS; kept apart from config.mk so that these settings rebuild only the stages that
+# read them
+
+# clock tree: the library's fanout limit of 8 binds the tree too; the partitions' clock pins are balanced by the
+# latency that their timing views give
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# routing: diodes at the partitions' edges first; the layer adjustments are in layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_top/antenna_guard.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# the correlator macros' and the routed partition's layouts join the GDS
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPECTRUM).gds $(PROJECT_DIR)/build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds
