@@ -10,6 +10,8 @@ BAND := $(FLOW)/bbr_band
 TOP := $(FLOW)/bbr_top
 BAND_RESULTS := $(BAND)/results/ihp-sg13g2/bbr_band/base
 TOP_RESULTS := $(TOP)/results/ihp-sg13g2/bbr_top/base
+BAND_ECO := $(BAND)/results/ihp-sg13g2/bbr_band/eco
+TOP_ECO := $(TOP)/results/ihp-sg13g2/bbr_top/eco
 
 RTL := $(sort $(wildcard rtl/*.sv))
 BAND_RTL ?= $(RTL)
@@ -26,6 +28,17 @@ define picture
 	klayout -zz -r flow/picture.py -rd boxes=$(2).boxes -rd png=$(2).png -rd width=400 >>$(2).log 2>&1
 endef
 
+# repair on the routed database (flow/eco.tcl) into the variant eco, whose 6_final is what sign-off reads; the
+# parasitics are extracted in a session of their own first
+define eco
+	mkdir -p $(FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco
+	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
 # a stage's hash file is rewritten only when the hash of its inputs changes, so stages
 # rebuild on content and never on dates.
 define hash
@@ -34,7 +47,7 @@ define hash
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top views-top handoff \
+.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff \
 	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
@@ -80,7 +93,7 @@ gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
 # clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
-BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/repair_lib.tcl
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl
 
 $(BAND)/cts.hash: $(BAND)/place.hash FORCE
 	$(call hash,$< $(BAND_CTS))
@@ -99,13 +112,22 @@ $(BAND)/route.done: $(BAND)/grt.done
 
 $(BAND)/final.done: $(BAND)/route.done
 	$(call orfs,bbr_band,$(BAND_RTL)) do-finish do-gds
-	$(call picture,$(BAND_RESULTS)/6_final.odb,$(BAND)/bbr_band_final)
 	touch $@
 
 cts-band: $(BAND)/cts.done
 grt-band: $(BAND)/grt.done
 route-band: $(BAND)/route.done
 final-band: $(BAND)/final.done
+
+$(BAND)/eco.hash: $(BAND)/cts.hash FORCE
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl)
+
+$(BAND)/eco.done: $(BAND)/eco.hash $(BAND)/final.done
+	$(call eco,bbr_band,$(BAND_RTL))
+	$(call picture,$(BAND_ECO)/6_final.odb,$(BAND)/bbr_band_final)
+	touch $@
+
+eco-band: $(BAND)/eco.done
 
 # partition views for the top's flow from the partition's clock-tree stage, so that the top starts while the partition
 # routes; each corner in a session of its own. The hand-off views come from the routed partition (views-band).
@@ -127,18 +149,18 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 STDCELL_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 define views
 	mkdir -p $(3)
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=typ TYP_LIB_FILES="$(STDCELL_TYP) $(4)" RUN_LOG_NAME_STEM=views_typ
 endef
 
 $(BAND)/views.hash: $(BAND)/cts.hash FORCE
 	$(call hash,$< flow/abstract.tcl)
 
-$(BAND)/views.done: $(BAND)/views.hash $(BAND)/final.done
+$(BAND)/views.done: $(BAND)/views.hash $(BAND)/eco.done
 	$(call views,bbr_band,$(BAND_RTL),$(BAND)/views,$(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib)
 	touch $@
 
@@ -172,7 +194,7 @@ $(TOP)/synth.done: $(TOP)/synth.hash
 	$(call orfs,bbr_top,$(TOP_RTL)) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(TOP)/floorplan.done: $(TOP)/floorplan.hash $(TOP)/synth.done $(BAND)/abstract.done
+$(TOP)/floorplan.done: $(TOP)/floorplan.hash $(TOP)/synth.done
 	$(call orfs,bbr_top,$(TOP_RTL)) clean_floorplan do-1_synth do-floorplan
 	touch $@
 
@@ -188,7 +210,7 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/bbr_top/antenna_guard.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
 	$(call hash,$< $(TOP_CTS))
@@ -205,9 +227,8 @@ $(TOP)/route.done: $(TOP)/grt.done
 	$(call orfs,bbr_top,$(TOP_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP)/final.done: $(TOP)/route.done $(BAND)/final.done
+$(TOP)/final.done: $(TOP)/route.done $(BAND)/eco.done
 	$(call orfs,bbr_top,$(TOP_RTL)) do-finish do-gds
-	$(call picture,$(TOP_RESULTS)/6_final.odb,$(TOP)/bbr_top_final)
 	touch $@
 
 cts-top: $(TOP)/cts.done
@@ -215,10 +236,20 @@ grt-top: $(TOP)/grt.done
 route-top: $(TOP)/route.done
 final-top: $(TOP)/final.done
 
+$(TOP)/eco.hash: $(TOP)/cts.hash FORCE
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl)
+
+$(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/final.done
+	$(call eco,bbr_top,$(TOP_RTL))
+	$(call picture,$(TOP_ECO)/6_final.odb,$(TOP)/bbr_top_final)
+	touch $@
+
+eco-top: $(TOP)/eco.done
+
 $(TOP)/views.hash: $(TOP)/cts.hash FORCE
 	$(call hash,$< flow/abstract.tcl)
 
-$(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
+$(TOP)/views.done: $(TOP)/views.hash $(TOP)/eco.done
 	$(call views,bbr_top,$(TOP_RTL),$(TOP)/views,$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 		$(CURDIR)/$(BAND)/views/bbr_band_typ.lib)
 	touch $@
@@ -237,8 +268,8 @@ define handoff
 endef
 
 handoff: $(BAND)/views.done $(TOP)/views.done
-	$(call handoff,bbr_band,$(BAND_RESULTS),$(BAND)/views)
-	$(call handoff,bbr_top,$(TOP_RESULTS),$(TOP)/views)
+	$(call handoff,bbr_band,$(BAND_ECO),$(BAND)/views)
+	$(call handoff,bbr_top,$(TOP_ECO),$(TOP)/views)
 	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done

@@ -12,3 +12,4 @@ set banks [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_
 set_case_analysis 1 [get_pins -of_objects $banks -filter "lib_pin_name == A_BIST_EN"]
 
 source constraints/bbr_band_ports.sdc
+source constraints/bbr_band_scan_idle.sdc

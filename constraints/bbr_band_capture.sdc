@@ -8,3 +8,4 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/bbr_band_ports.sdc
+source constraints/bbr_band_scan_idle.sdc

@@ -25,6 +25,10 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 # 40% shift budget; the flow times scan_out at the mission period, so it gives the path that whole period here
 set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
 
+# the partitions' scan segments meet only in shift at 25 MHz, launched by a lockup latch on the falling edge, so
+# the flow bounds the paths from their scan outputs by 40% of the shift period instead of half a mission period
+set_max_delay 16.0 -through [get_pins u_band*/scan_out*]
+
 # scan_en changes only between scan shifts at 25 MHz, so the flow bounds its spread to the scan enables by 40% of
 # the shift period instead of timing it against the mission clock
 set_max_delay -ignore_clock_latency 16.0 -from [get_ports scan_en]

@@ -1,7 +1,7 @@
 import pya
 
 # layout view of the placement, drawn from the boxes that picture.tcl lists
-colors = {"die": 0x404040, "keepout": 0xb0b0b0, "macro": 0x90b0e0, "cell": 0x60a060, "flop": 0xd08020, "pin": 0xd02020}
+colors = {"die": 0x404040, "keepout": 0xb0b0b0, "macro": 0x90b0e0, "cell": 0x60a060, "flop": 0xd08020, "clock": 0x8030c0, "pin": 0xd02020}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")

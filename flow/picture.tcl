@@ -12,8 +12,18 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  if {[$master isBlock]} {
+  set driven ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set driven [[$iterm getNet] getSigType]
+    }
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[$master isBlock]} {
     set kind macro
+  } elseif {$driven eq "CLOCK"} {
+    set kind clock
   } elseif {[$master isSequential]} {
     set kind flop
   } else {

@@ -11,28 +11,34 @@ fail() {
 }
 
 usage() {
-  echo "usage: $0 [--rtl] [PARTITION_NETLIST [TOP_NETLIST]]"
+  echo "usage: $0 [--rtl] [--out DIR] [PARTITION_NETLIST [TOP_NETLIST]]"
   echo "  netlists are Verilog, or an OpenROAD database (.odb) that is written out first"
   exit 1
 }
 
 # final netlist when the flow has written it, else the synthesized one
 default_netlist() {
-  local dir=build/flow/$1/results/ihp-sg13g2/$1/base
-  for name in 6_final.v 1_synth.v 1_2_yosys.v; do
+  local dir=build/flow/$1/results/ihp-sg13g2/$1
+  for name in eco/6_final.v base/1_synth.v base/1_2_yosys.v; do
     if [ -f "$dir/$name" ]; then
       echo "$dir/$name"
       return
     fi
   done
-  echo "$dir/1_synth.v"
+  echo "$dir/eco/6_final.v"
 }
 
 mode=netlist
+out=""
 arguments=()
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) mode=rtl ;;
+    --out)
+      [ $# -ge 2 ] || usage
+      out=$2
+      shift
+      ;;
     -*) usage ;;
     *) arguments+=("$1") ;;
   esac
@@ -56,7 +62,7 @@ for file in $cell_lib $macro_ports $macro_cores tests/bist/bist_tb.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-out=build/bist/$mode
+out=${out:-build/bist/$mode}
 rm -rf "$out"
 mkdir -p "$out"
 echo "output in $out"
@@ -118,8 +124,19 @@ else
     [ -f "$netlist" ] || fail "missing netlist $netlist"
     if [[ $netlist == *.odb ]]; then
       command -v openroad > /dev/null || fail "openroad not found"
-      echo "read_db $netlist" > "$out/write_$design.tcl"
-      echo "write_verilog $out/$design.v" >> "$out/write_$design.tcl"
+      # fill and decap left out, as in the flow's final netlist
+      cat > "$out/write_$design.tcl" << END
+read_db $netlist
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[regexp {^(CORE_SPACER|CORE_WELLTAP|ENDCAP)} [\$master getType]] || [regexp {_(fill|decap)_} [\$master getName]]} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$physical $out/$design.v
+END
       timeout 600 openroad -no_init -no_splash -threads 1 -exit "$out/write_$design.tcl" \
         > "$out/write_$design.log" 2>&1 || fail "$netlist not written out, see $out/write_$design.log"
       netlist=$out/$design.v
@@ -220,7 +237,7 @@ END
 # one build serves the three runs
 build_start=$SECONDS
 status=0
-timeout 3600 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+timeout 3600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --timescale 1ns/1ps +define+FUNCTIONAL --Mdir "$out/obj" -o bist_sim \
   tests/bist/bist_tb.sv "$out/bist_fault.sv" $sources \
   -v "$out/cells.v" $(for file in $macro_ports $macro_cores; do echo "-v $file"; done) \

@@ -7,6 +7,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional ones after floorplan and the segments are stitched in placement order, so the RTL leaves scan_in unread and scan_out tied low"
 
+# scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added by the flow where a chain changes clock branch and at the end of each segment, so that a shift survives the skew between branches and partitions"
+
+# reset: asserted asynchronously and released through the partition's own two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "rst_n is the chip's asynchronous reset; it clears the synchronizer, which releases the partition's registers on clk"
+
+# in test mode the bypass takes rst_n to every register, and the tester holds it still around each capture pulse
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls every register's reset directly; the tester changes rst_n only between capture pulses"
+
 # the top's correlator memory, needed only because the partition is tested where it stands in bbr_top
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -14,8 +35,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # implementation: flow results and the timing modes
 [files]
 synth = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/1_2_yosys.v"
-odb = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.odb"
-gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds"
+odb = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.odb"
+gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.gds"
 
 [[mode]]
 name = "func"

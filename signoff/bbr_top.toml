@@ -7,11 +7,77 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional ones after floorplan and the chains are stitched in placement order, so the RTL leaves scan_in unread and scan_out tied low"
 
+# scan and the bus protocol
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added by the flow where a chain changes clock branch, so that a shift survives the skew between branches"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB slave takes a transfer in its setup cycle (psel high, pready low), so the access phase needs no penable; the port stays because the bus has it"
+
+# resets: each domain's reset is asserted asynchronously and released through its own two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "core reset into the clk domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_regs.u_reset_sync.stage1", "u_apb_regs.u_reset_sync.stage2"]
+reason = "bus reset into the pclk domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap.u_reset_sync.stage1", "u_tap.u_reset_sync.stage2"]
+reason = "TAP reset into the tck domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_band*.rst_n"]
+reason = "each partition releases rst_n through a two-stage synchronizer of its own, which the partition's sign-off checks"
+
+# handshakes of the APB and TAP crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_handshake.request_level", "u_apb_regs.u_handshake.acknowledge_level", "u_tap.bist_request", "u_bist_sched.acknowledge", "u_bist_sched.done", "u_reset_sync.stage2"]
+reason = "request and acknowledge levels, the BIST start request and done flag, and the core reset state seen from the bus side, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_handshake.dst_request", "u_apb_regs.u_handshake.src_response"]
+reason = "request and response words are held from before their level toggles until it is acknowledged, and the receiving side takes them only on the synchronized level"
+
+[[crossing]]
+scheme = "static"
+from = ["u_band*.bist_fail", "u_band*.bist_fail_addr", "u_bist_sched.pass", "u_mbist.g_compare[*].g_port[*].port_fail", "u_mbist.g_compare[*].g_port[*].port_fail_addr"]
+to = ["u_tap.dr_shift"]
+reason = "BIST results settle before the done flag and then hold until rst_n; the TAP captures them after it has seen done through its synchronizer"
+
+# test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls every register's reset directly; the tester changes the resets only between capture pulses"
+
+[[crossing]]
+scheme = "static"
+from = ["paddr", "psel", "pwrite", "pwdata", "pix_in*_valid", "pix_in*_data", "pix_out*_ready"]
+modes = ["tap"]
+reason = "while the TAP runs the memory test the bus and the pixel streams are idle and the tester holds them still"
+
 # implementation: flow results and the timing modes
 [files]
 synth = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/1_2_yosys.v"
-odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.odb"
-gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.gds"
+odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.odb"
+gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,7 +104,7 @@ sdc = ["constraints/bbr_top_tap.sdc"]
 [[macro]]
 name = "bbr_band"
 lef = "build/flow/bbr_band/abstract/bbr_band.lef"
-gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds"
+gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.gds"
 lib = { slow = "build/flow/bbr_band/views/bbr_band_slow.lib", typical = "build/flow/bbr_band/views/bbr_band_typ.lib", fast = "build/flow/bbr_band/views/bbr_band_fast.lib" }
 
 # power on the workload's full-load stretch, fed at the top's supply pins on its northmost TopMetal2 straps

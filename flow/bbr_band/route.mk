@@ -11,7 +11,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# routing: the layer adjustments are in layers.tcl; antennas are repaired at global and detailed routing
+# routing: the layer adjustments are in layers.tcl; repair at global routing works to the slow corner's sign-off
+# capacitance; antennas are repaired at global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

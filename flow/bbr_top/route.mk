@@ -5,7 +5,8 @@
 # latency that their timing views give
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/clock_layers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -21,4 +22,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # the correlator macros' and the routed partition's layouts join the GDS
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPECTRUM).gds $(PROJECT_DIR)/build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SPECTRUM).gds $(PROJECT_DIR)/build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.gds

@@ -1,0 +1,80 @@
+# timing and electrical repair on the routed database, with the parasitics of eco_extract.tcl; the nets whose
+# pins change or move are routed again and every other wire stays
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# new and changed nets are estimated with the slow corner's sign-off capacitance
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc] "\n"] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -corner slow -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.12}]
+  }
+}
+close $rc
+set_dont_use $::env(DONT_USE_CELLS)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_capacitance -max_slew -violators
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set before [net_pins]
+
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+set after [net_pins]
+set touched 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && [incr rounds] <= 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc

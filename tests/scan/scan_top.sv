@@ -1,0 +1,56 @@
+module scan_dut (
+  input  logic        clk,
+  input  logic [19:0] scan_in,
+  output logic [19:0] scan_out
+);
+
+  // presetn is held high as well as rst_n, because in test mode the apb registers take presetn directly
+  bbr_top u_top (
+    .clk            (clk),
+    .rst_n          (1'b1),
+    .pclk           (1'b0),
+    .presetn        (1'b1),
+    .paddr          (12'd0),
+    .psel           (1'b0),
+    .penable        (1'b0),
+    .pwrite         (1'b0),
+    .pwdata         (32'd0),
+    .prdata         (),
+    .pready         (),
+    .pslverr        (),
+    .tck            (1'b0),
+    .tms            (1'b1),
+    .tdi            (1'b0),
+    .tdo            (),
+    .trst_n         (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .pix_in0_data   (16'd0),
+    .pix_in0_valid  (1'b0),
+    .pix_in0_ready  (),
+    .pix_in1_data   (16'd0),
+    .pix_in1_valid  (1'b0),
+    .pix_in1_ready  (),
+    .pix_in2_data   (16'd0),
+    .pix_in2_valid  (1'b0),
+    .pix_in2_ready  (),
+    .pix_in3_data   (16'd0),
+    .pix_in3_valid  (1'b0),
+    .pix_in3_ready  (),
+    .pix_out0_data  (),
+    .pix_out0_valid (),
+    .pix_out0_ready (1'b0),
+    .pix_out1_data  (),
+    .pix_out1_valid (),
+    .pix_out1_ready (1'b0),
+    .pix_out2_data  (),
+    .pix_out2_valid (),
+    .pix_out2_ready (1'b0),
+    .pix_out3_data  (),
+    .pix_out3_valid (),
+    .pix_out3_ready (1'b0)
+  );
+
+endmodule
