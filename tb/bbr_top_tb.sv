@@ -11,6 +11,7 @@ module bbr_top_tb;
   localparam int MAX_LINES = 1024;
   localparam int APB_TIMEOUT = 400;
   localparam int MAX_REPORTS = 40;
+  localparam int HELD_CYCLES = 40;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_APB = 2;
@@ -193,10 +194,18 @@ module bbr_top_tb;
   bit     sink_random [4];
   bit     check_alignment = 1'b0;
   bit     check_hold = 1'b0;
+  int     source_gap_column = -1;
   longint cycle = 0;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // the streams are held from a BIST start until rst_n
+  logic [3:0] tap_instruction = IR_IDCODE;
+  bit         bist_requested = 1'b0;
+
+  always @(negedge rst_n)
+    bist_requested = 1'b0;
 
   // a reset pulse that ends between two clock edges restarts the streams all the same
   bit restart = 1'b0;
@@ -217,6 +226,7 @@ module bbr_top_tb;
   logic [31:0] source_column [4];
   logic [31:0] source_line [4];
   int          input_blocked [4];
+  bit          gap_taken [4];
   int          source_mode [4];
   int          sink_mode [4];
   int          mode_timer [4];
@@ -260,6 +270,7 @@ module bbr_top_tb;
       if (!rst_n || restart) begin
         column = '0;
         line = '0;
+        gap_taken[b] <= 1'b0;
         pix_in_valid[b] <= source_enable;
         pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
       end else begin
@@ -273,7 +284,9 @@ module bbr_top_tb;
           end
         end
         if (!pix_in_valid[b] || pix_in_ready[b]) begin
-          pix_in_valid[b] <= source_enable && flow_bit(source_mode[b]);
+          gap_taken[b] <= int'(column) == source_gap_column;
+          pix_in_valid[b] <= source_enable && flow_bit(source_mode[b]) &&
+                             !(int'(column) == source_gap_column && !gap_taken[b]);
           pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
         end
       end
@@ -323,6 +336,23 @@ module bbr_top_tb;
         end
       end
       pix_out_ready[b] <= flow_bit(sink_mode[b]);
+    end
+
+    // A held input leaves whole source lines written, two queued words and three gathered pixels in the partition,
+    // and one beat in the input slice, so the count of accepted pixels stands at 12 past a line boundary.
+    int held;
+
+    always @(posedge clk) begin
+      if (!rst_n || restart || bist_requested) begin
+        held <= 0;
+      end else if (pix_in_valid[b] && !pix_in_ready[b]) begin
+        held <= held + 1;
+        if (held == HELD_CYCLES && source_column[b] != 32'd12)
+          report($sformatf("band %0d input held after %0d pixels of line %0d, expected 12", b, source_column[b],
+                           source_line[b]));
+      end else begin
+        held <= 0;
+      end
     end
 
   end
@@ -399,6 +429,7 @@ module bbr_top_tb;
       end
       if ((which & RESET_TAP) != 0) begin
         trst_n = 1'b0;
+        tap_instruction = IR_IDCODE;
         jtag_abort = 1'b1;
         #(2.0 * tck_period);
         tms = 1'b1;
@@ -597,6 +628,7 @@ module bbr_top_tb;
 
   task automatic jtag_reset();
     bit unused;
+    tap_instruction = IR_IDCODE;
     repeat (6) jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b0, 1'b0, unused);
   endtask
@@ -605,6 +637,7 @@ module bbr_top_tb;
   task automatic jtag_ir(input logic [3:0] code, output logic [3:0] captured);
     bit unused;
     bit out;
+    tap_instruction = code;
     jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b0, 1'b0, unused);
@@ -621,6 +654,8 @@ module bbr_top_tb;
     bit unused;
     bit out;
     data_out = '0;
+    if (tap_instruction == IR_BIST_CTRL && data_in[0])
+      bist_requested = 1'b1;
     jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b0, 1'b0, unused);
     jtag_clock(1'b0, 1'b0, unused);
@@ -653,6 +688,7 @@ module bbr_top_tb;
     jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b1, 1'b0, unused);
     jtag_clock(1'b0, 1'b0, unused);
+    tap_instruction = IR_IDCODE;
     if (captured !== 4'b0001)
       report($sformatf("instruction register captured %04b through pause-ir, expected 0001", captured));
 
@@ -702,6 +738,16 @@ module bbr_top_tb;
     jtag_dr(1, 256'd1, unused);
     update_time = $realtime - tck_period;
   endtask
+
+  // a passing run: done and pass, and every macro port without a fail and with address 0
+  function automatic void check_bist_pass(logic [255:0] status, string when);
+    if (status[1:0] !== 2'b11)
+      report($sformatf("BIST status%s: done %0d pass %0d", when, status[0], status[1]));
+    for (int p = 0; p < 24; p++)
+      if (status[2 + 10 * p] !== 1'b0 || status[3 + 10 * p +: 9] !== 9'd0)
+        report($sformatf("BIST macro port %0d%s: fail %0d, address %0d", p, when, status[2 + 10 * p],
+                         status[3 + 10 * p +: 9]));
+  endfunction
 
   task automatic wait_bist_done(output logic [255:0] status);
     real started;
@@ -1020,10 +1066,13 @@ module bbr_top_tb;
       report("no slot measured a converged band after a segment load");
   endtask
 
-  // band 1 steps down three lines under backpressure, band 2 steps up three lines at full rate
+  // Band 1 steps down three lines under backpressure, band 2 steps up three lines at full rate. The detector skips
+  // one cycle in front of column 10 of every line, so that a held input loses one of the beats still in flight and
+  // takes its last pixel on a second request.
   task automatic run_vstep();
     set_flow(1'b0, 1'b0);
     sink_random[1] = 1'b1;
+    source_gap_column = 10;
     load_case("vstep");
     source_enable = 1'b1;
     power_on();
@@ -1096,6 +1145,13 @@ module bbr_top_tb;
       end
       write_ok(entry.address, entry.reset_value);
     end
+
+    // a window column above 992 is stored as 992
+    write_ok(REG_CORR_WIN_X, 32'd993);
+    read_expect(REG_CORR_WIN_X, 32'd992, "CORR_WIN_X after a write of 993");
+    write_ok(REG_CORR_WIN_X, 32'hFFFF_FFFF);
+    read_expect(REG_CORR_WIN_X, 32'd992, "CORR_WIN_X after a write of all ones");
+    write_ok(REG_CORR_WIN_X, 32'd496);
 
     // read-only registers refuse writes and keep their value
     for (int i = 0; i < REGISTER_COUNT; i++) begin
@@ -1200,11 +1256,7 @@ module bbr_top_tb;
     check_hold = 1'b1;
     wait_bist_done(status);
     $display("BIST done after %0.1f us", ($realtime - update_time) / 1000.0);
-    if (status[1:0] !== 2'b11)
-      report($sformatf("BIST status: done %0d pass %0d", status[0], status[1]));
-    for (int p = 0; p < 24; p++)
-      if (status[2 + 10 * p] !== 1'b0)
-        report($sformatf("BIST fail on macro port %0d at address %0d", p, status[3 + 10 * p +: 9]));
+    check_bist_pass(status, "");
     read_ok(REG_STATUS, word);
     if (word[0] !== 1'b1)
       report("STATUS.BIST_HOLD low after the BIST");
@@ -1252,12 +1304,7 @@ module bbr_top_tb;
     #(64.0 * clk_period);
     check_hold = 1'b1;
     wait_bist_done(status);
-    if (status[1:0] !== 2'b11)
-      report($sformatf("BIST status after a stopped BIST: done %0d pass %0d", status[0], status[1]));
-    for (int p = 0; p < 24; p++)
-      if (status[2 + 10 * p] !== 1'b0)
-        report($sformatf("BIST fail on macro port %0d at address %0d after a stopped BIST", p,
-                         status[3 + 10 * p +: 9]));
+    check_bist_pass(status, " after a stopped BIST");
   endtask
 
   // an access presented while presetn is low is not accepted
@@ -1535,8 +1582,7 @@ module bbr_top_tb;
     // and a BIST after them runs to the end and passes
     start_bist(update_time);
     wait_bist_done(status);
-    if (status[1:0] !== 2'b11)
-      report($sformatf("BIST in test mode after the resets: done %0d pass %0d", status[0], status[1]));
+    check_bist_pass(status, " in test mode after the resets");
   endtask
 
   // Test mode only. With the synchronizers bypassed, a pulse between two rising edges resets every register without
