@@ -169,7 +169,17 @@ def skew():
     )
 
 
-CASE_BUILDERS = [plain, workload, converge, vstep, reject, skew]
+def skew_borders():
+    # The skew case with two other bands. Band 2 changes source line on pixel 2 of every line, one pixel after its
+    # first column word step, and band 3 comes down from the top border with a line change on pixel 1.
+    base = skew()
+    pixel2 = Warp(u0=4.5, v0=5.0 - 0.00075, du=1.0, dv=0.0005, du0=0.0, dv0=1.0)
+    top_border = Warp(u0=0.4, v0=-3.00025, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
+    samples = [base.samples[0], base.samples[1], pixel2.samples([0, 104]), top_border.samples([0, 104])]
+    return Case("skew_borders", base.lines, base.images, samples, base.ctrl)
+
+
+CASE_BUILDERS = [plain, workload, converge, vstep, reject, skew, skew_borders]
 
 
 def hex_file(words):
@@ -271,17 +281,23 @@ def expect_reject(run):
     require(all(record.target == 0 and record.last == 0 for record in slots), "reject: a target moved")
 
 
-def row_changes(samples, lines):
+# pixels of each line at which the first column word and the integer source line change
+def window_moves(samples, lines):
     band = Band(None)
     pending = system.segments(samples)
-    changes = []
+    moves = []
     for y in range(lines):
         if pending and band.shadow_free():
             band.load(pending.pop(0))
         band.line_start(y)
-        _, v = band.coordinates()
-        changes.append((np.nonzero(np.diff(v >> 32))[0] + 1).tolist())
-    return changes
+        u, v = band.coordinates()
+        words = np.clip((u >> 32) - 1, 0, 1023) >> 2
+        moves.append(((np.nonzero(np.diff(words))[0] + 1).tolist(), (np.nonzero(np.diff(v >> 32))[0] + 1).tolist()))
+    return moves
+
+
+def row_changes(samples, lines):
+    return [rows for _, rows in window_moves(samples, lines)]
 
 
 def expect_skew(run):
@@ -297,6 +313,16 @@ def expect_skew(run):
     require(all(changes == [1] for changes in border), "skew: band 2 does not change line at pixel 1 of every line")
 
 
+def expect_skew_borders(run):
+    require(not run.checked_slots(), "skew_borders: the correlator ran")
+    moves = window_moves(run.case.samples[2], run.case.lines)
+    require(all(words[0] == 1 and rows == [2] for words, rows in moves),
+            "skew_borders: band 2 does not step a column word on pixel 1 and change line on pixel 2 of every line")
+    border = row_changes(run.case.samples[3], run.case.lines)
+    require(all(changes == [1] for changes in border),
+            "skew_borders: band 3 does not change line at pixel 1 of every line")
+
+
 EXPECTATIONS = {
     "plain": expect_plain,
     "workload": expect_workload,
@@ -304,6 +330,7 @@ EXPECTATIONS = {
     "vstep": expect_vstep,
     "reject": expect_reject,
     "skew": expect_skew,
+    "skew_borders": expect_skew_borders,
 }
 
 

@@ -1107,6 +1107,15 @@ module bbr_top_tb;
     check_line_periods(1, flat - 1);
   endtask
 
+  // Band 2 changes source line on pixel 2 of every line, one pixel after its first column word step, and band 3 on
+  // pixel 1 at the top border. With the compressor always ready every band stays aligned over the whole case.
+  task automatic run_skew_borders();
+    set_flow(1'b0, 1'b0);
+    check_alignment = 1'b1;
+    stream_case("skew_borders");
+    check_line_periods(1, lines_expected - 1);
+  endtask
+
   task automatic run_reject();
     set_flow(1'b0, 1'b0);
     check_alignment = 1'b1;
@@ -1767,6 +1776,7 @@ module bbr_top_tb;
       "vstep":        run_vstep();
       "reject":       run_reject();
       "skew":         run_skew();
+      "skew_borders": run_skew_borders();
       "apb":          run_apb();
       "bist":         run_bist();
       "reset":        run_reset();
