@@ -47,14 +47,16 @@ define hash
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff \
+.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff signoff \
 	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
 
 # partition
 
-BAND_SYNTH := $(BAND_RTL) $(wildcard constraints/bbr_band*.sdc) flow/bbr_band/config.mk
+# the flow reads only its own constraints and the pieces that they source; the modes' files are sign-off's
+BAND_FLOW_SDC := constraints/bbr_band.sdc constraints/bbr_band_clocks.sdc constraints/bbr_band_ports.sdc
+BAND_SYNTH := $(BAND_RTL) $(BAND_FLOW_SDC) flow/bbr_band/config.mk
 BAND_FLOORPLAN := flow/scan_replace.tcl flow/tracks.tcl flow/layers.tcl flow/bbr_band/macros.tcl flow/bbr_band/keepouts.tcl flow/bbr_band/pdn.tcl
 BAND_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_band/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
 
@@ -168,7 +170,8 @@ views-band: $(BAND)/views.done
 
 # top
 
-TOP_SYNTH := $(TOP_RTL) $(wildcard constraints/bbr_top*.sdc) flow/bbr_top/config.mk
+TOP_FLOW_SDC := $(addprefix constraints/bbr_top,.sdc _clocks.sdc _boundary.sdc _pixels.sdc _apb.sdc _jtag.sdc _scan.sdc _resets.sdc)
+TOP_SYNTH := $(TOP_RTL) $(TOP_FLOW_SDC) flow/bbr_top/config.mk
 TOP_FLOORPLAN := flow/scan_replace.tcl flow/tracks.tcl flow/layers.tcl flow/bbr_top/macros.tcl flow/bbr_top/keepouts.tcl flow/bbr_top/pdn.tcl flow/bbr_top/supply_taps.tcl
 TOP_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_top/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
 
@@ -210,7 +213,7 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
 	$(call hash,$< $(TOP_CTS))
@@ -276,6 +279,14 @@ synth-top: $(TOP)/synth.done
 floorplan-top: $(TOP)/floorplan.done
 gp-top: $(TOP)/gp.done
 place-top: $(TOP)/place.done
+
+# sign-off: every level to GDS, the command at each level, then the project's own checks; each level's verdict last
+signoff: handoff
+	mkdir -p build/signoff
+	-$(SIGNOFF) run signoff/bbr_band.toml --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
+	-$(SIGNOFF) run signoff/bbr_top.toml --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+	-scripts/own_checks.sh build/signoff/own
+	@echo; grep -h "^SIGNOFF" build/signoff/bbr_band.log build/signoff/bbr_top.log; cat build/signoff/own/summary.txt
 
 # checks
 

@@ -14,3 +14,9 @@ source constraints/bbr_top_jtag.sdc
 source constraints/bbr_top_scan.sdc
 source constraints/bbr_top_scan_idle.sdc
 source constraints/bbr_top_resets.sdc
+
+# the tester changes the bus between capture pulses at the shift rate, so in capture the bus paths are bounded by
+# 40% of the shift period instead of the mission period
+set_max_delay -ignore_clock_latency 16.0 -from [get_ports {paddr* psel penable pwrite pwdata*}]
+# bus outputs are strobed by the tester at the shift rate, as above
+set_max_delay -ignore_clock_latency 16.0 -to [get_ports {prdata* pready pslverr}]

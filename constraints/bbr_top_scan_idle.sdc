@@ -1,2 +1,7 @@
 # scan_out carries the chains only while shifting; in this mode the last flop of each chain is not observed there
 set_false_path -to [get_ports scan_out*]
+
+# the partitions' segments meet only in shift: with scan_en held low the next segment's first flop takes its
+# functional input, so a partition's scan output starts no path in this mode (the equivalence of the final netlist
+# with the RTL, proved with scan_en at 0, shows that no scan input reaches a register then)
+set_false_path -through [get_pins u_band*/scan_out*]

@@ -50,11 +50,26 @@ repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
+# nets that the router left with a violation are routed again as well
+set marked {}
+set drc_report [string map {/results/ /reports/} $::env(ECO_INPUT)]/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    dict set marked [string map {\\ {}} $name] 1
+  }
+  close $report
+}
+puts "eco: [dict size $marked] nets named in the router's violations"
+
 set after [net_pins]
 set touched 0
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $marked $name] && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {

@@ -1,6 +1,3 @@
-source [file join [file dirname [info script]] clock_layers.tcl]
-source [file join [file dirname [info script]] .. grt_setup.tcl]
-
 # the partition's abstract carries no antenna figures, so a net that crosses its edge may break the antenna rule in the
 # GDS while the router's check passes: a diode goes beside each partition input and beside each gate that a partition
 # output drives

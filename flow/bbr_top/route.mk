@@ -13,8 +13,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# routing: diodes at the partitions' edges first; the layer adjustments are in layers.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_top/antenna_guard.tcl
+# routing: diodes at the partitions' edges first; the layer adjustments are in layers.tcl, with Metal3's eased for
+# the strip's centre
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_top/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
