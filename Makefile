@@ -28,8 +28,9 @@ define picture
 	klayout -zz -r flow/picture.py -rd boxes=$(2).boxes -rd png=$(2).png -rd width=400 >>$(2).log 2>&1
 endef
 
-# repair on the routed database (flow/eco.tcl) into the variant eco, whose 6_final is what sign-off reads; the
-# parasitics are extracted in a session of their own first
+# repair on the routed database (flow/eco.tcl) into the variant eco; the parasitics are extracted in a session of
+# their own first. Sign-off and the hand-off read the routed database itself: in the first pass the repair's
+# reroute left router markers (runs/bbr_band_route.rst), so the stage stands apart from the chain.
 define eco
 	mkdir -p $(FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco
 	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
@@ -114,6 +115,7 @@ $(BAND)/route.done: $(BAND)/grt.done
 
 $(BAND)/final.done: $(BAND)/route.done
 	$(call orfs,bbr_band,$(BAND_RTL)) do-finish do-gds
+	$(call picture,$(BAND_RESULTS)/6_final.odb,$(BAND)/bbr_band_final)
 	touch $@
 
 cts-band: $(BAND)/cts.done
@@ -126,7 +128,6 @@ $(BAND)/eco.hash: $(BAND)/cts.hash FORCE
 
 $(BAND)/eco.done: $(BAND)/eco.hash $(BAND)/final.done
 	$(call eco,bbr_band,$(BAND_RTL))
-	$(call picture,$(BAND_ECO)/6_final.odb,$(BAND)/bbr_band_final)
 	touch $@
 
 eco-band: $(BAND)/eco.done
@@ -151,18 +152,18 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 STDCELL_TYP := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 define views
 	mkdir -p $(3)
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=fast RUN_LOG_NAME_STEM=views_fast
-	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
+	$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl STAGE=6_final \
 		OUT=$(CURDIR)/$(3) CORNERS=typ TYP_LIB_FILES="$(STDCELL_TYP) $(4)" RUN_LOG_NAME_STEM=views_typ
 endef
 
 $(BAND)/views.hash: $(BAND)/cts.hash FORCE
 	$(call hash,$< flow/abstract.tcl)
 
-$(BAND)/views.done: $(BAND)/views.hash $(BAND)/eco.done
+$(BAND)/views.done: $(BAND)/views.hash $(BAND)/final.done
 	$(call views,bbr_band,$(BAND_RTL),$(BAND)/views,$(SRAM_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib)
 	touch $@
 
@@ -230,8 +231,9 @@ $(TOP)/route.done: $(TOP)/grt.done
 	$(call orfs,bbr_top,$(TOP_RTL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP)/final.done: $(TOP)/route.done $(BAND)/eco.done
+$(TOP)/final.done: $(TOP)/route.done $(BAND)/final.done
 	$(call orfs,bbr_top,$(TOP_RTL)) do-finish do-gds
+	$(call picture,$(TOP_RESULTS)/6_final.odb,$(TOP)/bbr_top_final)
 	touch $@
 
 cts-top: $(TOP)/cts.done
@@ -244,7 +246,6 @@ $(TOP)/eco.hash: $(TOP)/cts.hash FORCE
 
 $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/final.done
 	$(call eco,bbr_top,$(TOP_RTL))
-	$(call picture,$(TOP_ECO)/6_final.odb,$(TOP)/bbr_top_final)
 	touch $@
 
 eco-top: $(TOP)/eco.done
@@ -252,7 +253,7 @@ eco-top: $(TOP)/eco.done
 $(TOP)/views.hash: $(TOP)/cts.hash FORCE
 	$(call hash,$< flow/abstract.tcl)
 
-$(TOP)/views.done: $(TOP)/views.hash $(TOP)/eco.done
+$(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
 	$(call views,bbr_top,$(TOP_RTL),$(TOP)/views,$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 		$(CURDIR)/$(BAND)/views/bbr_band_typ.lib)
 	touch $@
@@ -271,8 +272,8 @@ define handoff
 endef
 
 handoff: $(BAND)/views.done $(TOP)/views.done
-	$(call handoff,bbr_band,$(BAND_ECO),$(BAND)/views)
-	$(call handoff,bbr_top,$(TOP_ECO),$(TOP)/views)
+	$(call handoff,bbr_band,$(BAND_RESULTS),$(BAND)/views)
+	$(call handoff,bbr_top,$(TOP_RESULTS),$(TOP)/views)
 	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done

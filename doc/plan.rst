@@ -835,19 +835,29 @@ width 80 + 4w + 75 and the die height 40 + A_p / w + s must be in the ratio
 The planned figures correspond to 17,000 cells at an average of 22.2 um2
 (A_cells = 377,800 um2) and a strip of 490 um.
 
-=====================================  ====================  ==========================
-Size                                   Planned               Derived from placement
-=====================================  ====================  ==========================
-standard-cell area A_cells             377,800 um2           789,072 um2
-partition core area A_p                1,811,460 um2         2,573,000 um2
-partition core (w x h)                 --                    1,090.56 x 2,362.50 um
-partition outline                      908 x 1,995 um        1,100.16 x 2,370.06 um
-die width, 40 + 4w + 3 x 25 + 40       3,787 um              4,555.64 um
-die height, width / 1.5                2,525 um              3,037.09 um
-die area                               9.56 mm2              13.84 mm2
-north strip                            490 um                627.03 um
-partition utilization                  54%                   53.7% after placement
-=====================================  ====================  ==========================
+=====================================  ==============  =========================  ===========================
+Size                                   Planned         Derived from placement     Derived from the routed
+                                                                                  partition
+=====================================  ==============  =========================  ===========================
+standard-cell area A_cells             377,800 um2     789,072 um2                867,252 um2
+partition core area A_p                1,811,460 um2   2,573,000 um2              2,717,893 um2
+partition core (w x h)                 --              1,090.56 x 2,362.50 um     1,111.20 x 2,449.44 um
+partition outline                      908 x 1,995 um  1,100.16 x 2,370.06 um     1,120.80 x 2,457.00 um
+die width, 40 + 4w + 3 x 25 + 40       3,787 um        4,555.64 um                4,638.20 um
+die height, width / 1.5                2,525 um        3,037.09 um                3,092.13 um
+die area                               9.56 mm2        13.84 mm2                  14,341,933 um2
+north strip                            490 um          627.03 um                  595.13 um
+partition utilization                  54%             53.7% after placement      56.96% on the current outline
+=====================================  ==============  =========================  ===========================
+
+The third column takes the standard-cell area of the routed partition (61,842 cells, fill and antenna diodes left
+out, run ``make final-band`` of this pass), which includes the clock tree and the repairs after placement. The
+partition width is the positive root of the quadratic above with the strip height of the second column, on the 0.48
+um site grid, and the height is A_p / w rounded up to whole rows of 3.78 um. This outline is the one to add to the
+limits as a goal on die_area_um2 once the RTL is frozen. It is not frozen yet: a band that steps a column word on
+pixel 1 and changes source line on pixel 2 spends an extra cycle on every line, against the rule that every band's
+pixel k leaves in the same cycle. Mending it needs a second lead read in the warp's line plan, estimated at 300 to
+400 cells a partition, which the outline does not include.
 
 The partition maps to about 59,000 placed cells (4,379 registers) where the
 plan estimated 17,000, so the first placement on the planned outline reached

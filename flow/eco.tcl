@@ -80,11 +80,11 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-set rounds 0
-while {[check_antennas] && [incr rounds] <= 3} {
+# the router is bounded, so that markers it cannot clear are reported by sign-off instead of holding the stage
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 15 -verbose 1
+if {[check_antennas]} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 15 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -7,8 +7,8 @@ cd "$root"
 
 out=${1:-build/signoff/own}
 mkdir -p "$out"
-band=build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco
-top=build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco
+band=build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base
+top=build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base
 summary=$out/summary.txt
 : > "$summary"
 failed=0

@@ -76,8 +76,8 @@ reason = "while the TAP runs the memory test the bus and the pixel streams are i
 # implementation: flow results and the timing modes
 [files]
 synth = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/1_2_yosys.v"
-odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.odb"
-gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.gds"
+odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.odb"
+gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -104,7 +104,7 @@ sdc = ["constraints/bbr_top_tap.sdc"]
 [[macro]]
 name = "bbr_band"
 lef = "build/flow/bbr_band/abstract/bbr_band.lef"
-gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.gds"
+gds = "build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.gds"
 lib = { slow = "build/flow/bbr_band/views/bbr_band_slow.lib", typical = "build/flow/bbr_band/views/bbr_band_typ.lib", fast = "build/flow/bbr_band/views/bbr_band_fast.lib" }
 
 # power on the workload's full-load stretch, fed at the top's supply pins on its northmost TopMetal2 straps

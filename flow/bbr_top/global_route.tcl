@@ -5,4 +5,22 @@ source [file join [file dirname [info script]] .. grt_setup.tcl]
 # Metal3 keeps more of its capacity for routing here than in the partition
 set_global_routing_layer_adjustment Metal3 0.3
 
+# the channels between the partitions carry the south edge's bus, test and scan nets up to the strip and hold no
+# cells, so their lower layers need no room for pin access
+set block [ord::get_db_block]
+set bands {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bbr_band"} {
+    lappend bands [$inst getBBox]
+  }
+}
+set bands [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $bands]
+foreach west [lrange $bands 0 end-1] east [lrange $bands 1 end] {
+  set channel [list [ord::dbu_to_microns [$west xMax]] 0 [ord::dbu_to_microns [$east xMin]] \
+    [ord::dbu_to_microns [$west yMax]]]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.1
+  }
+}
+
 source [file join [file dirname [info script]] antenna_guard.tcl]

@@ -1,0 +1,91 @@
+=====================================
+bbr_band clock tree, routing and GDS
+=====================================
+
+The partition was carried from placement to GDS with ``make eco-band``: the clock tree with the library's fanout
+limit of 8 (``CTS_CLUSTER_SIZE`` 8, 100 um between buffers), setup and hold repair after the tree with the
+constraints read again and the clocks propagated, global routing with antenna repair, detailed routing, fill cells
+without decap, and GDS. Sign-off was run on each result with ``signoff run signoff/bbr_band.toml``.
+
+First route
+===========
+
+The first routed partition (flow of commit bad5676, RTL of df8a0ec) was clean in the router and passed design,
+bench, coverage, equivalence, gate simulation, placement, grid, macros, routing, antenna, LVS, power and IR drop.
+The flow's own estimate at global routing had setup met and hold repaired::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1567636        438315           27.96%             0 /  0 /  0
+        final |      55 |     220 |       36 |      0 |    34 |    +0.0% |    0.000 |        0.0 |        0.0 |      0 |
+
+Sign-off's extraction found the partition 0.82 ns short at the slow corner::
+
+    FAIL  slack        54 of 78 items passed
+      fail setup/func/slow_1p08V_125C: -0.82298 ns (at least 0), u_window/current[37]$_DFF_PN0_/Q to
+           u_window/out_pixels[182]$_DFF_PN0_/D; 188 of 9320 endpoints miss, by 37.26 ns in all
+      fail output_setup/func/slow_1p08V_125C: -1.7389 ns (at least 0), scan_lockup_9/Q to scan_out[8]
+      fail hold/func/fast_1p32V_m40C: -0.10179 ns (at least 0), u_in_pack/word_data[23]$_DFFE_PN0P_/Q to
+           g_bank[0].u_sram/u_macro/A_DIN[23]; 9 of 9319 endpoints miss
+    FAIL  electrical   25 of 37 items passed
+      fail capacitance/func/slow_1p08V_125C: 17 pins over; worst g_bank[0].u_sram/u_macro/A_DOUT[12] 121.5 fF (at most 64)
+    FAIL  drc          3 of 6 items passed
+      fail rule/TV1.b: 432 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (950.21, 1742.92) in bbr_band and 429 more
+    FAIL  structure    5 of 6 items passed
+      fail latch: 30 latches not listed under [[allow]] what = "latch"
+    FAIL  crossings    3 of 6 items passed
+
+The worst path is the window's select logic, whose high fanout ``repair_design`` had split into chains of
+``sg13g2_buf_1`` driving up to 130 fF. Timed with the flow's own extraction at nominal the same path has -0.30 ns;
+sign-off extracts the slow corner with 12% more capacitance, which makes the weak, wire-loaded stages 0.5 ns
+slower. So the estimate at global routing was about 0.8 ns optimistic on these paths. The bank outputs' 64 fF
+limit was missed for the same reason. The scan outputs were timed in the mission modes, where the tester does not
+observe them. The latches and crossings were simply not yet listed.
+
+The TopVia1 markers lie where the rail via stacks of the core grid (Metal1 to TopMetal1, eight columns) meet the
+TopVia1 arrays of the bank grid (Metal5 to TopMetal1) on the VSS strap at x = 945 to 959 um, next to banks 1 and 3;
+the overlapping arrays break the cut width and spacing rules. This needs a change in the partition's grid
+(``flow/bbr_band/pdn.tcl``) and a new floorplan, which was not run in this pass.
+
+Fixes
+=====
+
+- Global routing repairs to the slow corner's sign-off capacitance (``flow/grt_setup.tcl`` scales the layers'
+  capacitance by 1.12 for that corner) with a setup margin of 0.3 ns, a hold margin of 0.1 ns and a capacitance
+  margin of 20%.
+- A repair stage on the routed database (``flow/eco_extract.tcl``, ``flow/eco.tcl``) extracts as sign-off does in a
+  session of its own (extraction rewrites the router's patches, which stopped the first trial's router with
+  DRT-1010 on non-orthogonal wires), repairs capacitance, setup and hold, reroutes the nets whose pins changed or
+  moved and the nets that the router left with a violation, and repairs antennas. On the first route this stage
+  resized 131 cells and brought the estimated setup from -0.82 to -0.02 ns and hold from -0.11 to +0.06 ns.
+- ``scan_out`` is false outside shift (``constraints/bbr_band_scan_idle.sdc``); latches and crossings are listed in
+  ``signoff/bbr_band.toml``.
+
+Second route
+============
+
+With the first two fixes in place (flow of commit 757912a) global routing again ended without overflow, and the
+repair at global routing left the slow corner at -0.118 ns on its estimate, on a bank's read capture::
+
+    Total          1567636        437791           27.93%             0 /  0 /  0
+        final |       8 |    1288 |      279 |      0 |   302 |    +0.7% |   -0.154 |        0.0 |       -0.5 |     49 | g_bank\[3\].u_port/capture\[34\]$_DFF_PN0_/D
+    [INFO FLW-0009] Clock clk slack -0.118
+
+Detailed routing needed 23 iterations and 54 minutes on 8 threads (3 iterations in the first route), then two
+rounds of antenna repair, and ended clean. The repair trims and buffers added 0.7% of cell area; the routed
+partition holds 61,842 cells of 867,252 um2 (56.96% of the core with the banks, ``scripts/utilization.tcl``).
+
+Extracted as sign-off extracts, the routed partition still misses by 0.22 ns of setup and 0.20 ns of hold at the
+fast corner, the latter on the banks' data inputs::
+
+    worst slack max -0.22
+    tns max -1.48
+    g_bank[0].u_sram/u_macro/A_DIN[23] (RM_IHPSG13_1P_512x64_c2_bm_bist)    1.48    1.28   -0.20 (VIOLATED)
+
+Repair on the routed database
+=============================
+
+The repair stage inserted 23 buffers and 14 hold buffers and resized 9 cells, and rerouted 298 nets. The router
+then did not converge: after the 15 iterations that bound the stage it left 332 markers (230 shorts and 94 spacing
+markers, most on TopMetal1 and Metal4 against the supply straps next to the banks), against none before. The
+repaired database is therefore not what sign-off reads in this pass; ``make eco-band`` keeps the stage for the next
+one, and sign-off and the hand-off views take the routed partition itself. The cause of the markers was not found.

@@ -1,0 +1,51 @@
+===================================
+bbr_top clock tree, routing and GDS
+===================================
+
+The top takes the partition as its abstract and a Liberty view per corner written from the partition's clock-tree
+stage, one corner a session, so that the top can start while the partition routes. Sign-off reads timing views
+written from the routed partition.
+
+Clock tree
+==========
+
+The first tree (100 um between buffers, clock wires estimated with the platform's default resistance) reached the
+top's registers at 4.7 ns on average and its correlator macros at up to 5.12 ns at the slow corner, with the
+partitions' clock pins at 2.04 to 2.11 ns. Most of the latency is a chain of 24 delay buffers at the root that the
+tree builder inserted to balance the register tree against the partitions, whose views give 1.83 to 2.22 ns of
+internal insertion. The second tree builds for Metal5 wires (``set_wire_rc -clock -layer Metal5``), keeps global
+routing of the clock on Metal4 and above, and spaces buffers 200 um apart; estimated on the clock-tree database the
+top's registers then lie between 4.05 and 4.57 ns at the slow corner, with the partition pins at 1.60 to 1.69 ns.
+After the tree and its repair (this pass)::
+
+    Clock clk
+       4.54 source latency u_in_slice0/out_data[10]$_DFFE_PP_/CLK ^
+      -1.53 target latency u_band0/clk ^
+    worst slack max -0.48
+    worst slack min 0.04
+
+The flat picture, with the partitions' own trees, is in the clock tree record.
+
+Global routing
+==============
+
+The first global route overflowed and its incremental rerouting after repair had not ended after 33 minutes, when
+it was stopped. The congestion reports placed the overflow first at the strip's centre (horizontal, where the line
+sequencer broadcasts and the correlator gathers) and then in the 25 um channel between ``u_band1`` and ``u_band2``,
+through which the APB bus runs from the south edge to the strip::
+
+    srcs: net:prdata (48) net:pwdata (41) net:paddr (19) ...
+    bbox = (2246.4000, 2383.2000) - (2253.6000, 2390.4000)   capacity:21 usage:22 overflow:1
+
+Metal3's adjustment was eased to 0.3 for the top, the channels' Metal2 to Metal4 to 0.1 (they hold no cells, so
+they need no room for pin access), and the clock's layers were opened to TopMetal2 (``flow/bbr_top/global_route.tcl``,
+``flow/bbr_top/clock_layers.tcl``). Global routing then ended without overflow in 33 minutes, with 887 antenna
+diodes at the partitions' edges. Repair at global routing left the slow corner at -0.557 ns on the correlator
+macros' read data and 0.213 ns of hold on the correlator's capture registers::
+
+    final |  4 | 1165 | 318 | 0 | 358 | +0.1% | -0.557 | -15.8 | -3.5 | 154 | u_corr/bist_dout\[96\]$_DFF_PN0_/D
+    final |  0 |    4 |   0 | +0.0% | -0.213 | -0.213 | u_corr/u_capture/beat_pixel[31]$_DFF_PN0_/D
+
+The read-data miss follows from the tree: the correlator macros are clocked about 0.5 ns after the registers that
+capture their data, which the macros' 6.4 ns clock-to-output cannot absorb. It needs the macros on an earlier
+branch of the tree, which was not tried in this pass.

@@ -1,0 +1,44 @@
+=========================
+Clock tree across levels
+=========================
+
+Sign-off judges each level's own registers; the specification's limits (insertion at most 5.1 ns and skew within
+0.7 ns at every flop and macro clock pin) hold flat across both levels, so ``scripts/flat_sta.sh clock_tree``
+links the top's netlist with the partition's in all four places, reads each level's parasitics (the partition's
+once for each copy) and reports the late arrival of the clock's rising edge at every flop, latch and macro clock
+pin, one corner a session, in every mode.
+
+Development run
+===============
+
+The script was first run on the top's clock-tree database of the first tree (placement estimates, 100 um between
+buffers) and the first routed partition with sign-off's extraction. Every mode gave the same clk figures (24,513
+sinks in func, 24,601 in shift and capture, where the APB registers move onto clk)::
+
+    corner  clock  earliest  latest  mean   skew   worst pin slew
+    slow    clk    3.813     5.122   4.426  1.309  0.411
+    fast    clk    1.919     2.755   2.287  0.836  0.390
+    slow    pclk   3.514     3.792   3.551  0.278  0.411
+    slow    tck    4.252     4.566   4.382  0.315  0.164
+
+The latest sinks are the correlator macros of the top and the correlator's registers; the earliest are partition
+registers. Both limits are missed. The partition alone already spreads its own sinks over 0.61 to 0.69 ns at the
+slow corner (banks at 2.16 ns, the warp's gated registers at 2.56 ns on the clock-tree database), and the top's
+tree, balanced at the slow corner only, lands its registers about 1.3 ns after the partitions' at that corner and
+about 0.4 ns before them at the fast corner, because the top's latency is mostly cell delay (the root's delay
+chain) and the partition's path holds more wire.
+
+The script was seen to fail on bad inputs: a top netlist without ``u_band2``, a partition netlist that leaves 48
+drivers without parasitics, a missing SPEF, a constraint naming a port that does not exist, and a limit on
+insertion lowered below the measured figure.
+
+What a designed tree needs
+==========================
+
+- a partition tree with its gated branches and banks balanced within about 0.2 ns, so that most of the 0.7 ns is
+  left for the levels;
+- a top trunk on upper metal with few, large buffers from the north edge centre to the four partition pins and
+  to the top's branches, so that the top's latency is mostly wire like the partition's and the corners track;
+- the correlator macros on an earlier branch than the registers that capture their read data.
+
+None of these was built in this pass; the tree builder's own trees stand at both levels.
