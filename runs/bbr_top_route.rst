@@ -49,3 +49,10 @@ macros' read data and 0.213 ns of hold on the correlator's capture registers::
 The read-data miss follows from the tree: the correlator macros are clocked about 0.5 ns after the registers that
 capture their data, which the macros' 6.4 ns clock-to-output cannot absorb. It needs the macros on an earlier
 branch of the tree, which was not tried in this pass.
+
+Detailed routing and GDS
+========================
+
+Detailed routing took 46 minutes on 8 threads and ended clean after one round of antenna repair. The routed top
+holds 59,988 standard cells of 1,026,112 um2 besides the partitions and its macros (fill and antenna diodes left
+out). The GDS merges the four correlator macros' layouts and the routed partition's (``make final-top``).

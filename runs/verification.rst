@@ -55,3 +55,46 @@ macro, and a read enable stuck at 1 adds reads whose data no stage uses. The BIS
 (``scripts/check_bist_netlist.sh``) plants faults and covers the engines' fail paths instead.
 
 Not run: gate-level simulation of the bench (sign-off's gatesim), equivalence, and any check on a layout.
+
+Survivors and the latency check
+===============================
+
+The bench now checks, in every run, that a band whose input has been refused for 40 cycles has taken exactly 12
+pixels past a line boundary (two queued words and three gathered pixels in the packer, one beat in the input
+slice), the vstep run skips a cycle before column 10 of every line, passing BIST runs check that every port reads
+failing address 0, and the apb run checks that CORR_WIN_X above 992 reads back as 992. The first two catch the top's
+surviving packer mutant (``u_in_pack`` gather count), which brings the top to 30 of 30 mutants (``signoff run
+signoff/bbr_top.toml --only bench,coverage,mutants``, commit c20a9d5). The partition stays at 26 of 30 and 15 of
+20: its survivors change a BIST result only on a faulty macro, which the sign-off bench cannot plant (a bound probe
+inside the macro model is refused by the design check), add reads whose data nothing uses, or, in one case
+(``next_au`` in the warp), need an offset update in one cycle of a few per line. The BIST check on the final
+netlists plants the faults instead. The top's ``current[41]`` survivor needs a case in which band 3 has band 2's
+top-border geometry; a scratch case caught it (9 line CRCs differ) but is not among the committed cases yet.
+
+``tb/unit/top_latency.sh`` wraps the bench and checks, for every pixel of every band, that the bank address
+registers hold the issued reads one cycle after issue and that the pixel reaches the top's output port register 10
+cycles later, the same in every band. All 11 runs pass (143,373 pixels a band in the workload run); nothing is
+measured in the backpressure, apb and crossing runs, or for band 1 in vstep. A copy expecting 9 cycles and one
+measuring band 2 a cycle short both ended in BENCH FAIL.
+
+Alignment defect
+================
+
+A scratch case made from the model's limits (band 2 with u0 = 4.5, v0 = 4.99925, du = 1.0, dv = 0.0005, dv0 = 1)
+breaks the interface rule that pixel k of an output line leaves every band in the same cycle. The model generates
+it as ``skew_borders`` and the bench's ``skew_borders`` run, outside sign-off's runs, fails on the RTL as it stands
+(``tb/known_misses.sh``)::
+
+    test=skew_borders: BENCH FAIL (90285 errors)
+      ERROR at 96333.432 ns: band 2 at line 0 pixel 2 while band 0 is at line 0 pixel 3
+
+Band 2 steps a column word on pixel 1 and changes source line on pixel 2. In the window the entering line's bank
+also holds the leaving line, and in the four cycles of fill, pixel 0, pixel 1 and pixel 2 that bank needs five
+reads, so pixel 2 gets a prefetch-only cycle (``slot_prefetch`` 1, ``issue`` 0). Band 2's lines then take 1,026
+cycles, the sequencer waits for it, and it falls one cycle further behind the others every line (87 cycles by line
+87). The lead read between ``line_go`` and the line start is meant for such changes but covers only pixel 1:
+``bbr_warp`` decodes only pixel 1 in plan stage 7. The fix is a second lead read: add pixel 2's row to stages 6
+and 7, and in a new stage 8 set the lead change on pixel 2 when pixel 1 steps a word and pixel 2 enters a line;
+``bbr_window`` already stops the prefetch slot for a lead. It costs about 60 flops and two adders a partition and
+one more cycle of line plan, and was not made in this pass. The bench's line-period check watches band 0 only,
+which is why no committed run saw the lag.

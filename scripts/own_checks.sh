@@ -25,8 +25,8 @@ check() {
   echo "$status $name: $(grep -v '^\s*$' "$out/$name.log" | tail -1)" | tee -a "$summary"
 }
 
-check flat_timing scripts/flat_sta.sh flat_timing --from signoff --out "$out/flat_timing"
-check clock_tree scripts/flat_sta.sh clock_tree --from signoff --out "$out/clock_tree"
+check flat_timing scripts/flat_sta.sh flat_timing --out "$out/flat_timing"
+check clock_tree scripts/flat_sta.sh clock_tree --out "$out/clock_tree"
 check scan_flush scripts/check_scan_flush.sh --out "$out/scan_flush" "$band/6_final.v" "$top/6_final.v"
 check fourstate scripts/check_fourstate.sh
 check bist_netlist scripts/check_bist_netlist.sh --out "$out/bist_netlist" "$band/6_final.v" "$top/6_final.v"

@@ -69,6 +69,12 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls every
 
 [[crossing]]
 scheme = "static"
+from = ["paddr", "psel", "pwrite", "pwdata"]
+modes = ["capture"]
+reason = "in capture the tester sets the bus between capture pulses at the shift rate and holds it still through each pulse"
+
+[[crossing]]
+scheme = "static"
 from = ["paddr", "psel", "pwrite", "pwdata", "pix_in*_valid", "pix_in*_data", "pix_out*_ready"]
 modes = ["tap"]
 reason = "while the TAP runs the memory test the bus and the pixel streams are idle and the tester holds them still"

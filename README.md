@@ -10,7 +10,7 @@ line sequencer, an IEEE 1149.1 TAP, the BIST scheduler and a phase correlator
 whose measured offsets of bands 1 to 3 against band 0 are fed back into their
 warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
-![bbr_top after placement: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_place.png)
+![bbr_top routed: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
@@ -19,54 +19,84 @@ that covers each.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size at 118 MHz
-on the derived floorplan, and the RTL, reference model and testbench pass the
-sign-off command's function checks. No clock tree, routing, GDS or whole
-`signoff run` exists yet, so every layout, timing, deck and power check of the
-sign-off is still to be run, and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) are not built. The RTL is not frozen.
+The design is not signed off. Both levels have been carried to GDS at full size
+(flow of commit ef57dac, partition routed with the flow of commit 757912a, RTL
+of commit df8a0ec), and `signoff run` has been run on each whole: the
+partition's run ended in SIGNOFF FAIL with the misses below, and the top's run
+had finished its function, layout, timing and electrical checks when this
+README was written, with its DRC deck still running (see below). The RTL is not
+frozen, because a probe of the bench found an alignment defect in the warp.
 
-Open items:
+Closed in this pass:
 
-- clock trees, routing, antenna repair, fill and GDS at both levels, and the
-  partition's views from a routed database;
-- a whole `signoff run` at each level in every mode, with each miss listed in
-  signoff/pending;
-- the project's own checks that need a layout: flat timing across the levels,
-  clock insertion and skew, scan shift simulation through every chain, BIST
-  on the final netlist (run on the synthesized netlists so far), IR drop;
-- the outline is derived but not yet added to the limits as a die-area goal;
-- the die is 13.84 mm2 against the plan's 9.56 mm2, because the partition
-  places about 59,000 cells against the 17,000 estimated and the top's own
-  logic synthesizes to 44,432 logic cells against 14,000 (the correlator
-  takes about 29,000 of them with one butterfly); both levels miss sign-off's
-  size bar, as signoff/pending lists;
+- clock trees, routing, antenna repair, fill and GDS at both levels, from
+  committed files through `make final-band final-top`; the partition's LEF and
+  Liberty views (slow, fast, typical, one corner a session) and the hand-off
+  views of both levels (`make handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC);
+- crossings, latches and the unread `penable` listed with reasons at both
+  levels; function, equivalence, gate simulation, LVS, power and IR drop pass at
+  the partition, function and equivalence at the top;
+- the project's own checks in `make signoff` (scripts/own_checks.sh): scan
+  flush through all 20 chains on the final netlists, BIST from the TAP on the
+  final netlists with both planted faults located, four-state reset, latency
+  (10 cycles in every band), utilization, flat timing and flat clock tree.
+
+Open, each in signoff/pending with its figure and cause:
+
+- the alignment defect: a band that steps a column word on pixel 1 and changes
+  line on pixel 2 falls one cycle further behind every line
+  (`tb/known_misses.sh`, 90,285 errors); the fix in the warp's line plan is
+  described in runs/verification.rst, and RTL freeze waits for it;
+- clock skew across levels: 1.536 ns flat at the slow corner against 0.7 ns
+  (insertion 4.76 ns, within 5.1 ns); the tree builder's trees stand, and the
+  designed trunk is still to be built (runs/clock_tree.rst);
+- partition timing after routing: setup -0.216 ns, hold -0.430 ns on the banks'
+  data inputs, 11 bank read-data pins over 64 fF; the repair stage on the
+  routed database fixes them on estimates but its reroute left 332 router
+  markers, so it is kept out of the chain (runs/bbr_band_route.rst);
+- top timing: setup -0.705 ns on the offset broadcast, hold -0.367 ns from the
+  partitions' pixel outputs to the correlator, two nets over their capacitance
+  limit, and -1.026 ns in capture on the APB inputs;
+- the partition fills 56.96% of its core against 54%; the outline derived from
+  the routed area (4,638.20 x 3,092.13 um) is in the plan and becomes the
+  die-area goal at freeze;
+- size: partition 51,359 logic cells against 51,000, top 44,432 against
+  42,000; no area recovery was tried;
+- the partition's DRC deck: the core grid's rail via stacks and the bank grid's
+  TopVia1 arrays overlap on one strap next to the banks (first route: 534
+  markers on TV1.a, TV1.b and M5.b); the grid change needs a new floorplan;
 - the TAP updates IR and DR on the rising edge that leaves Update-IR and
   Update-DR, half a cycle later than IEEE 1149.1's falling edge; this is stated
   in the interface specification and is not observable at the pins.
 
 ## Targets and results
 
-Figures come from the runs named, on the RTL of commit df8a0ec; the top's placement also uses the repair hook
-that strips rebuffer chains (runs/bbr_top_place.rst).
+Each figure names its run. "Partition run" is `signoff run
+signoff/bbr_band.toml` on the partition routed by the flow of commit 757912a;
+"top run" is `signoff run signoff/bbr_top.toml` on the top routed by the flow of
+commit ef57dac; "own checks" are the scripts of `make signoff` on those two
+databases, with the flow's extraction.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | >= 996 pixels per 1,000 cycles | 999 | bench, workload |
-| Correction interval | <= 48 line times | 46 | bench, workload |
-| Address to output latency | <= 12 cycles, equal in every band | 10 | unit benches (band 8, slices 2) |
-| Testbench runs | pass | 11 of 11 | `signoff run --only lock,design,bench`, both levels |
-| Size (sign-off) | at most 1.5 times planned | band 51,359 against 51,000, top 44,432 against 42,000, both listed in signoff/pending | `signoff run --only size` |
-| Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 15 of 20, top 29 of 30 and 17 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | band 99.2% and 99.3%, top 99.7% and 99.3% | `signoff run --only coverage` |
-| Placed setup slack, slow corner | >= -0.42 ns | band +0.009 ns, top -0.406 ns | make place-band, place-top |
-| Partition utilization | 54% | 53.6% | make place-band |
-| Early sign-off (constraints, taps) | PARTIAL, no failure | both levels | make early |
-| Four-state reset | no control output unknown | pass | scripts/check_fourstate.sh |
-| Memory BIST from the TAP | 24 ports pass, faults located | pass on synthesized netlists | scripts/check_bist_netlist.sh |
-| Clock insertion, skew | <= 5.1 ns, <= 0.7 ns | not run | |
-| IR drop | 1.0% partition, 0.6% top | not run | |
-| Scan chains | 20, longest within 3% of mean | 20, each within one flop of the mean | make check-floorplan |
+| Throughput | >= 996 pixels per 1,000 cycles | 999 | partition and top runs, bench |
+| Correction interval | <= 48 line times | 46 | top run, bench |
+| Address to output latency | <= 12 cycles, equal in every band | 10 in every band, every measured pixel | tb/unit/top_latency.sh |
+| Band alignment on every input within the model's limits | same cycle in every band | fails on skew_borders | tb/known_misses.sh |
+| Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 15 of 20, top 30 of 30 and 17 of 20 | partition and top runs |
+| Coverage | 90% lines and branches | band 99.2% and 99.3%, top 99.7% and 99.4% | partition and top runs |
+| Setup, slow corner | >= 0 | partition -0.216 ns, top -0.705 ns | partition and top runs |
+| Hold | >= 0 | partition -0.430 ns, top -0.367 ns (slow corner) | partition and top runs |
+| Flat timing across levels | >= 0 | hold -0.445 ns on the partitions' bank inputs | own checks, flat_timing |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.76 ns, 1.536 ns (slow corner) | own checks, clock_tree |
+| Routing | no router marker | both levels clean | partition and top runs, routing |
+| Partition utilization | 54% | 56.96% | own checks, utilization |
+| IR drop | 1.0% partition, 0.6% top | partition 0.79% | partition run (first route) |
+| Power, workload | -- | partition 74.7 mW (first route) | partition run |
+| Scan chains | 20, longest within 3% of mean | 20 of 1,222 or 1,223 flops, 0.09% over the mean, flush passes | own checks, scan_flush |
+| Memory BIST from the TAP on the final netlists | 20 macros pass, faults located | pass; band 2 bank 1 at address 301, correlator macro 2 port B at 158 | own checks, bist_netlist |
+| Four-state reset | no control output unknown | pass | own checks, fourstate |
+| Size (sign-off) | at most 1.5 times planned | band 51,359 against 51,000, top 44,432 against 42,000 | partition and top runs |
 
 runs/ holds the table of runs (runs/runs.csv), the records of the runs that
 decided something and each level's layout picture.
@@ -102,6 +132,17 @@ It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
 `signoff run --early` at both levels and the floorplan and scan check. It took
-15 minutes with an empty HOME on a clean checkout. `make place-band place-top`
-places both levels; `tb/unit/band_unit.sh` and `tb/unit/top_units.sh` run the
-unit benches, and `scripts/check_bist_netlist.sh` the BIST check.
+15 minutes with an empty HOME on a clean checkout.
+
+`make signoff` (outside CI) builds both levels to GDS and their views, runs
+`signoff run` at each level and then scripts/own_checks.sh, and ends with each
+level's verdict and the own checks' summary. On 8 threads the partition takes
+about 1.5 hours to GDS and the top about 2 hours after it; the partition's
+sign-off run took 27 minutes before its DRC deck, and the deck about an hour.
+`make eco-band` and `make eco-top` run the repair stage on the routed
+databases, which is not in the chain yet. `tb/known_misses.sh` runs the failing
+alignment case; `tb/unit/band_unit.sh` and `tb/unit/top_units.sh` run the unit
+benches.
+
+build/ may be a link to a cache folder; stages rebuild when the content of
+their inputs changes.
