@@ -2,6 +2,9 @@
 set_false_path -to [get_ports scan_out*]
 
 # the partitions' segments meet only in shift: with scan_en held low the next segment's first flop takes its
-# functional input, so a partition's scan output starts no path in this mode (the equivalence of the final netlist
-# with the RTL, proved with scan_en at 0, shows that no scan input reaches a register then)
-set_false_path -through [get_pins u_band*/scan_out*]
+# functional input, so a partition's scan output carries no data in this mode (the equivalence of the final netlist
+# with the RTL, proved with scan_en at 0, shows that no scan input reaches a register then). The hop keeps the scan
+# enable's bound, because a segment may continue on another clock's registers.
+set_max_delay -ignore_clock_latency 16.0 -through [get_pins u_band*/scan_out*]
+# hold on the hop matters only in shift, where the shift mode times it
+set_false_path -hold -through [get_pins u_band*/scan_out*]
