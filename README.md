@@ -87,8 +87,8 @@ databases, with the flow's extraction.
 | Coverage | 90% lines and branches | band 99.2% and 99.3%, top 99.7% and 99.4% | partition and top runs |
 | Setup, slow corner | >= 0 | partition -0.216 ns, top -0.705 ns | partition and top runs |
 | Hold | >= 0 | partition -0.430 ns, top -0.367 ns (slow corner) | partition and top runs |
-| Flat timing across levels | >= 0 | hold -0.445 ns on the partitions' bank inputs | own checks, flat_timing |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.76 ns, 1.536 ns (slow corner) | own checks, clock_tree |
+| Flat timing across levels | >= 0 | setup -0.447 ns, hold -0.445 ns (slow corner, flow's nominal extraction) | own checks, flat_timing |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.76 ns, 1.536 ns at the slow corner; 2.23 ns, 0.503 ns at the fast corner | own checks, clock_tree |
 | Routing | no router marker | both levels clean | partition and top runs, routing |
 | Partition utilization | 54% | 56.96% | own checks, utilization |
 | IR drop | 1.0% partition, 0.6% top | partition 0.79% | partition run (first route) |
