@@ -89,3 +89,35 @@ then did not converge: after the 15 iterations that bound the stage it left 332 
 markers, most on TopMetal1 and Metal4 against the supply straps next to the banks), against none before. The
 repaired database is therefore not what sign-off reads in this pass; ``make eco-band`` keeps the stage for the next
 one, and sign-off and the hand-off views take the routed partition itself. The cause of the markers was not found.
+
+Sign-off of the second route
+============================
+
+``signoff run signoff/bbr_band.toml`` on the second route (whole, 62 minutes of which the DRC deck took most)::
+
+    FAIL  electrical   25 of 37 items passed
+      fail capacitance/func/slow_1p08V_125C: 11 pins over; worst g_bank[0].u_sram/u_macro/A_DOUT[33] 89.85 fF (at most 64)
+    FAIL  slack        63 of 78 items passed
+      fail setup/func/slow_1p08V_125C: -0.21611 ns (at least 0), u_window/current[19]$_DFF_PN0_/Q to
+           u_window/out_pixels[143]$_DFF_PN0_/D; 15 of 9320 endpoints miss, by 1.484 ns in all
+      fail hold/func/slow_1p08V_125C: -0.42994 ns (at least 0), u_in_pack/word_data[23]$_DFFE_PN0P_/Q to
+           g_bank[0].u_sram/u_macro/A_DIN[23]; 4 of 9319 endpoints miss
+    FAIL  drc          3 of 6 items passed
+      fail rule/TV1.b: 432 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (950.21, 1742.92) in bbr_band and 429 more
+    SIGNOFF FAIL bbr_band (not signed off): 25 passed; failed: drc, slack, electrical, record; open: size
+
+==================  ===========  ============
+Figure              first route  second route
+==================  ===========  ============
+setup WNS (ns)      -0.823       -0.216
+setup TNS (ns)      -37.26       -1.484
+hold WNS (ns)       -0.102       -0.430
+capacitance pins    17           11
+DRC deck markers    534          534
+power (mW)          74.7         75.0
+IR drop             0.79%        0.78%
+==================  ===========  ============
+
+Setup improved by 0.6 ns. Hold on the banks' data inputs got worse at the slow corner, where the banks' hold
+requirement is largest; the flow's hold repair does not see it, and the repair stage on the routed database fixes it
+with 14 hold buffers on estimates. The grid markers are unchanged, since the grid is.

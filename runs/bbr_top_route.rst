@@ -56,3 +56,27 @@ Detailed routing and GDS
 Detailed routing took 46 minutes on 8 threads and ended clean after one round of antenna repair. The routed top
 holds 59,988 standard cells of 1,026,112 um2 besides the partitions and its macros (fill and antenna diodes left
 out). The GDS merges the four correlator macros' layouts and the routed partition's (``make final-top``).
+
+Sign-off
+========
+
+``signoff run signoff/bbr_top.toml`` on this database (whole, started with the configuration of commit 3271177) had,
+at the time of writing, passed design, bench, structure, antenna, equivalence, placement, grid, coverage,
+parasitics, corners, routing, macros, gate simulation, power, exceptions and SDC, and failed::
+
+    fail unlisted/capture: 1094 crossings with no [[crossing]] entry: paddr[11] (asynchronous) to u_apb_regs.waiting (clk)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst output4123/X 1247 fF (at most 1200)
+    fail setup/func/slow_1p08V_125C: -0.70535 ns (at least 0), u_model/line_go$_DFF_PN0_/Q to u_model/ofs_v[5]$_DFFE_PN0P_/D
+    fail hold/func/slow_1p08V_125C: -0.36713 ns (at least 0), u_band0/pix_out_data[15] to u_corr/u_capture/beat_pixel[31]$_DFF_PN0_/D
+    fail setup/capture/slow_1p08V_125C: -1.0256 ns (at least 0), paddr[4] to u_apb_regs/u_handshake/dst_request[11]$_DFFE_PP_/D
+    fail slew/func/typ_1p20V_25C: 215.54 ps (at most 150), u_corr/u_capture/beat_valid[0]$_DFF_PN0_/CLK; 3 of 7375 pins over
+    fail crossings/func: clk to pclk: no bound on the paths to u_apb_regs/u_handshake/dst_request[37]$_DFFE_PP_/SCD
+
+The capture crossings came from the bound that capture puts on the APB inputs, which makes them asynchronous to the
+checker; they are listed as static in capture, and ``--only crossings`` then passes (18 items). The unbounded
+crossing was a scan hop from the last partition into the APB registers, left without a bound by a full false path
+through the partitions' scan outputs; the hop now keeps a 16 ns bound (commit f247b58) and ``--only
+constrained,exceptions,sdc`` passes (40, 3 and 49 items). The hold miss from the partitions' pixel outputs to the
+correlator follows from the tree (the partitions' pins are clocked about 1 ns before the top's registers), the
+broadcast's setup miss from its 2 mm reach. The capture miss on the APB inputs stands although capture bounds the
+bus by 16 ns; why the bound does not apply was not found. The rest of the run had not ended.

@@ -10,7 +10,7 @@ current RTL,bbr_top,detailed placement,-0.310,-3.662,-0.282,-,-,918667,54.0 (str
 commit df8a0ec,bbr_top,detailed placement,-0.615,-1.252,-0.254,-,-,920079,54.0 (strip),56725,bbr_top_place.rst
 rebuffer chains removed,bbr_top,detailed placement,-0.406,-0.408,-0.254,-,-,919863,54.0 (strip),56686,bbr_top_place.rst
 first route (flow bad5676),bbr_band,GDS and sign-off,-0.823,-37.26,-0.102,0,0 router / 534 deck,850449,56.31,-,bbr_band_route.rst
-second route (flow 757912a),bbr_band,GDS and sign-off,-0.216,-1.484,-0.430,0,0 router,867252,56.96,61842,bbr_band_route.rst
+second route (flow 757912a),bbr_band,GDS and sign-off,-0.216,-1.484,-0.430,0,0 router / 534 deck,867252,56.96,61842,bbr_band_route.rst
 repair on the routed database,bbr_band,rerouted (bounded),-,-,-,0,332 router,-,-,-,bbr_band_route.rst
 first global route,bbr_top,global route (stopped),-,-,-,overflow in the strip's centre and a channel,-,-,-,-,bbr_top_route.rst
-second route (flow ef57dac),bbr_top,GDS,-0.557 (global route estimate),-15.8,-0.213 (global route estimate),0,0 router,1026112,-,59988,bbr_top_route.rst
+second route (flow ef57dac),bbr_top,GDS and sign-off (deck running),-0.705,-22.1,-0.367,0,0 router,1026112,-,59988,bbr_top_route.rst

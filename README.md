@@ -21,11 +21,12 @@ that covers each.
 
 The design is not signed off. Both levels have been carried to GDS at full size
 (flow of commit ef57dac, partition routed with the flow of commit 757912a, RTL
-of commit df8a0ec), and `signoff run` has been run on each whole: the
-partition's run ended in SIGNOFF FAIL with the misses below, and the top's run
-had finished its function, layout, timing and electrical checks when this
-README was written, with its DRC deck still running (see below). The RTL is not
-frozen, because a probe of the bench found an alignment defect in the warp.
+of commit df8a0ec), and `signoff run` has been run on each whole. The
+partition's run ended in SIGNOFF FAIL: 25 checks passed, size is open, and DRC,
+slack, electrical and record failed (all now in signoff/pending). The top's run
+was still on rtl, mutants, LVS, IR drop, DRC, levels, goals, faults and record
+when this README was written; the checks it had finished are below. The RTL is not frozen,
+because a probe of the bench found an alignment defect in the warp.
 
 Closed in this pass:
 
@@ -34,8 +35,14 @@ Closed in this pass:
   Liberty views (slow, fast, typical, one corner a session) and the hand-off
   views of both levels (`make handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC);
 - crossings, latches and the unread `penable` listed with reasons at both
-  levels; function, equivalence, gate simulation, LVS, power and IR drop pass at
-  the partition, function and equivalence at the top;
+  levels; at the partition design, bench, structure, antenna, placement,
+  equivalence, crossings, coverage, parasitics, grid, corners, macros,
+  exceptions, clocks, constraints, SDC, routing, RTL, gate simulation, LVS,
+  mutants, power and IR drop pass; at the top design, bench, structure,
+  antenna, equivalence, placement, grid, coverage, parasitics, corners,
+  routing, macros, gate simulation, power, exceptions and SDC pass, and
+  crossings and constraints pass after the two fixes made during the run
+  (`--only` runs);
 - the project's own checks in `make signoff` (scripts/own_checks.sh): scan
   flush through all 20 chains on the final netlists, BIST from the TAP on the
   final netlists with both planted faults located, four-state reset, latency
@@ -63,8 +70,12 @@ Open, each in signoff/pending with its figure and cause:
 - size: partition 51,359 logic cells against 51,000, top 44,432 against
   42,000; no area recovery was tried;
 - the partition's DRC deck: the core grid's rail via stacks and the bank grid's
-  TopVia1 arrays overlap on one strap next to the banks (first route: 534
-  markers on TV1.a, TV1.b and M5.b); the grid change needs a new floorplan;
+  TopVia1 arrays overlap on one strap next to the banks (534 markers on TV1.a,
+  TV1.b and M5.b in both routes); the grid change needs a new floorplan;
+- the top's clock-pin slew (215.5 ps against 150 ps at typical on three
+  correlator registers);
+- runs/signoff.csv held no figures when the whole runs started, so their record
+  check failed; the main figures were recorded afterwards;
 - the TAP updates IR and DR on the rising edge that leaves Update-IR and
   Update-DR, half a cycle later than IEEE 1149.1's falling edge; this is stated
   in the interface specification and is not observable at the pins.
@@ -91,8 +102,10 @@ databases, with the flow's extraction.
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.76 ns, 1.536 ns at the slow corner; 2.23 ns, 0.503 ns at the fast corner | own checks, clock_tree |
 | Routing | no router marker | both levels clean | partition and top runs, routing |
 | Partition utilization | 54% | 56.96% | own checks, utilization |
-| IR drop | 1.0% partition, 0.6% top | partition 0.79% | partition run (first route) |
-| Power, workload | -- | partition 74.7 mW (first route) | partition run |
+| IR drop | 1.0% partition, 0.6% top | partition 0.78%; top not finished | partition run |
+| Power, workload | -- | partition 75.0 mW | partition run |
+| Partition's own clock tree | -- | latency 2.20 ns, skew 0.47 ns | partition run |
+| DRC deck | no marker | partition 534 (TopVia1 and Metal5 at the grids' overlap); top not finished | partition run |
 | Scan chains | 20, longest within 3% of mean | 20 of 1,222 or 1,223 flops, 0.09% over the mean, flush passes | own checks, scan_flush |
 | Memory BIST from the TAP on the final netlists | 20 macros pass, faults located | pass; band 2 bank 1 at address 301, correlator macro 2 port B at 158 | own checks, bist_netlist |
 | Four-state reset | no control output unknown | pass | own checks, fourstate |
