@@ -1,7 +1,9 @@
 # bbr_band: one hardened band partition, instantiated four times in bbr_top
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+# planned size: twice the partition's estimate of 52,000 cells, corrected from 17,000 after the first synthesis
+# of the full RTL with the smallest correlator (N_BFLY = 1)
+cells = 104000
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +30,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 996
+
+# outline at RTL freeze: the partition derived for 54% utilization of its core (1,120.80 x 2,457.00 um)
+[[goal]]
+figure = "die_area_um2"
+min = 2700000
+max = 2800000

@@ -1,7 +1,9 @@
 # bbr_top: four bbr_band partitions plus the top-level logic
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+# planned size: twice the top's own estimate of 45,000 cells, corrected from 14,000 after the first synthesis
+# of the full RTL with the smallest correlator (N_BFLY = 1)
+cells = 90000
 
 [limits]
 ir_drop_pct = 0.6
@@ -167,3 +169,15 @@ min = 996
 [[goal]]
 figure = "bench_correction_line_times"
 max = 48
+
+# outline at RTL freeze: a 1.5:1 die around four partitions at 54% utilization (4,638.20 x 3,092.13 um)
+[[goal]]
+figure = "die_area_um2"
+min = 14100000
+max = 14600000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
