@@ -130,12 +130,13 @@ module bbr_top_tb;
     .pix_out3_ready (pix_out_ready[3])
   );
 
-  // error reporting
+  // error reporting, the first 40 shown unless +max_reports says otherwise
   int errors = 0;
+  int max_reports = MAX_REPORTS;
 
   function automatic void report(string what);
     errors++;
-    if (errors <= MAX_REPORTS)
+    if (errors <= max_reports)
       $display("ERROR at %0.3f ns: %s", $realtime, what);
   endfunction
 
@@ -192,7 +193,7 @@ module bbr_top_tb;
   bit     source_enable = 1'b0;
   bit     source_random [4];
   bit     sink_random [4];
-  bit     check_alignment = 1'b0;
+  bit     check_alignment [4];
   bit     check_hold = 1'b0;
   int     source_gap_column = -1;
   longint cycle = 0;
@@ -358,14 +359,25 @@ module bbr_top_tb;
   end
 
   // pixel k of line y leaves every band in the same cycle
+  // A band whose sink has stalled can stay behind after the sink is ready again, until the lines pause, so a run
+  // takes it out of the check.
+  // Positions are compared in idle cycles too, to catch a band that has sent a pixel more or less while every valid
+  // is low.
   always @(posedge clk) begin
-    if (rst_n && check_alignment) begin
-      for (int b = 1; b < 4; b++) begin
-        if (pix_out_valid[b] !== pix_out_valid[0])
-          report($sformatf("band %0d valid %0d differs from band 0 valid %0d", b, pix_out_valid[b], pix_out_valid[0]));
-        else if (pix_out_valid[0] && (out_line[b] != out_line[0] || out_column[b] != out_column[0]))
-          report($sformatf("band %0d at line %0d pixel %0d while band 0 is at line %0d pixel %0d",
-                           b, out_line[b], out_column[b], out_line[0], out_column[0]));
+    int reference;
+    reference = -1;
+    if (rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        if (!check_alignment[b])
+          continue;
+        if (reference < 0)
+          reference = b;
+        else if (pix_out_valid[b] !== pix_out_valid[reference])
+          report($sformatf("band %0d valid %0d differs from band %0d valid %0d", b, pix_out_valid[b], reference,
+                           pix_out_valid[reference]));
+        else if (out_line[b] != out_line[reference] || out_column[b] != out_column[reference])
+          report($sformatf("band %0d at line %0d pixel %0d while band %0d is at line %0d pixel %0d",
+                           b, out_line[b], out_column[b], reference, out_line[reference], out_column[reference]));
       end
     end
   end
@@ -909,22 +921,26 @@ module bbr_top_tb;
     longint shortest;
     longint longest;
     int longest_line;
-    shortest = 1 << 30;
-    longest = 0;
-    longest_line = first;
-    for (int line = first; line < last; line++) begin
-      period = line_cycle[0][line + 1] - line_cycle[0][line];
-      if (period < shortest)
-        shortest = period;
-      if (period != COLUMNS + 1)
-        report($sformatf("line %0d starts %0d cycles after line %0d", line + 1, period, line));
-      if (period > longest) begin
-        longest = period;
-        longest_line = line;
+    if (last <= first)
+      report($sformatf("line periods over lines %0d to %0d: no line to measure", first, last));
+    for (int b = 0; b < 4; b++) begin
+      shortest = 1 << 30;
+      longest = 0;
+      longest_line = first;
+      for (int line = first; line < last; line++) begin
+        period = line_cycle[b][line + 1] - line_cycle[b][line];
+        if (period < shortest)
+          shortest = period;
+        if (period != COLUMNS + 1)
+          report($sformatf("band %0d line %0d starts %0d cycles after line %0d", b, line + 1, period, line));
+        if (period > longest) begin
+          longest = period;
+          longest_line = line;
+        end
       end
+      $display("band %0d line periods over lines %0d to %0d: %0d to %0d cycles, the longest before line %0d", b,
+               first, last, shortest, longest, longest_line + 1);
     end
-    $display("line periods over lines %0d to %0d: %0d to %0d cycles, the longest before line %0d", first, last,
-             shortest, longest, longest_line + 1);
   endfunction
 
   task automatic set_flow(bit source_gaps, bit sink_stalls);
@@ -952,7 +968,6 @@ module bbr_top_tb;
     load_case("workload");
     $readmemh("tests/cases/workload/window.hex", window);
     set_flow(1'b0, 1'b0);
-    check_alignment = 1'b1;
     source_enable = 1'b1;
     power_on();
     replay_stim();
@@ -1009,6 +1024,12 @@ module bbr_top_tb;
       if (int'(pushed[b][pushed_count[b] - 1][0][15:0]) < last_line)
         last_line = int'(pushed[b][pushed_count[b] - 1][0][15:0]);
     wait_status_line(last_line);
+
+    // every band waits at the hold, so the lines after it start together
+    wait_lines(last_line);
+    for (int b = 0; b < 4; b++)
+      check_alignment[b] = 1'b1;
+
     for (int b = 0; b < 4; b++) begin
       #(3.0 * 1100.0 * clk_period);
       read_line_count(seen);
@@ -1034,6 +1055,8 @@ module bbr_top_tb;
     real rate;
     load_case("plain");
     set_flow(1'b1, 1'b1);
+    for (int b = 0; b < 4; b++)
+      check_alignment[b] = 1'b0;
     source_enable = 1'b1;
     power_on();
     replay_stim();
@@ -1058,7 +1081,6 @@ module bbr_top_tb;
 
   task automatic run_converge();
     set_flow(1'b0, 1'b0);
-    check_alignment = 1'b1;
     stream_case("converge");
     check_line_periods(4, lines_expected - 1);
     $display("%0d slots measured a converged band after a segment load", checks_after_load);
@@ -1072,6 +1094,7 @@ module bbr_top_tb;
   task automatic run_vstep();
     set_flow(1'b0, 1'b0);
     sink_random[1] = 1'b1;
+    check_alignment[1] = 1'b0;
     source_gap_column = 10;
     load_case("vstep");
     source_enable = 1'b1;
@@ -1094,14 +1117,13 @@ module bbr_top_tb;
   task automatic run_skew();
     int flat;
     set_flow(1'b0, 1'b0);
-    check_alignment = 1'b1;
     load_case("skew");
     source_enable = 1'b1;
     power_on();
     replay_stim();
     flat = int'(pushed[0][2][0][15:0]);
     wait_lines(flat);
-    check_alignment = 1'b0;
+    check_alignment[0] = 1'b0;
     sink_random[0] = 1'b1;
     wait_lines(lines_expected);
     check_line_periods(1, flat - 1);
@@ -1111,14 +1133,12 @@ module bbr_top_tb;
   // pixel 1 at the top border. With the compressor always ready every band stays aligned over the whole case.
   task automatic run_skew_borders();
     set_flow(1'b0, 1'b0);
-    check_alignment = 1'b1;
     stream_case("skew_borders");
     check_line_periods(1, lines_expected - 1);
   endtask
 
   task automatic run_reject();
     set_flow(1'b0, 1'b0);
-    check_alignment = 1'b1;
     stream_case("reject");
     check_line_periods(4, lines_expected - 1);
   endtask
@@ -1744,6 +1764,7 @@ module bbr_top_tb;
     for (int b = 0; b < 4; b++) begin
       source_random[b] = 1'b0;
       sink_random[b] = 1'b0;
+      check_alignment[b] = 1'b1;
       source_column[b] = '0;
       source_line[b] = '0;
       input_blocked[b] = 0;
@@ -1768,6 +1789,7 @@ module bbr_top_tb;
       test_name = "workload";
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    void'($value$plusargs("max_reports=%d", max_reports));
     $display("test %s, clk period %0.3f ns", test_name, clk_period);
     case (test_name)
       "workload":     run_workload();

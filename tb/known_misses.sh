@@ -23,6 +23,6 @@ for run in +test=skew_borders; do
   grep -q "^BENCH PASS" "$out/$name.log" || status=1
   echo "$name: $(grep -E '^BENCH' "$out/$name.log" | tail -1)"
   grep -E "^ERROR" "$out/$name.log" | head -3 | sed 's/^/  /'
-  grep -E "^(case|band [0-3]:)" "$out/$name.log" | sed 's/^/  /'
+  grep -E "^(case|band [0-3](:| line periods))" "$out/$name.log" | sed 's/^/  /'
 done
 exit $status
