@@ -98,3 +98,71 @@ and 7, and in a new stage 8 set the lead change on pixel 2 when pixel 1 steps a 
 ``bbr_window`` already stops the prefetch slot for a lead. It costs about 60 flops and two adders a partition and
 one more cycle of line plan, and was not made in this pass. The bench's line-period check watches band 0 only,
 which is why no committed run saw the lag.
+
+Line checks across bands
+========================
+
+The bench's line-period check now measures the lines of all four bands, and each error and each summary line names
+the band. The same-cycle check runs in every run from power-on. In every cycle, idle cycles included, it compares
+each band's valid and line position with the lowest-numbered band under the check, so a band that has sent a pixel
+more or less is reported even while every valid is low. Before, it ran only in the workload, converge, reject, skew
+and skew_borders runs and compared positions only while band 0 was valid. The interface specification states the
+rule for a compressor that is always ready, so a band whose sink has stalled is left out:
+
+===============  ==========================================================
+Run              Bands under the same-cycle check
+===============  ==========================================================
+backpressure     none up to the segment hold at line 30, all four after it
+vstep            0, 2 and 3 (band 1's sink stalls up to line 70)
+skew             all four up to the flat lines, then 1, 2 and 3
+all other runs   all four
+===============  ==========================================================
+
+On the RTL as it stands, ``skew_borders`` fails both checks. The line-period errors come after 90,285 same-cycle
+errors, so the bench was run a second time with ``+max_reports`` to show them::
+
+    sh tb/known_misses.sh
+    build/known_misses/obj/Vbbr_top_tb +verilator+seed+1 +test=skew_borders +period_ns=8.474 +max_reports=1000000
+
+    test=skew_borders: BENCH FAIL (90371 errors)
+      ERROR at 96324.958 ns: band 2 valid 0 differs from band 0 valid 1
+      ERROR at 96333.432 ns: band 2 at line 0 pixel 2 while band 0 is at line 0 pixel 3
+      band 0 line periods over lines 1 to 87: 1025 to 1025 cycles, the longest before line 2
+      band 1 line periods over lines 1 to 87: 1025 to 1025 cycles, the longest before line 2
+      band 2 line periods over lines 1 to 87: 1026 to 1026 cycles, the longest before line 2
+      band 3 line periods over lines 1 to 87: 1025 to 1025 cycles, the longest before line 2
+    ERROR at 861391.574 ns: band 2 line 2 starts 1026 cycles after line 1
+    ERROR at 861391.574 ns: band 2 line 87 starts 1026 cycles after line 86
+
+All 86 line periods of band 2 from line 2 to line 87 are reported. A scratch copy of the bench that starts band 3's
+pixel count at 1 failed the workload run at 238 ns, before the first pixel left
+(``band 3 at line 0 pixel 1 while band 0 is at line 0 pixel 0``), where the old check would have waited for band 0's
+first valid.
+
+``signoff run signoff/<level>.toml --only lock,design,bench`` on the same RTL:
+
+==========  ============  ======================  ===========================================
+Level       Bench items   Result                  Line periods (every band)
+==========  ============  ======================  ===========================================
+bbr_top     16 of 16      pass, 29 s              1,025 cycles in workload, converge, reject,
+                                                  skew (lines 1 to 39), vstep (74 to 103)
+bbr_band    14 of 14      pass, 29 s              the same
+==========  ============  ======================  ===========================================
+
+The lock check had nothing to compare in this checkout and reported N/A.
+
+A band that its sink has stalled does not line up with the others again when the sink is ready. A trial that put
+the stalled bands back under the check once their sinks were always ready failed both runs, with every line CRC
+matching and every line period at 1,025 cycles::
+
+    test=backpressure (all four bands from line 13): BENCH FAIL (51931 errors)
+      ERROR at 369518.244 ns: band 1 valid 0 differs from band 0 valid 1
+      ERROR at 369518.244 ns: band 2 at line 13 pixel 150 while band 0 is at line 13 pixel 192
+    test=vstep (band 1 from line 71): BENCH FAIL (33825 errors)
+      ERROR at 1221909.430 ns: band 1 at line 71 pixel 0 while band 0 is at line 71 pixel 993
+      ERROR at 1508525.532 ns: band 1 at line 103 pixel 1023 while band 0 is at line 104 pixel 991
+
+The lag that the stalls leave stays until the line sequence pauses. In backpressure the bands line up again at the
+segment hold at line 30, and in vstep band 1 is still 993 pixels behind at the end of the case. The specification
+does not say whether the bands must line up again after a stall, although a compressor that aligns the bands by the
+fixed pixel latency would need it. This stays open, and the stalled bands stay out of the check.
