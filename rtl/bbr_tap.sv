@@ -85,17 +85,23 @@ module bbr_tap (
   // instruction register
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
-      ir_shift    <= IR_IDCODE;
+      ir_shift <= IR_IDCODE;
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[3:1]};
+    end
+  end
+
+  // The update registers take their value on the falling edge, as IEEE 1149.1 requires, so the rising-edge logic
+  // that reads them has half a tck period.
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default: begin
-        end
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -137,7 +143,8 @@ module bbr_tap (
     .q     (acknowledge_seen)
   );
 
-  always_ff @(posedge tck or negedge tap_rst_n) begin
+  // BIST_CTRL's update register is the request itself
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       bist_request <= 1'b0;
     end else if (bist_request && acknowledge_seen) begin

@@ -205,6 +205,21 @@ module bbr_tap_unit_tb;
     end
   end
 
+  // the update registers move only at a falling edge: the instruction in Update-IR or Test-Logic-Reset, the BIST
+  // request rising in Update-DR, apart from trst_n
+  always @(u_tap.instruction) begin
+    if (tck_running && trst_n && ($realtime != last_fall || (u_tap.state != 4'hF && u_tap.state != 4'h0))) begin
+      failed++;
+      $display("FAIL %0t: instruction moved away from a falling edge in Update-IR or Test-Logic-Reset", $realtime);
+    end
+  end
+  always @(posedge bist_request) begin
+    if ($realtime != last_fall || u_tap.state != 4'h8) begin
+      failed++;
+      $display("FAIL %0t: bist_request rose away from a falling edge in Update-DR", $realtime);
+    end
+  end
+
   function automatic logic [241:0] expected_status(input bit done);
     logic [241:0] value;
     value = '0;
