@@ -25,6 +25,8 @@ module bbr_top_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
+  bit   tck_held_high = 1'b0;
+  bit   tck_held_low = 1'b0;
 
   initial begin
     #1.0;
@@ -46,13 +48,18 @@ module bbr_top_tb;
     end
   end
 
+  // tck stops in either phase while a hold flag is set, and each edge is made by drive_tck
+  localparam real TDO_MARGIN = 1.0;
+
   initial begin
-    #7.291;
+    #(7.291 - TDO_MARGIN);
     forever begin
-      tck = 1'b1;
-      #(tck_period / 2.0);
-      tck = 1'b0;
-      #(tck_period / 2.0);
+      drive_tck(1'b1);
+      #(tck_period / 2.0 - 2.0 * TDO_MARGIN);
+      wait (!tck_held_high);
+      drive_tck(1'b0);
+      #(tck_period / 2.0 - 2.0 * TDO_MARGIN);
+      wait (!tck_held_low);
     end
   end
 
@@ -607,6 +614,28 @@ module bbr_top_tb;
     end
   endtask
 
+  // tdo is sampled TDO_MARGIN before and after every tck edge and may move only at a falling edge, or when trst_n
+  // clears the TAP
+  logic tdo_after_edge;
+  bit   tdo_unsettled = 1'b1;
+
+  always @(negedge trst_n)
+    tdo_unsettled = 1'b1;
+
+  task automatic drive_tck(input logic level);
+    logic sampled;
+    sampled = tdo;
+    if (!tdo_unsettled && sampled !== tdo_after_edge)
+      report($sformatf("tdo moved from %0d to %0d between tck edges", tdo_after_edge, sampled));
+    #(TDO_MARGIN);
+    tck = level;
+    #(TDO_MARGIN);
+    if (level && !tdo_unsettled && tdo !== sampled)
+      report($sformatf("tdo moved from %0d to %0d at a rising tck edge", sampled, tdo));
+    tdo_after_edge = tdo;
+    tdo_unsettled = !trst_n;
+  endtask
+
   // jtag master: drives on the falling edge of tck, samples tdo on the rising edge
   task automatic jtag_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
     tdo_value = 1'b0;
@@ -736,7 +765,47 @@ module bbr_top_tb;
     logic [255:0] unused;
     jtag_ir(IR_BIST_CTRL, captured);
     jtag_dr(1, 256'd1, unused);
-    update_time = $realtime - tck_period;
+    update_time = $realtime - tck_period / 2.0;
+  endtask
+
+  // The same start with tck stopped twice in Update-DR: high after the edge that enters it, where the BIST must not
+  // start yet, and low after its falling edge, where the update has to start it before tck rises again.
+  localparam real TCK_STOP_NS = 1000.0;
+
+  task automatic start_bist_stopped_tck(output real update_time);
+    logic [3:0] captured;
+    logic [31:0] word;
+    bit unused;
+    jtag_ir(IR_BIST_CTRL, captured);
+    bist_requested = 1'b1;
+    jtag_clock(1'b1, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b0, 1'b0, unused);
+    jtag_clock(1'b1, 1'b1, unused);
+    jtag_clock(1'b1, 1'b0, unused);
+
+    // stopped high
+    tck_held_high = 1'b1;
+    #(TCK_STOP_NS);
+    read_ok(REG_STATUS, word);
+    if (word[0] !== 1'b0)
+      report("STATUS.BIST_HOLD set with tck stopped high in Update-DR, before its falling edge");
+    tck_held_high = 1'b0;
+
+    // stopped low
+    @(negedge tck);
+    tck_held_low = 1'b1;
+    tms = 1'b0;
+    update_time = $realtime;
+    #(TCK_STOP_NS);
+    read_ok(REG_STATUS, word);
+    if (word[0] !== 1'b1)
+      report("STATUS.BIST_HOLD clear with tck stopped low after the falling edge in Update-DR");
+    for (int b = 0; b < 4; b++)
+      if (pix_in_ready[b] || pix_out_valid[b])
+        report($sformatf("band %0d: stream not held with tck stopped low after the falling edge in Update-DR", b));
+    tck_held_low = 1'b0;
+    @(posedge tck);
   endtask
 
   // a passing run: done and pass, and every macro port without a fail and with address 0
@@ -1259,7 +1328,7 @@ module bbr_top_tb;
     // streams running, then a BIST from the tap
     replay_stim();
     wait_lines(3);
-    start_bist(update_time);
+    start_bist_stopped_tck(update_time);
     $display("BIST started at %0.1f ns with line %0d streaming", update_time, lines_done());
     #(64.0 * clk_period);
     check_hold = 1'b1;
