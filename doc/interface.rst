@@ -368,9 +368,10 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is clocked
 by ``tck``, is not on the scan chains and changes ``tdo`` on the falling edge
 of ``tck``. ``tdo`` is driven at all times, carries data only in Shift-IR and
-Shift-DR and is 0 in every other state. The instruction and data registers
-take their new value at the rising ``tck`` edge that leaves Update-IR or
-Update-DR, half a cycle later than IEEE 1149.1 specifies.
+Shift-DR and is 0 in every other state. The instruction register and the
+BIST_CTRL start request take their new value on the falling ``tck`` edge in
+Update-IR or Update-DR, and IDCODE is loaded on the falling edge in
+Test-Logic-Reset. ``tck`` can be stopped high or low in any state.
 
 ============  =====  ========  =========================================================
 Instruction   Code   DR bits   Function
@@ -433,8 +434,10 @@ specification's section Resets. At the ports each reset behaves as follows.
        and output lines count from 0. An APB access that begins within four
        ``pclk`` cycles of the release may be refused with ``pslverr`` and no
        effect, and later accesses are served. An Update-DR of 1 in BIST_CTRL
-       up to about 140 ns after the release starts nothing, and one from about
-       150 ns on starts BIST (measured at the nominal clocks).
+       whose falling ``tck`` edge comes less than 4 ``clk`` cycles plus 75 ns
+       after the release (108.9 ns at the nominal clocks) starts nothing, and
+       one from 5 ``clk`` cycles plus 125 ns (167.4 ns) on starts BIST. In
+       between, the outcome depends on the phase of the clocks.
    * - ``presetn``
      - ``pready`` is 0 and no access is accepted. Streams, correlation and
        BIST go on.

@@ -98,3 +98,64 @@ and 7, and in a new stage 8 set the lead change on pixel 2 when pixel 1 steps a 
 ``bbr_window`` already stops the prefetch slot for a lead. It costs about 60 flops and two adders a partition and
 one more cycle of line plan, and was not made in this pass. The bench's line-period check watches band 0 only,
 which is why no committed run saw the lag.
+
+TAP update edge
+===============
+
+The TAP took the instruction and the BIST_CTRL update on the rising ``tck`` edge that leaves Update-IR and
+Update-DR, half a cycle after the falling edge on which IEEE 1149.1 changes the update registers. Both now change on
+that falling edge (commit a9c6341), and IDCODE is loaded on the falling edge in Test-Logic-Reset. The BIST_CTRL
+update register is the start request itself, so the request rises 25 ns earlier and still enters ``clk`` through
+the scheduler's two-flop synchronizer. ``trst_n`` still clears both registers asynchronously.
+
+The top testbench checks both edges at the pins (commit dd51ed0). ``tdo`` is sampled 1 ns before and after every
+``tck`` edge and may change only at a falling edge. The first BIST start of the bist run stops ``tck`` high after the
+edge that enters Update-DR, where STATUS.BIST_HOLD must still read 0, and low after the falling edge in Update-DR,
+where STATUS.BIST_HOLD must read 1 and every stream must be held before ``tck`` rises again. The instruction
+register's edge has no effect at the pins, because no instruction acts before Capture-DR, so the TAP unit bench
+checks it by name instead.
+
+The bench was built as ``tb/known_misses.sh`` builds it, with the TAP file swapped, and run as
+``Vbbr_top_tb +verilator+seed+1 +test=bist +period_ns=8.474``. The unit bench ran as ``tb/unit/top_units.sh tap``,
+with ``UNIT_RTL`` pointing at a copy of ``rtl/`` for the earlier TAP. With the rising-edge update::
+
+    ERROR at 108013.137 ns: STATUS.BIST_HOLD clear with tck stopped low after the falling edge in Update-DR
+    ERROR at 108013.137 ns: band 0: stream not held with tck stopped low after the falling edge in Update-DR
+    BENCH FAIL (5 errors)
+    FAIL 643600000: bist_request rose away from a falling edge in Update-DR
+    bbr_tap_unit_tb: 363 passed, 206 failed
+
+==============================================  =====================  ============================================
+TAP RTL                                         bist run               first error
+==============================================  =====================  ============================================
+rising-edge update (commit d1878e5)             BENCH FAIL (5 errors)  BIST_HOLD clear with ``tck`` stopped low
+falling-edge update (commit a9c6341)            BENCH PASS             none
+a9c6341 with ``tdo`` on the rising edge         BENCH FAIL (239)       ``tdo`` moved at a rising edge
+a9c6341 with ``tdo`` 10 ns after the fall       BENCH FAIL (122)       ``tdo`` moved between edges
+d1878e5 updating on the edge into Update-DR     BENCH FAIL (1)         BIST_HOLD set with ``tck`` stopped high
+==============================================  =====================  ============================================
+
+The last three are scratch copies of ``rtl/bbr_tap.sv`` that were not committed. With the falling-edge update the
+reset, crossing and test_mode runs pass as well, and ``tb/unit/top_units.sh`` passes all five unit benches (TAP
+unit bench 363 passed, 0 failed).
+
+The earliest Update-DR that starts BIST after ``rst_n`` is bounded in the interface specification by 108.9 ns and
+167.4 ns from the release to the falling edge. A sweep of the release time in 0.7 ns steps against a fixed update
+(TAP, scheduler and core reset synchronizer alone, nominal clocks, bench not kept) found the last ignored update at
+114.6 ns and the first accepted one at 111.8 ns, inside those bounds. The earlier TAP gave the same outcome at each
+step, since the request has always needed the acknowledge low at the rising edge that enters Update-DR. Only the
+update edge, from which the time is counted, has moved.
+
+No constraint named or assumed the rising-edge update. ``u_tap.bist_request`` keeps its name in the synchronizer
+crossing of the sign-off configuration, and the one-period bound on the ``tck`` to ``clk`` crossing counts from
+whichever edge launches. The TAP and scheduler alone, synthesized by Yosys for the slow corner and timed by OpenSTA
+with the top's clock constraints, show the bound met from the falling edge with 7.98 ns of slack, 23.78 ns on the
+half-period paths from the controller to the update registers, 23.30 ns of recovery margin for the synchronized
+``trst_n`` at those registers and no violations. The constraint files are unchanged.
+
+``signoff run signoff/bbr_top.toml --only lock,design,bench --out build/so_top_bench`` passes all 11 runs
+(``bench_pixels_per_kcycle`` 999, ``bench_correction_line_times`` 46). With coverage added (``--only
+lock,design,bench,coverage --out build/so_top_cov``) the top reaches 99.67% of lines (2,087 of 2,094) and 99.38% of
+branches (800 of 805), with no line or branch of the TAP left out. Not run: gate-level simulation, mutants,
+equivalence, crossings, structure and any timing on the synthesized or routed top, because no netlist of this RTL
+exists yet.

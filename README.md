@@ -75,10 +75,7 @@ Open, each in signoff/pending with its figure and cause:
 - the top's clock-pin slew (215.5 ps against 150 ps at typical on three
   correlator registers);
 - runs/signoff.csv held no figures when the whole runs started, so their record
-  check failed; the main figures were recorded afterwards;
-- the TAP updates IR and DR on the rising edge that leaves Update-IR and
-  Update-DR, half a cycle later than IEEE 1149.1's falling edge; this is stated
-  in the interface specification and is not observable at the pins.
+  check failed; the main figures were recorded afterwards.
 
 ## Targets and results
 
