@@ -59,7 +59,7 @@ all: place-band place-top
 BAND_FLOW_SDC := constraints/bbr_band.sdc constraints/bbr_band_clocks.sdc constraints/bbr_band_ports.sdc
 BAND_SYNTH := $(BAND_RTL) $(BAND_FLOW_SDC) flow/bbr_band/config.mk
 BAND_FLOORPLAN := flow/scan_replace.tcl flow/tracks.tcl flow/layers.tcl flow/bbr_band/macros.tcl flow/bbr_band/keepouts.tcl flow/bbr_band/pdn.tcl
-BAND_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_band/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
+BAND_PLACE := flow/repair_setup.tcl flow/repair_lib.tcl flow/scan_stitch.tcl flow/place_checks.tcl flow/bbr_band/capture_place.tcl flow/bbr_band/pins.tcl flow/report_place.tcl flow/picture.tcl flow/picture.py
 
 $(BAND)/synth.hash: FORCE
 	$(call hash,$(BAND_SYNTH))
@@ -96,7 +96,7 @@ gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
 # clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
-BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/repair_lib.tcl flow/grt_setup.tcl
 
 $(BAND)/cts.hash: $(BAND)/place.hash FORCE
 	$(call hash,$< $(BAND_CTS))
@@ -214,10 +214,10 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_balance.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.hash FORCE
-	$(call hash,$< $(TOP_CTS))
+	$(call hash,$< $(TOP_CTS) $(BAND)/abstract/*.latency)
 
 $(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done
 	$(call orfs,bbr_top,$(TOP_RTL)) clean_cts do-cts

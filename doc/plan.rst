@@ -941,15 +941,24 @@ as averaged over a correction, so the power and drop analysis at both levels
 uses a window of the workload inside a column or inverse transform pass. The
 workload marks that window by its first and last output lines.
 
-The partition's grid is on Metal5 and TopMetal1, and its supply pins are the
-north ends of its TopMetal1 straps. The partition is fed only at that end, so
-the straps are wide, about 15% of the width per rail (136 um). At 0.021 ohm per
-square a strap set of that width has 0.021 x 1,995 / 136 = 0.31 ohm end to
-end, and a load spread evenly along it sees a drop of I x 0.15 ohm at the far
-end. The planning estimate for that drop is about 3 mV, which leaves the rest
-of the partition's share to Metal5, the vias and the Metal1 rails. The
-partition's analysis is fed at the points where the top's strap lands, not
-along its whole straps.
+The partition's grid has Metal1 rails, six TopMetal1 straps per rail and, over
+each bank, Metal5 straps. Its supply pins are the north ends of the TopMetal1
+straps. The partition is fed only at that end, so the straps are wide, about
+15% of the width per rail (six straps of 27.78 um at a pitch of 185.2 um). At
+0.021 ohm per square a strap set of that width has 0.021 x 2,457 / 167 = 0.31
+ohm end to end, and a load spread evenly along it sees a drop of I x 0.15 ohm
+at the far end. The partition's analysis is fed at the points where the top's
+joining strap lands, not along its whole straps.
+
+Metal5 runs in the same direction as the Metal1 rails in this PDK, and the grid
+generator joins only layers that cross, so the rails rise to the TopMetal1
+straps through via stacks outside the banks. Over each bank, Metal5 straps
+3 um wide at a 15 um pitch cross the bank's upright Metal4 supply pins and are
+joined to the TopMetal1 straps above. The bank straps end at the macro edge,
+and the TopMetal1 straps are placed so that both bank edges fall midway
+between two strap centres, at least 10 um clear of the nearest strap. A strap
+across a bank edge puts the rails' via stacks and the bank straps' TopVia1
+arrays on one cut area, which the DRC deck rejects (TV1.a, TV1.b and M5.b).
 
 The top's grid uses TopMetal1 and TopMetal2 in the strip. It is fed by six
 taps per rail on TopMetal2 along the north edge, planned evenly at about 630 um

@@ -21,8 +21,29 @@ set spef $::env(RESULTS_DIR)/$::env(STAGE).spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
+  set clock_layers $::env(DESIGN_DIR)/clock_layers.tcl
+  if {[file exists $clock_layers]} {
+    source $clock_layers
+  }
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+
+# mean clock arrival at the registers, to which the top balances its own sinks
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF" && ![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "no register clock pins with an arrival"
+}
+set latency [open $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).latency w]
+puts $latency [format "%.4f %d" [expr {$total / $count}] $count]
+close $latency
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) -cell_name $::env(DESIGN_NAME) $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef

@@ -24,9 +24,9 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # floorplan
-# partition outline: cells and macros fill 54% of the core
-export DIE_AREA = 0 0 1100.16 2370.06
-export CORE_AREA = 4.8 3.78 1095.36 2366.28
+# partition outline derived in the plan for 54% of the core (cells and macros)
+export DIE_AREA = 0 0 1120.80 2457.00
+export CORE_AREA = 4.8 3.78 1116.00 2453.22
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/bbr_band/macros.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -47,7 +47,7 @@ export GPL_TIMING_DRIVEN = 0
 # repair builds its buffer trees for slews well inside the library's 2.5 ns limit
 export SLEW_MARGIN = 60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bbr_band/capture_place.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SKIP_REPORT_METRICS = 1
 include $(PROJECT_DIR)/flow/bbr_band/route.mk

@@ -4,16 +4,17 @@
 # clock tree: the library's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_band/clock_layers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_band/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # routing: the layer adjustments are in layers.tcl; repair at global routing works to the slow corner's sign-off
 # capacitance; antennas are repaired at global and detailed routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -30,9 +30,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
-# floorplan: partitions in a row along the south, the top's own logic in the strip above them
-export DIE_AREA = 0 0 4555.64 3037.09
-export CORE_AREA = 9.6 3.78 4546.08 3031.56
+# floorplan: partitions in a row along the south, the top's own logic in the strip above them; the die is
+# the plan's 1.5:1 outline around four partitions at 54% utilization
+export DIE_AREA = 0 0 4638.20 3092.13
+export CORE_AREA = 9.6 3.78 4628.64 3088.26
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/bbr_top/macros.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] clock_layers.tcl]
+source [file join [file dirname [info script]] .. grt_setup.tcl]

@@ -1,0 +1,44 @@
+# each partition's registers sit at its clk pin's arrival plus the partition's own mean latency, which the
+# partition's view step writes per corner. A partition that would lag the top's registers moves up its branch of
+# the tree; one that would lead them gets buffers in front of its clk pin, placed at the pin.
+set views [file dirname [lindex $::env(ADDITIONAL_LEFS) end]]
+set latency_file [file join $views bbr_band_slow.latency]
+if {![file exists $latency_file]} {
+  error "no partition clock latency at $latency_file"
+}
+set handle [open $latency_file]
+set band_latency [lindex [read $handle] 0]
+close $handle
+set balance_buffer sg13g2_buf_8
+set balance_limit 12
+
+proc band_difference {inst latency} {
+  return [expr {[clock_arrival "[$inst getName]/clk"] + $latency - [register_clock_mean]}]
+}
+
+clock_lead bbr_band clk $band_latency
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bbr_band"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set added 0
+  set difference [band_difference $inst $band_latency]
+  while {$difference < -0.05 && $added < $balance_limit} {
+    set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 12.0 + 4.0 * $added}]]
+    insert_buffer -buffer_cell $balance_buffer -net [[$pin getNet] getName] -load_pins [list $name/clk] \
+      -location $location -buffer_name clock_balance_${name}_$added -net_name clock_balance_${name}_$added
+    estimate_parasitics -placement
+    incr added
+    set last $difference
+    set difference [band_difference $inst $band_latency]
+    if {abs($difference) > abs($last)} {
+      break
+    }
+  }
+  puts [format "%s: %d balance buffers, partition registers %.3f ns from the top's mean" $name $added $difference]
+}
