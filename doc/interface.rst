@@ -138,8 +138,9 @@ line starts the new line directly after its last pixel.
 ``ofs_valid``, ``ofs_band``, ``ofs_u`` and ``ofs_v`` are read only in the cycle
 of ``line_go``. The partition whose ``band_id`` equals ``ofs_band`` stores the
 new target at that ``line_go``, and its applied offsets move toward it from
-the next line start. ``ofs_band``, ``ofs_u`` and ``ofs_v`` keep their last
-value between updates. The top never sends an update for band 0.
+the next line start. ``ofs_band``, ``ofs_u`` and ``ofs_v`` are defined only
+in a cycle in which ``ofs_valid`` is 1 and may change in any other cycle. The
+top never sends an update for band 0.
 
 Segment bus
 -----------

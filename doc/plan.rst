@@ -195,8 +195,12 @@ port          2        skid register, drives the output port
 
 The BIST hold flushes every slice and holds its ready and valid at 0.
 ``line_go`` and the offset update are one register-to-register transfer in one
-cycle, over about 2 mm, from registers at the centre of the strip to the input
-registers of all four partitions.
+cycle to the input registers of all four partitions. The top holds a separate
+copy of these registers for each partition (``u_model/g_port[b]``), so that
+each copy drives one partition's pins and can be placed near them. The offset
+copies load the correlator's result in every cycle, and only ``ofs_valid``
+depends on the sequencer's issue decision, so that decision has no wide load
+enable to drive.
 
 Line control
 ------------

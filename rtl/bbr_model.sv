@@ -1,35 +1,36 @@
 module bbr_model (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        hold,
-  input  logic        run,
-  input  logic        push,
-  input  logic [1:0]  push_band,
-  input  logic [15:0] push_line,
-  input  logic [31:0] push_u0,
-  input  logic [31:0] push_v0,
-  input  logic [31:0] push_du,
-  input  logic [31:0] push_dv,
-  output logic [15:0] level,
-  output logic        mdl_valid,
-  output logic [1:0]  mdl_band,
-  output logic [3:0]  mdl_index,
-  output logic [31:0] mdl_data,
-  input  logic [3:0]  line_ready,
-  input  logic [3:0]  obs_valid,
-  output logic        line_go,
-  output logic [15:0] line_number,
-  output logic        ofs_valid,
-  output logic [1:0]  ofs_band,
-  output logic [15:0] ofs_u,
-  output logic [15:0] ofs_v,
-  input  logic        result_ready,
-  input  logic        upd_valid,
-  input  logic [1:0]  upd_band,
-  input  logic [15:0] upd_u,
-  input  logic [15:0] upd_v,
-  output logic        result_taken
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             hold,
+  input  logic             run,
+  input  logic             push,
+  input  logic [1:0]       push_band,
+  input  logic [15:0]      push_line,
+  input  logic [31:0]      push_u0,
+  input  logic [31:0]      push_v0,
+  input  logic [31:0]      push_du,
+  input  logic [31:0]      push_dv,
+  output logic [15:0]      level,
+  output logic             mdl_valid,
+  output logic [1:0]       mdl_band,
+  output logic [3:0]       mdl_index,
+  output logic [31:0]      mdl_data,
+  input  logic [3:0]       line_ready,
+  input  logic [3:0]       obs_valid,
+  output logic             line_go,
+  output logic [15:0]      line_number,
+  output logic [3:0]       band_line_go,
+  output logic [3:0]       band_ofs_valid,
+  output logic [3:0][1:0]  band_ofs_band,
+  output logic [3:0][15:0] band_ofs_u,
+  output logic [3:0][15:0] band_ofs_v,
+  input  logic             result_ready,
+  input  logic             upd_valid,
+  input  logic [1:0]       upd_band,
+  input  logic [15:0]      upd_u,
+  input  logic [15:0]      upd_v,
+  output logic             result_taken
 );
 
   localparam int SLOT_LINES = 46;
@@ -264,34 +265,67 @@ module bbr_model (
     if (!rst_n) begin
       ready_seen   <= 4'd0;
       holdoff      <= 3'd0;
-      line_go      <= 1'b0;
       line_number  <= 16'd0;
       phase        <= 6'd0;
-      ofs_valid    <= 1'b0;
-      ofs_band     <= 2'd0;
-      ofs_u        <= '0;
-      ofs_v        <= '0;
       result_taken <= 1'b0;
     end else begin
       ready_seen   <= line_ready;
-      line_go      <= issue;
-      ofs_valid    <= issue && boundary && upd_valid;
       result_taken <= issue && boundary;
       if (issue) begin
         holdoff <= HOLDOFF;
       end else if (holdoff != 3'd0) begin
         holdoff <= holdoff - 3'd1;
       end
-      if (issue && boundary && upd_valid) begin
-        ofs_band <= upd_band;
-        ofs_u    <= upd_u;
-        ofs_v    <= upd_v;
-      end
       if (line_go) begin
         line_number <= line_number + 16'd1;
         phase       <= (phase == 6'(SLOT_LINES - 1) || line_number == 16'hFFFF) ? 6'd0 : phase + 6'd1;
       end
     end
+  end
+
+  // the top's own line_go, which synthesis would otherwise merge into one partition's copy
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_go <= 1'b0;
+    end else begin
+      line_go <= issue;
+    end
+  end
+
+  // partition port registers
+  // each partition gets its own copy of line_go and the offset, so that each can sit by that partition's pins, and
+  // keep stops synthesis from merging the copies. the offset follows the correlator's result in every cycle and is
+  // read only with offset_valid, so only the valid bit waits for issue.
+  for (genvar b = 0; b < 4; b++) begin : g_port
+    logic        go;
+    logic        offset_valid;
+    logic [1:0]  offset_band;
+    logic [15:0] offset_u;
+    logic [15:0] offset_v;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        go           <= 1'b0;
+        offset_valid <= 1'b0;
+        offset_band  <= 2'd0;
+        offset_u     <= '0;
+        offset_v     <= '0;
+      end else begin
+        go           <= issue;
+        offset_valid <= issue && boundary && upd_valid;
+        offset_band  <= upd_band;
+        offset_u     <= upd_u;
+        offset_v     <= upd_v;
+      end
+    end
+
+    assign band_line_go[b]   = go;
+    assign band_ofs_valid[b] = offset_valid;
+    assign band_ofs_band[b]  = offset_band;
+    assign band_ofs_u[b]     = offset_u;
+    assign band_ofs_v[b]     = offset_v;
   end
 
   // a band takes its shadow segment at the start of the segment's first line, which is certain once that

@@ -75,17 +75,18 @@ module bbr_top (
   logic [1:0]   sample_band;
   logic [15:0]  sample_level;
 
-  logic         mdl_valid;
-  logic [1:0]   mdl_band;
-  logic [3:0]   mdl_index;
-  logic [31:0]  mdl_data;
-  logic         line_go;
-  logic [15:0]  line_number;
-  logic         ofs_valid;
-  logic [1:0]   ofs_band;
-  logic [15:0]  ofs_u;
-  logic [15:0]  ofs_v;
-  logic [3:0]   line_ready;
+  logic             mdl_valid;
+  logic [1:0]       mdl_band;
+  logic [3:0]       mdl_index;
+  logic [31:0]      mdl_data;
+  logic             line_go;
+  logic [15:0]      line_number;
+  logic [3:0]       band_line_go;
+  logic [3:0]       band_ofs_valid;
+  logic [3:0][1:0]  band_ofs_band;
+  logic [3:0][15:0] band_ofs_u;
+  logic [3:0][15:0] band_ofs_v;
+  logic [3:0]       line_ready;
 
   logic         result_ready;
   logic         result_taken;
@@ -211,37 +212,38 @@ module bbr_top (
 
   // segments and line sequencer
   bbr_model u_model (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .hold         (bist_hold),
-    .run          (run),
-    .push         (sample_push),
-    .push_band    (sample_band),
-    .push_line    (sample_line),
-    .push_u0      (sample_u0),
-    .push_v0      (sample_v0),
-    .push_du      (sample_du),
-    .push_dv      (sample_dv),
-    .level        (sample_level),
-    .mdl_valid    (mdl_valid),
-    .mdl_band     (mdl_band),
-    .mdl_index    (mdl_index),
-    .mdl_data     (mdl_data),
-    .line_ready   (line_ready),
-    .obs_valid    (obs_valid),
-    .line_go      (line_go),
-    .line_number  (line_number),
-    .ofs_valid    (ofs_valid),
-    .ofs_band     (ofs_band),
-    .ofs_u        (ofs_u),
-    .ofs_v        (ofs_v),
-    .result_ready (result_ready),
-    .upd_valid    (upd_valid),
-    .upd_band     (upd_band),
-    .upd_u        (upd_u),
-    .upd_v        (upd_v),
-    .result_taken (result_taken)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .hold           (bist_hold),
+    .run            (run),
+    .push           (sample_push),
+    .push_band      (sample_band),
+    .push_line      (sample_line),
+    .push_u0        (sample_u0),
+    .push_v0        (sample_v0),
+    .push_du        (sample_du),
+    .push_dv        (sample_dv),
+    .level          (sample_level),
+    .mdl_valid      (mdl_valid),
+    .mdl_band       (mdl_band),
+    .mdl_index      (mdl_index),
+    .mdl_data       (mdl_data),
+    .line_ready     (line_ready),
+    .obs_valid      (obs_valid),
+    .line_go        (line_go),
+    .line_number    (line_number),
+    .band_line_go   (band_line_go),
+    .band_ofs_valid (band_ofs_valid),
+    .band_ofs_band  (band_ofs_band),
+    .band_ofs_u     (band_ofs_u),
+    .band_ofs_v     (band_ofs_v),
+    .result_ready   (result_ready),
+    .upd_valid      (upd_valid),
+    .upd_band       (upd_band),
+    .upd_u          (upd_u),
+    .upd_v          (upd_v),
+    .result_taken   (result_taken)
   );
 
   // phase correlator with the four two-port macros
@@ -390,12 +392,12 @@ module bbr_top (
     .mdl_band       (mdl_band),
     .mdl_index      (mdl_index),
     .mdl_data       (mdl_data),
-    .line_go        (line_go),
+    .line_go        (band_line_go[0]),
     .line_ready     (line_ready[0]),
-    .ofs_valid      (ofs_valid),
-    .ofs_band       (ofs_band),
-    .ofs_u          (ofs_u),
-    .ofs_v          (ofs_v),
+    .ofs_valid      (band_ofs_valid[0]),
+    .ofs_band       (band_ofs_band[0]),
+    .ofs_u          (band_ofs_u[0]),
+    .ofs_v          (band_ofs_v[0]),
     .bist_start     (bist_start),
     .bist_done      (band_bist_done[0]),
     .bist_fail      (band_bist_fail[3:0]),
@@ -482,12 +484,12 @@ module bbr_top (
     .mdl_band       (mdl_band),
     .mdl_index      (mdl_index),
     .mdl_data       (mdl_data),
-    .line_go        (line_go),
+    .line_go        (band_line_go[1]),
     .line_ready     (line_ready[1]),
-    .ofs_valid      (ofs_valid),
-    .ofs_band       (ofs_band),
-    .ofs_u          (ofs_u),
-    .ofs_v          (ofs_v),
+    .ofs_valid      (band_ofs_valid[1]),
+    .ofs_band       (band_ofs_band[1]),
+    .ofs_u          (band_ofs_u[1]),
+    .ofs_v          (band_ofs_v[1]),
     .bist_start     (bist_start),
     .bist_done      (band_bist_done[1]),
     .bist_fail      (band_bist_fail[7:4]),
@@ -574,12 +576,12 @@ module bbr_top (
     .mdl_band       (mdl_band),
     .mdl_index      (mdl_index),
     .mdl_data       (mdl_data),
-    .line_go        (line_go),
+    .line_go        (band_line_go[2]),
     .line_ready     (line_ready[2]),
-    .ofs_valid      (ofs_valid),
-    .ofs_band       (ofs_band),
-    .ofs_u          (ofs_u),
-    .ofs_v          (ofs_v),
+    .ofs_valid      (band_ofs_valid[2]),
+    .ofs_band       (band_ofs_band[2]),
+    .ofs_u          (band_ofs_u[2]),
+    .ofs_v          (band_ofs_v[2]),
     .bist_start     (bist_start),
     .bist_done      (band_bist_done[2]),
     .bist_fail      (band_bist_fail[11:8]),
@@ -666,12 +668,12 @@ module bbr_top (
     .mdl_band       (mdl_band),
     .mdl_index      (mdl_index),
     .mdl_data       (mdl_data),
-    .line_go        (line_go),
+    .line_go        (band_line_go[3]),
     .line_ready     (line_ready[3]),
-    .ofs_valid      (ofs_valid),
-    .ofs_band       (ofs_band),
-    .ofs_u          (ofs_u),
-    .ofs_v          (ofs_v),
+    .ofs_valid      (band_ofs_valid[3]),
+    .ofs_band       (band_ofs_band[3]),
+    .ofs_u          (band_ofs_u[3]),
+    .ofs_v          (band_ofs_v[3]),
     .bist_start     (bist_start),
     .bist_done      (band_bist_done[3]),
     .bist_fail      (band_bist_fail[15:12]),

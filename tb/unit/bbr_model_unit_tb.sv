@@ -18,67 +18,69 @@ module bbr_model_unit_tb;
     end
   end
 
-  logic        hold = 1'b0;
-  logic        run = 1'b0;
-  logic        push = 1'b0;
-  logic [1:0]  push_band = '0;
-  logic [15:0] push_line = '0;
-  logic [31:0] push_u0 = '0;
-  logic [31:0] push_v0 = '0;
-  logic [31:0] push_du = '0;
-  logic [31:0] push_dv = '0;
-  logic [15:0] level;
-  logic        mdl_valid;
-  logic [1:0]  mdl_band;
-  logic [3:0]  mdl_index;
-  logic [31:0] mdl_data;
-  logic [3:0]  line_ready = '0;
-  logic [3:0]  obs_valid = '0;
-  logic        line_go;
-  logic [15:0] line_number;
-  logic        ofs_valid;
-  logic [1:0]  ofs_band;
-  logic [15:0] ofs_u;
-  logic [15:0] ofs_v;
-  logic        result_ready = 1'b1;
-  logic        upd_valid = 1'b0;
-  logic [1:0]  upd_band = '0;
-  logic [15:0] upd_u = '0;
-  logic [15:0] upd_v = '0;
-  logic        result_taken;
+  logic             hold = 1'b0;
+  logic             run = 1'b0;
+  logic             push = 1'b0;
+  logic [1:0]       push_band = '0;
+  logic [15:0]      push_line = '0;
+  logic [31:0]      push_u0 = '0;
+  logic [31:0]      push_v0 = '0;
+  logic [31:0]      push_du = '0;
+  logic [31:0]      push_dv = '0;
+  logic [15:0]      level;
+  logic             mdl_valid;
+  logic [1:0]       mdl_band;
+  logic [3:0]       mdl_index;
+  logic [31:0]      mdl_data;
+  logic [3:0]       line_ready = '0;
+  logic [3:0]       obs_valid = '0;
+  logic             line_go;
+  logic [15:0]      line_number;
+  logic [3:0]       band_line_go;
+  logic [3:0]       band_ofs_valid;
+  logic [3:0][1:0]  band_ofs_band;
+  logic [3:0][15:0] band_ofs_u;
+  logic [3:0][15:0] band_ofs_v;
+  logic             result_ready = 1'b1;
+  logic             upd_valid = 1'b0;
+  logic [1:0]       upd_band = '0;
+  logic [15:0]      upd_u = '0;
+  logic [15:0]      upd_v = '0;
+  logic             result_taken;
 
   bbr_model u_model (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (1'b0),
-    .hold         (hold),
-    .run          (run),
-    .push         (push),
-    .push_band    (push_band),
-    .push_line    (push_line),
-    .push_u0      (push_u0),
-    .push_v0      (push_v0),
-    .push_du      (push_du),
-    .push_dv      (push_dv),
-    .level        (level),
-    .mdl_valid    (mdl_valid),
-    .mdl_band     (mdl_band),
-    .mdl_index    (mdl_index),
-    .mdl_data     (mdl_data),
-    .line_ready   (line_ready),
-    .obs_valid    (obs_valid),
-    .line_go      (line_go),
-    .line_number  (line_number),
-    .ofs_valid    (ofs_valid),
-    .ofs_band     (ofs_band),
-    .ofs_u        (ofs_u),
-    .ofs_v        (ofs_v),
-    .result_ready (result_ready),
-    .upd_valid    (upd_valid),
-    .upd_band     (upd_band),
-    .upd_u        (upd_u),
-    .upd_v        (upd_v),
-    .result_taken (result_taken)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .hold           (hold),
+    .run            (run),
+    .push           (push),
+    .push_band      (push_band),
+    .push_line      (push_line),
+    .push_u0        (push_u0),
+    .push_v0        (push_v0),
+    .push_du        (push_du),
+    .push_dv        (push_dv),
+    .level          (level),
+    .mdl_valid      (mdl_valid),
+    .mdl_band       (mdl_band),
+    .mdl_index      (mdl_index),
+    .mdl_data       (mdl_data),
+    .line_ready     (line_ready),
+    .obs_valid      (obs_valid),
+    .line_go        (line_go),
+    .line_number    (line_number),
+    .band_line_go   (band_line_go),
+    .band_ofs_valid (band_ofs_valid),
+    .band_ofs_band  (band_ofs_band),
+    .band_ofs_u     (band_ofs_u),
+    .band_ofs_v     (band_ofs_v),
+    .result_ready   (result_ready),
+    .upd_valid      (upd_valid),
+    .upd_band       (upd_band),
+    .upd_u          (upd_u),
+    .upd_v          (upd_v),
+    .result_taken   (result_taken)
   );
 
   int passed = 0;
@@ -276,15 +278,19 @@ module bbr_model_unit_tb;
     if (rst_n) begin
       bit boundary;
       boundary = line_go && (line_number % SLOT_LINES) == 0;
-      if (line_go || result_taken || ofs_valid) begin
+      check(band_line_go == {4{line_go}}, $sformatf("partition copies of line_go %b", band_line_go));
+      if (line_go || result_taken || band_ofs_valid != 4'd0) begin
         check(result_taken == boundary, $sformatf("result_taken %0b at line %0d", result_taken, line_number));
-        check(line_go || !ofs_valid, "ofs_valid only with line_go");
+        check(line_go || band_ofs_valid == 4'd0, "ofs_valid only with line_go");
       end
       if (line_go) begin
         check(!boundary || result_ready, "boundary line waits for the result");
-        check(ofs_valid == (boundary && upd_valid), "ofs_valid only with an update at a boundary");
+        check(band_ofs_valid == {4{boundary && upd_valid}}, $sformatf("ofs_valid %b only with an update at a boundary", band_ofs_valid));
         if (boundary && upd_valid) begin
-          check(ofs_band == upd_band && ofs_u == upd_u && ofs_v == upd_v, "offset carries the update");
+          for (int b = 0; b < 4; b++) begin
+            check(band_ofs_band[b] == upd_band && band_ofs_u[b] == upd_u && band_ofs_v[b] == upd_v,
+              $sformatf("offset to band %0d carries the update", b));
+          end
           updates_sent++;
         end
       end
