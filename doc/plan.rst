@@ -159,7 +159,10 @@ plan therefore decodes pixel 1 as well, and once ``line_go`` has arrived the
 first word of a line entered on pixel 1 is read into a second spare register
 in any cycle in which its bank is idle. Only when no such cycle comes before
 the line starts is that change read as above, at the cost of one cycle. Banks
-that no tap uses at the top border are not read.
+that no tap uses at the top border are not read. The controls of the window
+select (column positions, shift, fill and the entering line) are held in one
+register copy per bank, so that each copy drives only that bank's word
+multiplexers.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).

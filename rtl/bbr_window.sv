@@ -70,6 +70,15 @@ module bbr_window (
     logic [4:0]  phase_v;
   } stage_t;
 
+  typedef struct packed {
+    logic        pixel;
+    logic        fill;
+    logic        shift;
+    logic        entering;
+    logic        from_lead;
+    logic [11:0] column;
+  } select_t;
+
   // pixel queue, entry 0 issues next and entries 1 and 2 are the look-ahead
   pixel_t     entry [4];
   logic [2:0] count;
@@ -308,21 +317,40 @@ module bbr_window (
   assign current = stage[2];
 
   for (genvar b = 0; b < 4; b++) begin : g_select
-    logic        entering;
+    select_t     control;
     logic [63:0] fetched;
 
-    assign fetched  = capture[64*b +: 64];
-    assign entering = current.change && current.change_bank == 2'(b);
+    // the select fields of stage[2], one copy per bank so that each drives a quarter of the word multiplexers, and
+    // keep stops synthesis from merging the copies
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        control <= '0;
+      end else if (stop) begin
+        control <= '0;
+      end else begin
+        control <= '{
+          pixel:     stage[1].pixel,
+          fill:      stage[1].fill,
+          shift:     stage[1].shift,
+          entering:  stage[1].change && stage[1].change_bank == 2'(b),
+          from_lead: stage[1].from_lead,
+          column:    stage[1].column
+        };
+      end
+    end
+
+    assign fetched = capture[64*b +: 64];
 
     always_comb begin
-      if (entering) begin
-        low_word[b] = current.from_lead ? lead_spare : spare;
-      end else if (current.shift) begin
+      if (control.entering) begin
+        low_word[b] = control.from_lead ? lead_spare : spare;
+      end else if (control.shift) begin
         low_word[b] = window_high[b];
       end else begin
         low_word[b] = window_low[b];
       end
-      high_word[b] = (entering || current.shift) ? fetched : window_high[b];
+      high_word[b] = (control.entering || control.shift) ? fetched : window_high[b];
     end
 
     // four columns out of the eight held for this bank
@@ -330,7 +358,7 @@ module bbr_window (
       logic [2:0]  position;
       logic [63:0] half_word;
 
-      assign position                = current.column[3*j +: 3];
+      assign position                = control.column[3*j +: 3];
       assign half_word               = position[2] ? high_word[b] : low_word[b];
       assign picked[b][16*j +: 16]   = half_word[16*position[1:0] +: 16];
     end
@@ -339,10 +367,10 @@ module bbr_window (
       if (!rst_n) begin
         window_low[b]  <= 64'd0;
         window_high[b] <= 64'd0;
-      end else if (current.pixel) begin
+      end else if (control.pixel) begin
         window_low[b]  <= low_word[b];
         window_high[b] <= high_word[b];
-      end else if (current.fill) begin
+      end else if (control.fill) begin
         window_high[b] <= fetched;
       end
     end

@@ -52,3 +52,38 @@ low ("partition copies of line_go 1101").
 The issue decision now drives eight copy flops instead of 34 load multiplexers, but if placement puts the ``go`` and
 ``offset_valid`` copies by far partitions' pins, the wire to them falls into the issue cycle. Placement runs
 without timing (``GPL_TIMING_DRIVEN = 0``), so the top's next placement must show where these copies land.
+
+Window select fanout
+====================
+
+The partition's sign-off on its second route failed setup on 15 endpoints::
+
+    fail setup/func/slow_1p08V_125C: -0.21611 ns (at least 0), u_window/current[19]$_DFF_PN0_/Q to
+         u_window/out_pixels[143]$_DFF_PN0_/D; 15 of 9320 endpoints miss, by 1.484 ns in all
+
+``current`` is ``stage[2]`` of the window's control pipeline, and bit 19 is ``column[1]``. The fields of
+``stage[2]`` drove every select of the four banks' word multiplexers (``g_select``) and the column picks, so repair
+built chains of ``buf_1`` fanout buffers from them, and the path ran through those chains and the multiplexers to the
+output register.
+
+Each bank now has its own register of these fields (``g_select[b].control``, 17 flops): ``pixel``, ``fill``,
+``shift``, ``from_lead``, the 12 column bits, and ``entering``, which is the bank's decode of ``change`` and
+``change_bank`` taken from ``stage[1]`` a cycle early. Each copy is loaded, reset and cleared by ``stop`` exactly as
+``stage[2]``, so function and latency are unchanged. The ``always_ff`` block carries ``(* keep *)``, and all 68
+flops are in the netlist. The fields of ``stage[2]`` that nothing else reads are gone. Its ``pixel`` bit, which
+still sets ``out_valid``, was merged into the copy of bank 0, which therefore drives one load more than the others.
+
+==================================  ===========  ===========
+bbr_band synthesis                  before       after
+==================================  ===========  ===========
+cells                               58,585       58,858
+logic cells                         51,359       51,837
+flip-flops                          4,340        4,389
+chip area (um2)                     1,324,987    1,328,303
+``bbr_window`` cells                12,748       13,203
+==================================  ===========  ===========
+
+The logic grows by 478 cells for 49 more flops, because each bank's multiplexers are now mapped apart from the
+others'. Sign-off's size check on this netlist (``signoff run signoff/bbr_band.toml --only size``) reports 51,837
+cells against 51,000, a miss that was already open at 51,359. The output multiplexer that picks a bank for each tap
+(``current.bank``) still drives 64 selects per field and was not replicated.
