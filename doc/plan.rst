@@ -159,7 +159,10 @@ plan therefore decodes pixel 1 as well, and once ``line_go`` has arrived the
 first word of a line entered on pixel 1 is read into a second spare register
 in any cycle in which its bank is idle. Only when no such cycle comes before
 the line starts is that change read as above, at the cost of one cycle. Banks
-that no tap uses at the top border are not read.
+that no tap uses at the top border are not read. The controls of the window
+select (column positions, shift, fill and the entering line) are held in one
+register copy per bank, so that each copy drives only that bank's word
+multiplexers.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).
@@ -195,8 +198,12 @@ port          2        skid register, drives the output port
 
 The BIST hold flushes every slice and holds its ready and valid at 0.
 ``line_go`` and the offset update are one register-to-register transfer in one
-cycle, over about 2 mm, from registers at the centre of the strip to the input
-registers of all four partitions.
+cycle to the input registers of all four partitions. The top holds a separate
+copy of these registers for each partition (``u_model/g_port[b]``), so that
+each copy drives one partition's pins and can be placed near them. The offset
+copies load the correlator's result in every cycle, and only ``ofs_valid``
+depends on the sequencer's issue decision, so that decision has no wide load
+enable to drive.
 
 Line control
 ------------
