@@ -93,6 +93,7 @@
       "+test=vstep",
       "+test=reject",
       "+test=skew",
+      "+test=skew_borders",
       "+test=apb",
       "+test=bist",
       "+test=reset +verilator+rand+reset+2",

@@ -126,7 +126,7 @@ module bbr_warp (
   logic               switch_taken;
 
   // next line plan; every add is split so that none is wider than 25 bits
-  logic [2:0]         plan_stage;
+  logic [3:0]         plan_stage;
   logic               plan_request;
   logic               plan_switch;
   logic signed [47:0] next_u0;
@@ -158,7 +158,11 @@ module bbr_warp (
   logic               first_v_carry_mid;
   logic signed [20:0] lead_u;
   logic signed [20:0] lead_v;
+  logic signed [15:0] lead_last_row;
+  logic               second_u_carry;
+  logic               second_v_carry;
   logic               lead_change;
+  logic               lead_second;
 
   logic [15:0]        next_line;
   logic               shadow_starts;
@@ -204,11 +208,11 @@ module bbr_warp (
   assign low_line  = (ve_lower ? ve_floor : vs_floor) - 18'sd1;
   assign high_line = (ve_lower ? vs_floor : ve_floor) + 18'sd2;
 
-  // pixel 1 of the planned line against pixel 0, as in the pixel decode below;
-  // a lead taken for a pixel 1 that turns out to refill is left unused
+  // pixel 1, then pixel 2, of the planned line against the pixel before it, as
+  // in the pixel decode below; a lead taken for a pixel that turns out to
+  // refill is left unused
   logic signed [17:0] lead_column;
   logic [7:0]         lead_column_word;
-  logic signed [15:0] lead_first_row;
   logic signed [15:0] lead_row;
   logic signed [16:0] lead_row_start;
   logic               lead_up;
@@ -218,20 +222,26 @@ module bbr_warp (
 
   assign lead_column      = {{2{lead_u[20]}}, lead_u[20:5]} - 18'sd1;
   assign lead_column_word = lead_column < 18'sd0 ? 8'd0 : (lead_column > 18'sd1023 ? 8'd255 : lead_column[9:2]);
-  assign lead_first_row   = next_vs[47:32];
   assign lead_row         = lead_v[20:5];
   assign lead_row_start   = {lead_row[15], lead_row} - 17'sd1;
-  assign lead_up          = lead_row == lead_first_row + 16'sd1;
-  assign lead_down        = lead_row == lead_first_row - 16'sd1;
+  assign lead_up          = lead_row == lead_last_row + 16'sd1;
+  assign lead_down        = lead_row == lead_last_row - 16'sd1;
   assign lead_enters      = (lead_up && lead_row >= -16'sd1) || (lead_down && !lead_row_start[16]);
   assign lead_line        = lead_up ? lead_row_start + 17'sd3 : lead_row_start;
+
+  // carries from the middle parts of pixel 2
+  logic [13:0] second_u_mid;
+  logic [13:0] second_v_mid;
+
+  assign second_u_mid = {1'b0, first_u_mid} + {1'b0, next_du[26:14]} + {13'd0, first_u_carry_low_next};
+  assign second_v_mid = {1'b0, first_v_mid} + {1'b0, next_dv[26:14]} + {13'd0, first_v_carry_low_next};
 
   // the plan of an approved line is frozen from its line_go to its start
   assign plan_request = commit || (shadow_commit && !go_pending && !line_go);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      plan_stage  <= 3'd0;
+      plan_stage  <= 4'd0;
       next_valid  <= 1'b0;
       plan_switch <= 1'b0;
       next_u0     <= 48'sd0;
@@ -266,21 +276,25 @@ module bbr_warp (
       lead_u      <= 21'sd0;
       lead_v      <= 21'sd0;
       lead_change <= 1'b0;
+      lead_second <= 1'b0;
       lead_word   <= 8'd0;
       lead_half   <= 1'b0;
       lead_bank   <= 2'd0;
+      lead_last_row  <= 16'sd0;
+      second_u_carry <= 1'b0;
+      second_v_carry <= 1'b0;
     end else if (stop) begin
-      plan_stage <= 3'd0;
+      plan_stage <= 4'd0;
       next_valid <= 1'b0;
     end else if (plan_request) begin
-      plan_stage <= 3'd1;
+      plan_stage <= 4'd1;
       next_valid <= 1'b0;
     end else begin
       case (plan_stage)
         // segment start values, or the low halves of one line step
-        3'd1: begin
+        4'd1: begin
           if (covered) begin
-            plan_stage  <= 3'd2;
+            plan_stage  <= 4'd2;
             plan_switch <= shadow_starts;
             next_au     <= target_u;
             step_v      <= offset_gap > 17'sd128 ? 9'sd128 : (offset_gap < -17'sd128 ? -9'sd128 : offset_gap[8:0]);
@@ -296,13 +310,13 @@ module bbr_warp (
               {carry_dv, next_dv[19:0]} <= {1'b0, dv[19:0]} + {1'b0, step_dv[19:0]};
             end
           end else begin
-            plan_stage <= 3'd0;
+            plan_stage <= 4'd0;
           end
         end
 
         // high halves and the applied vertical offset
-        3'd2: begin
-          plan_stage <= 3'd3;
+        4'd2: begin
+          plan_stage <= 4'd3;
           next_av    <= applied_v + {{7{step_v[8]}}, step_v};
           if (!plan_switch) begin
             next_u0[47:24] <= u0[47:24] + step_u0[47:24] + {23'd0, carry_u0};
@@ -313,15 +327,15 @@ module bbr_warp (
         end
 
         // start coordinates; the offsets have no bits below 2^24
-        3'd3: begin
-          plan_stage                 <= 3'd4;
+        4'd3: begin
+          plan_stage                 <= 4'd4;
           next_us                    <= {next_u0[47:24] + {{8{next_au[15]}}, next_au}, next_u0[23:0]};
           next_vs                    <= {next_v0[47:24] + {{8{next_av[15]}}, next_av}, next_v0[23:0]};
           {carry_span, span[24:0]}   <= {1'b0, dv_scaled[24:0]} + {1'b0, ~dv_wide[24:0]} + 26'd1;
         end
 
-        3'd4: begin
-          plan_stage               <= 3'd5;
+        4'd4: begin
+          plan_stage               <= 4'd5;
           span[49:25]              <= dv_scaled[49:25] + ~dv_wide[49:25] + {24'd0, carry_span};
           carry_ve                 <= ve_low_sum[25];
 
@@ -330,8 +344,8 @@ module bbr_warp (
           {first_v_carry_low, first_v_low} <= {1'b0, next_vs[13:0]} + {1'b0, next_dv[13:0]};
         end
 
-        3'd5: begin
-          plan_stage <= 3'd6;
+        4'd5: begin
+          plan_stage <= 4'd6;
           ve_floor   <= ve_high_sum[24:7];
 
           // middle part of pixel 1 and low part of pixel 2
@@ -341,28 +355,50 @@ module bbr_warp (
           {first_v_carry_low_next, first_v_low} <= {1'b0, first_v_low} + {1'b0, next_dv[13:0]};
         end
 
-        3'd6: begin
-          plan_stage <= 3'd7;
+        4'd6: begin
+          plan_stage <= 4'd7;
           next_low   <= low_line < 18'sd0 ? 16'd0 : low_line[15:0];
           next_high  <= high_line < 18'sd0 ? 17'd0 : high_line[16:0];
 
           // coordinates of pixel 1
-          lead_u <= next_us[47:27] + {{8{next_du[39]}}, next_du[39:27]} + {20'd0, first_u_carry_mid};
-          lead_v <= next_vs[47:27] + {{8{next_dv[39]}}, next_dv[39:27]} + {20'd0, first_v_carry_mid};
+          lead_u         <= next_us[47:27] + {{8{next_du[39]}}, next_du[39:27]} + {20'd0, first_u_carry_mid};
+          lead_v         <= next_vs[47:27] + {{8{next_dv[39]}}, next_dv[39:27]} + {20'd0, first_v_carry_mid};
+          lead_last_row  <= next_vs[47:32];
+          second_u_carry <= second_u_mid[13];
+          second_v_carry <= second_v_mid[13];
         end
 
         // line change on pixel 1, decoded as the generator will
-        3'd7: begin
-          plan_stage  <= 3'd0;
-          next_valid  <= 1'b1;
+        4'd7: begin
+          plan_stage  <= 4'd8;
           lead_change <= lead_enters;
+          lead_second <= 1'b0;
           lead_word   <= lead_column_word;
           lead_half   <= !lead_line[16] && lead_line[2];
           lead_bank   <= lead_line[1:0];
+
+          // coordinates of pixel 2
+          lead_u        <= lead_u + {{8{next_du[39]}}, next_du[39:27]} + {20'd0, second_u_carry};
+          lead_v        <= lead_v + {{8{next_dv[39]}}, next_dv[39:27]} + {20'd0, second_v_carry};
+          lead_last_row <= lead_row;
+        end
+
+        // a change on pixel 2 is read ahead too, because after a word step on
+        // pixel 1 its bank has no free cycle from the fill to pixel 2
+        4'd8: begin
+          plan_stage <= 4'd0;
+          next_valid <= 1'b1;
+          if (!lead_change) begin
+            lead_change <= lead_enters;
+            lead_second <= 1'b1;
+            lead_word   <= lead_column_word;
+            lead_half   <= !lead_line[16] && lead_line[2];
+            lead_bank   <= lead_line[1:0];
+          end
         end
 
         default: begin
-          plan_stage <= 3'd0;
+          plan_stage <= 4'd0;
         end
       endcase
     end
@@ -407,23 +443,23 @@ module bbr_warp (
   end
 
   // the fill and pixel 0 read every bank, so the first word of a line entered
-  // on pixel 1 is read between line_go and the line start
-  logic lead_fetched;
-  logic line_lead;
+  // on pixel 1 or 2 is read between line_go and the line start
+  logic       lead_fetched;
+  logic [1:0] lead_pixel;
 
   assign lead_request = !stop && go_pending && next_valid && lead_change;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_fetched <= 1'b0;
-      line_lead    <= 1'b0;
+      lead_pixel   <= 2'd0;
     end else if (stop) begin
       lead_fetched <= 1'b0;
-      line_lead    <= 1'b0;
+      lead_pixel   <= 2'd0;
     end else begin
       if (commit) begin
         lead_fetched <= 1'b0;
-        line_lead    <= lead_fetched || lead_taken;
+        lead_pixel   <= (lead_fetched || lead_taken) ? (lead_second ? 2'd2 : 2'd1) : 2'd0;
       end else if (lead_taken) begin
         lead_fetched <= 1'b1;
       end
@@ -582,7 +618,7 @@ module bbr_warp (
 
   assign pixel_first       = pixel_count == 10'd0;
   assign pixel_last        = pixel_count == 10'd1023;
-  assign pixel_lead        = line_lead && pixel_count == 10'd1;
+  assign pixel_lead        = lead_pixel != 2'd0 && pixel_count == {8'd0, lead_pixel};
   assign pixel_refill      = pixel_first || !(same_word || next_word) || !(same_row || row_up || row_down);
   assign pixel_advance     = !pixel_refill && next_word;
   assign pixel_change      = !pixel_refill && (enters_up || enters_down);

@@ -64,6 +64,22 @@ def write_case(name, band_id, lines, image, segments, updates=None, out_mode=0, 
     return folder
 
 
+def expect_moves(words, first, steps, change):
+    # the first word steps and the first source line change of every line of a segment
+    band = Band(None)
+    band.load(Segment(words))
+    for y in range(first, first + 6):
+        if not band.shadow_free() and band.shadow.first != y:
+            raise AssertionError(f"segment does not start at line {first}")
+        band.line_start(y)
+        u, v = band.coordinates()
+        word = np.clip((u >> 32) - 1, 0, 1023) >> 2
+        moved = (np.nonzero(np.diff(word))[0] + 1).tolist()
+        rows = (np.nonzero(np.diff(v >> 32))[0] + 1).tolist()
+        if moved[:len(steps)] != steps or rows[:1] != [change]:
+            raise AssertionError(f"line {y}: word steps {moved[:4]}, line changes {rows[:2]}")
+
+
 def identity_segment(lines):
     # u = k, v = y, phase 0 everywhere
     return [0, 0, 1 << 24, 0, 0, 1 << 24, 0, 0, ((lines - 1) << 16) | 0]
@@ -112,6 +128,43 @@ def main():
         first += segment_list(warp_samples(u0=u0, v0=v0 - dv / 2, du=1.0, dv=dv, du0=0.0, dv0=1.0, ddu=0.0,
                                            ddv=0.0, lines=[8 * k, 8 * k + 8]))
     write_case("first_change", 3, 32, (system.KIND_TEXTURE, 3, 9), first)
+
+    # line change on pixel 2 or 3 after a word step on an earlier pixel, up and down, at du = 1, 1.5 and 0.5
+    second = []
+    plans = [
+        (4.3, 1.0, 0.0019, 2, [1], 2),
+        (4.3, 1.0, -0.0019, 2, [1], 2),
+        (0.3, 1.0, 0.0019, 2, [5], 2),
+        (4.3, 1.0, -0.0019, 3, [1], 3),
+        (3.3, 1.0, 0.0019, 3, [2], 3),
+        (3.3, 1.0, -0.0019, 2, [2], 2),
+        (4.9, 1.5, 0.0019, 3, [1, 3], 3),
+        (4.9, 1.5, -0.0019, 2, [1, 3], 2),
+        (4.6, 0.5, 0.0019, 2, [1, 9], 2),
+    ]
+    for k, (u0, du, dv, pixel, steps, change) in enumerate(plans):
+        v0 = (2.0 if dv > 0 else 3.0) - (pixel - 0.5) * dv
+        second += segment_list(warp_samples(u0=u0, v0=v0, du=du, dv=dv, du0=0.0, dv0=1.0, ddu=0.0, ddv=0.0,
+                                            lines=[6 * k, 6 * k + 6]))
+        expect_moves(second[-1], 6 * k, steps, change)
+    write_case("second_change", 3, 6 * len(plans), (system.KIND_TEXTURE, 3, 9), second)
+
+    # the same at the top border, where the fill leaves the entering bank unread, and at the right border
+    border = []
+    plans = [
+        (4.3, -1.0, 0.0, 0.0019),
+        (4.3, 0.0, 0.0, 0.0019),
+        (4.3, 1.0, 0.0, 0.0019),
+        (4.3, 2.0, 0.0, -0.0019),
+        (1020.3, 3.0, 1.0, 0.0019),
+        (1020.3, 9.0, 1.0, -0.0019),
+    ]
+    for k, (u0, v0, dv0, dv) in enumerate(plans):
+        start = v0 - dv0 * 6 * k - 1.5 * dv
+        border += segment_list(warp_samples(u0=u0, v0=start, du=1.0, dv=dv, du0=0.0, dv0=dv0, ddu=0.0, ddv=0.0,
+                                            lines=[6 * k, 6 * k + 6]))
+        expect_moves(border[-1], 6 * k, [1], 2)
+    write_case("border_change", 1, 6 * len(plans), (system.KIND_TEXTURE, 0, 0), border)
 
     # slowest and fastest horizontal steps, right border reached
     write_case("fast", 1, 16, (system.KIND_TEXTURE, 0, 0), segment_list(warp_samples(
