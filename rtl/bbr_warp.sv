@@ -122,6 +122,7 @@ module bbr_warp (
   logic signed [15:0] target_v;
   logic signed [15:0] applied_v;
   logic               gen_active;
+  logic [9:0]         pixel_count;
   logic               commit;
   logic               switch_taken;
 
@@ -445,21 +446,40 @@ module bbr_warp (
   // the fill and pixel 0 read every bank, so the first word of a line entered
   // on pixel 1 or 2 is read between line_go and the line start
   logic       lead_fetched;
+  logic       lead_late;
+  logic       lead_ahead;
+  logic [1:0] lead_target;
   logic [1:0] lead_pixel;
 
-  assign lead_request = !stop && go_pending && next_valid && lead_change;
+  // a line_go in the last cycles of a line leaves the lead only the start
+  // cycle, in which the previous line's last reads can hold its bank, so an
+  // unread lead stays requested until its pixel is decoded, and only until
+  // stage 7 of the next plan overwrites its address
+  assign lead_target  = lead_second ? 2'd2 : 2'd1;
+  assign lead_ahead   = !gen_active || pixel_count < {8'd0, lead_target};
+  assign lead_request = !stop && lead_change && ((go_pending && next_valid) || (lead_late && lead_ahead));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_fetched <= 1'b0;
+      lead_late    <= 1'b0;
       lead_pixel   <= 2'd0;
     end else if (stop) begin
       lead_fetched <= 1'b0;
+      lead_late    <= 1'b0;
       lead_pixel   <= 2'd0;
     end else begin
       if (commit) begin
         lead_fetched <= 1'b0;
-        lead_pixel   <= (lead_fetched || lead_taken) ? (lead_second ? 2'd2 : 2'd1) : 2'd0;
+        lead_late    <= lead_change && !(lead_fetched || lead_taken);
+        lead_pixel   <= (lead_fetched || lead_taken) ? lead_target : 2'd0;
+      end else if (lead_late) begin
+        if (lead_taken) begin
+          lead_late  <= 1'b0;
+          lead_pixel <= lead_target;
+        end else if (!lead_ahead || plan_stage == 4'd7) begin
+          lead_late <= 1'b0;
+        end
       end else if (lead_taken) begin
         lead_fetched <= 1'b1;
       end
@@ -501,7 +521,6 @@ module bbr_warp (
   logic [13:0]        v_low;
   logic               v_carry_mid;
   logic               v_carry_low;
-  logic [9:0]         pixel_count;
   logic               emit;
   logic [7:0]         last_word;
   logic signed [15:0] last_row;

@@ -15,6 +15,7 @@ status=0
 for c in ${*:-$(ls $out/cases)}; do
   case $c in
     identity|flat|plain|long|skew|skew_up|first_change|second_change|border_change|fast|slow|still|upstep) rate="+min_rate=996 +max_line=1025" ;;
+    late_lead) rate="+max_prefetch=0" ;;
     *) rate= ;;
   esac
   $out/obj/Vbbr_band_unit_tb +case=$out/cases/$c $rate > $out/run_$c.log 2>&1

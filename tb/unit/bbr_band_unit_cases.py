@@ -166,6 +166,14 @@ def main():
         expect_moves(border[-1], 6 * k, [1], 2)
     write_case("border_change", 1, 6 * len(plans), (system.KIND_TEXTURE, 0, 0), border)
 
+    # the same leads with every line_go held until the last pixels of the line before
+    late = []
+    for k, (u0, dv, pixel) in enumerate([(4.3, 0.0019, 2), (0.3, 0.0019, 1), (4.3, -0.0019, 2), (4.3, -0.0019, 1)]):
+        v0 = (2.0 if dv > 0 else 3.0) - (pixel - 0.5) * dv
+        late += segment_list(warp_samples(u0=u0, v0=v0, du=1.0, dv=dv, du0=0.0, dv0=1.0, ddu=0.0, ddv=0.0,
+                                          lines=[12 * k, 12 * k + 12]))
+    write_case("late_lead", 3, 48, (system.KIND_TEXTURE, 3, 9), late, in_mode=8)
+
     # slowest and fastest horizontal steps, right border reached
     write_case("fast", 1, 16, (system.KIND_TEXTURE, 0, 0), segment_list(warp_samples(
         u0=-1.3, v0=0.4, du=1.5, dv=0.0004, du0=0.01, dv0=1.0, ddu=0.0, ddv=0.0, lines=[0, 20])))

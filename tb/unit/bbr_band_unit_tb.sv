@@ -74,7 +74,7 @@ module bbr_band_unit_tb;
   int          shift_x;
   int          shift_y;
   int          out_mode;
-  logic [2:0]  in_mode;
+  logic [3:0]  in_mode;
   int          bist_line;
   int          reset_line;
   int          segment_count;
@@ -208,7 +208,13 @@ module bbr_band_unit_tb;
     end
   end
 
-  // line sequencer, as the top: line_go only on line_ready, then four cycles deaf
+  // line sequencer, as the top: line_go only on line_ready, then four cycles deaf.
+  // in_mode[3] holds each line_go until 1 to 10 pixels before the end of the
+  // line being generated, so that line starts meet the last reads of a line
+  logic near_end;
+
+  assign near_end = !dut.u_warp.gen_active || dut.u_warp.pixel_count >= 10'(1014 + lines_issued % 10);
+
   int holdoff;
   int bist_issue;
 
@@ -228,7 +234,7 @@ module bbr_band_unit_tb;
         holdoff <= holdoff - 1;
       end else if (line_ready && lines_issued < lines && in_mode[1] && chance(2)) begin
         holdoff <= $urandom % 1500;
-      end else if (line_ready && lines_issued < lines) begin
+      end else if (line_ready && lines_issued < lines && !(in_mode[3] && lines_issued >= 2 && !near_end)) begin
         line_go      <= 1'b1;
         lines_issued <= lines_issued + 1;
         holdoff      <= 4;
@@ -340,6 +346,7 @@ module bbr_band_unit_tb;
   int    rate;
   int    min_rate;
   int    line_limit;
+  int    prefetch_limit;
 
   initial begin
     rst_n          = 1'b0;
@@ -367,7 +374,7 @@ module bbr_band_unit_tb;
     shift_x       = int'(words[3]);
     shift_y       = int'(words[4]);
     out_mode      = int'(words[5]);
-    in_mode       = words[6][2:0];
+    in_mode       = words[6][3:0];
     seed          = int'(words[7]);
     bist_line     = int'(words[8]);
     reset_line    = int'(words[9]);
@@ -430,6 +437,10 @@ module bbr_band_unit_tb;
         end
         if ($value$plusargs("max_line=%d", line_limit) && max_line > line_limit) begin
           $display("ERROR a line took %0d cycles, more than %0d", max_line, line_limit);
+          errors++;
+        end
+        if ($value$plusargs("max_prefetch=%d", prefetch_limit) && prefetch_slots > prefetch_limit) begin
+          $display("ERROR %0d prefetch-only slots, more than %0d", prefetch_slots, prefetch_limit);
           errors++;
         end
       end
