@@ -62,7 +62,8 @@ different times.
 
 With the compressor always ready, pixel k of output line y leaves all four
 bands in the same cycle. The latency and the throughput are given in the
-specification's section Pipeline and latency.
+specification's section Pipeline and latency. The one case in which a band
+can lose a cycle at a line start is given in its section Window and filters.
 
 
 Partition ports

@@ -153,13 +153,21 @@ After it a column word is read in the same cycle as the pixel that first
 needs it. When the integer source line changes inside an output line one line
 of the window is replaced, which takes two reads in one bank. The first word
 of the new line is read up to two pixels ahead into a spare register, so the
-change costs no bubble, and none was measured. A change on pixel 1 cannot be
-served this way, because the fill cycle and pixel 0 read every bank. The line
-plan therefore decodes pixel 1 as well, and once ``line_go`` has arrived the
-first word of a line entered on pixel 1 is read into a second spare register
-in any cycle in which its bank is idle. Only when no such cycle comes before
-the line starts is that change read as above, at the cost of one cycle. Banks
-that no tap uses at the top border are not read.
+change costs no bubble, provided one of the two pixels before it leaves that
+bank free. The fill cycle and pixel 0 read every bank in use, and within the
+model limits no two adjacent pixels both step a column word. Below the top
+border a change on pixel 1 therefore finds no free cycle, nor does a change on
+pixel 2 after a word step on pixel 1, while a change on pixel 3 or later always
+finds one. The line plan
+decodes pixels 1 and 2 as well, and the first word of a line entered on pixel
+1, or else on pixel 2, is read into a second spare register (the lead) in any
+cycle in which its bank is idle. The lead is requested from ``line_go`` until
+the line starts and, while it is still unread, until its pixel is decoded.
+When ``line_go`` arrives in the last cycles of the line before, the lead
+still has at least two cycles. Only when the previous line's last pixels read
+the lead's bank in all of them, which takes both a word step and a line change
+in that bank among those pixels, is the change read as above, at the cost of
+one cycle. Banks that no tap uses at the top border are not read.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).
@@ -854,10 +862,8 @@ The third column takes the standard-cell area of the routed partition (61,842 ce
 out, run ``make final-band`` of this pass), which includes the clock tree and the repairs after placement. The
 partition width is the positive root of the quadratic above with the strip height of the second column, on the 0.48
 um site grid, and the height is A_p / w rounded up to whole rows of 3.78 um. This outline is the one to add to the
-limits as a goal on die_area_um2 once the RTL is frozen. It is not frozen yet: a band that steps a column word on
-pixel 1 and changes source line on pixel 2 spends an extra cycle on every line, against the rule that every band's
-pixel k leaves in the same cycle. Mending it needs a second lead read in the warp's line plan, estimated at 300 to
-400 cells a partition, which the outline does not include.
+limits as a goal on die_area_um2 once the RTL is frozen. The routed partition predates the lead read for pixel 2
+in the warp's line plan (22 registers and four adders a partition), which the outline does not include.
 
 The partition maps to about 59,000 placed cells (4,379 registers) where the
 plan estimated 17,000, so the first placement on the planned outline reached

@@ -179,7 +179,25 @@ def skew_borders():
     return Case("skew_borders", base.lines, base.images, samples, base.ctrl)
 
 
-CASE_BUILDERS = [plain, workload, converge, vstep, reject, skew, skew_borders]
+def second_change():
+    # Every band steps a column word on pixel 1 and changes source line on pixel 2 of every line: band 0 at du = 0.5,
+    # band 1 downward, band 2 at the right border and band 3 downward at du = 1.5.
+    warps = [
+        Warp(u0=4.6, v0=5.0 - 0.00075, du=0.5, dv=0.0005, du0=0.0, dv0=1.0),
+        Warp(u0=4.5, v0=6.0 + 0.00075, du=1.0, dv=-0.0005, du0=0.0, dv0=1.0),
+        Warp(u0=1020.5, v0=5.0 - 0.00075, du=1.0, dv=0.0005, du0=0.0, dv0=1.0),
+        Warp(u0=4.9, v0=6.0 + 0.00075, du=1.5, dv=-0.0005, du0=0.0, dv0=1.0),
+    ]
+    return Case(
+        "second_change",
+        40,
+        [(KIND_TEXTURE, 0, 0), (KIND_TEXTURE, 1, 0), (KIND_TEXTURE, 0, 1), (KIND_TEXTURE, -1, -1)],
+        [warp.samples([0, 104]) for warp in warps],
+        CTRL_RUN,
+    )
+
+
+CASE_BUILDERS = [plain, workload, converge, vstep, reject, skew, skew_borders, second_change]
 
 
 def hex_file(words):
@@ -323,6 +341,14 @@ def expect_skew_borders(run):
             "skew_borders: band 3 does not change line at pixel 1 of every line")
 
 
+def expect_second_change(run):
+    require(not run.checked_slots(), "second_change: the correlator ran")
+    for band in range(4):
+        moves = window_moves(run.case.samples[band], run.case.lines)
+        require(all(words[0] == 1 and rows[:1] == [2] for words, rows in moves),
+                f"second_change: band {band} does not step a column word on pixel 1 and change line on pixel 2")
+
+
 EXPECTATIONS = {
     "plain": expect_plain,
     "workload": expect_workload,
@@ -331,6 +357,7 @@ EXPECTATIONS = {
     "reject": expect_reject,
     "skew": expect_skew,
     "skew_borders": expect_skew_borders,
+    "second_change": expect_second_change,
 }
 
 

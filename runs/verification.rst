@@ -4,8 +4,8 @@ Testbench, coverage and mutants on the RTL
 
 The top-level testbench (``tb/bbr_top_tb.sv``) was written from the specification and checks every output line by
 its CRC against the reference model's cases in ``tests/cases``. ``signoff run --only lock,design,bench`` passes at
-both levels with eleven runs taking 15 to 18 s of simulation together. The workload run prints
-``FIGURE pixels_per_kcycle 999`` and ``FIGURE correction_line_times 46``.
+both levels with twelve runs. The workload run prints ``FIGURE pixels_per_kcycle 999`` and
+``FIGURE correction_line_times 46``.
 
 Partition mutants
 =================
@@ -80,21 +80,58 @@ measuring band 2 a cycle short both ended in BENCH FAIL.
 Alignment defect
 ================
 
-A scratch case made from the model's limits (band 2 with u0 = 4.5, v0 = 4.99925, du = 1.0, dv = 0.0005, dv0 = 1)
-breaks the interface rule that pixel k of an output line leaves every band in the same cycle. The model generates
-it as ``skew_borders`` and the bench's ``skew_borders`` run, outside sign-off's runs, fails on the RTL as it stands
-(``tb/known_misses.sh``)::
+The ``skew_borders`` case (band 2 with u0 = 4.5, v0 = 4.99925, du = 1.0, dv = 0.0005, dv0 = 1) broke the interface
+rule that pixel k of an output line leaves every band in the same cycle (``tb/known_misses.sh`` on commit
+d1878e5)::
 
     test=skew_borders: BENCH FAIL (90285 errors)
       ERROR at 96333.432 ns: band 2 at line 0 pixel 2 while band 0 is at line 0 pixel 3
 
-Band 2 steps a column word on pixel 1 and changes source line on pixel 2. In the window the entering line's bank
-also holds the leaving line, and in the four cycles of fill, pixel 0, pixel 1 and pixel 2 that bank needs five
-reads, so pixel 2 gets a prefetch-only cycle (``slot_prefetch`` 1, ``issue`` 0). Band 2's lines then take 1,026
-cycles, the sequencer waits for it, and it falls one cycle further behind the others every line (87 cycles by line
-87). The lead read between ``line_go`` and the line start is meant for such changes but covers only pixel 1:
-``bbr_warp`` decodes only pixel 1 in plan stage 7. The fix is a second lead read: add pixel 2's row to stages 6
-and 7, and in a new stage 8 set the lead change on pixel 2 when pixel 1 steps a word and pixel 2 enters a line;
-``bbr_window`` already stops the prefetch slot for a lead. It costs about 60 flops and two adders a partition and
-one more cycle of line plan, and was not made in this pass. The bench's line-period check watches band 0 only,
-which is why no committed run saw the lag.
+Band 2 steps a column word on pixel 1 and changes source line on pixel 2. The entering line's bank also holds the
+leaving line, and in the four cycles of fill, pixel 0, pixel 1 and pixel 2 that bank needs five reads, so pixel 2
+got a prefetch-only cycle. The lead read ahead of the line covered pixel 1 only. Band 2's lines took 1,026 cycles,
+and because a band starts a line whose ``line_go`` came early directly after its own last pixel, it fell one cycle
+further behind on every line. The bench's line-period check watches band 0 only, which is why no earlier run saw
+the lag.
+
+The warp's line plan now has an eighth stage. Stage 7 decodes pixel 1 and steps the lead coordinates on to pixel 2,
+and stage 8 decodes pixel 2 against pixel 1 and takes it as the lead when pixel 1 enters no line. The line then
+marks pixel 1 or pixel 2 as its lead pixel. This adds 22 registers and four adders to the warp.
+
+The other combinations were worked through against the window's read slots. The first word of an entering line
+can be read during either of the two pixels before the change. The fill and pixel 0 read every bank in use, and
+within the model limits no two adjacent pixels step a column word and no two line changes are near each other.
+Only pixel 1, and pixel 2 after a word step on pixel 1, lack a free cycle, whether the line is entered up or down.
+At the top border the fill leaves the entering bank unread, and clamped columns at either side border step less
+often, which only frees cycles. A negative du is outside the model limits. The partition's unit bench gained a
+case for each combination, and the model generates ``second_change``, in which every band steps a word on pixel 1
+and changes line on pixel 2 (band 0 at du = 0.5, band 1 downward, band 2 at the right border, band 3 downward at
+du = 1.5). The top bench has no run for it yet. A copy of the bench with a run like ``skew_borders`` passed on it,
+and failed on the warp of commit d1878e5 (38 errors, 1,026 cycles a line in every band).
+
+A hole of timing remained. The lead was requested only from ``line_go`` to the line start, so a ``line_go`` in the
+last cycles of the line before left it the start cycle alone, in which that line's last pixels could read the
+lead's bank. A copy of the unit bench that holds ``line_go`` to the last pixels of a line found one such
+prefetch-only slot in 48 lines. The lead is now also requested after the start until its pixel is decoded, as
+long as the next plan has not overwritten its address. It can still be lost if the line before reads its bank in
+each of those cycles, which takes a word step and a line change in that bank among its last pixels. No case
+exercises that.
+
+=================================================  ======================  ======================
+Run                                                before                  after
+=================================================  ======================  ======================
+bench ``skew_borders``                             90,285 errors           pass
+``skew_borders``, band 2 line period               1,026 cycles            1,025 cycles
+``skew_borders``, band 2 prefetch-only slots       89                      0
+unit ``second_change``, longest line               1,026 cycles            1,025 cycles
+unit ``border_change``, longest line               1,026 cycles            1,025 cycles
+unit ``late_lead``, prefetch-only slots            1                       0
+=================================================  ======================  ======================
+
+The band 2 figures come from a probe bound to the warp and the window in a build outside the repository, and the
+before column of each unit case from the warp before its fix. ``skew_borders`` now runs in the sign-off bench of
+both levels and in ``tb/unit/top_latency.sh``. ``tb/unit/band_unit.sh`` runs ``second_change`` (line changes on
+pixels 2 and 3 after a word step on pixel 1 or 2, up and down, du from 0.5 to 1.5) and ``border_change`` (the top
+and right borders) against a limit of 1,025 cycles a line, and ``late_lead`` (leads on pixels 1 and 2, ``line_go``
+held to the last pixels) against a limit of no prefetch-only slot. With no listed miss left, ``tb/known_misses.sh``
+is gone.

@@ -25,8 +25,9 @@ of commit df8a0ec), and `signoff run` has been run on each whole. The
 partition's run ended in SIGNOFF FAIL: 25 checks passed, size is open, and DRC,
 slack, electrical and record failed (all now in signoff/pending). The top's run
 was still on rtl, mutants, LVS, IR drop, DRC, levels, goals, faults and record
-when this README was written; the checks it had finished are below. The RTL is not frozen,
-because a probe of the bench found an alignment defect in the warp.
+when this README was written; the checks it had finished are below. The RTL is not frozen.
+The routed levels predate the warp's lead read for a line change on pixel 2, which mends the
+alignment defect that a probe of the bench found (runs/verification.rst).
 
 Closed in this pass:
 
@@ -50,10 +51,6 @@ Closed in this pass:
 
 Open, each in signoff/pending with its figure and cause:
 
-- the alignment defect: a band that steps a column word on pixel 1 and changes
-  line on pixel 2 falls one cycle further behind every line
-  (`tb/known_misses.sh`, 90,285 errors); the fix in the warp's line plan is
-  described in runs/verification.rst, and RTL freeze waits for it;
 - clock skew across levels: 1.536 ns flat at the slow corner against 0.7 ns
   (insertion 4.76 ns, within 5.1 ns); the tree builder's trees stand, and the
   designed trunk is still to be built (runs/clock_tree.rst);
@@ -93,7 +90,7 @@ databases, with the flow's extraction.
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition and top runs, bench |
 | Correction interval | <= 48 line times | 46 | top run, bench |
 | Address to output latency | <= 12 cycles, equal in every band | 10 in every band, every measured pixel | tb/unit/top_latency.sh |
-| Band alignment on every input within the model's limits | same cycle in every band | fails on skew_borders | tb/known_misses.sh |
+| Band alignment on every input within the model's limits | same cycle in every band | skew_borders aligned at every pixel; 1,025 cycles a line in the unit cases with line changes on pixels 1 to 3 | bench skew_borders, tb/unit/band_unit.sh |
 | Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 15 of 20, top 30 of 30 and 17 of 20 | partition and top runs |
 | Coverage | 90% lines and branches | band 99.2% and 99.3%, top 99.7% and 99.4% | partition and top runs |
 | Setup, slow corner | >= 0 | partition -0.216 ns, top -0.705 ns | partition and top runs |
@@ -153,9 +150,8 @@ level's verdict and the own checks' summary. On 8 threads the partition takes
 about 1.5 hours to GDS and the top about 2 hours after it; the partition's
 sign-off run took 27 minutes before its DRC deck, and the deck about an hour.
 `make eco-band` and `make eco-top` run the repair stage on the routed
-databases, which is not in the chain yet. `tb/known_misses.sh` runs the failing
-alignment case; `tb/unit/band_unit.sh` and `tb/unit/top_units.sh` run the unit
-benches.
+databases, which is not in the chain yet. `tb/unit/band_unit.sh` and
+`tb/unit/top_units.sh` run the unit benches.
 
 build/ may be a link to a cache folder; stages rebuild when the content of
 their inputs changes.
