@@ -110,12 +110,11 @@ du = 1.5). The top bench has no run for it yet. A copy of the bench with a run l
 and failed on the warp of commit d1878e5 (38 errors, 1,026 cycles a line in every band).
 
 A hole of timing remained. The lead was requested only from ``line_go`` to the line start, so a ``line_go`` in the
-last cycles of the line before left it the start cycle alone, in which that line's last pixels could read the
-lead's bank. A copy of the unit bench that holds ``line_go`` to the last pixels of a line found one such
-prefetch-only slot in 48 lines. The lead is now also requested after the start until its pixel is decoded, as
-long as the next plan has not overwritten its address. It can still be lost if the line before reads its bank in
-each of those cycles, which takes a word step and a line change in that bank among its last pixels. No case
-exercises that.
+last cycles of the line before left it the start cycle alone, in which that line's last pixels could read the lead's
+bank. The unit bench's ``late_lead`` case, which holds ``line_go`` to the last pixels of a line, found one such
+prefetch-only slot in 48 lines. The lead is now also requested after the start until its pixel is decoded, as long as
+the next plan has not overwritten its address. It can still be lost if the line before reads its bank in each of those
+cycles, which takes a word step and a line change in that bank among its last pixels. No case exercises that.
 
 =================================================  ======================  ======================
 Run                                                before                  after
