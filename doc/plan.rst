@@ -149,25 +149,25 @@ Window and filters
 of the four source lines, and keeps two words per line, which is eight columns
 by four lines. Any four adjacent columns are then present. Each output line
 begins with one fill cycle that loads the first word of every bank in use.
-After it a column word is read in the same cycle as the pixel that first
-needs it. When the integer source line changes inside an output line one line
-of the window is replaced, which takes two reads in one bank. The first word
-of the new line is read up to two pixels ahead into a spare register, so the
-change costs no bubble, provided one of the two pixels before it leaves that
-bank free. The fill cycle and pixel 0 read every bank in use, and within the
-model limits no two adjacent pixels both step a column word. Below the top
-border a change on pixel 1 therefore finds no free cycle, nor does a change on
-pixel 2 after a word step on pixel 1, while a change on pixel 3 or later always
-finds one. The line plan
-decodes pixels 1 and 2 as well, and the first word of a line entered on pixel
-1, or else on pixel 2, is read into a second spare register (the lead) in any
-cycle in which its bank is idle. The lead is requested from ``line_go`` until
-the line starts and, while it is still unread, until its pixel is decoded.
-When ``line_go`` arrives in the last cycles of the line before, the lead
-still has at least two cycles. Only when the previous line's last pixels read
-the lead's bank in all of them, which takes both a word step and a line change
-in that bank among those pixels, is the change read as above, at the cost of
-one cycle. Banks that no tap uses at the top border are not read.
+After it a column word is read in the same cycle as the pixel that first needs
+it. When the integer source line changes inside an output line one line of the
+window is replaced, which takes two reads in one bank. The first word of the
+new line is read up to two pixels ahead into a spare register, so the change
+costs no bubble, provided one of the two pixels before it leaves that bank
+free. The fill cycle and pixel 0 read every bank in use, and within the model
+limits no two adjacent pixels both step a column word. Below the top border a
+change on pixel 1 therefore finds no free cycle, nor does a change on pixel 2
+after a word step on pixel 1, while a change on pixel 3 or later always finds
+one. The line plan decodes pixels 1 and 2 as well, and the first word of a
+line entered on pixel 1, or else on pixel 2, is read into a second spare
+register (the lead) in any cycle in which its bank is idle. The lead is
+requested from ``line_go`` until the line starts and, while it is still
+unread, until its pixel is decoded. When ``line_go`` arrives in the last
+cycles of the line before, the lead still has at least two cycles. Only when
+the previous line's last pixels read the lead's bank in all of them, which
+takes both a word step and a line change in that bank among those pixels, is
+the change read as above, at the cost of one cycle. Banks that no tap uses at
+the top border are not read.
 
 ``bbr_vfilt`` applies the vertical phase's four taps to each of the four
 columns (16 multipliers of 16-bit pixel by 12-bit signed coefficient).
