@@ -148,7 +148,8 @@ def skew():
     # into the line on each line, from pixel 1 on. Its last segment starts every line 2^-16 lines short of a line
     # boundary, with a per-pixel step that grows by 5 * 2^-32 lines from line to line, so that the boundary is
     # crossed late in the line and a little earlier on each line. Band 2 comes down from the top border and crosses a
-    # line boundary on pixel 1 of every line.
+    # line boundary on pixel 1 of every line, four columns further right on each line, so that the word read ahead for
+    # its pixel 1 differs from line to line.
     first_v0 = (4 << 16) - STEEP_DV // 512
     steep_lines = 32
     flat_v0 = (44 << 16) - 1
@@ -159,7 +160,7 @@ def skew():
         (91, q16(2.0), flat_v0 + (51 << 16), q24(1.5), 1),
     ]
     upward = Warp(u0=1.0, v0=5.3, du=1.5, dv=-STEEP_DV / (1 << 24), du0=0.0, dv0=1.0)
-    top_border = Warp(u0=0.4, v0=-3.00025, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
+    top_border = Warp(u0=0.4, v0=-3.00025, du=0.9, dv=0.0005, du0=4.0, dv0=1.0)
     return Case(
         "skew",
         88,
@@ -170,12 +171,18 @@ def skew():
 
 
 def skew_borders():
-    # The skew case with two other bands. Band 2 changes source line on pixel 2 of every line, one pixel after its
-    # first column word step, and band 3 comes down from the top border with a line change on pixel 1.
+    # The skew case with three other bands. Band 2 changes source line on pixel 2 of every line, one pixel after its
+    # first column word step, and band 3 comes down from the top border with a line change on pixel 1. Band 0 moves
+    # four columns right on each line, so that the words read ahead differ from line to line. Up to line 39 it changes
+    # line on pixel 2 after a word step on pixel 1, and from line 44 on it changes line on pixel 1 and steps a word on
+    # pixel 2.
     base = skew()
+    step_first = Warp(u0=4.5, v0=5.0 - 0.00075, du=1.0, dv=0.0005, du0=4.0, dv0=1.0)
+    change_first = Warp(u0=3.5, v0=5.0 - 0.00025, du=1.0, dv=0.0005, du0=4.0, dv0=1.0)
     pixel2 = Warp(u0=4.5, v0=5.0 - 0.00075, du=1.0, dv=0.0005, du0=0.0, dv0=1.0)
     top_border = Warp(u0=0.4, v0=-3.00025, du=0.9, dv=0.0005, du0=0.0, dv0=1.0)
-    samples = [base.samples[0], base.samples[1], pixel2.samples([0, 104]), top_border.samples([0, 104])]
+    band0 = step_first.samples([0, 40]) + change_first.samples([44, 104])
+    samples = [band0, base.samples[1], pixel2.samples([0, 104]), top_border.samples([0, 104])]
     return Case("skew_borders", base.lines, base.images, samples, base.ctrl)
 
 
@@ -333,6 +340,11 @@ def expect_skew(run):
 
 def expect_skew_borders(run):
     require(not run.checked_slots(), "skew_borders: the correlator ran")
+    moves = window_moves(run.case.samples[0], run.case.lines)
+    require(all(words[0] == 1 and rows == [2] for words, rows in moves[:40]),
+            "skew_borders: band 0 does not step a column word on pixel 1 and change line on pixel 2 up to line 39")
+    require(all(words[0] == 2 and rows == [1] for words, rows in moves[44:]),
+            "skew_borders: band 0 does not change line on pixel 1 and step a column word on pixel 2 from line 44")
     moves = window_moves(run.case.samples[2], run.case.lines)
     require(all(words[0] == 1 and rows == [2] for words, rows in moves),
             "skew_borders: band 2 does not step a column word on pixel 1 and change line on pixel 2 of every line")

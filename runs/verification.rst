@@ -134,3 +134,25 @@ pixels 2 and 3 after a word step on pixel 1 or 2, up and down, du from 0.5 to 1.
 and right borders) against a limit of 1,025 cycles a line, and ``late_lead`` (leads on pixels 1 and 2, ``line_go``
 held to the last pixels) against a limit of no prefetch-only slot. With no listed miss left, ``tb/known_misses.sh``
 is gone.
+
+``signoff run --only coverage,mutants`` on commit aae92f7 gave the following.
+
+==========================  ======================  ======================
+Figure                      bbr_band                bbr_top
+==========================  ======================  ======================
+coverage, lines             98.51%                  99.39%
+coverage, branches          97.97%                  98.90%
+mutants, all                26 of 30                30 of 30
+mutants, control            12 of 20 (fails 70%)    16 of 20
+==========================  ======================  ======================
+
+Four of the partition's control survivors sit in the new lead logic. The two clear conditions of ``lead_late`` are
+reached only when ``line_go`` comes in the last cycles of a line, which no bench run gives; ``late_lead`` in the unit
+bench does, but sign-off counts only the top bench. A top bench run that holds ``line_go`` to the last pixels of a
+line, or a case in which an input-limited stretch ends with bands that change line on pixel 1 or 2, is needed for
+them. The other two (the stage-8 word write taken for a pixel-1 lead, and the update of ``lead_second``) survived
+because band 0 had no lead whose word differed between pixel 1 and pixel 2, and no pixel-2 lead that it needed.
+``skew_borders`` now gives band 0 both (a pixel-2 change after a word step up to line 39, a pixel-1 change with a word
+step on pixel 2 from line 44, four columns further right on each line), and band 2 of ``skew`` moves four columns
+right on each line for the top's survivor on the stage-7 word write. The mutant run has not been repeated on these
+cases, so the partition's mutants stay listed in signoff/pending.
