@@ -21,9 +21,13 @@ Levels
 =============  ==============================  =============  ==========================================
 Level          Role                            Planned cells  Memories
 =============  ==============================  =============  ==========================================
-``bbr_band``   hardened partition, one band    17,000         4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-``bbr_top``    top level with four partitions  14,000 own     4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+``bbr_band``   hardened partition, one band    52,000         4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``bbr_top``    top level with four partitions  45,000 own     4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 =============  ==============================  =============  ==========================================
+
+The planned cells were first estimated at 17,000 a partition and 14,000 for the top. They were corrected after the
+first synthesis of the full RTL with the smallest correlator (``N_BFLY`` = 1), and the limits allow twice the
+corrected figures.
 
 The top contains the following units.
 
@@ -862,15 +866,18 @@ die width, 40 + 4w + 3 x 25 + 40       3,787 um        4,555.64 um              
 die height, width / 1.5                2,525 um        3,037.09 um                3,092.13 um
 die area                               9.56 mm2        13.84 mm2                  14,341,933 um2
 north strip                            490 um          627.03 um                  595.13 um
-partition utilization                  54%             53.7% after placement      56.96% on the current outline
+partition utilization                  54%             53.7% after placement      56.96% on the first outline
 =====================================  ==============  =========================  ===========================
 
 The third column takes the standard-cell area of the routed partition (61,842 cells, fill and antenna diodes left
 out, run ``make final-band`` of this pass), which includes the clock tree and the repairs after placement. The
 partition width is the positive root of the quadratic above with the strip height of the second column, on the 0.48
-um site grid, and the height is A_p / w rounded up to whole rows of 3.78 um. This outline is the one to add to the
-limits as a goal on die_area_um2 once the RTL is frozen. The routed partition predates the lead read for pixel 2
-in the warp's line plan (22 registers and four adders a partition), which the outline does not include.
+um site grid, and the height is A_p / w rounded up to whole rows of 3.78 um. Both levels are built on this
+outline from the RTL freeze on, and the limits hold it as goals: the partition's die area 2.70 to 2.80 mm2
+(1,120.80 x 2,457.00 um = 2,753,806 um2), the top's 14.10 to 14.60 mm2 (14,341,933 um2) and the top's aspect
+ratio 1.495 to 1.505 (1.5000). The changes made before the freeze (the lead read for pixel 2, the partition's
+copies of the window select registers) add about 500 cells to the partition, about 0.6% of its cell area, which
+the outline takes without a new derivation.
 
 The partition maps to about 59,000 placed cells (4,379 registers) where the
 plan estimated 17,000, so the first placement on the planned outline reached
