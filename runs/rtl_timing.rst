@@ -87,3 +87,26 @@ The logic grows by 478 cells for 49 more flops, because each bank's multiplexers
 others'. Sign-off's size check on this netlist (``signoff run signoff/bbr_band.toml --only size``) reports 51,837
 cells against 51,000, a miss that was already open at 51,359. The output multiplexer that picks a bank for each tap
 (``current.bank``) still drives 64 selects per field and was not replicated.
+
+Coverage and mutants
+====================
+
+``signoff run --only coverage,mutants`` ran at both levels on the commit before these changes and on the one after
+both. Both checks pass at both levels before and after.
+
+========================  ==============  ==============  ==============  ==============
+Figure                    bbr_top before  bbr_top after   bbr_band before bbr_band after
+========================  ==============  ==============  ==============  ==============
+lines covered             99.67%          99.67%          99.17%          99.18%
+branches covered          99.38%          99.38%          99.30%          99.31%
+mutants, all              30 of 30        30 of 30        26 of 30        26 of 30
+mutants, control          17 of 20        18 of 20        15 of 20        15 of 20
+========================  ==============  ==============  ==============  ==============
+
+The partition's survivors are the same nine before and after (BIST results that change only on a faulty macro,
+read enables whose extra reads nothing uses, and ``next_au`` and ``next_us`` in the warp). The top's extra control
+mutant is not a better test. Its survivor before was ``u_band3.u_window.current[41]`` stuck at 1, which is the
+``fill`` bit of ``stage[2]``, and that register no longer exists. Its place is taken by the four ``fill`` copies of
+``g_select``, which the draw did not reach, and such a mutant on band 3's copy is expected to survive for the same
+reason (no committed case gives band 3 band 2's top-border geometry). The top's other two survivors
+(``slot_prefetch``'s ``stop`` term in band 2 and a BIST fail flag) survived before as well.
