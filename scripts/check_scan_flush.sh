@@ -1,5 +1,5 @@
 #!/bin/bash
-# scan flush through the 20 chains of the final netlists
+# scan shift and capture through the 20 chains of the final netlists, driven from the scan ports
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,9 +11,10 @@ fail() {
 }
 
 usage() {
-  echo "usage: $0 [--partition] [--out DIR] [PARTITION_NETLIST [TOP_NETLIST]]"
+  echo "usage: $0 [--partition] [--out DIR] [--description CSV] [PARTITION_NETLIST [TOP_NETLIST]]"
   echo "  netlists are Verilog, or an OpenROAD database (.odb) that is written out first"
   echo "  --partition shifts the partition's 20 segments alone"
+  echo "  --description compares the traced chains with a chain description, cell for cell"
   exit 1
 }
 
@@ -31,6 +32,7 @@ default_netlist() {
 
 mode=top
 out=""
+description=""
 arguments=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -38,6 +40,11 @@ while [ $# -gt 0 ]; do
     --out)
       [ $# -ge 2 ] || usage
       out=$2
+      shift
+      ;;
+    --description)
+      [ $# -ge 2 ] || usage
+      description=$2
       shift
       ;;
     -*) usage ;;
@@ -61,7 +68,7 @@ cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 macro_ports="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 for file in $cell_lib $macro_ports tests/scan/scan_flush_tb.sv tests/scan/scan_band.sv tests/scan/scan_top.sv \
-    scripts/scan_chains.py; do
+    scripts/scan_chains.py $description; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -132,7 +139,7 @@ for cell in sg13g2_sdfrbpq_1 sg13g2_dllrq_1 sg13g2_slgcp_1; do
   grep -q "^module $cell *(" "$out/cells.v" || fail "no model of $cell in $out/cells.v"
 done
 
-# macros as their ports with outputs low: shift never captures them
+# macros as their ports with outputs low; no predicted capture reads one
 for file in $macro_ports; do
   awk '
     /^`/ {
@@ -165,11 +172,14 @@ if [ $mode = partition ]; then
   top=bbr_band
   dut=tests/scan/scan_band.sv
 fi
+expect=()
+[ -z "$description" ] || expect=(--expect "$description")
 trace_status=0
-python3 scripts/scan_chains.py --cells "$out/cells.v" --top $top --lengths "$out/traced.hex" "${netlists[@]}" \
-  > "$out/trace.log" 2>&1 || trace_status=$?
+python3 scripts/scan_chains.py --cells "$out/cells.v" --top $top --lengths "$out/traced.hex" \
+  --capture "$out/capture.txt" "${expect[@]}" "${netlists[@]}" > "$out/trace.log" 2>&1 || trace_status=$?
 cat "$out/trace.log"
 [ -s "$out/traced.hex" ] || fail "no chain traced, see $out/trace.log"
+[ -s "$out/capture.txt" ] || fail "no register with a known capture, see $out/trace.log"
 
 build_start=$SECONDS
 status=0
@@ -192,12 +202,13 @@ for start in 0 1 2; do
   run_start=$SECONDS
   status=0
   timeout 1200 "$out/obj/scan_sim" +verilator+rand+reset+$start +verilator+seed+7 +lengths="$out/traced.hex" \
-    > "$log" 2>&1 || status=$?
+    +capture="$out/capture.txt" > "$log" 2>&1 || status=$?
   [ $status -ne 124 ] || fail "shift from start state $start timed out, see $log"
   [ $status -eq 0 ] || fail "shift from start state $start ended with status $status, see $log"
-  grep "^chain\|^SCAN FLUSH\|%Error" "$log" > "$out/result_start$start.txt" || true
+  grep "^chain\|^flush\|^unload\|^capture\|^captured\|^mismatch\|^SCAN FLUSH\|%Error" "$log" \
+    > "$out/result_start$start.txt" || true
   if [ $start -eq 0 ]; then
-    grep "^shifting\|^chain\|^longest\|^SCAN FLUSH\|%Error" "$log" || true
+    grep -v "^- \|^\s*$" "$log" || true
   elif ! cmp -s "$out/result_start0.txt" "$out/result_start$start.txt"; then
     echo "start state $start changes the result:"
     diff "$out/result_start0.txt" "$out/result_start$start.txt" | grep "^[<>]" | head -20 || true

@@ -1,4 +1,5 @@
 import argparse
+import random
 import re
 import sys
 from collections import defaultdict
@@ -279,6 +280,133 @@ def level_of(path, partitions, own="top"):
     return head if head in partitions else own
 
 
+# two-input gates whose output the capture check predicts: function and output inversion
+GATES = {"and2": ("and", 0), "nand2": ("and", 1), "or2": ("or", 0), "nor2": ("or", 1),
+         "xor2": ("xor", 0), "xnor2": ("xor", 1)}
+FUNCTIONS = {"buffer": 0, "and": 1, "or": 2, "xor": 3}
+
+
+def gate_of(cell_type):
+    found = re.match(r"sg13g2_([a-z0-9]+)_\d+$", cell_type)
+    return GATES.get(found.group(1)) if found else None
+
+
+def source_flop(design, net):
+    """the cell that drives a net through buffers and inverters, and the inversions on the way"""
+    inversions = 0
+    while True:
+        driver = design.driver.get(net)
+        if driver is None or driver[0] == "port":
+            return None, 0
+        number, pin = driver
+        kind = kind_of(design.cells[number][1])
+        if kind == "flop" and pin == "Q":
+            return number, inversions
+        if kind not in ("buffer", "inverter"):
+            return number, inversions
+        inversions += kind == "inverter"
+        net = design.cells[number][2]["A"]
+
+
+def capture_cone(design, number):
+    """the D input of a flop as a function of at most two scan flops, or None"""
+    first, inversions = source_flop(design, design.cells[number][2].get("D"))
+    if first is None:
+        return None
+    if kind_of(design.cells[first][1]) == "flop":
+        return "buffer", [(first, inversions % 2)], 0
+    path, cell_type, connections = design.cells[first]
+    gate = gate_of(cell_type)
+    if gate is None:
+        return None
+    inputs = []
+    for pin in ("A", "B"):
+        if pin not in connections:
+            return None
+        source, parity = source_flop(design, connections[pin])
+        if source is None or kind_of(design.cells[source][1]) != "flop":
+            return None
+        inputs.append((source, parity % 2))
+    return gate[0], inputs, (gate[1] + inversions) % 2
+
+
+def place_of(path, partitions, places):
+    if path in places:
+        return places[path]
+    head, _, rest = path.partition("/")
+    if head not in partitions or rest not in places.get("partition", {}):
+        return None
+    x, y = places["partition"][rest]
+    left, bottom, width, height, orientation = places["instances"][head]
+    if orientation in ("MY", "R180"):
+        x = width - x
+    if orientation in ("MX", "R180"):
+        y = height - y
+    return left + x, bottom + y
+
+
+def read_places(band_path, top_path):
+    """cell centres in microns: the partition's relative to its die, the top's absolute"""
+    places = {"partition": {}, "instances": {}}
+    for line in open(band_path):
+        words = line.split()
+        if words[0] == "cell":
+            places["partition"][words[1].replace("\\", "")] = (float(words[2]), float(words[3]))
+    for line in open(top_path):
+        words = line.split()
+        if words[0] == "cell":
+            places[words[1].replace("\\", "")] = (float(words[2]), float(words[3]))
+        elif words[0] == "partition":
+            places["instances"][words[1]] = tuple(float(word) for word in words[2:6]) + (words[6],)
+    return places
+
+
+def hop_length(points):
+    return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
+
+
+def write_capture(design, entries, chains, levels, partitions, own, arguments, errors):
+    """registers whose captured bit follows from the loaded state, a few per level"""
+    where = {}
+    for entry in entries:
+        if entry[4] == "flop":
+            where[chains[entry[0]][entry[1]]] = (entry[0], entry[2])
+    types = {cell[0]: cell[1] for cell in design.cells}
+
+    # rising-edge flops on clk or on the test clock mux; a clock gate's enable is unknown in capture
+    candidates = defaultdict(list)
+    for number in sorted(where, key=lambda member: design.cells[member][0]):
+        head, inversions = clock_branch(design, number)
+        if inversions % 2 or (head != "clk" and "mux" not in types.get(head, "")):
+            continue
+        cone = capture_cone(design, number)
+        if cone is None or any(source not in where for source, parity in cone[1]):
+            continue
+        candidates[level_of(design.cells[number][0], partitions, own)].append((number,) + cone)
+
+    # one of each function first, gates ahead of buffers
+    with open(arguments.capture, "w") as handle:
+        for level in levels:
+            picked = []
+            for function in ("xor", "and", "or", "buffer"):
+                picked.extend([candidate for candidate in candidates[level] if candidate[1] == function][:1])
+            picked.extend(candidate for candidate in candidates[level] if candidate not in picked)
+            picked = picked[:arguments.per_level]
+            if len(picked) < 2:
+                errors.append(f"fewer than two registers with a known capture in {level}")
+            for number, function, inputs, inversion in picked:
+                sources = [(where[source][0], where[source][1], parity) for source, parity in inputs]
+                if len(sources) == 1:
+                    sources.append((-1, -1, 0))
+                chain, flop = where[number]
+                fields = [chain, flop, FUNCTIONS[function]] + [value for source in sources for value in source] + [inversion]
+                handle.write(" ".join(str(field) for field in fields) + "\n")
+                names = ", ".join(f"{'~' if parity else ''}{design.cells[source][0]} (chain {where[source][0]} flop "
+                                  f"{where[source][1]})" for source, parity in inputs)
+                print(f"capture: {design.cells[number][0]} (chain {chain} flop {flop}) takes "
+                      f"{'~' if inversion else ''}{function}({names})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True)
@@ -287,6 +415,16 @@ def main():
     parser.add_argument("--chains", type=int, default=20)
     parser.add_argument("--lengths", required=True)
     parser.add_argument("--members")
+    parser.add_argument("--description")
+    parser.add_argument("--summary")
+    parser.add_argument("--places", nargs=2, metavar=("PARTITION", "TOP"))
+    parser.add_argument("--expect")
+    parser.add_argument("--capture")
+    parser.add_argument("--per-level", type=int, default=4)
+    parser.add_argument("--limits", action="store_true")
+    parser.add_argument("--source")
+    parser.add_argument("--balance-limit", type=float, default=3.0)
+    parser.add_argument("--order-limit", type=float, default=0.25)
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -312,6 +450,7 @@ def main():
     lengths = []
     rows = []
     listing = []
+    chains = []
     for chain in range(arguments.chains):
         net = design.find(f"scan_in[{chain}]")
         members = []
@@ -370,8 +509,9 @@ def main():
                                   "without a lockup latch")
             if kind_of(first_type) == "latch" and kind_of(second_type) == "latch":
                 errors.append(f"chain {chain} has two latches in a row at {first_path}")
-        listing.extend(f"{chain} {position} {kind_of(design.cells[member][1])} {design.cells[member][0]}\n"
-                       for position, member in enumerate(members))
+        listing.extend(f"{chain} {position} {kind_of(design.cells[member][1])} {design.cells[member][0]} "
+                       f"{clock_branch(design, member)[0]}\n" for position, member in enumerate(members))
+        chains.append(members)
         flops = sum(count[0] for count in counts.values())
         latches = sum(count[1] for count in counts.values())
         lengths.append(flops)
@@ -402,6 +542,126 @@ def main():
     print(f"traced: {sum(lengths)} flops on {arguments.chains} chains, "
           f"{sum(row[-1] for row in rows)} lockup latches; off the chains with scan enable tied low: {off or 'none'}")
 
+    # shift order, level, clock edge and branch of every chain cell
+    entries = []
+    for chain, members in enumerate(chains):
+        index = 0
+        for position, member in enumerate(members):
+            path, cell_type, connections = design.cells[member]
+            head, inversions = clock_branch(design, member)
+            kind = kind_of(cell_type)
+            if kind == "flop":
+                edge = "fall" if inversions % 2 else "rise"
+                flop = index
+                index += 1
+            else:
+                edge = "open high" if inversions % 2 else "open low"
+                flop = ""
+            entries.append([chain, position, flop, level_of(path, partitions, own), kind, path, cell_type, edge, head])
+
+    # placement order: hop length in shift order against random orders of the same cells in each level
+    order_rows = []
+    limit_errors = []
+    if arguments.places:
+        places = read_places(*arguments.places)
+        located = {}
+        missing = 0
+        for entry in entries:
+            point = place_of(entry[5], partitions, places)
+            if point is None:
+                missing += 1
+            else:
+                located[entry[5]] = point
+        if missing:
+            errors.append(f"{missing} chain cells have no placement")
+        generator = random.Random(1)
+        for chain in range(arguments.chains):
+            segments = defaultdict(list)
+            for entry in entries:
+                if entry[0] == chain and entry[5] in located:
+                    segments[entry[3]].append(located[entry[5]])
+            ordered = sum(hop_length(points) for points in segments.values())
+            shuffled = 0.0
+            for trial in range(10):
+                for points in segments.values():
+                    copy = list(points)
+                    generator.shuffle(copy)
+                    shuffled += hop_length(copy) / 10
+            ratio = ordered / shuffled if shuffled else 1.0
+            order_rows.append((chain, ordered, shuffled, ratio))
+            if ratio > arguments.order_limit:
+                limit_errors.append(f"chain {chain} hop length {ordered:.0f} um is {ratio:.3f} of a random order's, "
+                                    f"over {arguments.order_limit}")
+        for entry in entries:
+            point = located.get(entry[5])
+            entry.extend([f"{point[0]:.2f}", f"{point[1]:.2f}"] if point else ["", ""])
+
+    mean = sum(lengths) / len(lengths) if lengths else 0.0
+    excess = 100.0 * (max(lengths) / mean - 1.0) if mean else 100.0
+    balance = (f"chain length: mean {mean:.1f}, shortest {min(lengths, default=0)}, longest {max(lengths, default=0)}, "
+               f"{excess:.2f}% over the mean (limit {arguments.balance_limit}%)")
+    print(balance)
+    if excess > arguments.balance_limit:
+        limit_errors.append(f"longest chain {excess:.2f}% over the mean")
+    if order_rows:
+        worst = max(order_rows, key=lambda row: row[3])
+        total = sum(row[1] for row in order_rows)
+        shuffled = sum(row[2] for row in order_rows)
+        order = (f"placement order: hop length {total / 1000:.1f} mm in shift order, {shuffled / 1000:.1f} mm in random "
+                 f"orders of the same cells per level (ratio {total / shuffled:.3f}), worst chain {worst[0]} at "
+                 f"{worst[3]:.3f} (limit {arguments.order_limit})")
+        print(order)
+
+    if arguments.expect:
+        expected = []
+        with open(arguments.expect) as handle:
+            for line in handle:
+                if line.startswith("#") or line.startswith("chain,"):
+                    continue
+                fields = line.rstrip("\n").split(",")
+                expected.append((int(fields[0]), int(fields[1]), fields[5]))
+        traced = [(entry[0], entry[1], entry[5]) for entry in entries]
+        differences = [(first, second) for first, second in zip(expected, traced) if first != second]
+        if len(expected) != len(traced):
+            errors.append(f"{len(traced)} chain cells traced, {len(expected)} in {arguments.expect}")
+        for first, second in differences[:10]:
+            errors.append(f"chain {first[0]} position {first[1]}: {first[2]} in the description, "
+                          f"chain {second[0]} position {second[1]}: {second[2]} in the netlist")
+        if len(differences) > 10:
+            errors.append(f"{len(differences)} positions differ from {arguments.expect} in all")
+        print(f"description {arguments.expect}: {len(expected)} cells, {len(differences)} positions differ")
+
+    source = arguments.source or " ".join(arguments.netlists)
+    if arguments.description:
+        title = ["chain", "position", "flop", "level", "kind", "instance", "cell", "clock edge", "clock branch"]
+        if arguments.places:
+            title += ["x um", "y um"]
+        with open(arguments.description, "w") as handle:
+            handle.write(f"# generated by scripts/scan_chains.py from {source}\n")
+            handle.write(",".join(title) + "\n")
+            for entry in entries:
+                handle.write(",".join(str(field) for field in entry) + "\n")
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            handle.write(f"generated by scripts/scan_chains.py from {source}\n\n")
+            handle.write("chain  scan_in       scan_out      flops  latches  first cell\n")
+            for chain, members in enumerate(chains):
+                first = design.cells[members[0]][0] if members else "none"
+                handle.write(f"{chain:5}  scan_in[{chain}]{'':{4 - len(str(chain))}} scan_out[{chain}]{'':{4 - len(str(chain))}}"
+                             f"{lengths[chain]:6}  {rows[chain][-1]:7}  {first}\n")
+            handle.write(f"\n{balance}\n")
+            if order_rows:
+                handle.write(f"{order}\n\nchain  hop um  random um  ratio\n")
+                for chain, ordered, shuffled, ratio in order_rows:
+                    handle.write(f"{chain:5}  {ordered:6.0f}  {shuffled:9.0f}  {ratio:.3f}\n")
+            handle.write("\nlockup latches\n")
+            for entry in entries:
+                if entry[4] == "latch":
+                    handle.write(f"chain {entry[0]} position {entry[1]}: {entry[5]} ({entry[3]}, {entry[7]} on {entry[8]})\n")
+
+    if arguments.capture:
+        write_capture(design, entries, chains, levels, partitions, own, arguments, errors)
+
     with open(arguments.lengths, "w") as handle:
         handle.write("".join(f"{length:08x}\n" for length in lengths))
     if arguments.members:
@@ -409,7 +669,9 @@ def main():
             handle.write("".join(listing))
     for error in errors:
         print(f"error: {error}")
-    sys.exit(1 if errors else 0)
+    for error in limit_errors:
+        print(f"{'error' if arguments.limits else 'over limit'}: {error}")
+    sys.exit(1 if errors or (arguments.limits and limit_errors) else 0)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,7 @@
 module scan_dut (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [19:0] scan_in,
   output logic [19:0] scan_out
 );
@@ -7,8 +9,8 @@ module scan_dut (
   bbr_band u_band (
     .clk            (clk),
     .rst_n          (1'b1),
-    .test_mode      (1'b1),
-    .scan_en        (1'b1),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .band_id        (2'd0),

@@ -1,5 +1,7 @@
 module scan_dut (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [19:0] scan_in,
   output logic [19:0] scan_out
 );
@@ -25,8 +27,8 @@ module scan_dut (
     .trst_n         (1'b0),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .pix_in0_data   (16'd0),
     .pix_in0_valid  (1'b0),
     .pix_in0_ready  (),
