@@ -260,7 +260,7 @@ $(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
 
 views-top: $(TOP)/views.done
 
-# hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level
+# hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, and the scan chain description
 HANDOFF := build/handoff
 define handoff
 	mkdir -p $(HANDOFF)/$(1)
@@ -274,6 +274,7 @@ endef
 handoff: $(BAND)/views.done $(TOP)/views.done
 	$(call handoff,bbr_band,$(BAND_RESULTS),$(BAND)/views)
 	$(call handoff,bbr_top,$(TOP_RESULTS),$(TOP)/views)
+	scripts/chain_description.sh --out $(HANDOFF)/scan $(BAND_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done
