@@ -232,9 +232,39 @@ module bist_fault;
   end
 
 endmodule
+
+module bist_enable_window;
+
+  int cycle = 0;
+  int single_first = -1;
+  int single_last = -1;
+  int dual_first = -1;
+  int dual_last = -1;
+
+  always @(posedge bist_tb.clk) begin
+    cycle++;
+    if (bist_tb.dut.$cell_macro.A_BIST_EN === 1'b1) begin
+      single_first = single_first < 0 ? cycle : single_first;
+      single_last = cycle;
+    end
+    if (bist_tb.dut.$port_macro.A_BIST_EN === 1'b1 || bist_tb.dut.$port_macro.B_BIST_EN === 1'b1) begin
+      dual_first = dual_first < 0 ? cycle : dual_first;
+      dual_last = cycle;
+    end
+  end
+
+  final begin
+    \$display("cycles: BIST enable 1 at %0d clk edges of a single-port macro and %0d of a two-port macro",
+             single_last - single_first + 1, dual_last - dual_first + 1);
+    \$display("cycles: %0d from bist_start at the partition pins to the last edge with a BIST enable, %0.1f us at %0.3f ns",
+             dual_last - bist_tb.start_cycle + 1, (dual_last - bist_tb.start_cycle + 1) * bist_tb.CLK_PERIOD / 1000.0,
+             bist_tb.CLK_PERIOD);
+  end
+
+endmodule
 END
 
-# one build serves the three runs
+# one build serves every run
 build_start=$SECONDS
 status=0
 timeout 3600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
@@ -251,8 +281,9 @@ echo "build: $((SECONDS - build_start)) s"
 
 runs=(
   "clean||"
-  "band2_bank1_cell|+fault_cell|+fail_port=9 +fail_address=$cell_address"
-  "corr2_port_b|+fault_port_b|+fail_port=21 +fail_address=$port_address"
+  "band2_bank1_cell|+fault_cell|+expect_fail=9:$cell_address"
+  "corr2_port_b|+fault_port_b|+expect_fail=21:$port_address"
+  "two_faults|+fault_cell +fault_port_b|+expect_fail=9:$cell_address,21:$port_address"
 )
 seed=1
 for run in "${runs[@]}"; do
@@ -263,7 +294,8 @@ for run in "${runs[@]}"; do
   timeout 1200 "$out/obj/bist_sim" +verilator+rand+reset+2 +verilator+seed+$seed $fault $expect \
     > "$log" 2>&1 || status=$?
   seed=$((seed + 1))
-  grep "^fault:\|^port \|^mismatch:\|^BIST \|^done seen\|%Error" "$log" | sed "s/^/$name: /" || true
+  grep "^fault:\|^port \|^mismatch:\|^BIST \|^done seen\|^band 0\|^streams\|^cycles\|%Error" "$log" \
+    | sed "s/^/$name: /" || true
   [ $status -ne 124 ] || fail "$name timed out, see $log"
   [ $status -eq 0 ] || fail "$name ended with status $status, see $log"
   if grep -q "^BIST FAIL\|%Error" "$log" || ! grep -q "^BIST PASS" "$log"; then

@@ -108,14 +108,33 @@ module bist_tb;
     end
   endtask
 
-  // expected result, from the fault that the run forces
-  int expect_port = -1;
-  int expect_address = 0;
+  // expected result, from the faults that the run forces: +expect_fail=PORT:ADDRESS,PORT:ADDRESS
+  int expect_address [PORTS];
+  int expect_count = 0;
 
   initial begin
-    if ($value$plusargs("fail_port=%d", expect_port)) begin
-      void'($value$plusargs("fail_address=%d", expect_address));
-      $display("expecting %s to fail first at address %0d", port_name(expect_port), expect_address);
+    string text;
+    int    port;
+    int    address;
+    int    start;
+
+    for (int p = 0; p < PORTS; p++) begin
+      expect_address[p] = -1;
+    end
+    if ($value$plusargs("expect_fail=%s", text)) begin
+      start = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text[i] == ",") begin
+          if ($sscanf(text.substr(start, i - 1), "%d:%d", port, address) != 2 || port < 0 || port >= PORTS) begin
+            $display("BIST FAIL: +expect_fail entry '%s' not understood", text.substr(start, i - 1));
+            $finish;
+          end
+          expect_address[port] = address;
+          expect_count++;
+          $display("expecting %s to fail first at address %0d", port_name(port), address);
+          start = i + 1;
+        end
+      end
     end else begin
       $display("expecting every macro port to pass");
     end
@@ -128,8 +147,8 @@ module bist_tb;
     if (status[0] !== 1'b1) begin
       mismatch($sformatf("done is %b", status[0]));
     end
-    if (status[1] !== (expect_port < 0)) begin
-      mismatch($sformatf("pass is %b, expected %0d", status[1], expect_port < 0));
+    if (status[1] !== (expect_count == 0)) begin
+      mismatch($sformatf("pass is %b, expected %0d", status[1], expect_count == 0));
     end
 
     for (int p = 0; p < PORTS; p++) begin
@@ -138,18 +157,44 @@ module bist_tb;
       if (fail === 1'b1) begin
         $display("port %0d (%s): fail, first failing address %0d", p, port_name(p), address);
       end
-      if (p == expect_port) begin
+      if (expect_address[p] >= 0) begin
         if (fail !== 1'b1) begin
           mismatch($sformatf("port %0d (%s) passed, expected a fail", p, port_name(p)));
-        end else if (address !== 9'(expect_address)) begin
+        end else if (address !== 9'(expect_address[p])) begin
           mismatch($sformatf("port %0d (%s) first failing address %0d, expected %0d",
-                             p, port_name(p), address, expect_address));
+                             p, port_name(p), address, expect_address[p]));
         end
       end else if (fail !== 1'b0) begin
         mismatch($sformatf("port %0d (%s) fail flag %b, expected 0", p, port_name(p), fail));
       end
     end
   endtask
+
+  // run length at band 0's pins, and the streams held from the cycle after the partition's hold is set
+  int   clk_cycles = 0;
+  int   start_cycle = -1;
+  int   done_cycle = -1;
+  int   held_cycles = 0;
+  logic ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    clk_cycles++;
+    if (start_cycle < 0 && dut.u_band0.bist_start === 1'b1) begin
+      start_cycle = clk_cycles;
+    end
+    if (start_cycle >= 0 && done_cycle < 0 && dut.u_band0.bist_done === 1'b1) begin
+      done_cycle = clk_cycles;
+    end
+    if (start_cycle < 0) begin
+      ready_before |= (pix_in0_ready & pix_in1_ready & pix_in2_ready & pix_in3_ready) === 1'b1;
+    end else if (clk_cycles > start_cycle + 2) begin
+      held_cycles++;
+      if ({pix_in0_ready, pix_in1_ready, pix_in2_ready, pix_in3_ready,
+           pix_out0_valid, pix_out1_valid, pix_out2_valid, pix_out3_valid} !== 8'd0) begin
+        mismatch($sformatf("stream ready or valid not 0 in cycle %0d after the start", clk_cycles - start_cycle));
+      end
+    end
+  end
 
   // watchdog
   initial begin
@@ -209,6 +254,16 @@ module bist_tb;
     $display("done seen after %0.1f us, %0d polls", ($realtime - start_time) / 1000.0, polls);
 
     check_status(status);
+
+    if (start_cycle < 0 || done_cycle < 0) begin
+      mismatch("bist_start or bist_done never seen at band 0's pins");
+    end
+    $display("band 0 pins: bist_done %0d clk cycles after bist_start", done_cycle - start_cycle);
+    $display("streams: every pix_in ready %0s before the run, ready and valid 0 in the %0d cycles from the third after bist_start",
+             ready_before ? "was 1" : "was never 1", held_cycles);
+    if (!ready_before) begin
+      mismatch("pix_in ready never 1 before the run, so the hold is not shown");
+    end
 
     if (errors == 0) begin
       $display("BIST PASS");
