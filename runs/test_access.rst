@@ -1,0 +1,95 @@
+===========
+Test access
+===========
+
+Three checks show the test ports working on the final netlists, and each runs in ``scripts/own_checks.sh`` (``make
+signoff``).
+
+- ``scripts/check_scan_flush.sh`` assembles both levels' netlists (the partition's in all four places) and drives
+  them from ``test_mode``, ``scan_en``, ``clk``, ``scan_in`` and ``scan_out`` alone: a flush and a pseudo-random
+  load at 25 MHz, one capture pulse at 118 MHz, and an unload. Registers with a known capture (D a buffer, an
+  inverter or a two-input gate of other chain flops, on an ungated rising-edge branch) are found in the netlist,
+  four per level, and their captured bit is predicted from the load. The traced chains are compared cell for cell
+  with the hand-off chain description.
+- ``scripts/chain_description.sh --limits`` builds the chain description from both final databases, as ``make
+  handoff`` does, and fails on a chain more than 3% over the mean length or out of placement order.
+- ``scripts/check_bist_netlist.sh`` runs memory BIST from the TAP pins with no fault, with each of two planted faults
+  alone, and with both at once.
+
+Both simulations run with zero delay, with cells modelled from their Liberty functions (Verilator). No routed delay
+and no SDF was simulated, so neither shows timing.
+
+Placement order
+===============
+
+The measure is the sum of Manhattan distances between cells that follow each other in shift order, counted
+within each level (the four hops between levels are left out), divided by the mean of the same sum over ten
+random orders of the same cells in each level. A placement-ordered chain has a ratio well below 1 and a random one
+about 1. The limit is 0.25 for every chain, which the stitched chains meet with margin (0.150 worst on the full
+design, 0.186 worst on the partition alone) and a chain ordered against placement cannot.
+
+Development run
+===============
+
+The checks were developed on the final netlists and databases of an earlier route, whose RTL predates the freeze
+(older warp, TAP and offset broadcast); chain and BIST structure are the same as on the frozen RTL.
+
+::
+
+    traced: 24439 flops on 20 chains, 138 lockup latches; off the chains with scan enable tied low: top 274
+    chain length: mean 1222.0, shortest 1218, longest 1223, 0.09% over the mean (limit 3.0%)
+    placement order: hop length 1471.3 mm in shift order, 14822.8 mm in random orders of the same cells per
+      level (ratio 0.099), worst chain 15 at 0.150 (limit 0.25)
+    flush and random load: 2550 and 1231 shift cycles, 51181 bits compared, 0 wrong
+    capture: one pulse of 4.237 ns high in a 8.474 ns cycle at 151280.0 ns
+    capture: 20 registers predicted, 9 differ from a hold and 7 from a shift
+    SCAN FLUSH CHECK PASS (top)
+
+    two_faults: port 9 (band 2 bank 1): fail, first failing address 301
+    two_faults: port 21 (correlator macro 2 port B): fail, first failing address 158
+    clean: band 0 pins: bist_done 5130 clk cycles after bist_start
+    clean: cycles: BIST enable 1 at 5123 clk edges of a single-port macro and 10245 of a two-port macro
+    clean: cycles: 10247 from bist_start at the partition pins to the last edge with a BIST enable, 86.8 us at 8.474 ns
+    BIST CHECK PASS (netlist)
+
+The measured BIST lengths agree with the engine's design (busy for 5,125 and 10,247 cycles, the BIST enable two
+cycles less). The scan build takes 7 to 8 minutes and the BIST build about 6 minutes with two compile jobs. Each
+simulation run takes a few seconds.
+
+Bad inputs
+==========
+
+Each check was seen to fail. The scan cases are made by ``tests/scan/broken_chains.sh --partition`` from the
+partition's netlist and checked against the description of the unbroken partition; the placement cases by
+``scripts/scan_chains.py --limits`` on the same partition; the BIST case by ``tests/bist/missed_fault.sh``, which
+reruns the BIST check's simulation with a fault expected but not planted.
+
+=================  ==================================================  ==============================================
+Case               Bad input                                           Result
+=================  ==================================================  ==============================================
+cells_swapped      two neighbouring flops of segment 6 (positions      chain structure: 2 positions differ from the
+                   100 and 101) exchanged in the shift order           description; the simulation itself passes
+sce_stuck          scan enable tied high on the four registers with    capture: chain 8 flop 132 and chain 16 flop
+                   a known capture                                     185 unload the opposite of the predicted bit
+segments_crossed   segments 3 and 4 cross after flops 40 and 140       chains end on each other's ``scan_out``, 117
+                                                                       and 317 flops, 46.12% over the mean, 395
+                                                                       positions differ from the description
+shuffled places    placement of the partition's chain cells permuted   every chain over 0.25 (ratio 1.001 overall)
+missed_fault       cell fault planted, port B fault expected but not   ``port 21 (correlator macro 2 port B)
+                   planted                                             passed, expected a fail``, BIST FAIL
+=================  ==================================================  ==============================================
+
+A swap of two chain cells is not seen by shifting alone, since it changes no length, and only by capture when one
+of the swapped cells is a predicted register. The comparison with the description finds it wherever it lies. The
+earlier cases of ``broken_chains.sh`` (an SCD pin moved to another segment, a partition's lockup latch removed)
+were kept and not rerun here.
+
+Not checked
+===========
+
+- Timing of shift and capture is not simulated. The scan modes are timed by sign-off's static timing in the shift
+  and capture modes.
+- Only 20 registers are predicted in capture. The rest of the captured state is shifted out but not compared.
+- The capture pulse is a single pulse after a 40 ns shift cycle, so it shows capture and unload, not an at-speed
+  launch and capture pair.
+- BIST faults are single stuck bits in two macros. Coupling faults and faults on the other ports were not planted.
