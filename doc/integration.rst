@@ -116,7 +116,8 @@ SDC             constraints, one set per mode
 ==============  ==========================================================
 
 The scan chain description, the BIST description and their simulations on the
-final netlist are handed over with the views. The make target and the output
+final netlist are handed over with the views. They are described in the
+Mildew-BBR production test document. The make target and the output
 folder of each view are set with the Makefile.
 
 

@@ -14,7 +14,8 @@ warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
-integration team. doc/design_review.rst keeps the review findings and the run
+integration team. doc/test.rst describes the scan chains and memory BIST for
+production test. doc/design_review.rst keeps the review findings and the run
 that covers each.
 
 ## Status
@@ -118,12 +119,12 @@ decided something and each level's layout picture.
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model and the generator of the test cases |
 | tb/ | top-level testbench; tb/unit/ holds the unit benches |
-| tests/ | generated test cases, and the benches of the BIST and four-state checks |
+| tests/ | generated test cases, and the benches of the scan, BIST and four-state checks |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts configuration and the project's hook scripts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, integration notes, review table |
+| doc/ | specification, interface, integration notes, production test, review table |
 | runs/ | run records, layout pictures and the table of runs |
 
 ## Tools
