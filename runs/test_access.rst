@@ -56,6 +56,19 @@ The measured BIST lengths agree with the engine's design (busy for 5,125 and 10,
 cycles less). The scan build takes 7 to 8 minutes and the BIST build about 6 minutes with two compile jobs. Each
 simulation run takes a few seconds.
 
+Partition on the frozen RTL
+===========================
+
+The partition's final netlist from the route of the frozen RTL was ready before the top's, and the scan check ran
+on it alone (``check_scan_flush.sh --partition``)::
+
+    traced: 4420 flops on 20 chains, 30 lockup latches; off the chains with scan enable tied low: none
+    chain length: mean 221.0, shortest 221, longest 221, 0.00% over the mean (limit 3.0%)
+    flush and random load: 546 and 229 shift cycles, 11080 bits compared, 0 wrong
+    unload: 285 shift cycles, 1280 bits of the next load compared, 0 wrong
+    capture: 4 registers predicted, 1 differ from a hold and 4 from a shift
+    SCAN FLUSH CHECK PASS (partition)
+
 Bad inputs
 ==========
 
