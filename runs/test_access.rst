@@ -105,4 +105,7 @@ Not checked
 - Only 20 registers are predicted in capture. The rest of the captured state is shifted out but not compared.
 - The capture pulse is a single pulse after a 40 ns shift cycle, so it shows capture and unload, not an at-speed
   launch and capture pair.
+- The assembled design on the frozen RTL was not simulated: the top's route of the frozen RTL stopped in global
+  routing (``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed``) and wrote no final netlist, so the
+  full-design figures above are from the earlier route, and only the partition was checked on its new netlist.
 - BIST faults are single stuck bits in two macros. Coupling faults and faults on the other ports were not planted.
