@@ -34,10 +34,10 @@ capture        0                    pulses at 118 MHz (8.474 ns period)
 
 In shift, ``scan_in`` changes and ``scan_out`` is strobed while ``clk`` is low.
 A chain of n flops shows the bit that entered n cycles earlier, since the
-lockup latches add no cycle. ``scan_en`` changes while ``clk`` is low, at
-least half a shift period before the next rising edge. Every clock gate takes
-``scan_en`` as its test enable, so gated registers shift with the others. In
-capture a gated register is clocked only when its functional enable is 1.
+lockup latches add no cycle. ``scan_en`` changes while ``clk`` is low. Every
+clock gate takes ``scan_en`` as its test enable, so gated registers shift with
+the others. In capture a gated register is clocked only when its functional
+enable is 1.
 
 Chains
 ------
@@ -118,8 +118,8 @@ functions in their Liberty view and the macros as their ports with outputs at
    the chain) measures each chain's shift length against its traced length.
 #. A pseudo-random load follows. Every bit that leaves a chain after its first
    n cycles is compared with the bit that entered n cycles earlier.
-#. ``scan_en`` falls and one ``clk`` pulse is given, 4.237 ns high in an
-   8.474 ns cycle.
+#. ``scan_en`` falls 10 ns before one ``clk`` pulse, 4.237 ns high in an
+   8.474 ns cycle, and rises again at the end of that cycle.
 #. An unload shift with a new pseudo-random load behind it takes the captured
    state out. Four registers at each level, whose D input is a buffer, an
    inverter or a two-input gate of other chain flops, are predicted from the
