@@ -243,11 +243,12 @@ module bist_enable_window;
 
   always @(posedge bist_tb.clk) begin
     cycle++;
-    if (bist_tb.dut.$cell_macro.A_BIST_EN === 1'b1) begin
+    if (!bist_tb.armed) begin
+    end else if (bist_tb.dut.$cell_macro.A_BIST_EN === 1'b1) begin
       single_first = single_first < 0 ? cycle : single_first;
       single_last = cycle;
     end
-    if (bist_tb.dut.$port_macro.A_BIST_EN === 1'b1 || bist_tb.dut.$port_macro.B_BIST_EN === 1'b1) begin
+    if (bist_tb.armed && (bist_tb.dut.$port_macro.A_BIST_EN === 1'b1 || bist_tb.dut.$port_macro.B_BIST_EN === 1'b1)) begin
       dual_first = dual_first < 0 ? cycle : dual_first;
       dual_last = cycle;
     end

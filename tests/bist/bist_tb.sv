@@ -170,7 +170,9 @@ module bist_tb;
     end
   endtask
 
-  // run length at band 0's pins, and the streams held from the cycle after the partition's hold is set
+  // run length at band 0's pins, and the streams held from the cycle after the partition's hold is set. Both are
+  // watched only after the resets, because registers start at random and take their reset at the first clk edge.
+  logic armed = 1'b0;
   int   clk_cycles = 0;
   int   start_cycle = -1;
   int   done_cycle = -1;
@@ -179,13 +181,15 @@ module bist_tb;
 
   always @(posedge clk) begin
     clk_cycles++;
-    if (start_cycle < 0 && dut.u_band0.bist_start === 1'b1) begin
+    if (!armed) begin
+    end else if (start_cycle < 0 && dut.u_band0.bist_start === 1'b1) begin
       start_cycle = clk_cycles;
     end
     if (start_cycle >= 0 && done_cycle < 0 && dut.u_band0.bist_done === 1'b1) begin
       done_cycle = clk_cycles;
     end
-    if (start_cycle < 0) begin
+    if (!armed) begin
+    end else if (start_cycle < 0) begin
       ready_before |= (pix_in0_ready & pix_in1_ready & pix_in2_ready & pix_in3_ready) === 1'b1;
     end else if (clk_cycles > start_cycle + 2) begin
       held_cycles++;
@@ -219,6 +223,7 @@ module bist_tb;
       #(4.0 * PCLK_PERIOD) presetn = 1'b1;
       #(2.0 * TCK_PERIOD) trst_n = 1'b1;
     join
+    armed = 1'b1;
 
     // tms high until the tap's reset synchronizer has released
     repeat (5) tap_walk(1'b1);
