@@ -52,9 +52,27 @@ The checks were developed on the final netlists and databases of an earlier rout
     clean: cycles: 10247 from bist_start at the partition pins to the last edge with a BIST enable, 86.8 us at 8.474 ns
     BIST CHECK PASS (netlist)
 
-The measured BIST lengths agree with the engine's design (busy for 5,125 and 10,247 cycles, the BIST enable two
+The BIST lines are from the rerun with the corrected monitor (below), which gave the same figures as the first
+netlist run. The measured BIST lengths agree with the engine's design (busy for 5,125 and 10,247 cycles, the BIST enable two
 cycles less). The scan build takes 7 to 8 minutes and the BIST build about 6 minutes with two compile jobs. Each
 simulation run takes a few seconds.
+
+BIST bench on the frozen RTL
+============================
+
+The first run of the extended BIST bench on the frozen RTL (``check_bist_netlist.sh --rtl``) failed in
+band2_bank1_cell and passed the other three runs::
+
+    band2_bank1_cell: band 0 pins: bist_done 0 clk cycles after bist_start
+    band2_bank1_cell: mismatch: pix_in ready never 1 before the run, so the hold is not shown
+    band2_bank1_cell: BIST FAIL: 1863 mismatches
+
+Registers start at random, and a register whose reset arrives through a synchronizer that also starts at 0 sees no
+reset edge and takes its reset at the first ``clk`` edge. With that run's seed ``bist_start`` and ``bist_done``
+were 1 before that edge, so the bench's monitor took cycle 1 as the start. The monitor now watches the pins only
+after the resets, and all four runs pass on the RTL with the same lengths as on the netlists (5,130 cycles from
+``bist_start`` to ``bist_done``, BIST enable 5,123 and 10,245 cycles, 10,247 cycles for the run). The design
+was not changed.
 
 Partition on the frozen RTL
 ===========================
