@@ -150,13 +150,13 @@ tap is a 20 um length of the net's northmost TopMetal2 strap, centred at
 x = (i + 0.5) x 4,638.20 / 6 for i = 0 to 5 (``flow/bbr_top/supply_taps.tcl``).
 The two rails' taps share these x positions and lie on their own straps.
 
-===  ============  ===  ============
+===  =============  ===  =============
 Tap  Centre x (um)  Tap  Centre x (um)
-===  ============  ===  ============
-0    386.52        3    2,705.62
-1    1,159.55      4    3,478.65
-2    1,932.58      5    4,251.68
-===  ============  ===  ============
+===  =============  ===  =============
+0    386.52         3    2,705.62
+1    1,159.55       4    3,478.65
+2    1,932.58       5    4,251.68
+===  =============  ===  =============
 
 The inner taps lie 386.5 um either side of the centre, clear of the ``clk``
 and ``rst_n`` pins. The block's static drop limit of 2% per rail at 1.25 times
