@@ -459,52 +459,119 @@ Concurrent requests
 ===================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource, or states that the order is free.
+resource, or states that the order is free. The last column names the run of
+the top-level testbench that exercises the case, all of which passed under
+``signoff run signoff/bbr_top.toml --only lock,design,bench`` on the frozen
+RTL. "Not covered" means that no run reaches the case, and the outcome is
+then stated from the RTL alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 52 26
 
    * - Case
      - Outcome
+     - Covered by
    * - APB write and core update of one register
      - Never meet. APB writes only CTRL, the SMP staging registers, SMP_PUSH
        and the CORR configuration registers, and the core writes none of
        them. The core writes only read-only registers.
-   * - Push and model pop on one sample queue in one cycle
-     - Both take effect and the level is unchanged. A push that finds the
-       queue at level 4 is refused with ``pslverr``, even when the model pops
-       in the same cycle.
+     - apb (every read-only register refuses a write and keeps its value)
    * - Staging write and push
      - Never meet. APB accesses complete one after another in the core, so a
        push takes the staged values written before it.
-   * - Correlator configuration written during a slot
-     - CTRL.CORR_EN, CTRL.CORR_BAND and CORR_WIN_X are read when a slot's
-       first line starts, and a change takes effect from the next slot.
-       CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR and CORR_STEP are read when each is
-       used, so a slot that runs while one of them changes may use the old or
-       the new value (the order is free). Its result is still either a clamped
-       update or a rejection. Writing them while STATUS.CORR_BUSY is 0 avoids
-       this.
-   * - CTRL.RUN cleared during a line
-     - The line in progress completes, and no ``line_go`` follows once the
-       write has reached the core.
-   * - Strip-buffer read and write on one bank
-     - The read wins and the word waits in the partition's two-word write
-       queue. They never address one word, because a line is read only once
-       it is written and is overwritten only once no line needs it.
+     - workload, apb
+   * - Push and segment building on one sample queue
+     - Both take effect in the same cycle, and the level becomes the old level
+       less the pop plus the push. A push that finds the queue at level 4 is
+       refused with ``pslverr``, even when the model pops in the same cycle.
+       A push is stored behind the two samples from which a segment is being
+       built, so a segment in progress is unchanged.
+     - apb (queue filled to level 4, the next push refused, level unchanged).
+       A push and a pop in one cycle are not aimed at by any run.
+   * - Sample written or pushed in the cycle of a ``line_go``
+     - No effect on that line or the next. A line uses only the partitions'
+       active segment and offsets, which APB cannot reach, and a pushed sample
+       becomes part of a segment only when the model sends that segment into
+       a free shadow slot (see Segment bus).
+     - workload and converge push samples while lines run, in no chosen cycle.
+       The cycle of a ``line_go`` is not aimed at.
+   * - CTRL.RUN written in the cycle of a ``line_go``
+     - The line sequencer reads RUN from its register. A ``line_go`` that was
+       issued with the old value still goes out, and from the cycle after the
+       write is stored the new value decides. A line in progress completes.
+     - backpressure (RUN cleared at pixel 500 of a line, output stops at the
+       end of that line and resumes when RUN is set). The cycle of a
+       ``line_go`` is not covered.
+   * - CTRL.CORR_EN, CTRL.CORR_BAND or CORR_WIN_X written at a slot's first
+       line start
+     - These fields are read once, in the cycle in which the slot's first
+       ``line_go`` reaches the partitions. A write stored at an earlier
+       ``clk`` edge applies to this slot, and a later one from the next slot. APB cannot choose the
+       cycle, because the crossing takes a varying number of ``clk`` cycles,
+       so the order is free. The slot uses each field whole, old or new, and
+       CORR_EN and CORR_BAND, being one register, change together.
+     - Not covered. The runs write the configuration before RUN.
+   * - CORR_AC_MIN, CORR_PR_MIN, CORR_FLOOR or CORR_STEP written during a slot
+     - Each is read when it is used, so a slot that runs while one of them
+       changes may use the old or the new value (the order is free). Its
+       result is still either a clamped update or a rejection. Writing them
+       while STATUS.CORR_BUSY is 0 avoids this.
+     - Not covered.
+   * - Correlator result and a band's offset still being applied
+     - The result of slot k is taken with the ``line_go`` of line P(k + 1),
+       and an accepted result carries the band's new target, its previous
+       target plus the clamped residual. The partition replaces its target at
+       that ``line_go`` whatever its applied offset. From the next line start
+       the applied horizontal offset takes the new target, and the applied
+       vertical offset moves from its present value toward the new target by
+       at most half a line per line. An unfinished vertical move is therefore
+       redirected, never restarted. With CORR_STEP at its reset value a move
+       ends within four lines, well inside a slot, so the case needs STEP_V
+       above 23 lines.
+     - converge (band 1 in every slot, the second slot's capture begins while
+       the first correction's two-line vertical move is under way, and the
+       band converges within two corrections). A result that arrives during
+       a move is not covered.
    * - Offset update and segment activation at one line start
      - Both take effect. The segment sets u0, v0, du and dv, the applied
        offsets step from the target stored before this ``line_go``, and the
        new target applies from the next line start.
+     - converge (converged band kept across a segment load)
    * - Offset update and ``line_ready`` of the next line
      - ``line_ready`` and the release of strip-buffer lines for the next line
        use the target stored at this ``line_go``.
-   * - Segment word and shadow activation
-     - Never meet, because the top sends a segment only into a free shadow
-       slot (see Segment bus).
+     - vstep
+   * - Segment written while it is being applied
+     - Never meet. A partition copies its shadow segment before the segment's
+       first line starts. Words 0 to 3 go into the line plan once the line
+       before has started, and words 4 to 8 into the active set at the
+       segment's own ``line_go``. The top frees the shadow slot only when the
+       first pixel of that line has left the partition, which is after both
+       copies, so the words of a new segment never overwrite one that is
+       still to be applied.
+     - workload and converge (segment loads in every band, every line checked
+       against the model). The rule is not broken by any run, and no run
+       checks a partition against a segment sent early.
    * - ``line_go`` during a line
      - The new line starts directly after the last pixel of the current line.
+     - workload, skew_borders (every band's line period and the same-cycle
+       check)
+   * - Strip-buffer read and write on one bank
+     - The read wins and the word waits in the partition's two-word write
+       queue. They never address one word, because a line is read only once
+       it is written and is overwritten only once no line needs it.
+     - workload (999 pixels per 1,000 cycles), backpressure
+   * - APB access while the core is in reset
+     - An access to a register other than ID completes with ``pslverr`` = 1
+       and read data 0 and raises no request, so a write has no effect. ID
+       answers normally. An access in flight when ``rst_n`` is asserted ends
+       with ``pslverr``, or normally if the core had already acknowledged it,
+       and its write is then cleared by the reset.
+     - reset (CTRL read and write, TARGET1 and ID read in a long core reset,
+       CORR_WIN_X read begun in reset), crossing (``rst_n`` in every
+       ``clk`` cycle of a write's handshake, 10 cut and 13 completed, none
+       landed)
    * - BIST start while streaming
      - Each partition lowers ``pix_in_ready`` and takes and discards the beats
        that the boundary rule still lets through. At the top's edge at most
@@ -512,25 +579,61 @@ resource, or states that the order is free.
        leaves a partition after the start, and beats already in the top's
        output slices may or may not be delivered (the order is free). No
        ``line_go`` follows and a correction in progress is discarded without a
-       result. BIST discards all buffered pixels, and the streams stay held
-       until ``rst_n``.
-   * - BIST start while BIST runs or after it
-     - No effect. ``bist_done`` and the results stay until ``rst_n``.
+       result. A segment already being sent completes, and no other is sent.
+       BIST discards all buffered pixels, and the streams stay held until
+       ``rst_n``.
+     - bist (start in line 3 with ``tck`` stopped after the falling edge in
+       Update-DR, streams held, BIST done after 115.9 us and passed)
+   * - BIST start request while a run is active, or after it
+     - No second run. While the previous request's handshake is open, an
+       Update-DR of 1 leaves the request as it is. A later request is
+       acknowledged by the scheduler, which starts nothing because its hold
+       is set. ``bist_done`` and the results stay until ``rst_n``.
+     - bist (a second start after done, status still done and pass). A
+       request during a run is not covered.
    * - BIST_STAT capture while BIST runs
      - Every bit reads 0.
+     - bist (done and pass read 0 during the march, the other bits are not
+       compared)
+   * - ``rst_n`` during BIST
+     - The run stops, and the engines, the results and the BIST hold are
+       cleared. The macros' BIST enables fall with the reset, without the idle
+       cycle kept around a normal switch, which is harmless because their
+       contents are discarded. The streams resume after the reset once the
+       samples and configuration are written again, and a new request starts
+       a full run.
+     - bist (``rst_n`` 30 us into a march, STATUS.BIST_HOLD and BIST_STAT
+       cleared, streams resume, the next BIST passes)
+   * - ``presetn`` during BIST
+     - No effect on BIST or the streams. STATUS reads the BIST hold once the
+       APB interface has left reset.
+     - Not covered.
+   * - ``trst_n`` during BIST
+     - A run already started continues to its end, and its results stay until
+       ``rst_n``. A request that the scheduler has not yet seen is dropped, so
+       a ``trst_n`` close to the update may or may not leave a run started
+       (the order is free). BIST_STAT captures all zeros until the TAP has
+       seen done through its synchronizer again.
+     - crossing (``trst_n`` in every ``clk`` cycle over 12 ``tck`` periods
+       from Capture-DR, 25 without and 47 with a run, and no run restarts
+       after a later ``rst_n``). The end of a run after ``trst_n`` and a
+       ``trst_n`` later in a run are not covered.
    * - ``rst_n`` during a transfer
-     - Pixels in flight are lost, and a line in progress is cut. An APB access
-       in flight ends with ``pslverr``, or normally if the core had already
-       acknowledged it. No write lands after the core reset ends, so the core
-       registers hold their reset values after the release. A running
-       BIST stops and its results are cleared. A segment being sent is lost.
-       A BIST request that stands at the release is acknowledged and dropped,
-       so BIST_CTRL is written again to start BIST.
+     - Pixels in flight are lost, and a line in progress is cut. No write
+       lands after the core reset ends, so the core registers hold their
+       reset values after the release. A segment being sent is lost. A BIST
+       request that stands at the release is acknowledged and dropped, so
+       BIST_CTRL is written again to start BIST.
+     - reset (mid-line ``rst_n``), crossing (``rst_n`` over a BIST start, 72
+       cases, none started)
    * - ``presetn`` during a transfer
      - The access in flight is abandoned. A write either completes in the core
        with its own address and data or is dropped, never with other data. A
        read's data is lost.
-   * - ``trst_n`` during a transfer
-     - A shift in progress is lost. ``trst_n`` drops a pending BIST start
-       request, which may or may not have started BIST already (the order is
-       free). A run once started completes.
+     - reset, crossing (``presetn`` in every ``clk`` cycle of a write's
+       handshake, the write landed whole in 19 of 23 and never with other
+       data)
+   * - ``trst_n`` during a shift
+     - The shift in progress is lost, and the TAP is in Test-Logic-Reset with
+       IDCODE selected.
+     - reset (``trst_n`` in an IDCODE scan)
