@@ -9,16 +9,12 @@ Rows R1 to R8 and M1 to M5 come from the first pass, and rows S1 to S4 from a
 second pass over the corrected plan. The last two columns name the testbench
 run or sign-off check that covers the row and its outcome so far.
 
-The eleven runs of the top-level testbench (workload, backpressure, converge,
-vstep, reject, skew, apb, bist, reset, crossing and test_mode) pass at both
-levels under ``signoff run --only lock,design,bench``. The netlist BIST check
-(``check_bist_netlist.sh``) ran memory BIST from the TAP on the synthesized
-netlists of both levels. It reported a stuck cell forced in band 2, bank 1 at
-its address and a stuck port-B read bit forced in correlator macro 2 at its
-port and address, and every other port passed. The four-state reset check
-(``check_fourstate.sh``) passes. Timing sign-off, the floorplan check, the
-scan shift simulation, BIST on the final netlist and the IR drop analysis have
-not been run yet.
+Rows A1 to A7 are faults found after the first full pass, which took the
+design to GDS at both levels, by the testbench, sign-off and the DRC deck. The testbench runs named
+below pass under ``signoff run signoff/bbr_top.toml --only lock,design,bench``
+on the frozen RTL (17 of 17 bench items). The layout figures are from the
+routed levels of that first pass, which predate the RTL freeze and the derived
+die, and are named as such.
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +107,8 @@ not been run yet.
        port B, with a result for each port.
      - bist: on the final netlist from the TAP, a forced fault on a port-B
        read bit reports that macro, port and first failing address
-     - passed on the synthesized netlists, not run yet on the final
-       netlist
+     - passed on the final netlists of the first full pass (band 2 bank 1 at
+       address 301, correlator macro 2 port B at 158)
    * - R8
      - The IR split was judged at average workload power. The correlator
        macros draw about 18.5 mW while transforming and about 6 mW averaged
@@ -124,15 +120,19 @@ not been run yet.
        the window.
      - workload window figures, and the top's IR drop check in sign-off,
        which reports that window and its power
-     - window reported by workload, IR drop not run yet
+     - window reported by workload. Partition 0.78% against its 1.0% share
+       in the partition run, top not yet measured
    * - M1
      - The row of partitions was wider than the die: 40 + 4 x 915 + 75 + 40 =
        3,815 um against 3,790 um.
      - minor
      - The outline is derived from utilization with the sum shown in the
-       specification: 40 + 4 x 1,100.16 + 3 x 25 + 40 = 4,555.64 um.
+       specification. From the routed partition it is 40 + 4 x 1,120.80 +
+       3 x 25 + 40 = 4,638.20 um wide and 3,092.13 um high, the die of both
+       levels from the RTL freeze on.
      - floorplan check in CI on the placed design
-     - passed on the placed partition (53.7%)
+     - passed on the placed partition (53.7%). The routed partition of the
+       first pass fills 56.96% against 54%, listed as a miss
    * - M2
      - Bank arbitration gave the write priority and still relied on a write
        buffer, so a colliding read slipped and cost a bubble.
@@ -148,7 +148,8 @@ not been run yet.
      - One idle cycle with both memory enables low is kept on each side of
        the switch, and the streams are held during BIST.
      - bist, with an assertion at the memory wrappers (not yet written)
-     - bist passed, assertion not written yet
+     - bist passed. The assertion is not written, so the idle cycles are
+       checked by no run
    * - M4
      - Four horizontal products and their sum in one stage came to 7.4 to
        8.2 ns at the slow corner against 8.2 ns available.
@@ -157,7 +158,8 @@ not been run yet.
        partition's output register is 8 cycles after the bank address
        register, and the top adds 2.
      - setup timing of ``bbr_band`` at the slow corner in sign-off
-     - not run yet
+     - no miss on the filter sum in the partition run. Its worst path is the
+       window select (A5)
    * - M5
      - Chains that ended in band 3's lockup latch launched ``scan_out`` half a
        cycle late over a 2 mm route, about 3.9 ns against 3.75 ns left.
@@ -166,7 +168,8 @@ not been run yet.
        top's segment, so a top flop launches ``scan_out``.
      - shift-mode timing in sign-off, and the scan shift simulation through
        every chain
-     - not run yet
+     - no shift-mode miss in either run. Flush passes through all 20 chains
+       on the final netlists (own checks, scan_flush)
    * - S1
      - An offset that arrived with ``line_go`` moved the line that
        ``line_ready`` had already approved. Line 104 was not yet written when
@@ -210,6 +213,99 @@ not been run yet.
        every cycle of a write's crossing, with an access in the first cycle
        after release, and apb
      - passed
+   * - A1
+     - Band 2 of ``skew_borders`` steps a column word on pixel 1 and changes
+       source line on pixel 2. The entering line's bank then needs five
+       reads in four cycles, pixel 2 got a prefetch-only cycle, and band 2's
+       lines took 1,026 cycles. It fell a cycle further behind the other
+       bands on every line (90,285 bench errors).
+     - serious
+     - The warp's line plan has an eighth stage, which reads a pixel-2 line
+       change ahead of the line. The lead stays requested past the line start
+       until its pixel is decoded (unit case ``late_lead``).
+     - bench skew_borders. Partition unit cases ``second_change``,
+       ``border_change`` (at most 1,025 cycles a line) and ``late_lead`` (no
+       prefetch-only slot)
+     - passed. A lead can still be lost when the line before reads its bank
+       in each cycle, which no case exercises
+   * - A2
+     - The TAP took the instruction and the BIST_CTRL update on the rising
+       ``tck`` edge that leaves Update-IR and Update-DR, half a cycle after
+       IEEE 1149.1's falling edge. With ``tck`` stopped low after the falling
+       edge in Update-DR, no BIST had started.
+     - minor
+     - Both update registers change on the falling edge, and IDCODE is
+       loaded on the falling edge in Test-Logic-Reset.
+     - bist (``tck`` stopped after each edge of Update-DR, ``tdo`` sampled
+       around every edge), TAP unit bench
+     - passed, unit bench 363 of 363. The rising-edge TAP failed both (5 bench
+       errors, 206 unit failures)
+   * - A3
+     - The partition's VSS strap centred at 945.41 um, 27.26 um wide, lay
+       across the banks' east edge at 945.12 um. The core grid's via stacks
+       and the bank grid's TopVia1 arrays met on one cut area, 534 deck
+       markers (432 TV1.b, 96 TV1.a, 6 M5.b).
+     - serious
+     - Metal5 straps end at the bank edges, and the TopMetal1 straps are
+       shifted so that both bank edges fall midway between two straps, at
+       least 10 um clear. The floorplan stops if a strap comes closer.
+     - DRC deck on the grid alone, and the partition's sign-off on its next
+       route
+     - grid alone 0 markers against 76 TV1.a, 224 TV1.b and 6 M5.b with the
+       strap across the edge. Not yet routed, so the 534 markers stay listed
+   * - A4
+     - The top's setup missed by 0.705 ns from ``u_model/line_go`` through
+       the sequencer's issue logic to the load enable of all 34 offset
+       registers, which then crossed the die. ``u_model/ofs_u[9]`` drove
+       615 fF against 600 fF.
+     - serious
+     - The offset registers load the correlator's result in every cycle and
+       only the valid bit waits for the issue decision. Each partition has its
+       own port register set for ``line_go`` and the offset, and the top's own
+       ``line_go`` its own register, all kept apart in synthesis.
+     - bench (every run), the model unit bench (each copy against
+       ``line_go`` and the update), and the top's setup in sign-off
+     - function passed, and the unit bench failed on two altered copies.
+       Timing not yet measured on this RTL
+   * - A5
+     - The partition's setup missed by 0.216 ns on 15 endpoints from
+       ``u_window/current[19]`` to ``u_window/out_pixels[143]``. The fields of
+       ``stage[2]`` drove every bank's word multiplexer through chains of
+       fanout buffers.
+     - serious
+     - Each bank has its own copy of the select fields (17 flops), loaded,
+       reset and cleared as ``stage[2]``, so function and latency are
+       unchanged.
+     - bench, coverage and mutants at both levels, and the partition's setup
+       in sign-off
+     - function passed, and coverage and mutants unchanged. Timing not
+       measured. The bank pick (``current.bank``) still drives 64 selects
+       per field
+   * - A6
+     - The bench's line-period check and its same-cycle check watched band 0
+       only, so band 2's 1,026-cycle lines in A1 were not reported as line
+       periods, and a band that sent a pixel more or less while band 0 was
+       idle passed.
+     - serious
+     - Both checks cover all four bands in every run and every cycle, idle
+       cycles included, and each error names its band.
+     - bench (every run). A scratch bench that starts band 3's count at 1
+       failed workload at 238 ns, and the old warp gave 86 line-period errors
+       of band 2 in skew_borders
+     - passed
+   * - A7
+     - A band whose compressor input stalls keeps its lag after ready
+       returns. With the stalled bands under the same-cycle check, backpressure
+       failed (band 2 at pixel 150 while band 0 was at 192) and vstep ended
+       with band 1 993 pixels behind, with every line CRC correct.
+     - open
+     - None yet. The specification states alignment only for a compressor
+       that is always ready, and whether the bands must line up again after
+       one band's stall is still to be decided. Until then a stalled band is
+       left out of the same-cycle check.
+     - trial bench runs of backpressure and vstep with the stalled bands
+       checked (not committed)
+     - failed, 51,931 and 33,825 errors
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the
