@@ -29,7 +29,9 @@ if {[file exists $spef]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# mean clock arrival at the registers, to which the top balances its own sinks
+# mean clock arrival at the registers, to which the top balances its own sinks; timing is updated first, since
+# reading an arrival from a graph not yet built after read_spef crashed the session
+report_worst_slack -max
 set total 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {

@@ -206,8 +206,10 @@ if {$level eq "bbr_band"} {
   }
 }
 
-# utilization: cells and macros over the partition's core, 54% by the specification once placement has repaired the
-# design; global placement, before that repair, reads about three points lower
+# utilization: cells and macros over the partition's core, 54% by the specification on the routed partition, which
+# scripts/utilization.tcl holds within a point. The outline is derived from the routed cell area, and repair, the
+# tree and hold buffers add about 17% to the cell area after global placement (736,801 to 859,868 um2 on the
+# derived outline), so global placement reads about 49.4%.
 if {$level eq "bbr_band"} {
   set macro_area 0.0
   foreach inst $macros {
@@ -216,8 +218,8 @@ if {$level eq "bbr_band"} {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
-  if {$utilization < 50.0 || $utilization > 56.0} {
-    fail [format "utilization is %.1f%%, the outline is sized for 54%%" $utilization]
+  if {$utilization < 47.0 || $utilization > 52.0} {
+    fail [format "utilization is %.1f%% after global placement, where the outline sized for 54%% routed gives 47%% to 52%%" $utilization]
   }
 }
 

@@ -1,3 +1,11 @@
+# the tree's root nets lose their non-default rule: with it, incremental global routing during repair counted an
+# edge's usage below zero and stopped (GRT-0229, usage 65535, in the strip's centre where the trunk runs)
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 source [file join [file dirname [info script]] clock_layers.tcl]
 source [file join [file dirname [info script]] .. grt_setup.tcl]
 
@@ -24,3 +32,10 @@ foreach west [lrange $bands 0 end-1] east [lrange $bands 1 end] {
 }
 
 source [file join [file dirname [info script]] antenna_guard.tcl]
+
+# scan_en (7,213 pins) and the synchronized core reset (4,234 pins) reach this stage unbuffered; their trees are
+# built here from placement estimates, so that repair after global routing has only the remainder to do
+estimate_parasitics -placement
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+check_placement -verbose
