@@ -73,11 +73,11 @@
       "+test=reject",
       "+test=skew",
       "+test=skew_borders",
-      "+test=apb",
-      "+test=bist",
+      "+test=second_change",
+      "+test=late_lead",
+      "+test=bist +sram_fault_band=2 +sram_fault_bank=1 +sram_fault_address=300 +sram_fault_bit=17 +sram_fault_march=4",
       "+test=reset +verilator+rand+reset+2",
-      "+test=crossing",
-      "+test=test_mode"
+      "+test=crossing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -285,3 +285,73 @@ lock,design,bench,coverage --out build/so_top_cov``) the top reaches 99.67% of l
 branches (800 of 805), with no line or branch of the TAP left out. Not run: gate-level simulation, mutants,
 equivalence, crossings, structure and any timing on the synthesized or routed top, because no netlist of this RTL
 exists yet.
+
+Late line starts and a planted BIST fault
+=========================================
+
+``signoff run signoff/bbr_band.toml --only lock,design,bench,coverage,mutants`` on commit c4b91ce still gave 12 of
+20 control mutants. The extended ``skew_borders`` case killed neither of the two lead mutants it was meant for. A
+mutant is present in all four partitions of the bench, so a kill can come from any band.
+
+The stage-8 word write for a pixel-1 lead (mutant 102) cannot reach the output within the model limits. The line
+that a change on pixel 1 enters is tap 3 (down) or tap 0 (up), and its phase at pixel 1 is 0 or 31, whose
+coefficient for that tap is 0. When pixel 2 steps a column word the window shifts and no later pixel uses the lead
+word, so a wrong lead word changes no output pixel. A vertical step of at least 1/16 line per pixel would be needed.
+
+The update of ``lead_second`` (mutant 108) and the clear conditions of ``lead_late`` act only after a lead that is
+still unread when its line starts. A new run, ``late_lead``, sets RUN without waiting for full strip buffers, so
+every line of ``skew_borders`` waits for its last source line. The source writes that line as soon as the line
+before frees its slot at its own start, and finishes it in the last pixels of that line. It also holds back 0 to 3
+cycles (the source line number modulo 4) before column 512, which moves ``line_go`` over the last pixels and past
+the line end. The last source line of each output line ended at output pixels 998 to 1,001 of band 0, and line
+periods are 1,025 to 1,027 cycles. Band 3, with its pixel-1 change at the top border, started 21 of its 87 lines
+with the lead unread, and mutant 108 then moved its lead to pixel 2::
+
+    m108 test=late_lead: BENCH FAIL (40990 errors)
+      ERROR at 139525.410 ns: band 3 valid 0 differs from band 0 valid 1
+      ERROR at 139533.884 ns: band 3 at line 8 pixel 1 while band 0 is at line 8 pixel 2
+
+The late lead was always read after the line start before its pixel, so ``lead_late`` was never cleared by its two
+conditions, and mutants 99 and 112 survive. Those conditions act only when a lead is lost, which costs the cycle that
+the lead exists to save. Clearing by ``plan_stage == 4'd7`` alone (mutant 112) differs only if a lost lead is still
+ahead of its pixel seven cycles after the line start, which no generator stall allows.
+
+The BIST engines' fail paths need a faulty macro. The configurations now give the partition bank a model
+(``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``) that wraps the kit's behavioural array and, on plusargs, makes one
+bit of one address read as 1 in BIST marches from a given march on. The bist run plants bit 17 of address 300 in
+band 2, bank 1 from its fourth march, which it starts after a final ``rst_n``, and checks that BIST_STAT shows done
+without pass and a fail at port 9 with address 300 alone. The three marches before it still have to pass. With
+``+sram_fault_march=5`` the run failed::
+
+    ERROR at 811614.137 ns: the planted fault starts in march 5, the run's fourth march is the faulty one
+    ERROR at 927064.137 ns: BIST status with a read fault in port 9: done 1 pass 1
+    ERROR at 927064.137 ns: BIST macro port 9 with a read fault at port 9 address 300: fail 0, address 0
+
+The fault run catches the march enable (98), the port select
+in the SWITCH state (96), the fail latch (30) and the SETTLE decode (32).
+
+The bench also has a ``second_change`` run, like ``skew_borders`` on the ``second_change`` case with line periods
+checked from line 1. The sign-off bench takes twelve runs at most, so the register map checks of the apb run now
+open the crossing run, and the test mode checks follow the reset run in one run, after every reset has been asserted
+and ``test_mode`` set.
+
+=======================================  ======================  ======================
+Figure (``--only lock,design,bench,``    commit c4b91ce          this change
+``coverage,mutants``)
+=======================================  ======================  ======================
+bbr_band mutants, all                    26 of 30                28 of 30
+bbr_band mutants, control                12 of 20 (fails 70%)    15 of 20
+bbr_band coverage, lines                 98.51%                  99.32%
+bbr_band coverage, branches              97.97%                  99.00%
+bbr_top mutants, all                     30 of 30                30 of 30
+bbr_top mutants, control                 16 of 20                18 of 20
+bbr_top coverage, lines                  99.39%                  99.72%
+bbr_top coverage, branches               98.90%                  99.27%
+bench run time, sum of the runs          15.6 s                  17.5 s
+=======================================  ======================  ======================
+
+The c4b91ce column for the top is from commit aae92f7. The partition's remaining survivors are 102, 99 and 112
+(above), ``next_au`` (97, an offset update between stages 1 and 2 of a plan), a read enable stuck at 1 (105 and 10,
+which only write through onto the outputs after writes that no stage captures) and the partition engine's done
+(2, combined with the top engine's, which runs longer). ``bench_pixels_per_kcycle`` stays 999 and
+``bench_correction_line_times`` 46.

@@ -28,6 +28,12 @@ from = ["rst_n"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizer so that scan controls every register's reset directly; the tester changes rst_n only between capture pulses"
 
+# the partition banks' kit model behind a wrapper that can plant one read fault for the testbench's BIST run
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
 # the top's correlator memory, needed only because the partition is tested where it stands in bbr_top
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -105,6 +105,12 @@ sdc = ["constraints/bbr_top_bist.sdc"]
 name = "tap"
 sdc = ["constraints/bbr_top_tap.sdc"]
 
+# the partition banks' kit model behind a wrapper that can plant one read fault for the testbench's BIST run
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
 # the partition, hardened on its own: the abstract that the top was laid out with, the routed partition's GDS, and
 # timing views written from the routed partition, one corner a session
 [[macro]]

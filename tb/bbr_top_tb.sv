@@ -188,9 +188,10 @@ module bbr_top_tb;
       image_ey[b] = image[3 * b + 2];
     end
     $display("case %s: %0d writes, %0d lines, %0d correlator slots", name, stim[0], lines_expected, slots_expected);
-    watchdog_ns = 3.0e5 + (test_name == "backpressure" || test_name == "vstep" || test_name == "skew" ? 3.0 : 1.5) *
-                  1100.0 * clk_period * real'(lines_expected + 16 + (test_name == "reset" ? 60 : 0) +
-                                               (test_name == "bist" ? 60 : 0) + (test_name == "test_mode" ? 120 : 0));
+    watchdog_ns = $realtime + 3.0e5 +
+                  (test_name == "backpressure" || test_name == "vstep" || test_name == "skew" ? 3.0 : 1.5) *
+                  1100.0 * clk_period * real'(lines_expected + 16 + (test_name == "reset" ? 120 : 0) +
+                                               (test_name == "bist" ? 60 : 0));
   endtask
 
   // a reset that starts at power-up acts at the first clock edges only, since a random start may give it no edge
@@ -203,6 +204,8 @@ module bbr_top_tb;
   bit     check_alignment [4];
   bit     check_hold = 1'b0;
   int     source_gap_column = -1;
+  int     source_gap_spread = 0;
+  bit     input_limited = 1'b0;
   longint cycle = 0;
 
   always @(posedge clk)
@@ -221,6 +224,11 @@ module bbr_top_tb;
   always @(posedge clk or negedge rst_n)
     restart <= !rst_n;
 
+  // the gap before source_gap_column is one cycle, or line modulo source_gap_spread cycles
+  function automatic int gap_length(logic [31:0] line);
+    return source_gap_spread > 0 ? int'(line % 32'(source_gap_spread)) : 1;
+  endfunction
+
   function automatic bit flow_bit(int mode);
     case (mode)
       0: return 1'b1;
@@ -234,7 +242,7 @@ module bbr_top_tb;
   logic [31:0] source_column [4];
   logic [31:0] source_line [4];
   int          input_blocked [4];
-  bit          gap_taken [4];
+  int          gap_cycles [4];
   int          source_mode [4];
   int          sink_mode [4];
   int          mode_timer [4];
@@ -278,13 +286,15 @@ module bbr_top_tb;
       if (!rst_n || restart) begin
         column = '0;
         line = '0;
-        gap_taken[b] <= 1'b0;
+        gap_cycles[b] <= 0;
         pix_in_valid[b] <= source_enable;
         pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
       end else begin
         input_blocked[b] <= pix_in_valid[b] && !pix_in_ready[b] ? input_blocked[b] + 1 : 0;
         if (pix_in_valid[b] && pix_in_ready[b]) begin
           if (column == COLUMNS - 1) begin
+            if (b == 0)
+              note_input_end();
             column = '0;
             line = line + 1;
           end else begin
@@ -292,9 +302,9 @@ module bbr_top_tb;
           end
         end
         if (!pix_in_valid[b] || pix_in_ready[b]) begin
-          gap_taken[b] <= int'(column) == source_gap_column;
+          gap_cycles[b] <= int'(column) == source_gap_column ? gap_cycles[b] + 1 : 0;
           pix_in_valid[b] <= source_enable && flow_bit(source_mode[b]) &&
-                             !(int'(column) == source_gap_column && !gap_taken[b]);
+                             !(int'(column) == source_gap_column && gap_cycles[b] < gap_length(line));
           pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
         end
       end
@@ -586,7 +596,7 @@ module bbr_top_tb;
     for (int i = 0; i < int'(stim[0]); i++) begin
       address = stim[1 + 2 * i];
       data = stim[2 + 2 * i];
-      if (address[11:0] == REG_CTRL && data[0])
+      if (address[11:0] == REG_CTRL && data[0] && !input_limited)
         wait_buffers_full();
       apb_write(address[11:0], data, error);
       tries = 0;
@@ -820,6 +830,11 @@ module bbr_top_tb;
     @(posedge tck);
   endtask
 
+  // read fault planted in one bank's model, as port 4b + k of BIST_STAT
+  int fault_port = -1;
+  int fault_address = 0;
+  int fault_march = 1;
+
   // a passing run: done and pass, and every macro port without a fail and with address 0
   function automatic void check_bist_pass(logic [255:0] status, string when);
     if (status[1:0] !== 2'b11)
@@ -985,7 +1000,7 @@ module bbr_top_tb;
   endfunction
 
   // with the compressor always ready and the source lines written, a line takes its fill cycle and 1,024 pixels
-  function automatic void check_line_periods(int first, int last);
+  function automatic void check_line_periods(int first, int last, int limit = COLUMNS + 1);
     longint period;
     longint shortest;
     longint longest;
@@ -1000,7 +1015,7 @@ module bbr_top_tb;
         period = line_cycle[b][line + 1] - line_cycle[b][line];
         if (period < shortest)
           shortest = period;
-        if (period != COLUMNS + 1)
+        if (period < COLUMNS + 1 || period > limit)
           report($sformatf("band %0d line %0d starts %0d cycles after line %0d", b, line + 1, period, line));
         if (period > longest) begin
           longest = period;
@@ -1206,6 +1221,47 @@ module bbr_top_tb;
     check_line_periods(1, lines_expected - 1);
   endtask
 
+  // RUN is set without waiting for full strip buffers, so every line waits for its last source line, which the
+  // source finishes in the last pixels of the line before. The source holds back 0 to 3 cycles in the middle of each
+  // line, which moves line_go over the last pixels and past the line end. Band 3 then often has its pixel-1 lead still
+  // unread at the line start.
+  localparam int LATE_PIXELS = 32;
+
+  int input_end_first = COLUMNS;
+  int input_end_last = -1;
+  int input_ends_late = 0;
+
+  function automatic void note_input_end();
+    if (!input_limited || lines_started[0] == 0)
+      return;
+    if (out_column[0] < input_end_first)
+      input_end_first = out_column[0];
+    if (out_column[0] > input_end_last)
+      input_end_last = out_column[0];
+    if (out_column[0] >= COLUMNS - LATE_PIXELS)
+      input_ends_late++;
+  endfunction
+
+  task automatic run_late_lead();
+    set_flow(1'b0, 1'b0);
+    input_limited = 1'b1;
+    source_gap_column = COLUMNS / 2;
+    source_gap_spread = 4;
+    stream_case("skew_borders");
+    check_line_periods(1, lines_expected - 1, COLUMNS + 1 + 2 * (source_gap_spread - 1));
+    $display("%0d source lines ended at output pixels %0d to %0d of band 0", input_ends_late, input_end_first,
+             input_end_last);
+    if (input_ends_late < lines_expected - 2 || input_end_last - input_end_first < source_gap_spread - 1)
+      report("the source did not hold the line starts back to the line ends");
+  endtask
+
+  // every band steps a column word on pixel 1 and changes line on pixel 2
+  task automatic run_second_change();
+    set_flow(1'b0, 1'b0);
+    stream_case("second_change");
+    check_line_periods(1, lines_expected - 1);
+  endtask
+
   task automatic run_reject();
     set_flow(1'b0, 1'b0);
     stream_case("reject");
@@ -1403,7 +1459,40 @@ module bbr_top_tb;
     check_hold = 1'b1;
     wait_bist_done(status);
     check_bist_pass(status, " after a stopped BIST");
+
+    // the fourth march meets the planted read fault
+    if (fault_port >= 0 && fault_march != 4)
+      report($sformatf("the planted fault starts in march %0d, the run's fourth march is the faulty one", fault_march));
+    check_hold = 1'b0;
+    #(0.37 * clk_period);
+    pulse_reset(RESET_CORE);
+    wait_core();
+    start_bist(update_time);
+    wait_bist_done(status);
+    check_bist_fault(status);
   endtask
+
+  // done without pass, and a fail with the planted address on the faulty bank's port alone
+  function automatic void check_bist_fault(logic [255:0] status);
+    logic       fail;
+    logic [8:0] address;
+    if (fault_port < 0) begin
+      report("no read fault planted (+sram_fault_band and +sram_fault_bank)");
+      return;
+    end
+    if (status[1:0] !== 2'b01)
+      report($sformatf("BIST status with a read fault in port %0d: done %0d pass %0d", fault_port, status[0],
+                       status[1]));
+    for (int p = 0; p < 24; p++) begin
+      fail = p == fault_port;
+      address = p == fault_port ? 9'(fault_address) : 9'd0;
+      if (status[2 + 10 * p] !== fail || status[3 + 10 * p +: 9] !== address)
+        report($sformatf("BIST macro port %0d with a read fault at port %0d address %0d: fail %0d, address %0d", p,
+                         fault_port, fault_address, status[2 + 10 * p], status[3 + 10 * p +: 9]));
+    end
+    $display("BIST with a read fault at port %0d address %0d: done %0d pass %0d", fault_port, fault_address,
+             status[0], status[1]);
+  endfunction
 
   // an access presented while presetn is low is not accepted
   task automatic access_during_presetn();
@@ -1604,6 +1693,12 @@ module bbr_top_tb;
     bit error;
     int reset_columns [2] = '{500, 1020};
     load_case("plain");
+
+    // the mode changes while every reset is asserted
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    #(clk_period);
     test_mode = 1'b1;
     source_enable = 1'b1;
     power_on();
@@ -1817,6 +1912,8 @@ module bbr_top_tb;
   // resets start high, so that the first assertion is an edge even on a netlist
   initial begin
     real period;
+    int fault_band;
+    int fault_bank;
     rst_n = 1'b1;
     presetn = 1'b1;
     trst_n = 1'b1;
@@ -1859,24 +1956,38 @@ module bbr_top_tb;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
     void'($value$plusargs("max_reports=%d", max_reports));
+    if ($value$plusargs("sram_fault_band=%d", fault_band) && $value$plusargs("sram_fault_bank=%d", fault_bank)) begin
+      if (fault_band >= 0 && fault_band < 4 && fault_bank >= 0 && fault_bank < 4)
+        fault_port = 4 * fault_band + fault_bank;
+      else
+        report($sformatf("no partition bank %0d in band %0d for the read fault", fault_bank, fault_band));
+      void'($value$plusargs("sram_fault_address=%d", fault_address));
+      void'($value$plusargs("sram_fault_march=%d", fault_march));
+    end
     $display("test %s, clk period %0.3f ns", test_name, clk_period);
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "converge":     run_converge();
-      "vstep":        run_vstep();
-      "reject":       run_reject();
-      "skew":         run_skew();
-      "skew_borders": run_skew_borders();
-      "apb":          run_apb();
-      "bist":         run_bist();
-      "reset":        run_reset();
-      "crossing":     run_crossing();
-      "test_mode":    run_test_mode();
-      default:        report($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "backpressure":  run_backpressure();
+      "converge":      run_converge();
+      "vstep":         run_vstep();
+      "reject":        run_reject();
+      "skew":          run_skew();
+      "skew_borders":  run_skew_borders();
+      "second_change": run_second_change();
+      "late_lead":     run_late_lead();
+      "bist":          run_bist();
+      "reset": begin
+        run_reset();
+        run_test_mode();
+      end
+      "crossing": begin
+        run_apb();
+        run_crossing();
+      end
+      default:         report($sformatf("unknown test %s", test_name));
     endcase
     for (int b = 0; b < 4; b++)
-      if (lines_expected > 0 && test_name != "apb" && test_name != "crossing")
+      if (lines_expected > 0 && test_name != "crossing")
         $display("band %0d: %0d lines out, %0d matched since the last rst_n", b, out_line[b], lines_matched[b]);
     finish();
   end

@@ -10,7 +10,7 @@ mkdir -p $out
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --timescale 1ns/1ps --top-module bbr_top_latency_tb -Mdir $out/obj +define+FUNCTIONAL \
   $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
-  $srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $rtl tb/bbr_tb_pkg.sv tb/bbr_top_tb.sv $monitor > $out/build.log 2>&1 || { tail -30 $out/build.log; exit 1; }
 
