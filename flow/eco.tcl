@@ -44,6 +44,32 @@ set before [net_pins]
 
 remove_fillers
 global_route -start_incremental
+
+# a macro clock pin moved up its branch ahead of the registers may sit at the end of a long wire; where its slew is
+# over the library's limit, a buffer at the pin drives it
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" ||
+        [string first [string map {\\ {}} $pin_name] $violators] < 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {[$inst getOrient] eq "R0" ? -14.0 : 14.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
+      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_$clock_buffers
+    incr clock_buffers
+    puts "eco: clock buffer at $pin_name"
+  }
+}
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
