@@ -121,3 +121,37 @@ IR drop             0.79%        0.78%
 Setup improved by 0.6 ns. Hold on the banks' data inputs got worse at the slow corner, where the banks' hold
 requirement is largest; the flow's hold repair does not see it, and the repair stage on the routed database fixes it
 with 14 hold buffers on estimates. The grid markers are unchanged, since the grid is.
+
+Route on the derived outline
+============================
+
+After the RTL freeze (commit b7e0ca2) the partition was rebuilt from synthesis on the derived outline (1,120.80 x
+2,457.00 um) with the flow of commit f711faf: the grid with its TopMetal1 straps clear of the bank edges
+(runs/bbr_band_grid.rst), each bank read-data capture register placed at its pin after global placement
+(``flow/bbr_band/capture_place.tcl``), the tree built for Metal5 wires and routed on Metal4 and above
+(``flow/bbr_band/clock_layers.tcl``, 200 um between buffers), and the banks' clock pins moved up the tree to lead
+the registers' mean arrival by up to 0.40 ns (``flow/clock_lead.tcl``).
+
+==============================  ==========================  ==========================
+Figure                          second route (757912a)      derived outline (f711faf)
+==============================  ==========================  ==========================
+cells (no fill, tap, diode)     61,842                      62,232
+cell area                       867,252 um2                 859,868 um2
+utilization (utilization.tcl)   56.96%                      53.65%
+registers' mean clock arrival   2.37 ns (tree, estimate)    1.77 ns (tree, estimate)
+global route overflow           0                           0
+detailed route                  23 iterations, 54 min       21 min, 0 markers
+setup, slow corner (sign-off)   -0.216 ns, 15 endpoints     met in every mode
+hold (sign-off)                 -0.430 ns slow, A_DIN       -0.039 ns slow, -0.114 ns fast, A_ADDR
+bank A_DOUT load over 64 fF     11 pins                     none
+clock-pin slew over the limit   none                        5 bank clock pins, worst 0.92 ns (0.595)
+IR drop (sign-off)              0.78%                       0.77% VDD, 0.72% VSS
+DRC deck                        534 markers                 see signoff/pending
+==============================  ==========================  ==========================
+
+The bank clock leads reached 0.37 ns for bank 1, 0.23 to 0.32 ns for banks 0 and 2 and 0.11 to 0.28 ns for bank 3,
+because a pin can only move to a buffer of its own branch. A moved pin sits at the end of its new net's longest
+wire, and five of them exceed the library's slew limit. The slow clock edge raises the banks' address hold time,
+which gives the remaining hold misses on ``A_ADDR``. The repair stage on the routed database now puts a buffer at
+each macro clock pin over the limit before its timing repair (``flow/eco.tcl``, ``make eco-band``); placing that
+buffer in the tree step instead needs a new route.

@@ -10,7 +10,7 @@ line sequencer, an IEEE 1149.1 TAP, the BIST scheduler and a phase correlator
 whose measured offsets of bands 1 to 3 against band 0 are fed back into their
 warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
-![bbr_top routed: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
+![bbr_top routed on the first outline: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
@@ -20,94 +20,62 @@ that covers each.
 
 ## Status
 
-The design is not signed off. Both levels have been carried to GDS at full size
-(flow of commit ef57dac, partition routed with the flow of commit 757912a, RTL
-of commit df8a0ec), and `signoff run` has been run on each whole. The
-partition's run ended in SIGNOFF FAIL: 25 checks passed, size is open, and DRC,
-slack, electrical and record failed (all now in signoff/pending). The top's run
-was still on rtl, mutants, LVS, IR drop, DRC, levels, goals, faults and record
-when this README was written; the checks it had finished are below. The RTL is not frozen.
-The routed levels predate the warp's lead read for a line change on pixel 2, which mends the
-alignment defect that a probe of the bench found (runs/verification.rst).
+The design is not signed off. The RTL was frozen at commit b7e0ca2 (runs/rtl_freeze.rst) and both levels were
+rebuilt from it on the outline derived for 54% utilization: partition 1,120.80 x 2,457.00 um, die 4,638.20 x
+3,092.13 um. Figures below name their run; "partition run" is `signoff run signoff/bbr_band.toml` on the partition
+routed by the flow of commit f711faf, the figures of the earlier pass are in runs/.
 
 Closed in this pass:
 
-- clock trees, routing, antenna repair, fill and GDS at both levels, from
-  committed files through `make final-band final-top`; the partition's LEF and
-  Liberty views (slow, fast, typical, one corner a session) and the hand-off
-  views of both levels (`make handoff`: GDS, LEF, Liberty, netlist, SPEF, SDC);
-- crossings, latches and the unread `penable` listed with reasons at both
-  levels; at the partition design, bench, structure, antenna, placement,
-  equivalence, crossings, coverage, parasitics, grid, corners, macros,
-  exceptions, clocks, constraints, SDC, routing, RTL, gate simulation, LVS,
-  mutants, power and IR drop pass; at the top design, bench, structure,
-  antenna, equivalence, placement, grid, coverage, parasitics, corners,
-  routing, macros, gate simulation, power, exceptions and SDC pass, and
-  crossings and constraints pass after the two fixes made during the run
-  (`--only` runs);
-- the project's own checks in `make signoff` (scripts/own_checks.sh): scan
-  flush through all 20 chains on the final netlists, BIST from the TAP on the
-  final netlists with both planted faults located, four-state reset, latency
-  (10 cycles in every band), utilization, flat timing and flat clock tree.
+- RTL freeze: the alignment defect (`skew_borders` now passes in the sign-off bench), the TAP's update registers on
+  the falling `tck` edge, one port register set per partition for the offset broadcast and per-bank copies of the
+  window's select registers;
+- the partition's grid: no TopMetal1 strap crosses a bank edge, and the TopVia1 overlap of the first pass is gone
+  on the grid alone (runs/bbr_band_grid.rst);
+- the partition routed clean on the derived outline, with setup met in every mode, no bank read-data pin over its
+  64 fF and 53.65% utilization; at the partition run lock, design, size, bench, coverage, crossings, equivalence,
+  structure, placement, antenna, parasitics, corners, grid, macros, routing, constraints, clocks, exceptions, SDC,
+  RTL, gate simulation, LVS, power and IR drop (0.77% VDD, 0.72% VSS) pass;
+- size at both levels against the corrected planned sizes;
+- partition mutants 28 of 30 and control 15 of 20 after the bench's `late_lead` and `second_change` runs and a
+  planted bank read fault (`signoff run --only lock,design,bench,coverage,mutants`, commit a5703ac);
+- the capture mode's bus bound (the tester holds the bus for a shift period), the designed clock steps (bank and
+  correlator macro clock leads, partition clock pins balanced from the partition's mean latency) and the scan and
+  BIST checks through the top's test ports with two faults at once (doc/test.rst, runs/test_access.rst).
 
 Open, each in signoff/pending with its figure and cause:
 
-- partition mutants: control 12 of 20 against 14, four survivors in the warp's
-  lead logic; two need a bench run with `line_go` in the last cycles of a line
-  (runs/verification.rst);
-- clock skew across levels: 1.536 ns flat at the slow corner against 0.7 ns
-  (insertion 4.76 ns, within 5.1 ns); the tree builder's trees stand, and the
-  designed trunk is still to be built (runs/clock_tree.rst);
-- partition timing after routing: setup -0.216 ns, hold -0.430 ns on the banks'
-  data inputs, 11 bank read-data pins over 64 fF; the repair stage on the
-  routed database fixes them on estimates but its reroute left 332 router
-  markers, so it is kept out of the chain (runs/bbr_band_route.rst);
-- top timing: setup -0.705 ns on the offset broadcast, hold -0.367 ns from the
-  partitions' pixel outputs to the correlator, two nets over their capacitance
-  limit, and -1.026 ns in capture on the APB inputs;
-- the partition fills 56.96% of its core against 54%; the outline derived from
-  the routed area (4,638.20 x 3,092.13 um) is in the plan and becomes the
-  die-area goal at freeze;
-- size: partition 51,359 logic cells against 51,000, top 44,432 against
-  42,000; no area recovery was tried;
-- the partition's DRC deck: the core grid's rail via stacks and the bank grid's
-  TopVia1 arrays overlap on one strap next to the banks (534 markers on TV1.a,
-  TV1.b and M5.b in both routes); the grid change needs a new floorplan;
-- the top's clock-pin slew (215.5 ps against 150 ps at typical on three
-  correlator registers);
-- runs/signoff.csv held no figures when the whole runs started, so their record
-  check failed; the main figures were recorded afterwards.
+- partition hold at the bank address pins (-0.039 ns slow, -0.114 ns fast, 13 endpoints) and five bank clock pins
+  over the slew limit (0.92 ns against 0.595 ns): the clock lead moved those pins to the ends of long tree wires.
+  The repair stage on the routed database buffers them, but its bounded reroute leaves three shorts against a
+  bank's Metal4 supply pin, so it stays out of the chain (runs/bbr_band_route.rst);
+- the top on the frozen RTL: routed after this README's figures were taken; its sign-off run, the flat timing and
+  the flat clock tree on the new levels have not been run;
+- the stage that strips repair's rebuffer chains called `remove_buffers` with names it did not match, which strips
+  every buffer: at the top it removed 8,027 placement buffers, which global routing then rebuilt;
+- the partition's DRC deck and the whole runs' levels, goals, faults and record checks on the new databases;
+- a band whose compressor stalls keeps its lag after the stall (runs/verification.rst, design review).
 
 ## Targets and results
 
-Each figure names its run. "Partition run" is `signoff run
-signoff/bbr_band.toml` on the partition routed by the flow of commit 757912a;
-"top run" is `signoff run signoff/bbr_top.toml` on the top routed by the flow of
-commit ef57dac; "own checks" are the scripts of `make signoff` on those two
-databases, with the flow's extraction.
-
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | >= 996 pixels per 1,000 cycles | 999 | partition and top runs, bench |
-| Correction interval | <= 48 line times | 46 | top run, bench |
-| Address to output latency | <= 12 cycles, equal in every band | 10 in every band, every measured pixel | tb/unit/top_latency.sh |
-| Band alignment on every input within the model's limits | same cycle in every band | skew_borders aligned at every pixel; 1,025 cycles a line in the unit cases with line changes on pixels 1 to 3 | bench skew_borders, tb/unit/band_unit.sh |
-| Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 12 of 20 (fails), top 30 of 30 and 16 of 20 | signoff --only coverage,mutants, commit aae92f7 |
-| Coverage | 90% lines and branches | band 98.5% and 98.0%, top 99.4% and 98.9% | signoff --only coverage,mutants, commit aae92f7 |
-| Setup, slow corner | >= 0 | partition -0.216 ns, top -0.705 ns | partition and top runs |
-| Hold | >= 0 | partition -0.430 ns, top -0.367 ns (slow corner) | partition and top runs |
-| Flat timing across levels | >= 0 | setup -0.447 ns, hold -0.445 ns (slow corner, flow's nominal extraction) | own checks, flat_timing |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.76 ns, 1.536 ns at the slow corner; 2.23 ns, 0.503 ns at the fast corner | own checks, clock_tree |
-| Routing | no router marker | both levels clean | partition and top runs, routing |
-| Partition utilization | 54% | 56.96% | own checks, utilization |
-| IR drop | 1.0% partition, 0.6% top | partition 0.78%; top not finished | partition run |
-| Power, workload | -- | partition 75.0 mW | partition run |
-| Partition's own clock tree | -- | latency 2.20 ns, skew 0.47 ns | partition run |
-| DRC deck | no marker | partition 534 (TopVia1 and Metal5 at the grids' overlap); top not finished | partition run |
-| Scan chains | 20, longest within 3% of mean | 20 of 1,222 or 1,223 flops, 0.09% over the mean, flush passes | own checks, scan_flush |
-| Memory BIST from the TAP on the final netlists | 20 macros pass, faults located | pass; band 2 bank 1 at address 301, correlator macro 2 port B at 158 | own checks, bist_netlist |
-| Four-state reset | no control output unknown | pass | own checks, fourstate |
-| Size (sign-off) | at most 1.5 times planned | band 51,359 against 51,000, top 44,432 against 42,000 | partition and top runs |
+| Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
+| Correction interval | <= 48 line times | 46 | partition run, bench |
+| Address to output latency | <= 12 cycles, equal in every band | 10 in every band | tb/unit/top_latency.sh |
+| Band alignment within the model's limits | same cycle in every band | pass on skew_borders, second_change, late_lead | partition run, bench |
+| Mutants | 26 of 30, 14 of 20 | band 28 and 15, top 30 and 18 | signoff --only ...,mutants, commit a5703ac |
+| Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | same |
+| Setup, slow corner | >= 0 | partition met; top open | partition run |
+| Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top open | partition run |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | not measured on the new levels (first pass 4.76 ns, 1.536 ns) | -- |
+| Routing | no router marker | partition clean | partition run, routing |
+| Partition utilization | 54% +/- 1 | 53.65% | scripts/utilization.tcl on the routed partition |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 (outline) | flow configuration |
+| IR drop | 1.0% partition, 0.6% top | partition 0.77% VDD, 0.72% VSS | partition run |
+| Scan chains | 20, longest within 3% of mean | partition segments 221 flops, 0.00% over the mean | runs/test_access.rst |
+| Memory BIST from the TAP | 20 macros pass, faults located | pass, two faults at once located (earlier route's netlists) | runs/test_access.rst |
+| Size | at most twice the planned cells | pass at both levels | signoff --only size |
 
 runs/ holds the table of runs (runs/runs.csv), the records of the runs that
 decided something and each level's layout picture.
