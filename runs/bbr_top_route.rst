@@ -80,3 +80,29 @@ constrained,exceptions,sdc`` passes (40, 3 and 49 items). The hold miss from the
 correlator follows from the tree (the partitions' pins are clocked about 1 ns before the top's registers), the
 broadcast's setup miss from its 2 mm reach. The capture miss on the APB inputs stands although capture bounds the
 bus by 16 ns; why the bound does not apply was not found. The rest of the run had not ended.
+
+Rebuild at RTL freeze
+=====================
+
+The top was rebuilt on the derived die (4,638.20 x 3,092.13 um) from the frozen RTL with the partition's views of
+its tree step. At its tree step (flow of commit f711faf) the top's registers sat at 3.225 ns mean and the partitions'
+registers, taken as each clk pin's arrival plus the partition's mean latency of 1.533 ns, 0.17 to 0.33 ns earlier;
+``flow/bbr_top/clock_balance.tcl`` put one or two delay cells ahead of a buffer at three partition pins and left
+the partitions within 0.10 ns of the top's mean (estimates). The correlator macros were moved 0.35 to 0.47 ns
+ahead of their registers.
+
+The first global route stopped after 44 minutes in the repair after routing::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (348, 379) usage=65535 limit=3100
+
+The usage had wrapped below zero in incremental routing. Two causes were found and both were fixed before the next
+run (``flow/bbr_top/global_route.tcl``). The tree's 117 root nets carried the tree builder's non-default rule, which
+the closing notes of the flow tie to such incremental-routing faults, so the rule is taken off before global
+routing. And ``scan_en`` (7,213 pins) and the synchronized core reset (4,234 pins) reached global routing
+unbuffered, so the repair there rebuilt about 8,000 buffers net by net with incremental reroutes. The cause is in
+the repair after placement: ``strip_rebuffer_chains`` (``flow/repair_lib.tcl``) passed two rebuffer names that
+``remove_buffers`` did not match, and the command then removed every buffer (``RSZ-0026 Removed 8027 buffers``).
+The hook now buffers those nets from placement estimates before global routing (7,946 buffers in 1,593 nets, 165
+s), and the second global route finished in 30 minutes with no overflow, setup -0.42 ns against its 0.3 ns margin
+and hold repaired. The chain-stripping call itself is still to be changed; it was not touched while both levels'
+runs depended on its hash.
