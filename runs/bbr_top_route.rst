@@ -88,8 +88,8 @@ The top was rebuilt on the derived die (4,638.20 x 3,092.13 um) from the frozen 
 its tree step. At its tree step (flow of commit f711faf) the top's registers sat at 3.225 ns mean and the partitions'
 registers, taken as each clk pin's arrival plus the partition's mean latency of 1.533 ns, 0.17 to 0.33 ns earlier;
 ``flow/bbr_top/clock_balance.tcl`` put one or two delay cells ahead of a buffer at three partition pins and left
-the partitions within 0.10 ns of the top's mean (estimates). The correlator macros were moved 0.35 to 0.47 ns
-ahead of their registers.
+the partitions within 0.10 ns of the top's mean (estimates). The correlator macros' clock pins
+moved to between 2.895 and 3.150 ns, 0.07 to 0.32 ns ahead of the registers' mean, against a planned lead of 0.30 ns.
 
 The first global route stopped after 44 minutes in the repair after routing::
 

@@ -42,3 +42,32 @@ What a designed tree needs
 - the correlator macros on an earlier branch than the registers that capture their read data.
 
 None of these was built in this pass; the tree builder's own trees stand at both levels.
+
+Designed steps at RTL freeze
+============================
+
+The trees of the rebuild keep the tree builder for the leaves and add three steps that find their sinks by query:
+
+- the partition's tree is built for Metal5 wires and routed on Metal4 to TopMetal1 with 200 um between buffers
+  (``flow/bbr_band/clock_layers.tcl``); the registers' mean arrival at the tree step fell from 2.37 ns to 1.77 ns
+  (slow corner, placement estimates), and the partition's view gives 1.533 ns at slow and 0.743 ns at fast;
+- each bank's and correlator macro's clock pins move up their branch to the buffer nearest the registers' mean less
+  a planned lead, 0.40 ns for the banks and 0.30 ns for the correlator macros (``flow/clock_lead.tcl``). The
+  banks reached 0.11 to 0.37 ns, the correlator macros 0.07 to 0.32 ns, since a pin can only move to a buffer of
+  its own branch;
+- the top balances each partition's clk pin so that its registers land on the top's registers' mean, moving the
+  pin up its branch or placing delay cells ahead of a buffer at the pin (``flow/bbr_top/clock_balance.tcl``). At
+  the tree step the four partitions' registers came within -0.07 to +0.10 ns of the top's mean of 3.215 ns.
+
+===================================  =========================  =========================
+Slow corner, tree step, estimates    first pass                 rebuild
+===================================  =========================  =========================
+partition registers' mean            2.37 ns                    1.77 ns
+top registers' mean                  about 4.5 ns               3.215 ns
+partitions' registers to the top's   up to 1.3 ns early         -0.07 to +0.10 ns
+===================================  =========================  =========================
+
+The flat check (``scripts/flat_sta.sh clock_tree``) has not been run on the rebuilt, routed levels. The routed
+partition showed that a moved bank clock pin at the end of a long tree wire breaks the slew limit (0.92 ns at
+bank 3), which the repair stage now buffers; a trunk of placed buffers, rather than moved pins, is the step still
+to be built.
