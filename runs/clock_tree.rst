@@ -63,8 +63,8 @@ The trees of the rebuild keep the tree builder for the leaves and add three step
 Slow corner, tree step, estimates    first pass                 rebuild
 ===================================  =========================  =========================
 partition registers' mean            2.37 ns                    1.77 ns
-top registers' mean                  about 4.5 ns               3.215 ns
-partitions' registers to the top's   up to 1.3 ns early         -0.07 to +0.10 ns
+top registers' mean                  not recorded               3.215 ns
+partitions' registers to the top's   about 1.3 ns early (flat)  -0.07 to +0.10 ns
 ===================================  =========================  =========================
 
 The flat check (``scripts/flat_sta.sh clock_tree``) has not been run on the rebuilt, routed levels. The routed
