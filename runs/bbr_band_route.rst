@@ -155,3 +155,16 @@ wire, and five of them exceed the library's slew limit. The slow clock edge rais
 which gives the remaining hold misses on ``A_ADDR``. The repair stage on the routed database now puts a buffer at
 each macro clock pin over the limit before its timing repair (``flow/eco.tcl``, ``make eco-band``); placing that
 buffer in the tree step instead needs a new route.
+
+The repair stage was run on this database (``make eco-band``, flow of commit 716da0b): it put buffers at
+five bank clock pins, repaired hold and routed 464 nets again. The bounded reroute ended at six markers, all Metal4
+shorts inside bank 0's outline against its upright supply pins::
+
+    violation type: Short
+        srcs: net:VDD net:net7538
+        bbox = (574.4600, 1957.0550) - (574.6600, 1961.1250) on Layer Metal4
+    violation type: Short
+        srcs: net:net5804 net:VSS
+
+The main route had no such marker, so the incremental global routing of the repair stage lets new wires cross the
+bank's Metal4 pin columns; the stage stays out of the chain until its guides keep them out of the bank.

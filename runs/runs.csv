@@ -15,6 +15,6 @@ repair on the routed database,bbr_band,rerouted (bounded),-,-,-,0,332 router,-,-
 first global route,bbr_top,global route (stopped),-,-,-,overflow in the strip's centre and a channel,-,-,-,-,bbr_top_route.rst
 second route (flow ef57dac),bbr_top,GDS and sign-off (deck running),-0.705,-22.1,-0.367,0,0 router,1026112,-,59988,bbr_top_route.rst
 derived outline at RTL freeze (flow f711faf),bbr_band,GDS and sign-off,met,0,-0.114,0,0 router,859868,53.65,62232,bbr_band_route.rst
-repair on the routed database (flow of this pass),bbr_band,rerouted (bounded),-,-,-,0,3 router (Metal4 shorts to a bank supply pin),-,-,-,bbr_band_route.rst
+repair on the routed database (flow 716da0b),bbr_band,rerouted (bounded),-,-,-,0,6 router (Metal4 shorts to bank supply pins),-,-,-,bbr_band_route.rst
 global route with NDR clock roots (flow f711faf),bbr_top,global route (stopped),-,-,-,GRT-0229 in incremental repair,-,-,-,-,bbr_top_route.rst
 derived outline at RTL freeze (flow d7dcb35),bbr_top,global route,-0.120 (estimate),-,0.095 (estimate),0,-,-,-,-,bbr_top_route.rst

@@ -47,8 +47,8 @@ Open, each in signoff/pending with its figure and cause:
 
 - partition hold at the bank address pins (-0.039 ns slow, -0.114 ns fast, 13 endpoints) and five bank clock pins
   over the slew limit (0.92 ns against 0.595 ns): the clock lead moved those pins to the ends of long tree wires.
-  The repair stage on the routed database buffers them, but its bounded reroute leaves three shorts against a
-  bank's Metal4 supply pin, so it stays out of the chain (runs/bbr_band_route.rst);
+  The repair stage on the routed database buffers them, but its bounded reroute leaves six Metal4 shorts against
+  bank 0's supply pins, so it stays out of the chain (runs/bbr_band_route.rst);
 - the top on the frozen RTL: routed after this README's figures were taken; its sign-off run, the flat timing and
   the flat clock tree on the new levels have not been run;
 - the stage that strips repair's rebuffer chains called `remove_buffers` with names it did not match, which strips
