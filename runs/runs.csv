@@ -17,4 +17,4 @@ second route (flow ef57dac),bbr_top,GDS and sign-off (deck running),-0.705,-22.1
 derived outline at RTL freeze (flow f711faf),bbr_band,GDS and sign-off,met,0,-0.114,0,0 router,859868,53.65,62232,bbr_band_route.rst
 repair on the routed database (flow 716da0b),bbr_band,rerouted (bounded),-,-,-,0,6 router (Metal4 shorts to bank supply pins),-,-,-,bbr_band_route.rst
 global route with NDR clock roots (flow f711faf),bbr_top,global route (stopped),-,-,-,GRT-0229 in incremental repair,-,-,-,-,bbr_top_route.rst
-derived outline at RTL freeze (flow d7dcb35),bbr_top,global route,-0.120 (estimate),-,0.095 (estimate),0,-,-,-,-,bbr_top_route.rst
+derived outline at RTL freeze (flow d7dcb35),bbr_top,GDS and partial sign-off,-1.418,-408.1,-0.199,0,0 router,-,-,-,bbr_top_route.rst

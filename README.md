@@ -10,7 +10,7 @@ line sequencer, an IEEE 1149.1 TAP, the BIST scheduler and a phase correlator
 whose measured offsets of bands 1 to 3 against band 0 are fed back into their
 warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
-![bbr_top routed on the first outline: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
+![bbr_top routed at RTL freeze: four partitions along the south, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
@@ -49,8 +49,11 @@ Open, each in signoff/pending with its figure and cause:
   over the slew limit (0.92 ns against 0.595 ns): the clock lead moved those pins to the ends of long tree wires.
   The repair stage on the routed database buffers them, but its bounded reroute leaves six Metal4 shorts against
   bank 0's supply pins, so it stays out of the chain (runs/bbr_band_route.rst);
-- the top on the frozen RTL: routed after this README's figures were taken; its sign-off run, the flat timing and
-  the flat clock tree on the new levels have not been run;
+- the top routed at RTL freeze (flow d7dcb35, 0 router markers; `signoff --only
+  design,parasitics,slack,electrical,clocks,routing`): clocks and routing pass, setup misses by 1.418 ns on the APB
+  handshake's held data into the sample queues (a pclk-to-clk crossing bounded by one clk period), hold by 0.199 ns
+  at the fast corner from the partitions' offset port registers, and two clock buffers exceed the fanout limit after
+  the macro clock moves; its whole sign-off run (DRC, LVS, IR, levels, goals, faults) has not been run;
 - the stage that strips repair's rebuffer chains called `remove_buffers` with names it did not match, which strips
   every buffer: at the top it removed 8,027 placement buffers, which global routing then rebuilt;
 - the partition's DRC deck and the whole runs' levels, goals, faults and record checks on the new databases;
@@ -66,10 +69,11 @@ Open, each in signoff/pending with its figure and cause:
 | Band alignment within the model's limits | same cycle in every band | pass on skew_borders, second_change, late_lead | partition run, bench |
 | Mutants | 26 of 30, 14 of 20 | band 28 and 15, top 30 and 18 | signoff --only ...,mutants, commit a5703ac |
 | Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | same |
-| Setup, slow corner | >= 0 | partition met; top open | partition run |
-| Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top open | partition run |
+| Setup, slow corner | >= 0 | partition met; top -1.418 ns (APB handshake data into the queues) | partition run; top --only run |
+| Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top -0.199 ns fast (offset ports) | partition run; top --only run |
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | not measured on the new levels (first pass 4.76 ns, 1.536 ns) | -- |
-| Routing | no router marker | partition clean | partition run, routing |
+| Routing | no router marker | both levels clean | partition run; top --only run |
+| Clock-pin slew, top | <= 150 ps at typical | pass | top --only run, clocks |
 | Partition utilization | 54% +/- 1 | 53.65% | scripts/utilization.tcl on the routed partition |
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 (outline) | flow configuration |
 | IR drop | 1.0% partition, 0.6% top | partition 0.77% VDD, 0.72% VSS | partition run |
