@@ -106,3 +106,22 @@ The hook now buffers those nets from placement estimates before global routing (
 s), and the second global route finished in 30 minutes with no overflow, setup -0.42 ns against its 0.3 ns margin
 and hold repaired. The chain-stripping call itself is still to be changed; it was not touched while both levels'
 runs depended on its hash.
+
+The detailed route finished with no marker (22,644 violations at the first iteration). ``signoff run
+signoff/bbr_top.toml --only design,parasitics,slack,electrical,clocks,routing`` on the routed top gave::
+
+    fail setup/func/slow_1p08V_125C: -1.4179 ns (at least 0), u_apb_regs/u_handshake/dst_request[40]$_DFFE_PP_/Q to
+         u_model/g_queue[0].entry[573]$_DFF_P_/D; 1151 of 15803 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.19941 ns (at least 0), u_model/g_port[1].offset_v[8]$_DFF_PN0_/Q to
+         u_band1/ofs_v[8]; 93 of 15625 endpoints miss
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_apb_clk/X 16 (at most 8), delaybuf_41_clk/X 13
+    PASS  clocks       43 of 44 items passed
+    PASS  routing      6 of 6 items passed
+
+Clock-pin slew, which missed at three correlator registers in the first pass, now passes. The setup miss is the
+APB handshake's held data on its way through the register decode into the sample queues, a pclk-to-clk crossing
+bounded by one clk period; global routing estimated the top at -0.12 ns, so this path took about 1.3 ns more with
+sign-off's extraction. The handshake holds the data for at least the request's two synchronizer stages, so a bound
+of more than one period is available with a bench assertion; neither was done in this pass. The hold miss lies at
+the partitions' offset inputs, whose clock pins were balanced at the slow corner. The fanout misses come from the
+macro clock moves, which add pins to a tree buffer without a limit check.
