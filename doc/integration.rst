@@ -45,9 +45,9 @@ Reset           Requirement
 Each reset is asserted asynchronously and released inside the block through a
 two-stage synchronizer on its own clock. The three need no order between them,
 and each may be applied alone. Each must be held low for at least its minimum
-length, given in the specification's section Resets. The lengths are counted
-with all three clocks running, because they cover the synchronizers and the
-handshakes between the domains.
+length, given in the interface specification's section Resets. The lengths
+are counted with all three clocks running, because they cover the
+synchronizers and the handshakes between the domains.
 
 After each ``rst_n`` the software writes the samples and the configuration
 again, because the core reset clears them. An APB access to a core register

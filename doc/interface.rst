@@ -416,8 +416,43 @@ odd p. The fail fields are defined while done is 1.
 Resets
 ======
 
-The minimum lengths and the internal effect of each reset are given in the
-specification's section Resets. At the ports each reset behaves as follows.
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. It must be held low for at least its minimum
+length with all three clocks running, and each may be applied alone or with
+the others in any order. In test mode the synchronizers are bypassed, so a
+reset acts and ends at once and a pulse between two clock edges clears its
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 66
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles (135.6 ns)
+     - Every ``clk`` register: strip-buffer pointers, warp, filters, output
+       buffers, line sequencer, sample queues, correlator, targets and applied
+       offsets, BIST engines and results, the BIST hold, and the registers
+       that APB reaches in the core, configuration included. The memory
+       contents are kept and are not needed.
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles (80 ns)
+     - The APB interface's request and acknowledge state, ``pready`` and the
+       read data register. The registers that hold an access's address and
+       write data across the handshake keep their value.
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles (100 ns)
+     - The TAP controller, which enters Test-Logic-Reset, the instruction
+       register, which selects IDCODE, and the BIST start request. A BIST run
+       already started continues.
+
+At the ports each reset behaves as follows.
 
 .. list-table::
    :header-rows: 1

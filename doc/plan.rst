@@ -669,42 +669,34 @@ Each of the three clock domains has its own reset, asserted asynchronously and
 released through a two-stage synchronizer on that clock (``bbr_reset_sync``).
 In test mode the synchronizers are bypassed and the reset port drives the
 reset directly. While a domain is in reset, no port behind it accepts a
-transfer.
+transfer. The minimum low time of each reset and what it clears are specified
+in the interface specification's section Resets. The lengths follow from the
+crossings below.
 
-=============  ========  ========================  ======================================
-Reset          Domain    Minimum low time          Synchronizers
-=============  ========  ========================  ======================================
-``rst_n``      ``clk``   16 clk cycles, 135.6 ns   one in each partition, one at the top
-``presetn``    ``pclk``  4 pclk cycles, 80 ns      one in the APB interface
-``trst_n``     ``tck``   2 tck cycles, 100 ns      one in the TAP
-=============  ========  ========================  ======================================
+=============  ========  ======================================
+Reset          Domain    Synchronizers
+=============  ========  ======================================
+``rst_n``      ``clk``   one in each partition, one at the top
+``presetn``    ``pclk``  one in the APB interface
+``trst_n``     ``tck``   one in the TAP
+=============  ========  ======================================
 
-``rst_n`` alone clears every ``clk`` register: strip-buffer pointers, warp,
-filters, output buffers, line sequencer, sample queues, correlator, targets and
-applied offsets, BIST engines and results, the BIST hold, and the registers
-that APB reaches in the core, configuration included. Output and source lines
-count from 0 again, and the pixels in flight are lost. Memory contents are not
-cleared and are not needed. The APB interface keeps running and answers
-accesses to core registers with an error, and the TAP keeps running. The
-minimum of 16 cycles (135.6 ns) exceeds three ``pclk`` periods (60 ns), which
-the APB side needs to see the core reset through its synchronizer and to clear
-an access in flight on the APB side.
+``rst_n`` alone leaves the APB interface and the TAP running. The APB
+interface answers accesses to core registers with an error. The 16 ``clk``
+cycles of ``rst_n`` exceed three ``pclk`` periods (60 ns), which the APB side
+needs to see the core reset through its synchronizer and to clear an access
+in flight on the APB side.
 
-``presetn`` alone clears only the APB interface state: the request and
-acknowledge state, ``pready`` and the read data register. ``pready`` stays low
-until the APB domain has left reset. The registers that hold the address and
-data of an access across the handshake are not reset, so a write in flight
-either completes in the core with its own data or is dropped. The core keeps
-streaming and correlating. The clk side sees the request fall and lowers its
-acknowledge within three ``clk`` cycles (25.4 ns), well inside the minimum of
-four ``pclk`` cycles, so the handshake is idle when the APB interface leaves
-reset.
+``presetn`` alone leaves the core streaming and correlating. Because the
+address and data registers of the handshake are not reset, a write in flight
+either completes in the core with its own data or is dropped. The ``clk``
+side sees the request fall and lowers its acknowledge within three ``clk``
+cycles (25.4 ns), well inside the four ``pclk`` cycles of ``presetn``, so the
+handshake is idle when the APB interface leaves reset.
 
-``trst_n`` alone puts the TAP controller into Test-Logic-Reset, loads IDCODE
-into the instruction register and drops the BIST start request. A BIST run
-already started continues, and its results stay until ``rst_n``. The minimum
-of two ``tck`` cycles (100 ns) covers the three ``clk`` cycles in which the clk
-side sees the request fall.
+``trst_n`` alone drops the BIST start request, and its two ``tck`` cycles
+cover the three ``clk`` cycles in which the ``clk`` side sees the request
+fall.
 
 Because ``rst_n`` is asynchronous, the five synchronizers of the ``clk``
 domain can release it one cycle apart. The streams and the line control wait
