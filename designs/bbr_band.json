@@ -77,7 +77,7 @@
       "+test=late_lead",
       "+test=bist +sram_fault_band=2 +sram_fault_bank=1 +sram_fault_address=300 +sram_fault_bit=17 +sram_fault_march=4",
       "+test=reset +verilator+rand+reset+2",
-      "+test=crossing"
+      "+test=crossing +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -355,3 +355,106 @@ The c4b91ce column for the top is from commit aae92f7. The partition's remaining
 which only write through onto the outputs after writes that no stage captures) and the partition engine's done
 (2, combined with the top engine's, which runs longer). ``bench_pixels_per_kcycle`` stays 999 and
 ``bench_correction_line_times`` 46.
+
+Resets
+======
+
+The interface specification now gives each reset's minimum low time and what it clears, in its section Resets,
+where the plan had them before. The plan keeps the derivation of the lengths. The bench holds every reset for exactly
+its minimum (16 ``clk``, 4 ``pclk`` or 2 ``tck`` cycles) unless the table says otherwise.
+
+Three checks were added. The crossing run now starts from a random state (``+verilator+rand+reset+2``) and pulses
+``presetn`` and then ``trst_n`` alone, each with an access in its first cycle after, while ``rst_n`` holds the core,
+and then all three together before the register map checks. The crossing run also sweeps each reset over every
+``clk`` cycle of a core register read, as it did for a write. The test mode part of the reset run pulses ``trst_n`` in
+the middle of a bypass scan. Each failed once on a scratch copy of the RTL:
+
+==========================================  ==========================================  ===========================
+Scratch RTL                                 First error                                 Runs
+==========================================  ==========================================  ===========================
+``prdata`` not cleared on a failed access   CTRL read with the core held in reset:      crossing
+                                            ac1cf5ed, pslverr 1 (and ``reset 1 at 7
+                                            cycles into a read: pslverr with data
+                                            07070707``)
+APB ``waiting`` flag without reset          ID in the first cycle after ``presetn``     crossing, seeds 2 to 5 (the
+                                            alone from a random start: 00000000,        sign-off seed 1 starts it
+                                            pslverr 1                                   at 0 and passes)
+TAP ignores ``trst_n`` in test mode         IDCODE in the first cycle after ``trst_n``  reset
+                                            in test mode: 00000000
+==========================================  ==========================================  ===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Covered by
+     - Not covered
+   * - ``rst_n`` alone in mid-traffic
+     - reset (pixel 300 of a line, with an APB read begun during it; a long reset with APB and TAP accesses), bist (in
+       a march), reset in test mode (between two edges at pixels 500 and 1,020 and in each of the first four cycles of
+       a BIST)
+     -
+   * - ``presetn`` alone in mid-traffic
+     - reset (during an APB read, streams running), reset in test mode
+     -
+   * - ``trst_n`` alone in mid-traffic
+     - reset (during an IDCODE scan, streams running), reset in test mode (during a bypass scan)
+     -
+   * - An access in the first cycle after ``rst_n``
+     - reset (CORR_WIN_X read, source beats offered from the release and ready checked against the second edge),
+       crossing (after every sweep step)
+     - a BIST_CTRL update in that cycle, since the specification refuses updates for 108.9 ns; the crossing run
+       sweeps the update instead
+   * - An access in the first cycle after ``presetn``
+     - reset, crossing (ID, CTRL and CORR_STEP reads), reset in test mode
+     -
+   * - An access in the first cycle after ``trst_n``
+     - reset, crossing, reset in test mode (``tms`` held at 1 for the edges that the TAP ignores)
+     -
+   * - Each reset alone at its minimum length
+     - reset, crossing
+     -
+   * - Each reset alone from a random start
+     - crossing (``presetn`` and ``trst_n``, with ``rst_n`` holding the core)
+     - ``rst_n`` alone, because an APB interface left in a random state may hold a request, which then lands as a
+       random write
+   * - All resets together at their minimum lengths from a random start
+     - reset (first thing in the run)
+     - gate-level random starts (sign-off's gatesim, which needs a netlist of this RTL)
+   * - All resets together in mid-traffic
+     - reset (pixel 700 of a line)
+     -
+   * - Each cycle of an APB write (``pclk`` to ``clk`` and back)
+     - crossing: ``rst_n``, ``presetn`` and both, at every ``clk`` cycle over the write
+     - ``trst_n``, which the handshake does not see
+   * - Each cycle of an APB read
+     - crossing, as for a write
+     - as for a write
+   * - Each cycle of the BIST start (``tck`` to ``clk``)
+     - crossing: ``rst_n`` and ``trst_n`` at every ``clk`` cycle, all three at every fourth, over 12 ``tck`` cycles
+     - ``presetn``, which the crossing does not see
+   * - The BIST result (``clk`` to ``tck``, static from done)
+     - bist (``rst_n`` in a march and after a result, then BIST_STAT)
+     - a reset in each cycle of a BIST_STAT capture
+   * - The core reset state (``clk`` to ``pclk``)
+     - crossing (``rst_n`` sweeps), reset (a long core reset with APB accesses)
+     -
+
+``signoff run --only lock,design,bench,coverage,mutants`` with these runs gave the same figures as the table in
+Late line starts and a planted BIST fault at both levels (bbr_band 28 of 30 and 15 of 20, lines 99.32%, branches
+99.00%; bbr_top 30 of 30 and 18 of 20, lines 99.72%, branches 99.27%). The twelve runs took 23.2 s of CPU time
+together on the loaded machine (15.6 s on commit c4b91ce). ``tb/unit/top_latency.sh`` passes all twelve runs with 10
+cycles in every band, and measures nothing in the crossing run.
+
+Macro faults and the top's old survivor
+---------------------------------------
+
+The planted read fault of the bist run (above) kills the partition survivors 30, 32, 96 and 98, which change a BIST
+result only on a faulty macro. The top's ``current[41]`` survivor was the fill load of ``window_high`` in band 3,
+which then came from ``stage[2]``. Since commit 0f578d8 each bank takes it from its own copy of the select fields.
+A scratch copy with that load stuck at 1 in one band passed the nine streaming runs in band 3, and in bands 0, 1 and
+2 the skew, skew_borders, second_change and backpressure runs, band 2 of skew being on the top-border geometry that the
+earlier scratch case gave band 3. A case with band 3 on that geometry therefore adds nothing on this RTL and was not
+committed. The load stuck at 0 fails every streaming run. The top's current draw (30 of 30) no longer holds the
+mutant.

@@ -1268,6 +1268,60 @@ module bbr_top_tb;
     check_line_periods(4, lines_expected - 1);
   endtask
 
+  // From the random state that the run's plusargs give every register, presetn and then trst_n alone at their minimum
+  // lengths while rst_n holds the core, each with an access in its first cycle after, and then all three together at
+  // their minimum lengths. The core is held because its random state would stream and write at random. The first
+  // clock edges are not judged, since a synchronized reset may start low and make no edge.
+  task automatic resets_from_random_start();
+    logic [31:0] data;
+    bit error;
+    bit done_apb;
+    reset_checks = 1'b0;
+    #0.5;
+    rst_n = 1'b0;
+    fork
+      pulse_reset(RESET_APB);
+      begin
+        #30.0;
+        reset_checks = 1'b1;
+      end
+    join
+    first_apb_access(REG_ID, "presetn alone from a random start", data, error);
+    if (error || data !== ID_VALUE)
+      report($sformatf("ID in the first cycle after presetn alone from a random start: %08h, pslverr %0d", data,
+                       error));
+    apb_read(REG_CTRL, data, error);
+    if (!error || data !== 32'h0)
+      report($sformatf("CTRL read with the core held in reset: %08h, pslverr %0d", data, error));
+    pulse_reset(RESET_TAP);
+    first_tap_access("in the first cycle after trst_n alone from a random start");
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    wait_core();
+
+    done_apb = 1'b0;
+    fork
+      pulse_reset(RESET_ALL);
+      begin
+        @(posedge presetn);
+        first_apb_access(REG_ID, "presetn with the others", data, error);
+        if (error || data !== ID_VALUE)
+          report($sformatf("ID in the first cycle after presetn with the others: %08h, pslverr %0d", data, error));
+        done_apb = 1'b1;
+      end
+      begin
+        @(posedge trst_n);
+        first_tap_access("in the first cycle after trst_n with the others");
+      end
+      begin
+        @(posedge rst_n);
+        wait (done_apb);
+        wait_core();
+      end
+    join
+    $display("resets alone and together from a random start: done at %0.1f ns", $realtime);
+  endtask
+
   task automatic run_apb();
     register_t entry;
     logic [31:0] data;
@@ -1277,7 +1331,6 @@ module bbr_top_tb;
     int pushes;
     logic [11:0] unmapped [16] = '{12'h00C, 12'h02C, 12'h030, 12'h03C, 12'h070, 12'h074, 12'h080, 12'h100,
                                   12'h800, 12'hFFC, 12'h001, 12'h002, 12'h007, 12'h041, 12'h06E, 12'h024};
-    power_on();
 
     // reset values
     for (int i = 0; i < REGISTER_COUNT; i++) begin
@@ -1691,6 +1744,7 @@ module bbr_top_tb;
     logic [255:0] status;
     real update_time;
     bit error;
+    logic [3:0] captured;
     int reset_columns [2] = '{500, 1020};
     load_case("plain");
 
@@ -1732,6 +1786,18 @@ module bbr_top_tb;
       report($sformatf("CTRL in the first cycle after presetn in test mode: %08h, pslverr %0d", data, error));
     access_during_presetn();
     read_expect(REG_ID, ID_VALUE, "ID after presetn in test mode");
+
+    // trst_n in a bypass scan acts at once too and leaves the TAP in Test-Logic-Reset with IDCODE selected
+    jtag_ir(IR_BYPASS, captured);
+    fork
+      read_idcode_quiet();
+      begin
+        repeat (8) @(posedge tck);
+        #(13.1);
+        pulse_reset(RESET_TAP);
+      end
+    join
+    first_tap_access("in the first cycle after trst_n in test mode");
 
     // rst_n acts at once and ends at once
     wait (out_column[0] == 500);
@@ -1853,6 +1919,46 @@ module bbr_top_tb;
       end
       $display("reset %0d in a write: %0d cut and lost, %0d cut and landed, %0d done and lost, %0d done and landed",
                apb_kinds[n], outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    end
+
+    // an apb read's handshake, whose data returns from clk to pclk
+    foreach (apb_kinds[n]) begin
+      outcomes = '{0, 0, 0, 0};
+      for (int d = 0; d <= steps; d++) begin
+        write_ok(REG_CORR_STEP, 32'h0707_0707);
+        @(posedge pclk);
+        fork
+          apb_access(1'b0, REG_CORR_STEP, '0, 1'b0, data, error, aborted);
+          begin
+            #(real'(d) * clk_period + 0.213);
+            pulse_reset(apb_kinds[n]);
+          end
+        join
+
+        // a read completes with the register's value, ends in pslverr with data 0, or is abandoned by presetn
+        if (!aborted && !error && data !== 32'h0707_0707)
+          report($sformatf("reset %0d at %0d cycles into a read: CORR_STEP read as %08h", apb_kinds[n], d, data));
+        if (!aborted && error && data !== 32'h0)
+          report($sformatf("reset %0d at %0d cycles into a read: pslverr with data %08h", apb_kinds[n], d, data));
+        if ((apb_kinds[n] & RESET_APB) == 0 && aborted)
+          report($sformatf("rst_n at %0d cycles into a read abandoned it", d));
+        outcomes[aborted ? 0 : (error ? 1 : 2)]++;
+
+        // the read changed nothing, and rst_n left the reset value
+        first_apb_access(REG_CORR_STEP, "a reset in a read", data, error);
+        if (error && (apb_kinds[n] & RESET_CORE) != 0) begin
+          if (data !== 32'h0)
+            report($sformatf("pslverr read with data %08h", data));
+          wait_core();
+          read_ok(REG_CORR_STEP, data);
+        end else if (error) begin
+          report("CORR_STEP read in the first cycle after presetn alone: pslverr");
+        end
+        if (data !== ((apb_kinds[n] & RESET_CORE) != 0 ? 32'h0200_0200 : 32'h0707_0707))
+          report($sformatf("reset %0d at %0d cycles into a read: CORR_STEP %08h after it", apb_kinds[n], d, data));
+      end
+      $display("reset %0d in a read: %0d abandoned, %0d refused, %0d completed", apb_kinds[n], outcomes[0],
+               outcomes[1], outcomes[2]);
     end
 
     // the tap's bist-start crossing, from capture-dr to past the end of its handshake
@@ -1981,6 +2087,7 @@ module bbr_top_tb;
         run_test_mode();
       end
       "crossing": begin
+        resets_from_random_start();
         run_apb();
         run_crossing();
       end

@@ -51,9 +51,6 @@ Closed in this pass:
 
 Open, each in signoff/pending with its figure and cause:
 
-- partition mutants: control 12 of 20 against 14, four survivors in the warp's
-  lead logic; two need a bench run with `line_go` in the last cycles of a line
-  (runs/verification.rst);
 - clock skew across levels: 1.536 ns flat at the slow corner against 0.7 ns
   (insertion 4.76 ns, within 5.1 ns); the tree builder's trees stand, and the
   designed trunk is still to be built (runs/clock_tree.rst);
@@ -90,9 +87,9 @@ databases, with the flow's extraction.
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition and top runs, bench |
 | Correction interval | <= 48 line times | 46 | top run, bench |
 | Address to output latency | <= 12 cycles, equal in every band | 10 in every band, every measured pixel | tb/unit/top_latency.sh |
-| Band alignment on every input within the model's limits | same cycle in every band | skew_borders aligned at every pixel; 1,025 cycles a line in the unit cases with line changes on pixels 1 to 3 | bench skew_borders, tb/unit/band_unit.sh |
-| Mutants | 26 of 30, 14 of 20 | band 26 of 30 and 12 of 20 (fails), top 30 of 30 and 16 of 20 | signoff --only coverage,mutants, commit aae92f7 |
-| Coverage | 90% lines and branches | band 98.5% and 98.0%, top 99.4% and 98.9% | signoff --only coverage,mutants, commit aae92f7 |
+| Band alignment on every input within the model's limits | same cycle in every band | skew_borders, second_change and late_lead aligned at every pixel; 1,025 cycles a line in the unit cases with line changes on pixels 1 to 3 | bench skew_borders, second_change, late_lead, tb/unit/band_unit.sh |
+| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20, top 30 of 30 and 18 of 20 | signoff --only lock,design,bench,coverage,mutants (runs/verification.rst) |
+| Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | signoff --only lock,design,bench,coverage,mutants (runs/verification.rst) |
 | Setup, slow corner | >= 0 | partition -0.216 ns, top -0.705 ns | partition and top runs |
 | Hold | >= 0 | partition -0.430 ns, top -0.367 ns (slow corner) | partition and top runs |
 | Flat timing across levels | >= 0 | setup -0.447 ns, hold -0.445 ns (slow corner, flow's nominal extraction) | own checks, flat_timing |
