@@ -317,23 +317,32 @@ the lead exists to save. Clearing by ``plan_stage == 4'd7`` alone (mutant 112) d
 ahead of its pixel seven cycles after the line start, which no generator stall allows.
 
 The BIST engines' fail paths need a faulty macro. The configurations now give the partition bank a model
-(``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``) that wraps the kit's behavioural array and, on plusargs, makes one
-bit of one address read as 1 in BIST marches from a given march on. The bist run plants bit 17 of address 300 in
+(``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``) that wraps the kit's behavioural array and, on plusargs, makes
+one bit of one address read as 1 in BIST marches from a given march on. The bist run plants bit 17 of address 300 in
 band 2, bank 1 from its fourth march, which it starts after a final ``rst_n``, and checks that BIST_STAT shows done
-without pass and a fail at port 9 with address 300 alone. The three marches before it still have to pass. With
-``+sram_fault_march=5`` the run failed::
+without pass and a fail at port 9 with address 300 alone. The marches before it must pass or be stopped by
+``rst_n``. With ``+sram_fault_march=5`` the run failed::
 
     ERROR at 811614.137 ns: the planted fault starts in march 5, the run's fourth march is the faulty one
     ERROR at 927064.137 ns: BIST status with a read fault in port 9: done 1 pass 1
     ERROR at 927064.137 ns: BIST macro port 9 with a read fault at port 9 address 300: fail 0, address 0
 
-The fault run catches the march enable (98), the port select
-in the SWITCH state (96), the fail latch (30) and the SETTLE decode (32).
+The fault run catches the march enable (98), the port select in the SWITCH state (96), the fail latch (30) and
+the SETTLE decode (32).
 
 The bench also has a ``second_change`` run, like ``skew_borders`` on the ``second_change`` case with line periods
-checked from line 1. The sign-off bench takes twelve runs at most, so the register map checks of the apb run now
-open the crossing run, and the test mode checks follow the reset run in one run, after every reset has been asserted
-and ``test_mode`` set.
+checked from line 1. On the RTL of commit d1878e5, before the warp read a pixel-2 lead, it failed with
+``band 0 line 2 starts 1026 cycles after line 1`` and the same for every line, and ``late_lead`` failed with
+``band 1 valid 1 differs from band 0 valid 0`` at the first line. ``late_lead`` checks that its source really holds
+the line starts back: all but two of the source lines that end after the first output line has started must end in
+the last 32 pixels of an output line, over a spread of at least four pixels. A scratch bench that kept the full
+strip buffers failed it::
+
+    20 source lines ended at output pixels 1 to 1023 of band 0
+    ERROR at 860764.498 ns: the source did not hold the line starts back to the line ends
+
+The sign-off bench takes twelve runs at most, so the register map checks of the apb run now open the crossing run,
+and the test mode checks follow the reset run in one run, after every reset has been asserted and ``test_mode`` set.
 
 =======================================  ======================  ======================
 Figure (``--only lock,design,bench,``    commit c4b91ce          this change
