@@ -67,7 +67,16 @@ top registers' mean                  not recorded               3.215 ns
 partitions' registers to the top's   about 1.3 ns early (flat)  -0.07 to +0.10 ns
 ===================================  =========================  =========================
 
-The flat check (``scripts/flat_sta.sh clock_tree``) has not been run on the rebuilt, routed levels. The routed
-partition showed that a moved bank clock pin at the end of a long tree wire breaks the slew limit (0.92 ns at
+On the routed levels, ``scripts/flat_sta.sh clock_tree --from flow --modes func`` gave::
+
+    mode     corner clock   sinks   earliest     latest       mean     skew      slew
+    func     slow   clk     24945      3.160      4.365      3.900    1.205     0.828
+    func     fast   clk     24945      1.463      2.213      1.902    0.750     0.706
+
+Insertion is within 5.1 ns. The skew fell from 1.536 ns to 1.205 ns at the slow corner but rose from 0.503 ns to
+0.750 ns at the fast corner, and both miss 0.7 ns. The earliest sinks are the correlator macros moved ahead of their
+registers (3.160 ns), the latest the bank-0 port registers of ``u_band1`` (4.365 ns): the partition pins were
+balanced on placement estimates of the top and the partition's view from its tree step, and the routed partition
+pins landed later than estimated. The other modes were not run. The routed partition showed that a moved bank clock pin at the end of a long tree wire breaks the slew limit (0.92 ns at
 bank 3), which the repair stage now buffers; a trunk of placed buffers, rather than moved pins, is the step still
 to be built.

@@ -71,7 +71,7 @@ Open, each in signoff/pending with its figure and cause:
 | Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | same |
 | Setup, slow corner | >= 0 | partition met; top -1.418 ns (APB handshake data into the queues) | partition run; top --only run |
 | Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top -0.199 ns fast (offset ports) | partition run; top --only run |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | not measured on the new levels (first pass 4.76 ns, 1.536 ns) | -- |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.365 ns; skew 1.205 ns slow, 0.750 ns fast (func) | scripts/flat_sta.sh clock_tree --from flow --modes func |
 | Routing | no router marker | both levels clean | partition run; top --only run |
 | Clock-pin slew, top | <= 150 ps at typical | pass | top --only run, clocks |
 | Partition utilization | 54% +/- 1 | 53.65% | scripts/utilization.tcl on the routed partition |
