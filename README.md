@@ -56,6 +56,9 @@ Open, each in signoff/pending with its figure and cause:
   the macro clock moves; its whole sign-off run (DRC, LVS, IR, levels, goals, faults) has not been run;
 - the stage that strips repair's rebuffer chains called `remove_buffers` with names it did not match, which strips
   every buffer: at the top it removed 8,027 placement buffers, which global routing then rebuilt;
+- flat clock skew 1.205 ns at the slow corner and 0.750 ns at the fast corner against 0.7 ns (func; insertion 4.365
+  ns): the pin moves and balancing steps are judged on estimates, and a trunk of placed buffers is still to be
+  built (runs/clock_tree.rst);
 - the partition's DRC deck and the whole runs' levels, goals, faults and record checks on the new databases;
 - a band whose compressor stalls keeps its lag after the stall (runs/verification.rst, design review).
 
