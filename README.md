@@ -35,7 +35,7 @@ Closed in this pass:
 - the partition routed clean on the derived outline, with setup met in every mode, no bank read-data pin over its
   64 fF and 53.65% utilization; at the partition run lock, design, size, bench, coverage, crossings, equivalence,
   structure, placement, antenna, parasitics, corners, grid, macros, routing, constraints, clocks, exceptions, SDC,
-  RTL, gate simulation, LVS, power and IR drop (0.77% VDD, 0.72% VSS) pass;
+  RTL, gate simulation, LVS, power, IR drop (0.77% VDD, 0.72% VSS), the DRC deck and the die-area goal pass;
 - size at both levels against the corrected planned sizes;
 - partition mutants 28 of 30 and control 15 of 20 after the bench's `late_lead` and `second_change` runs and a
   planted bank read fault (`signoff run --only lock,design,bench,coverage,mutants`, commit a5703ac);
@@ -59,7 +59,7 @@ Open, each in signoff/pending with its figure and cause:
 - flat clock skew 1.205 ns at the slow corner and 0.750 ns at the fast corner against 0.7 ns (func; insertion 4.365
   ns): the pin moves and balancing steps are judged on estimates, and a trunk of placed buffers is still to be
   built (runs/clock_tree.rst);
-- the partition's DRC deck and the whole runs' levels, goals, faults and record checks on the new databases;
+- the top's whole sign-off run (DRC, LVS, IR drop, power and the other checks) on the new database;
 - a band whose compressor stalls keeps its lag after the stall (runs/verification.rst, design review).
 
 ## Targets and results
@@ -73,14 +73,16 @@ Open, each in signoff/pending with its figure and cause:
 | Mutants | 26 of 30, 14 of 20 | band 28 and 15, top 30 and 18 | signoff --only ...,mutants, commit a5703ac |
 | Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | same |
 | Setup, slow corner | >= 0 | partition met; top -1.418 ns (APB handshake data into the queues) | partition run; top --only run |
+| Flat timing across levels (func) | >= 0 | setup -0.889 ns slow, hold -0.233 ns fast | scripts/flat_sta.sh flat_timing --from flow --modes func |
 | Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top -0.199 ns fast (offset ports) | partition run; top --only run |
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.365 ns; skew 1.205 ns slow, 0.750 ns fast (func) | scripts/flat_sta.sh clock_tree --from flow --modes func |
 | Routing | no router marker | both levels clean | partition run; top --only run |
+| DRC deck | no marker | partition clean; top not run | partition run |
 | Clock-pin slew, top | <= 150 ps at typical | pass | top --only run, clocks |
 | Partition utilization | 54% +/- 1 | 53.65% | scripts/utilization.tcl on the routed partition |
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 (outline) | flow configuration |
 | IR drop | 1.0% partition, 0.6% top | partition 0.77% VDD, 0.72% VSS | partition run |
-| Scan chains | 20, longest within 3% of mean | partition segments 221 flops, 0.00% over the mean | runs/test_access.rst |
+| Scan chains | 20, longest within 3% of mean | 20 chains of 1,243 or 1,244 flops, 0.03% over the mean, 137 lockup latches | scripts/chain_description.sh on the final databases |
 | Memory BIST from the TAP | 20 macros pass, faults located | pass, two faults at once located (earlier route's netlists) | runs/test_access.rst |
 | Size | at most twice the planned cells | pass at both levels | signoff --only size |
 
