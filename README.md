@@ -83,8 +83,12 @@ Open, each in signoff/pending with its figure and cause:
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 (outline) | flow configuration |
 | IR drop | 1.0% partition, 0.6% top | partition 0.77% VDD, 0.72% VSS | partition run |
 | Scan chains | 20, longest within 3% of mean | 20 chains of 1,243 or 1,244 flops, 0.03% over the mean, 137 lockup latches | scripts/chain_description.sh on the final databases |
-| Memory BIST from the TAP | 20 macros pass, faults located | pass, two faults at once located (earlier route's netlists) | runs/test_access.rst |
+| Memory BIST from the TAP | 20 macros pass, faults located | pass on the final netlists; planted faults located singly and two at once; 10,247 cycles, 86.8 us | scripts/check_bist_netlist.sh on the final netlists |
+| Scan through the top's ports | every chain shifts and captures | flush and random load, 20 predicted captures, pass on the final netlists (zero delay) | scripts/check_scan_flush.sh on the final netlists |
 | Size | at most twice the planned cells | pass at both levels | signoff --only size |
+
+The figures of this README come from the databases routed at RTL freeze (partition flow f711faf, top flow
+d7dcb35) and the checks named with each; runs/signoff.csv holds the figures recorded from them.
 
 runs/ holds the table of runs (runs/runs.csv), the records of the runs that
 decided something and each level's layout picture.
