@@ -127,3 +127,20 @@ Not checked
   routing (``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed``) and wrote no final netlist, so the
   full-design figures above are from the earlier route, and only the partition was checked on its new netlist.
 - BIST faults are single stuck bits in two macros. Coupling faults and faults on the other ports were not planted.
+
+Final netlists at RTL freeze
+============================
+
+The three checks were run on the final netlists of the levels routed at RTL freeze (partition flow f711faf, top
+flow d7dcb35), zero delay:
+
+=================================  ======================================================================
+Check                              Result
+=================================  ======================================================================
+chain description                  20 chains of 1,243 or 1,244 flops, 0.03% over the mean, 137 lockup
+                                   latches, hop length 0.131 of random orders (worst chain 0.215)
+scan through the top's ports       flush and random load pass from three start states, 20 captures as
+                                   predicted
+BIST from the TAP                  all ports pass; band 2 bank 1 first fails at 301 and correlator macro 2
+                                   port B at 158, alone and together; 10,247 cycles (86.8 us)
+=================================  ======================================================================
