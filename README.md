@@ -124,7 +124,7 @@ It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
 `signoff run --early` at both levels and the floorplan and scan check. It took
-15 minutes with an empty HOME on a clean checkout.
+about 30 minutes with an empty HOME on a clean checkout while the machine was running the flow.
 
 `make signoff` (outside CI) builds both levels to GDS and their views, runs
 `signoff run` at each level and then scripts/own_checks.sh, and ends with each
