@@ -1,6 +1,9 @@
 include = "signoff/bbr_top.limits.toml"
 design = "designs/bbr_top.json"
 
+# the top's layout decks read the four partitions flat: every tool's time-out at four times its default
+patience = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
