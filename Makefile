@@ -96,7 +96,7 @@ gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
 # clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
-BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/repair_lib.tcl flow/grt_setup.tcl
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/macro_clock.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/repair_lib.tcl flow/grt_setup.tcl
 
 $(BAND)/cts.hash: $(BAND)/place.hash FORCE
 	$(call hash,$< $(BAND_CTS))
@@ -214,12 +214,13 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_balance.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
-$(TOP)/cts.hash: $(TOP)/place.hash FORCE
-	$(call hash,$< $(TOP_CTS) $(BAND)/abstract/*.latency)
+$(TOP)/cts.hash: $(TOP)/place.hash $(BAND)/views.done FORCE
+	$(call hash,$< $(TOP_CTS) $(BAND)/views/*.latency)
 
-$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done
+# the trunk is balanced by the routed partition's latency
+$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done $(BAND)/views.done
 	$(call orfs,bbr_top,$(TOP_RTL)) clean_cts do-cts
 	touch $@
 

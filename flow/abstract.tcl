@@ -49,3 +49,34 @@ puts $latency [format "%.4f %d" [expr {$total / $count}] $count]
 close $latency
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) -cell_name $::env(DESIGN_NAME) $::env(OUT)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef
+
+# the bloated obstructions stop at the core, but the partition's router also uses the margin between core and die,
+# where the top's router then touched its Metal4 (four touches at the partitions' west edges in the top's LVS at
+# RTL freeze), so each obstruction is widened to the die
+set die [[ord::get_db_block] getDieArea]
+set die_rect [format "RECT  %g %g %g %g ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set handle [open $::env(OUT)/$::env(DESIGN_NAME).lef]
+set lines [split [read $handle] "\n"]
+close $handle
+set inside 0
+set widened 0
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set inside 1
+  } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+    set inside 0
+  } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+    set line "$indent$die_rect"
+    incr widened
+  }
+  lappend output $line
+}
+if {$widened == 0} {
+  error "abstract: no obstruction found to widen in $::env(DESIGN_NAME).lef"
+}
+set handle [open $::env(OUT)/$::env(DESIGN_NAME).lef w]
+puts -nonewline $handle [join $output "\n"]
+close $handle
+puts "abstract: $widened obstructions widened to the die"

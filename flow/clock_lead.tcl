@@ -2,15 +2,15 @@
 # each clock pin moves up its branch of the tree to the buffer whose arrival is nearest the registers' mean clock
 # arrival less the lead
 
-proc clock_arrival {pin} {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
+proc clock_arrival {pin {property arrival_max_rise}} {
+  set arrival [get_property [get_pins $pin] $property]
   if {$arrival eq "" || $arrival eq "INF"} {
     error "no clock arrival at $pin"
   }
   return $arrival
 }
 
-proc register_clock_mean {} {
+proc register_clock_mean {{property arrival_max_rise}} {
   set total 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -20,7 +20,7 @@ proc register_clock_mean {} {
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-        set total [expr {$total + [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]}]
+        set total [expr {$total + [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]" $property]}]
         incr count
       }
     }
@@ -28,7 +28,7 @@ proc register_clock_mean {} {
   if {$count == 0} {
     error "no register clock pins found"
   }
-  puts [format "registers: %d clock pins, mean arrival %.3f ns" $count [expr {$total / $count}]]
+  puts [format "registers: %d clock pins, mean %s %.3f ns" $count $property [expr {$total / $count}]]
   return [expr {$total / $count}]
 }
 

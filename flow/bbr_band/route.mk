@@ -8,7 +8,8 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_band/clock_layers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_band/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# hold margin at both corners: 0.05 ns left the bank inputs short at the fast corner once routed
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 

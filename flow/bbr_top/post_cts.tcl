@@ -1,9 +1,20 @@
-# the correlator macros' read data feed registers straight from the pins, so the macros are clocked 0.3 ns ahead
-# of the registers before the shared repair
+# after the tree: a buffer at each correlator macro for its four clock pins, the partitions' trunk, the test clock
+# tap and delay at the partition inputs, then the shared repair
 source [file join [file dirname [info script]] .. clock_lead.tcl]
+source [file join [file dirname [info script]] .. macro_clock.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] port_hold.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
-source [file join [file dirname [info script]] clock_balance.tcl]
-clock_lead RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} 0.30
+
+macro_clock_buffers RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} sg13g2_buf_8 14.0 macro_clock
+
+# the partition latency of the routed partition's views, one corner a session
+build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24
+
+tap_test_clock u_apb_clock_mux/u_cell/A1 u_apb_regs/*
+
+# the flow's estimates read hold at these pins about 0.3 ns better than sign-off did on the first routed top
+pad_band_inputs {pix_in_data* pix_in_valid pix_out_ready mdl_* line_go ofs_* bist_start scan_in*} 0.35 1.0 sg13g2_dlygate4sd3_1 4
 source [file join [file dirname [info script]] .. post_cts.tcl]

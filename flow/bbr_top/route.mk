@@ -1,14 +1,15 @@
 # the top from the clock tree to GDS; kept apart from config.mk so that these settings rebuild only the stages that
 # read them
 
-# clock tree: the library's fanout limit of 8 binds the tree too; the partitions' clock pins are balanced by the
-# latency that their timing views give
+# clock tree: the library's fanout limit of 8 binds the tree too; the partitions' clock pins hang on a trunk that is
+# balanced by the latency of the routed partition's views
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/clock_layers.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/post_cts.tcl
+export BAND_LATENCY_DIR = $(PROJECT_DIR)/build/flow/bbr_band/views
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
