@@ -17,7 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # APB crossing: request and acknowledge pass two-flop synchronizers and the words they qualify are held, so the
 # data only needs a bound of one core period
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
-# APB crossing toward the core, bounded by one core period like the other direction
+# APB crossing toward the core: the held request word is taken once into a clk register on the synchronized request,
+# so each path is a single register-to-register hop, bounded by one core period like the other direction
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # hold across the APB crossing is covered by the synchronizers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

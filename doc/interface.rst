@@ -666,7 +666,7 @@ then stated from the RTL alone.
        with its own address and data or is dropped, never with other data. A
        read's data is lost.
      - reset, crossing (``presetn`` in every ``clk`` cycle of a write's
-       handshake, the write landed whole in 19 of 23 and never with other
+       handshake, the write landed whole in 18 of 23 and never with other
        data)
    * - ``trst_n`` during a shift
      - The shift in progress is lost, and the TAP is in Test-Logic-Reset with

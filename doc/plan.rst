@@ -726,6 +726,12 @@ the acknowledge low before it raises a new request. The request synchronizer
 resets to 0, and the destination raises the acknowledge only while it still
 sees the request.
 
+For an APB access the core side copies the held write flag, address and write
+data once into ``clk`` registers, in the cycle in which it first sees the
+request, and presents the access to the register decode one cycle later. The
+decode reads only this copy, so it and the sample queues behind it are timed
+from ``clk`` to ``clk`` in every mode.
+
 The APB side learns the core's reset state through a two-flop synchronizer of
 the synchronized core reset. While it sees the core in reset it refuses an
 access at once and raises no request.

@@ -25,6 +25,9 @@ module bbr_cdc_handshake #(
   logic                      acknowledge_seen;
   logic                      destination_up;
   logic                      request_seen;
+  logic                      capture;
+  logic                      request_valid;
+  logic [REQUEST_WIDTH-1:0]  request_captured;
   logic                      busy;
   logic                      acknowledge_level;
   logic [RESPONSE_WIDTH-1:0] response_hold;
@@ -79,16 +82,26 @@ module bbr_cdc_handshake #(
     .q     (request_seen)
   );
 
-  assign dst_valid   = request_seen && !acknowledge_level && !busy;
-  assign dst_request = request_hold;
+  // the held word is taken once into dst_clk, so the logic behind dst_request starts from a dst_clk register
+  assign capture     = request_seen && !acknowledge_level && !busy && !request_valid;
+  assign dst_valid   = request_valid;
+  assign dst_request = request_captured;
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
+      request_valid     <= 1'b0;
       busy              <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
+      request_valid     <= capture;
       busy              <= (busy || dst_valid) && !dst_respond;
       acknowledge_level <= request_seen && (acknowledge_level || dst_respond);
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (capture) begin
+      request_captured <= request_hold;
     end
   end
 

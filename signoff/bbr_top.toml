@@ -54,8 +54,8 @@ reason = "request and acknowledge levels, the BIST start request and done flag, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.u_handshake.dst_request", "u_apb_regs.u_handshake.src_response"]
-reason = "request and response words are held from before their level toggles until it is acknowledged, and the receiving side takes them only on the synchronized level"
+from = ["u_apb_regs.u_handshake.request_hold", "u_apb_regs.u_handshake.src_response"]
+reason = "request and response words are held from before their level toggles until it is acknowledged. The core side takes the request word once, on the synchronized request level, into its own register, and the bus side takes the response only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"
