@@ -26,3 +26,37 @@ The records are runs/verification.rst (sections Alignment defect and TAP update 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit and
 in this file. The outline goals of the limits (die area at both levels, the top's aspect ratio) apply from the
 freeze; both levels are rebuilt from it on the derived outline.
+
+Changes after the freeze
+------------------------
+
+=========  ===============================================  ================================================
+Commit     Change                                           Reason
+=========  ===============================================  ================================================
+9f1aa1c    the APB handshake copies the held request word   top sign-off setup -1.418 ns in func (1,151
+           into a ``clk`` register once, on the             endpoints) and -1.567 ns in capture (1,387) from
+           synchronized request, and raises the core's      ``u_apb_regs/u_handshake/dst_request`` through
+           request one cycle later                          the register decode into ``u_model/g_queue``
+                                                            (runs/bbr_top_route.rst)
+=========  ===============================================  ================================================
+
+The sign-off run on the top routed at the freeze (flow d7dcb35, ``signoff --only slack``) reported::
+
+    setup/func/slow_1p08V_125C -1.4179 ns (at least 0), u_apb_regs/u_handshake/dst_request[40]$_DFFE_PP_/Q to
+        u_model/g_queue[0].entry[573]$_DFF_P_/D; 1151 of 15803 endpoints miss
+    setup/capture/slow_1p08V_125C -1.5674 ns (at least 0), u_apb_regs/u_handshake/dst_request[40]$_DFFE_PP_/Q to
+        u_model/g_queue[0].entry[573]$_DFF_P_/D; 1387 of 15857 endpoints miss
+
+The held word was launched by ``pclk`` and decoded directly in the core, so the whole decode into the sample
+queues sat inside the one-period bound of the crossing. In capture the APB registers run on ``clk`` through the
+test clock mux and no crossing bound applies, so the same decode has to fit one ``clk`` cycle and a longer bound
+could not close it. The core side now takes the word into its own register on the synchronized request, the
+crossing is a single register-to-register hop, and the decode starts from a ``clk`` register.
+
+A core register access keeps 4 wait states at the bench's clock phases, and no access latency is stated in the
+interface specification. On this RTL ``signoff run signoff/bbr_top.toml --only lock,design,bench,coverage,mutants``
+passed the bench (12 runs), 99.72% of lines (2,142 of 2,148), 99.27% of branches (817 of 823), and mutants 30 of
+30 and 18 of 20 in control logic. The two survivors are the partition's warp and window lead mutants (107 and 108).
+The partition's ``--only lock,design,bench`` passed, as did the top's unit testbenches (APB 2,098 checks) and the
+four-state reset check. The lock had nothing to compare from a separate checkout. The crossing check did not run:
+it reads the routed partition's timing views. Timing on a layout of this RTL has not been run.
