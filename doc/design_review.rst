@@ -16,6 +16,13 @@ on the frozen RTL (17 of 17 bench items). The layout figures are from the
 routed levels of that first pass, which predate the RTL freeze and the derived
 die, and are named as such.
 
+Rows C1 to C6 come from a review of the clock budget against the requirements,
+the specification's section Clock tree and the figures measured on the levels
+routed at RTL freeze. C3's fix is a change to the RTL after the freeze, and
+the others are in the flow and the flat timing script. No level has yet been
+built and measured with them. Their figures, per corner and mode, are to be
+recorded under runs/ (Clock tree across levels) and in the sign-off runs.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 28 17 14
@@ -306,6 +313,84 @@ die, and are named as such.
      - trial bench runs of backpressure and vstep with the stalled bands
        checked (not committed)
      - failed, 51,931 and 33,825 errors
+   * - C1
+     - Windows of 0.30 ns for each level, with each partition's mean within
+       0.10 ns of the top's, all passed while the flat spread reached
+       0.70 ns. The top's registers at M with the correlator macro pins led by
+       0.30 ns span M - 0.30 to M, a partition's plain registers sit at
+       M + 0.10 and its gated registers 0.30 ns later, so every window passes
+       and nothing is left for routing.
+     - serious
+     - One target arrival per corner for every sink of both levels. At the
+       tree step every sink lies within 0.15 ns of it at the slow corner and
+       0.10 ns at the fast corner, checked flat at the tree step and on the
+       routed levels.
+     - ``scripts/flat_sta.sh clock_tree`` at the tree step and routed, every
+       mode, both corners
+     - fix in the flow, not yet measured
+   * - C2
+     - In shift and capture the 88 APB registers reach ``clk`` through the
+       test clock mux (about 0.30 ns) and their own branch of three levels
+       (about 0.24 ns a level), about 1.0 ns after the mux input at the slow
+       corner. With the mux input on a leaf of the top's tree they land about
+       1.0 ns after the top's registers and the flat skew is about 1.25 ns.
+       The flat check had run in func only.
+     - serious
+     - The mux input is moved to the branch or chain stage whose arrival puts
+       the APB registers on the top's mean (``tap_test_clock`` in
+       ``flow/bbr_top/clock_trunk.tcl``), and the flat check runs in every
+       mode.
+     - ``scripts/flat_sta.sh clock_tree`` in shift and capture, both corners
+     - fix in the flow, not yet measured
+   * - C3
+     - Sign-off of the top routed at RTL freeze missed setup by 1.418 ns in
+       func on the APB handshake's held request word, through the register
+       decode into the sample queues (1,151 endpoints). The path needs 9.64 ns (8.474 - 0.25 + 1.418 ns),
+       so a bound of two periods would pass func. In capture the APB
+       registers run on ``clk``, no crossing exception applies, and the same
+       decode fails one cycle by about 1.4 ns, so no crossing bound closes it.
+     - serious
+     - The core side registers the held word once, on the synchronized
+       request, and decodes from that register, ``clk`` to ``clk``. The RTL
+       change after the freeze is listed in runs/ (RTL freeze).
+     - top setup in func and capture in sign-off, and the crossings check
+     - not yet measured on a top built from the changed RTL
+   * - C4
+     - Hold at the fast corner failed at the offset and ``line_go`` ports
+       within the allowed skew, -0.199 ns at the top (``u_model/g_port[1]``
+       to ``u_band1/ofs_v[8]``, 93 endpoints) and -0.233 ns flat on the
+       flow's extraction, both on the levels routed at RTL freeze. The budget
+       lets a partition's port register lag the top's launch register by
+       about 0.30 ns. With OCV on the clock path that the two do not share
+       (about 0.09 ns) and the 0.05 ns hold uncertainty, the path needs about
+       0.44 ns against about 0.27 ns of clock-to-output and route.
+     - serious
+     - Delay cells at the partition inputs for the whole allowed skew, placed
+       with both corners loaded until the hold slack is 0.35 ns at both
+       (``pad_band_inputs`` in ``flow/bbr_top/port_hold.tcl``). These paths
+       have about 6 ns of setup to spare.
+     - top hold at the fast corner in sign-off, and flat hold at the fast
+       corner (``scripts/flat_sta.sh flat_timing``)
+     - fix in the flow, not yet measured
+   * - C5
+     - The tree drove a bank's two clock pins from separate buffers, so
+       ``A_CLK`` and ``A_BIST_CLK`` could see different edges. The bank's
+       timing model times read data from ``A_CLK`` alone, so BIST reads were
+       timed from the wrong edge by whatever separated the two.
+     - minor
+     - One buffer at each bank drives both pins (``macro_clock_buffers`` in
+       ``flow/macro_clock.tcl``), and one at each correlator macro drives its
+       four.
+     - partition timing in bist mode in sign-off
+     - fix in the flow, not yet measured
+   * - C6
+     - Flat timing on the flow's extraction read the APB path of C3 0.53 ns
+       optimistic on the levels routed at RTL freeze, -0.889 ns flat against
+       -1.418 ns in the top's sign-off.
+     - minor
+     - The flat checks read sign-off's parasitics.
+     - ``scripts/flat_sta.sh flat_timing --from signoff``
+     - not yet run on sign-off's parasitics
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the
@@ -316,3 +401,11 @@ TopMetal1 straps (about 3 mV), chain balance, and a designed clock trunk within
 the 5.1 ns insertion limit (estimated at 3.5 to 4 ns). Utilization may come
 out nearer 58% than 54% on the planned outline, which is why the outline is
 derived from the first placed cell area.
+
+The clock budget review also found these to hold: the trunk geometry (about
+2,314 um of trunk to each partition pin), the insertion with the trunk (about
+2.2 ns at the slow corner before the top's own levels), read capture at the
+macros without a clock lead (about 1.33 ns at the slow corner), and hold at
+the bank inputs met by delay on the data paths (1.05 ns of hold time at the
+slow corner and 0.41 ns at the fast), which leaves only about 0.03 ns at the
+fast corner when sized at the slow one, so both corners are checked.

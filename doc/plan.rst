@@ -904,11 +904,11 @@ south band                          capture and drive registers of bank 3
 The macros take 4 x 191.34 = 765 um of the 2,362 um core height. The north
 band takes a quarter of the remaining logic height, because synthesis puts
 76% of the logic in the window and filters of the centre band. The width
-leaves 1,090.56 - 784.48 = 306 um beside the macros for the halos and the side
-margin that carries the clock trunk south. Read data is captured next to the
-macro pins, because after the 6.42 ns clock-to-output only about 1.2 ns of the
-period remains for wire, setup and clock variation after uncertainty and 5%
-derate.
+leaves 1,090.56 - 784.48 = 306 um beside the macros for the halos and for the
+side margins, where the lower layers pass the macros. Read data is captured
+next to the macro pins, because after the 6.42 ns clock-to-output only about
+1.2 ns of the period remains for wire, setup and clock variation after
+uncertainty and 5% derate.
 
 Top strip
 ---------
@@ -982,23 +982,120 @@ top crosses a partition, so the two analyses add without overlap.
 Clock tree
 ==========
 
-``clk`` enters at the centre of the north edge. A balanced trunk on upper metal
-runs east and west along the strip to the ``clk`` pin at the centre of each
-partition's north edge, and to the top's branches. Inside a partition a
-trunk runs south through the side margin past both macro pairs. The longest
-route is about 4 mm: 1.4 mm along the strip to an outer partition, about
-0.25 mm down to its north edge and about 2.4 mm inside it to the south band.
+``clk`` enters at the centre of the north edge. Its insertion delay is at most
+5.1 ns and its skew at most 0.7 ns at every flop, latch and macro clock pin of
+both levels together, in every mode and at both corners, because the detector
+interface and the compressor are built to that insertion. Macro clock pins are
+sinks like any other, and the limits hold through the test clock mux and the
+clock gates. They are measured flat by a script of the project on the routed
+levels with sign-off's extraction. The whole tree was estimated at 3.5 to 4 ns
+when it was planned.
 
-Insertion delay is at most 5.1 ns to every flop and macro clock pin, with a
-skew of at most 0.7 ns, flat across both levels, because the detector
-interface and the compressor are built to that insertion. The limit holds
-through the test clock muxes and the clock gates. The twenty macro strips block
-Metal1 to Metal4, so the trunks avoid them. The whole tree was estimated at 3.5
-to 4 ns, which leaves at least 1.1 ns under the limit.
+Skew budget
+-----------
 
-The partition's insertion at its ``clk`` pin, taken from its timing views, is
-the target to which the top balances its sinks, and the trunk to each
-partition's pin takes the rest of the limit. The figure is set from the
-partition's first clock tree. The insertion and skew are measured by a
-script of the project at both corners on the flat design. Lockup latches cover
-whatever skew remains between partition clocks in shift.
+The skew is budgeted as one target arrival per corner for every sink of both
+levels. At the tree step, on placement estimates, every flop, latch and macro
+clock pin lies within 0.15 ns of the target at the slow corner and within
+0.10 ns at the fast corner, in every mode. That is 0.30 ns and 0.20 ns of skew,
+and it leaves 0.4 ns of the limit at the slow corner for routing against the
+estimates and for on-chip variation between the levels. A window for each
+level is not enough, because two windows that each pass can lie apart by
+their offset.
+
+=====================================================================  ==============  ==============
+Check, in every mode                                                   Slow            Fast
+=====================================================================  ==============  ==============
+every sink against the target arrival, tree step, placement estimates  within 0.15 ns  within 0.10 ns
+flat skew on the routed levels with sign-off's extraction              at most 0.7 ns  at most 0.7 ns
+=====================================================================  ==============  ==============
+
+The target at each corner is the mean arrival of the top's own registers. The
+figures measured per corner and mode, at the tree step and on the routed
+levels, are recorded under runs/ (Clock tree across levels).
+
+Partition
+---------
+
+The partition's tree is built by the tree builder from the ``clk`` pin at the
+centre of the north edge. Its nets run the partition's 2.4 mm length, so the
+tree is built for Metal5 wires and routed on Metal4 to TopMetal1, where the
+wire delay is a small part of the insertion and tracks the cells across
+corners.
+
+After the tree, one buffer placed at each bank drives both of the bank's clock
+pins (``A_CLK`` and ``A_BIST_CLK``). It sits 14 um beyond the pin edge, outside
+the bank's 10 um halo. Both pins therefore see the same edge, which the bank's
+timing model needs because it times read data from ``A_CLK`` alone, and
+neither pin hangs at the end of a long tree wire. The banks take no lead, since
+read capture next to the pins leaves about 1.3 ns at the slow corner without
+one.
+
+Hold at the bank inputs (1.05 ns of hold time at the slow corner and 0.41 ns at
+the fast corner) is met by delay on those data paths, which have about 7 ns of
+setup to spare. The repair that places it runs with both corners loaded and a
+hold margin of 0.10 ns, because delay sized at the slow corner alone leaves
+only a few tens of picoseconds at the fast corner.
+
+All four partitions are one layout, so they share one internal latency. The
+views step of the routed partition writes it for each corner as the mean clock
+arrival at the partition's registers, counted from its ``clk`` pin with the
+routed partition's parasitics.
+
+Top
+---
+
+The top's own tree is built by the tree builder for Metal5 wires and routed on
+Metal4 to TopMetal2, because its nets cross up to 2.3 mm of the strip. Before
+the tree is built, the partitions' ``clk`` pins are taken off the ``clk`` net,
+so that the tree builder serves only the top's own sinks. After the tree, the
+partitions' pins are driven by a trunk of placed buffers:
+
+* a chain of buffers at the ``clk`` port, stacked south from the core's top
+  row at the centre of the north edge,
+* one buffer in the strip above the middle channel, just north of the
+  partitions' edge, about 0.6 mm down the strip from the port,
+* one buffer above each outer channel, 1,145.8 um (one partition pitch) either
+  side of the middle one,
+* from each of those, equal wires of 572.9 um to the ``clk`` pins of the two
+  partitions beside it.
+
+Every partition pin sees about 2.3 mm of trunk and the same buffers
+at the same stage count. The top's own tree and the trunk each leave the chain
+at a stage of their own. The pair of stages is the one that puts the
+partitions' registers (the pin's arrival plus the latency of the routed
+partition's views) nearest the mean of the top's registers at both corners,
+judged against the 0.15 ns and 0.10 ns of the budget. The chain's stages
+beyond the later of the two are removed. Because the trunk is balanced by the
+routed partition's latency, the top's tree step waits for the partition's
+views. No delay cells are used on the tree, because their delay scales
+differently from a buffer's across corners.
+
+One buffer placed at each correlator macro, beyond its pin edge, drives the
+macro's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+``B_BIST_CLK``). Like the banks, the correlator macros take no lead.
+
+Test clock
+----------
+
+In shift and capture the APB registers move from ``pclk`` onto ``clk`` through
+the test clock mux and then pass their own branch of about three levels, about
+1.0 ns at the slow corner. The mux's ``clk`` input is therefore moved to the
+branch or chain stage whose arrival puts the APB registers nearest the mean of
+the top's registers. Only a net within the fanout limit of 8 is taken. The
+flat check runs in every mode, so that this branch is measured where it
+carries ``clk``.
+
+Paths between the levels
+------------------------
+
+A partition's port register may lag the top's launching register by the skew
+that the budget allows between the levels, and no balancing removes it. The
+paths into the partitions (the pixel input streams, the ready of the output
+streams, the segment bus, ``line_go``, the offset update, the BIST start and
+the scan inputs) therefore get delay cells at the partition pins, with both
+corners loaded, until their hold slack is 0.35 ns at both corners. A pin takes
+them only while its setup slack stays above 1.0 ns, and at most four. These
+paths have several nanoseconds of setup to spare.
+
+Lockup latches cover whatever skew remains between partition clocks in shift.
