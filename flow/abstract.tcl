@@ -52,7 +52,8 @@ write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN_NAME).lef
 
 # the bloated obstructions stop at the core, but the partition's router also uses the margin between core and die,
 # where the top's router then touched its Metal4 (four touches at the partitions' west edges in the top's LVS at
-# RTL freeze), so each obstruction is widened to the die
+# RTL freeze), so the routing layers' obstructions are widened to the die. Metal1 and TopMetal1 stay at the core,
+# since the top's grid repairs its rails in the channels there (PDN-0179 with every layer widened).
 set die [[ord::get_db_block] getDieArea]
 set die_rect [format "RECT  %g %g %g %g ;" [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
@@ -60,6 +61,7 @@ set handle [open $::env(OUT)/$::env(DESIGN_NAME).lef]
 set lines [split [read $handle] "\n"]
 close $handle
 set inside 0
+set layer ""
 set widened 0
 set output {}
 foreach line $lines {
@@ -67,7 +69,8 @@ foreach line $lines {
     set inside 1
   } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
     set inside 0
-  } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+  } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+  } elseif {$inside && $layer in {Metal2 Metal3 Metal4 Metal5} && [regexp {^(\s*)RECT\s} $line -> indent]} {
     set line "$indent$die_rect"
     incr widened
   }
