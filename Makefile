@@ -260,21 +260,15 @@ $(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
 
 views-top: $(TOP)/views.done
 
-# hand-off: GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, and the scan chain description
+# hand-off: each level's views from its routed database and from the sign-off run on it, then the chain and BIST
+# descriptions of the assembled design
 HANDOFF := build/handoff
-define handoff
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(2)/6_final.sdc $(HANDOFF)/$(1)/$(1).sdc
-	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_fast.lib $(3)/$(1)_typ.lib $(HANDOFF)/$(1)/
-endef
 
 handoff: $(BAND)/views.done $(TOP)/views.done
-	$(call handoff,bbr_band,$(BAND_RESULTS),$(BAND)/views)
-	$(call handoff,bbr_top,$(TOP_RESULTS),$(TOP)/views)
+	scripts/handoff.sh bbr_band
+	scripts/handoff.sh bbr_top
 	scripts/chain_description.sh --out $(HANDOFF)/scan $(BAND_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	python3 scripts/bist_description.py --out $(HANDOFF)/bist $(BAND_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done
@@ -282,13 +276,16 @@ floorplan-top: $(TOP)/floorplan.done
 gp-top: $(TOP)/gp.done
 place-top: $(TOP)/place.done
 
-# sign-off: every level to GDS, the command at each level, then the project's own checks; each level's verdict last
-signoff: handoff
+# sign-off: every level to GDS, the command at each level, the hand-off with the parasitics that the command extracted,
+# then the project's own checks; each level's verdict last
+signoff: $(BAND)/views.done $(TOP)/views.done
 	mkdir -p build/signoff
 	-$(SIGNOFF) run signoff/bbr_band.toml --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
 	-$(SIGNOFF) run signoff/bbr_top.toml --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+	-$(MAKE) --no-print-directory handoff 2>&1 | tee build/signoff/handoff.log
 	-scripts/own_checks.sh build/signoff/own
-	@echo; grep -h "^SIGNOFF" build/signoff/bbr_band.log build/signoff/bbr_top.log; cat build/signoff/own/summary.txt
+	@echo; grep -h "^HANDOFF\|DESCRIPTION \(PASS\|FAIL\)\|^make.*Error" build/signoff/handoff.log || true
+	@grep -h "^SIGNOFF" build/signoff/bbr_band.log build/signoff/bbr_top.log; cat build/signoff/own/summary.txt
 
 # checks
 
