@@ -101,23 +101,69 @@ partitions stay as they are.
 Hand-off views
 ==============
 
-Each level is handed over with the views below, all from the same routed
-database.
+``make handoff`` writes the views of each level into ``build/handoff/bbr_band``
+and ``build/handoff/bbr_top`` with ``scripts/handoff.sh``, once per level.
+Every view is made from the level's final routed database (``6_final.odb`` of
+the flow's base variant, the database that sign-off reads) and from the
+sign-off run on that database, so all of them belong to the same commit. The
+parasitics are taken only from a sign-off run whose report names that
+database by its checksum. A missing or empty input or view fails the target,
+and no view is skipped. ``make signoff`` therefore runs the sign-off command at
+both levels first, then the hand-off, then the project's own checks.
 
-==============  ==========================================================
-View            Use
-==============  ==========================================================
-GDS             layout for chip assembly
-LEF             abstract for chip placement and routing
-Liberty         timing model, slow and fast corners
-netlist         Verilog after the last ECO, scan chains stitched
-SPEF            extracted parasitics, slow and fast corners
-SDC             constraints, one set per mode
-==============  ==========================================================
+==========================  =====================================  ===============================================
+View                        File                                   Made by
+==========================  =====================================  ===============================================
+GDS                         ``<level>.gds``                        the flow's final step (``6_final.gds``)
+LEF abstract                ``<level>.lef``                        the views step, ``write_abstract_lef`` in
+                                                                   ``flow/abstract.tcl``
+Liberty                     ``<level>_slow.lib``,                  the views step, ``write_timing_model`` in
+                            ``<level>_typ.lib``,                   ``flow/abstract.tcl``, one session per corner
+                            ``<level>_fast.lib``
+netlist                     ``<level>.v``                          the flow's final step (``6_final.v``)
+netlist with supply pins    ``<level>_pg.v``                       ``write_verilog -include_pwr_gnd`` on
+                                                                   ``6_final.odb`` in ``scripts/handoff.sh``
+SPEF                        ``<level>_slow_1p08V_125C.spef``,      sign-off's extraction at each corner
+                            ``<level>_typ_1p20V_25C.spef``,
+                            ``<level>_fast_1p32V_m40C.spef``
+SDC                         ``<level>_<mode>.sdc``                 ``scripts/handoff.sh``, from the mode's files
+                                                                   in ``signoff/<level>.toml``
+==========================  =====================================  ===============================================
 
-The scan chain description, the BIST description and their simulations on the
-final netlist are handed over with the views. The make target and the output
-folder of each view are set with the Makefile.
+The LEF abstract carries the signal and supply pins and an obstruction over
+the whole block on every layer that the level routes. The views step (targets
+``views-band`` and ``views-top``) writes each Liberty view in an OpenROAD
+session that loads only that corner's cell and macro libraries, with the
+flow's final constraints (``constraints/<level>.sdc``, in which the test modes
+are not separated) and the flow's own extraction (``6_final.spef``). It drops
+every ``set_driving_cell`` line from those constraints first, so that the
+driver of the clock port is not counted into every arc. The chip's own drivers
+are timed at the chip level.
+
+Both netlists hold the same cells. Fill, decap and antenna diode cells are
+left out, as the flow leaves them out of ``6_final.v``. ``<level>_pg.v`` adds
+the ``VDD`` and ``VSS`` ports and connects the supply pins of every cell, macro
+and partition instance.
+
+Sign-off extracts each corner's parasitics afresh from the routed database,
+with maximum resistance and capacitance at slow and minimum at fast. The
+flow's ``6_final.spef`` is a single-corner estimate and is not handed over.
+
+The modes are func, shift, capture and bist at the partition, and func, shift,
+capture, bist and tap at the top. Each mode's SDC is self-contained. Every
+file that the mode's constraints source, including the port budget helper of
+the sign-off command, is written inline where it is sourced. The first line
+names the generating script, and the second sets ``clock_tree_built`` to 1 as
+sign-off does on a routed layout. The clocks are then propagated, and the port
+delays count from the mean clock arrival at the level's registers. The files
+are read with ``source`` in OpenROAD or OpenSTA, after the design.
+
+The scan chain description (``build/handoff/scan``, from
+``scripts/chain_description.sh``) and the BIST description
+(``build/handoff/bist``, from ``scripts/bist_description.py``) are written by
+the same target and are described in Mildew-BBR production test, sections
+Chain description and BIST description. Their simulations on the final
+netlists are among the project's own sign-off checks.
 
 
 Supply

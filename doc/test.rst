@@ -186,6 +186,33 @@ Port p     Macro                  Port
            (p - 16) div 2
 =========  =====================  ==========================================
 
+BIST description
+----------------
+
+``make handoff`` writes the BIST description into ``build/handoff/bist`` with
+``scripts/bist_description.py``. The script elaborates the RTL with Yosys and
+traces every bit of BIST_STAT back, through the registers at the partition
+outputs, to the result register of its engine. It traces each compare of an
+engine back to the one macro whose read data it takes. The instruction codes
+and the IDCODE value are read from ``bbr_tap``, and every macro is looked up
+in the final netlists of both levels, so the description fails on a macro that
+the layout does not hold. ``bist_status.csv`` has one line per BIST_STAT bit,
+and ``bist_description.txt`` lists the instructions and one line per macro
+port.
+
+==============  ===============================================================
+Column          Content
+==============  ===============================================================
+bit             BIST_STAT bit, bit 0 first out of ``tdo``
+field           done, pass, fail (the port's fail flag) or address
+port            macro port p, empty for done and pass
+level           ``u_band0`` to ``u_band3`` or ``top``
+instance        macro instance path in the final netlists
+cell            macro cell
+macro port      A or B
+address bit     bit of the first failing address, 0 for its least significant
+==============  ===============================================================
+
 Test sequence
 -------------
 
