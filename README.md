@@ -103,7 +103,7 @@ decided something and each level's layout picture.
 | tests/ | generated test cases, and the benches of the scan, BIST and four-state checks |
 | constraints/ | SDC by level and mode |
 | flow/ | OpenROAD-flow-scripts configuration and the project's hook scripts |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and the hand-off and its chain and BIST descriptions |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, integration notes, production test, review table |
 | runs/ | run records, layout pictures and the table of runs |
@@ -127,8 +127,10 @@ four-state reset check, the flow of `bbr_band` through global placement,
 about 30 minutes with an empty HOME on a clean checkout while the machine was running the flow.
 
 `make signoff` (outside CI) builds both levels to GDS and their views, runs
-`signoff run` at each level and then scripts/own_checks.sh, and ends with each
-level's verdict and the own checks' summary. On 8 threads the partition takes
+`signoff run` at each level, then `make handoff`, which writes the hand-off
+views of both levels into build/handoff with the parasitics that sign-off
+extracted, and then scripts/own_checks.sh. It ends with each level's verdict
+and the own checks' summary. On 8 threads the partition takes
 about 1.5 hours to GDS and the top about 2 hours after it; the partition's
 sign-off run took 27 minutes before its DRC deck, and the deck about an hour.
 `make eco-band` and `make eco-top` run the repair stage on the routed
