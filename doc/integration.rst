@@ -150,9 +150,11 @@ with maximum resistance and capacitance at slow and minimum at fast. The
 flow's ``6_final.spef`` is a single-corner estimate and is not handed over.
 
 The modes are func, shift, capture and bist at the partition, and func, shift,
-capture, bist and tap at the top. Each mode's SDC is self-contained. Every
-file that the mode's constraints source, including the port budget helper of
-the sign-off command, is written inline where it is sourced. The first line
+capture, bist and tap at the top. Every project file that the mode's
+constraints source is written inline where it is sourced. The port budget
+helper of the sign-off command (``/opt/signoff/sdc.tcl``, which gives the mean
+clock arrival at the level's registers) is left as a ``source`` line, so a
+reader needs that helper or its own procedure of the same name. The first line
 names the generating script, and the second sets ``clock_tree_built`` to 1 as
 sign-off does on a routed layout. The clocks are then propagated, and the port
 delays count from the mean clock arrival at the level's registers. The files

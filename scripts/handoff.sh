@@ -121,7 +121,7 @@ rm "$script" "$out/${level}_pg.log"
 grep -q "^module $level *(" "$out/${level}_pg.v" || fail "$out/${level}_pg.v holds no module $level"
 grep -q "^ *inout VDD;" "$out/${level}_pg.v" || fail "$out/${level}_pg.v has no VDD pin"
 
-# Every mode's constraints as one file, each sourced file inlined where it is sourced. Sign-off reads them on the
+# Every mode's constraints as one file, each of the project's sourced files inlined where it is sourced. Sign-off reads them on the
 # routed layout with clock_tree_built set, so the file sets it first: clocks are then propagated, and the port
 # delays count from the mean clock arrival that the helper of the sign-off command measures.
 inline() {
@@ -129,7 +129,10 @@ inline() {
   local line
   [ -f "$file" ] || fail "missing $file, sourced by the constraints of mode $mode"
   while IFS= read -r line || [ -n "$line" ]; do
-    if [[ $line =~ ^[[:space:]]*source[[:space:]]+([^[:space:]\$\[]+)[[:space:]]*$ ]]; then
+    if [[ $line =~ ^[[:space:]]*source[[:space:]]+/opt/signoff/ ]]; then
+      # the sign-off command's own helper stays a reference; its text is not copied into the views
+      printf '%s\n' "$line"
+    elif [[ $line =~ ^[[:space:]]*source[[:space:]]+([^[:space:]\$\[]+)[[:space:]]*$ ]]; then
       echo "# ${BASH_REMATCH[1]}"
       inline "${BASH_REMATCH[1]}"
     elif [[ $line =~ ^[[:space:]]*(source|read_sdc|include)[[:space:]] ]]; then
