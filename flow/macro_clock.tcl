@@ -64,7 +64,12 @@ proc macro_clock_buffers {master pin_names buffer offset prefix} {
     set loads [lmap pin_name $pin_names {get_pins $name/$pin_name}]
     insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $loads -location [list $x $y] \
       -buffer_name ${prefix}_$index -net_name ${prefix}_$index
-    set_dont_touch [get_cells ${prefix}_$index]
+    # insert_buffer places the buffer in the macro's module and numbers its name, so it is found by its load
+    set driver [[$first getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $buffer} {
+      error "macro_clock: no $buffer drives $name/[lindex $pin_names 0]"
+    }
+    [$driver getInst] setDoNotTouch 1
     incr index
   }
   estimate_parasitics -placement

@@ -6,6 +6,11 @@
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
+# macro sinks are clustered by bank or macro: with the default diameter of 1,569 um one leaf spanned three banks,
+# and its wire put the bank clock pins 1.2 ns after their capture registers at sign-off. CTS_ARGS replaces the
+# settings above, so they are repeated as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 200 -sink_clustering_size 8 \
+	-sink_clustering_max_diameter 50 -macro_clustering_size 4 -macro_clustering_max_diameter 50
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/post_cts.tcl

@@ -54,16 +54,35 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   int fault_march = 1;
   int marches = 0;
 
-  function automatic bit path_holds(string path, string part);
-    for (int i = 0; i + part.len() <= path.len(); i++)
+  // a netlist names the bank by an escaped flat name (\g_bank[1].u_sram/u_macro, or \u_g_bank[1].u_sram.u_macro once
+  // flattened), so escapes are dropped, hierarchy separators read as dots, and the bank is looked for anywhere
+  // after the partition
+  function automatic string plain_path(string path);
+    string plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        plain = {plain, "."};
+      else if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    return plain;
+  endfunction
+
+  function automatic int path_find(string path, string part, int from);
+    for (int i = from; i + part.len() <= path.len(); i++)
       if (path.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit bank_named(string path, string band, string bank);
+    int at = path_find(path, band, 0);
+    return at >= 0 && path_find(path, bank, at + band.len()) >= 0;
   endfunction
 
   initial begin
     if ($value$plusargs("sram_fault_band=%d", fault_band) && $value$plusargs("sram_fault_bank=%d", fault_bank))
-      fault_named = path_holds($sformatf("%m"), $sformatf("u_band%0d.g_bank[%0d].", fault_band, fault_bank));
+      fault_named = bank_named(plain_path($sformatf("%m")), $sformatf("u_band%0d.", fault_band),
+                               $sformatf("g_bank[%0d].", fault_bank));
     void'($value$plusargs("sram_fault_address=%d", fault_address));
     void'($value$plusargs("sram_fault_bit=%d", fault_bit));
     void'($value$plusargs("sram_fault_march=%d", fault_march));
