@@ -125,3 +125,39 @@ sign-off's extraction. The handshake holds the data for at least the request's t
 of more than one period is available with a bench assertion; neither was done in this pass. The hold miss lies at
 the partitions' offset inputs, whose clock pins were balanced at the slow corner. The fanout misses come from the
 macro clock moves, which add pins to a tree buffer without a limit check.
+
+Whole sign-off run at RTL freeze
+================================
+
+``signoff run signoff/bbr_top.toml`` was run whole on the same routed top (flow d7dcb35, RTL b7e0ca2, patience 4),
+from a checkout whose build folder held copies of that top and of the partition it was routed with. It took 107
+minutes and ended ``SIGNOFF FAIL``::
+
+    SIGNOFF FAIL bbr_top (not signed off): 25 passed; failed: drc, lvs, levels, record; open: slack, electrical
+
+=============  =========  ================================================================================
+Group          Verdict    Finding
+=============  =========  ================================================================================
+design, size,  pass       bench 17 of 17, coverage, equivalence, crossings 18 of 18, grid, parasitics,
+bench and 21              corners, macros, clocks 43 of 43, constrained, exceptions, SDC, power
+others                    (68.5 mW), routing, gate simulation 24 of 24, IR, RTL, mutants, goals
+slack          open       setup -1.418 ns (func, bist, tap) and -1.567 ns (capture) on the APB held word
+                          into the sample queues; hold -0.199 ns fast at the partitions' offset inputs
+electrical     open       fanout 16 and 13 on ``clkbuf_0_apb_clk`` and ``delaybuf_41_clk``; slew 2.838 ns
+                          against 2.507 ns at ``ANTENNA_73/A`` on the handshake
+lvs            fail       four wires touch a partition's inner Metal4 at its west edge, at x 3.6 to 4.6 um
+                          inside the outline (1190.40, 1873.51 and three more); the partition itself has no
+                          passing run of its own on this GDS
+levels         fail       no sign-off run of the partition has judged its GDS in this checkout
+drc            error      two of three deck runs passed with no marker; the third was killed by the kernel
+                          for want of memory (exit -9, about 17 GB while the partition's decks ran beside it)
+record         fail       the figures of a whole run were not yet in runs/signoff.csv
+=============  =========  ================================================================================
+
+The LVS touches lie in the 4.8 um margin between the partition's core and its outline, which its router uses and
+which the abstract's obstructions (drawn to the core) left open to the top's router. The abstract now widens the
+routing layers' obstructions to the outline (``flow/abstract.tcl``); widening Metal1 and TopMetal1 as well stopped
+the top's grid in the channels (``PDN-0179``), so those two stay at the core. The setup class is closed in the RTL
+(runs/rtl_freeze.rst, changes after the freeze), the hold and fanout classes by the designed trees and the delay at
+the partition inputs (runs/clock_tree.rst). The top's deck runs need about 17 GB each, so the top's whole run is
+started only with nothing else of that size on the machine.
