@@ -80,3 +80,46 @@ balanced on placement estimates of the top and the partition's view from its tre
 pins landed later than estimated. The other modes were not run. The routed partition showed that a moved bank clock pin at the end of a long tree wire breaks the slew limit (0.92 ns at
 bank 3), which the repair stage now buffers; a trunk of placed buffers, rather than moved pins, is the step still
 to be built.
+
+Designed trees
+==============
+
+The third attempt replaces the pin moves and delay cells with trees built to one target arrival per corner, the
+mean arrival of the top's registers, with every sink of both levels within 0.15 ns of it at slow and 0.10 ns at fast
+at the tree step (plan, section Clock tree).
+
+- Partition: the tree builder clusters macro sinks within 50 um (``CTS_ARGS``); with its default of 1,569 um one
+  leaf had spanned three banks, and that leaf's wire put the bank clock pins 1.24 ns after their capture registers
+  at sign-off (setup -0.120 ns on ``A_DOUT`` to ``capture``, hold -0.199 ns fast on ``A_DIN``, on the first route of
+  this attempt). One buffer 14 um beyond each bank drives both of its clock pins (``flow/macro_clock.tcl``), and no
+  bank takes a lead.
+- Top: the partitions' ``clk`` pins leave the tree builder's net before the tree and hang afterwards on a trunk of
+  placed ``sg13g2_buf_16`` cells (``flow/bbr_top/clock_trunk.tcl``): a chain at the port, one buffer above the middle
+  channel, one above each outer channel and one at each pin, 573 um from its branch buffer. Without the pin buffers
+  a branch buffer drove two pins over 573 um at 0.44 ns of slew, and that stage was 0.62 times as fast at the fast
+  corner as at the slow one against about 0.45 for the rest of the tree, so the corners could not both be met. The
+  top's own tree and the trunk each take the chain stage that puts the partitions' registers nearest the top's mean
+  at both corners; the correlator macros have one buffer each for their four clock pins, and the test clock mux
+  input is checked against the APB registers' branch.
+
+Tree step of the partition (placement estimates, all clock sinks of ``clk``, flow of this attempt)::
+
+    corner  sinks  mean   earliest          latest            1% to 99%
+    slow    4454   1.771  1.612 (-0.159)    1.956 (+0.185)    1.635 to 1.874
+    fast    4454   0.742  0.671 (-0.071)    0.870 (+0.128)    0.680 to 0.816
+
+The banks land at +0.008 to +0.183 ns from the registers' mean (bank 1 is the late one). Most sinks are inside the
+window; the extremes are a warp shadow register (-0.159 ns), bank 1's clock pins (+0.185 ns) and the input packer's
+word registers and bank 0's capture registers at the fast corner (+0.128 ns).
+
+Tree step of the top, with the partition's tree-step latency (1.529 ns slow, 0.743 ns fast)::
+
+    trunk stage  tree stage  partitions' registers from the top's mean
+    0            0           +0.314 ns slow   +0.191 ns fast
+    0            2           +0.087 ns slow   +0.093 ns fast
+    0            3           -0.008 ns slow   +0.051 ns fast   (chosen, 0.51 of the window)
+    0            4           -0.103 ns slow   +0.010 ns fast
+
+The top's clk registers lie between 2.192 and 2.352 ns at slow from 5% to 95% (mean 2.30 ns); the correlator
+macro clock pins land +0.05 to +0.25 ns after the mean, and the test clock mux input was already on its target
+(1.593 ns against 1.634 ns). The 456 partition inputs took 125 delay cells for 0.35 ns of hold slack at both corners.
