@@ -25,9 +25,9 @@ foreach inst [$block getInsts] {
 set bands [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $bands]
 # The channels run on into the strip's first 20 um, where their nets turn toward the partitions' corner pins; once
 # the partitions' margins were obstructed, 31 edges overflowed at those mouths, so the region takes in the mouth and
-# Metal5 as well.
+# Metal5 as well. A region reaching 20 um into the partitions moved the overflow (40 edges) onto them.
 foreach west [lrange $bands 0 end-1] east [lrange $bands 1 end] {
-  set channel [list [expr {[ord::dbu_to_microns [$west xMax]] - 20.0}] 0 [expr {[ord::dbu_to_microns [$east xMin]] + 20.0}] \
+  set channel [list [ord::dbu_to_microns [$west xMax]] 0 [ord::dbu_to_microns [$east xMin]] \
     [expr {[ord::dbu_to_microns [$west yMax]] + 20.0}]]
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.1

@@ -88,15 +88,10 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     void'($value$plusargs("sram_fault_march=%d", fault_march));
   end
 
-  // a march starts on a 0 to 1 change of A_BIST_EN; a netlist's flops may start at 1 under random initial values,
-  // and that first X to 1 change is not a march
-  logic enable_before = 1'bx;
-
-  always @(A_BIST_EN) begin
-    if (A_BIST_EN === 1'b1 && enable_before === 1'b0)
+  // a netlist's flops may take 1 as their random initial value, and that change at time 0 is not a march
+  always @(posedge A_BIST_EN)
+    if ($time > 0)
       marches++;
-    enable_before = A_BIST_EN;
-  end
 
   // address of the word now on the outputs
   wire       read_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
