@@ -1044,9 +1044,15 @@ hold margin of 0.10 ns, because delay sized at the slow corner alone leaves
 only a few tens of picoseconds at the fast corner.
 
 All four partitions are one layout, so they share one internal latency. The
-views step of the routed partition writes it for each corner as the mean clock
-arrival at the partition's registers, counted from its ``clk`` pin with the
-routed partition's parasitics.
+view step after the partition's tree writes it for each corner as the mean
+clock arrival at the partition's registers, counted from its ``clk`` pin on
+placement estimates, and the views step of the routed partition writes it
+again with the routed parasitics.
+
+The macro sinks are clustered within 50 um by the tree builder, so that each
+bank has a leaf of its own. With the builder's default diameter one leaf
+spanned three banks, and its wire put the bank clock pins 1.24 ns after their
+capture registers at sign-off.
 
 Top
 ---
@@ -1063,18 +1069,24 @@ partitions' pins are driven by a trunk of placed buffers:
   partitions' edge, about 0.6 mm down the strip from the port,
 * one buffer above each outer channel, 1,145.8 um (one partition pitch) either
   side of the middle one,
-* from each of those, equal wires of 572.9 um to the ``clk`` pins of the two
-  partitions beside it.
+* from each of those, equal wires of 572.9 um to a buffer placed at the
+  ``clk`` pin of each of the two partitions beside it.
+
+The buffer at each pin keeps the long wires off the partition pins. Without
+it a branch buffer drove two pins over 572.9 um at 0.44 ns of slew, and that
+stage was 0.62 times as fast at the fast corner as at the slow one, against
+about 0.45 for the rest of the tree.
 
 Every partition pin sees about 2.3 mm of trunk and the same buffers
 at the same stage count. The top's own tree and the trunk each leave the chain
 at a stage of their own. The pair of stages is the one that puts the
-partitions' registers (the pin's arrival plus the latency of the routed
-partition's views) nearest the mean of the top's registers at both corners,
+partitions' registers (the pin's arrival plus the partition's latency from
+its tree step) nearest the mean of the top's registers at both corners,
 judged against the 0.15 ns and 0.10 ns of the budget. The chain's stages
-beyond the later of the two are removed. Because the trunk is balanced by the
-routed partition's latency, the top's tree step waits for the partition's
-views. No delay cells are used on the tree, because their delay scales
+beyond the later of the two are removed. The partition's tree-step latency is
+used so that the top's tree and routing can run while the partition routes.
+On the previous build the routed partition's latency was 0.06 ns above its
+tree-step estimate at the slow corner. No delay cells are used on the tree, because their delay scales
 differently from a buffer's across corners.
 
 One buffer placed at each correlator macro, beyond its pin edge, drives the
