@@ -216,12 +216,11 @@ $(TOP)/place.done: $(TOP)/gp.done
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
 TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
-$(TOP)/cts.hash: $(TOP)/place.hash $(BAND)/abstract.done FORCE
-	$(call hash,$< $(TOP_CTS) $(BAND)/abstract/*.latency)
+$(TOP)/cts.hash: $(TOP)/place.hash $(BAND)/views.done FORCE
+	$(call hash,$< $(TOP_CTS) $(BAND)/views/*.latency)
 
-# the trunk is balanced by the partition's latency at its tree step, so that the top's tree and routing go on
-# while the partition routes
-$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done $(BAND)/abstract.done
+# the trunk is balanced by the routed partition's latency: the tree step's estimate was 0.38 ns short at slow
+$(TOP)/cts.done: $(TOP)/cts.hash $(TOP)/place.done $(BAND)/views.done
 	$(call orfs,bbr_top,$(TOP_RTL)) clean_cts do-cts
 	touch $@
 

@@ -1080,13 +1080,13 @@ about 0.45 for the rest of the tree.
 Every partition pin sees about 2.3 mm of trunk and the same buffers
 at the same stage count. The top's own tree and the trunk each leave the chain
 at a stage of their own. The pair of stages is the one that puts the
-partitions' registers (the pin's arrival plus the partition's latency from
-its tree step) nearest the mean of the top's registers at both corners,
-judged against the 0.15 ns and 0.10 ns of the budget. The chain's stages
-beyond the later of the two are removed. The partition's tree-step latency is
-used so that the top's tree and routing can run while the partition routes.
-On the previous build the routed partition's latency was 0.06 ns above its
-tree-step estimate at the slow corner. No delay cells are used on the tree, because their delay scales
+partitions' registers (the pin's arrival plus the routed partition's
+latency from its views) nearest the mean of the top's registers at both
+corners, judged against the 0.15 ns and 0.10 ns of the budget. The chain's
+stages beyond the later of the two are removed. The routed latency is used
+because the tree step's estimate fell short by 0.38 ns at the slow corner and
+0.28 ns at the fast corner (1.529 against 1.910 ns, 0.743 against 1.020 ns),
+so the top's tree step waits for the partition's views. No delay cells are used on the tree, because their delay scales
 differently from a buffer's across corners.
 
 One buffer placed at each correlator macro, beyond its pin edge, drives the

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 
 macro_clock_buffers RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} sg13g2_buf_8 14.0 macro_clock
 
-# the partition's latency from its tree-step views, one corner a session
+# the routed partition's latency from its views, one corner a session
 build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24
 
 tap_test_clock u_apb_clock_mux/u_cell/A1 u_apb_regs/*

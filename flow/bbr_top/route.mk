@@ -2,7 +2,7 @@
 # read them
 
 # clock tree: the library's fanout limit of 8 binds the tree too; the partitions' clock pins hang on a trunk that is
-# balanced by the partition's latency at its tree step (its routed views gave 0.06 ns more at slow)
+# balanced by the routed partition's latency (its tree step's estimate was 0.38 ns short at slow, 0.28 ns at fast)
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 200
@@ -14,7 +14,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/post_cts.tcl
-export BAND_LATENCY_DIR = $(PROJECT_DIR)/build/flow/bbr_band/abstract
+export BAND_LATENCY_DIR = $(PROJECT_DIR)/build/flow/bbr_band/views
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
