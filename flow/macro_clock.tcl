@@ -69,6 +69,9 @@ proc macro_clock_buffers {master pin_names buffer offset prefix} {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $buffer} {
       error "macro_clock: no $buffer drives $name/[lindex $pin_names 0]"
     }
+    # supplies first: global_connect leaves a dont_touch instance alone, and the partition's grid check found the
+    # bank buffers' supply pins on no net
+    global_connect
     [$driver getInst] setDoNotTouch 1
     incr index
   }
