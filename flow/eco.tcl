@@ -45,6 +45,20 @@ set before [net_pins]
 remove_fillers
 global_route -start_incremental
 
+# supply pins of cells kept by dont_touch, which global_connect passes over
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "eco: supplies connected on [llength $kept] dont_touch cells"
+
 # a macro clock pin moved up its branch ahead of the registers may sit at the end of a long wire; where its slew is
 # over the library's limit, a buffer at the pin drives it
 sta::redirect_string_begin
@@ -72,7 +86,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 check_placement -verbose
 
