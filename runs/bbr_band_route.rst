@@ -168,3 +168,47 @@ shorts inside bank 0's outline against its upright supply pins::
 
 The main route had no such marker, so the incremental global routing of the repair stage lets new wires cross the
 bank's Metal4 pin columns; the stage stays out of the chain until its guides keep them out of the bank.
+
+Designed tree
+=============
+
+The partition was rebuilt from placement with the designed tree (runs/clock_tree.rst, section Designed trees): one
+buffer at each bank for both clock pins and no lead. Two routes were made.
+
+The first used the tree builder's macro clustering as it stands (groups of four within 1,569 um). One leaf spanned
+three banks, and its sign-off run (``signoff run signoff/bbr_band.toml``, stopped after the classes below were
+read) gave::
+
+    fail setup/func/slow_1p08V_125C: -0.11971 ns, g_bank[1].u_sram/u_macro/A_DOUT[46] to g_bank[1].u_port/capture[46]
+    fail hold/func/fast_1p32V_m40C: -0.19923 ns, u_in_pack/word_data[11] to g_bank[1].u_sram/u_macro/A_DIN[11]
+    fail slew/func/typ_1p20V_25C: 195.48 ps (at most 150), g_bank[0].u_port/capture[52]$_DFF_PN0_/CLK
+
+The report showed the bank clock pin 1.24 ns after its capture register at the slow corner: 0.51 ns of wire on the
+leaf that fed three bank buffers, and six delay buffers that the builder added to that branch. The macro sinks are
+now clustered within 50 um (``CTS_ARGS`` in ``flow/bbr_band/route.mk``), so that each bank has a leaf of its own.
+
+The second route (flow of commit 6d4532c) gave 62,335 cells, 861,996 um2 and 53.73%
+utilization (``scripts/utilization.tcl``), global routing with no overflow in 28 minutes and detailed routing with
+no marker in 37 minutes. Its whole sign-off run:
+
+==================  ============  ===============================================================================
+Class               Result        Where
+==================  ============  ===============================================================================
+setup               met           every mode and corner
+hold                -0.037 ns     fast, 2 endpoints, ``g_bank[3].u_port/addr[5]`` to ``A_ADDR[5]`` (-0.003 ns slow)
+capacitance         348 fF        five hold buffers over 300 fF at the slow corner (``hold8102``, ``hold8095``)
+clock-pin slew      154 ps        ``g_bank[0].u_port/capture[52]`` at the typical corner, against 150 ps
+grid                8 pins        the four bank clock buffers' supply pins on no net: the buffers were set
+                                  dont_touch before global_connect, which passes such cells over
+LVS, gate sim.      pass          gate simulation 24 of 24 after the bench's bank model was fixed (below)
+==================  ============  ===============================================================================
+
+Against the route at RTL freeze, the bank address hold went from -0.114 to -0.037 ns at the fast corner and from
+13 endpoints to 2, the five bank clock pins over the slew limit are gone, and setup stays met. The buffers' supply
+connection is fixed in ``flow/macro_clock.tcl`` (global_connect before dont_touch), which takes a new tree step;
+the database above was built before that change.
+
+The gate-level BIST run had failed because the bench's bank model did not recognise its bank under the netlist's
+escaped flat names, so no fault was planted, and because a flop starting at 1 under random initial values counted
+as a march at time 0. The model now reads the path without escapes and counts marches on rising edges after time
+0 (``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``); the design was not changed.
