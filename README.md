@@ -20,46 +20,50 @@ that covers each.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit b7e0ca2 (runs/rtl_freeze.rst) and both levels were
-rebuilt from it on the outline derived for 54% utilization: partition 1,120.80 x 2,457.00 um, die 4,638.20 x
-3,092.13 um. Figures below name their run; "partition run" is `signoff run signoff/bbr_band.toml` on the partition
-routed by the flow of commit f711faf, the figures of the earlier pass are in runs/.
+The design is not signed off. The RTL was frozen at commit b7e0ca2 and changed once since, with its reason, in the
+APB handshake (runs/rtl_freeze.rst). Both levels are being rebuilt with designed clock trees (runs/clock_tree.rst,
+section Designed trees): the partition was routed twice and judged by a whole sign-off run, the top is routed from
+the new RTL and trees but was not judged before this session ended. Figures name their run; "partition run" is
+`signoff run signoff/bbr_band.toml` on the partition routed by the flow of commit 6d4532c.
 
 Closed in this pass:
 
-- RTL freeze: the alignment defect (`skew_borders` now passes in the sign-off bench), the TAP's update registers on
-  the falling `tck` edge, one port register set per partition for the offset broadcast and per-bank copies of the
-  window's select registers;
-- the partition's grid: no TopMetal1 strap crosses a bank edge, and the TopVia1 overlap of the first pass is gone
-  on the grid alone (runs/bbr_band_grid.rst);
-- the partition routed clean on the derived outline, with setup met in every mode, no bank read-data pin over its
-  64 fF and 53.65% utilization; at the partition run lock, design, size, bench, coverage, crossings, equivalence,
-  structure, placement, antenna, parasitics, corners, grid, macros, routing, constraints, clocks, exceptions, SDC,
-  RTL, gate simulation, LVS, power, IR drop (0.77% VDD, 0.72% VSS), the DRC deck and the die-area goal pass;
-- size at both levels against the corrected planned sizes;
-- partition mutants 28 of 30 and control 15 of 20 after the bench's `late_lead` and `second_change` runs and a
-  planted bank read fault (`signoff run --only lock,design,bench,coverage,mutants`, commit a5703ac);
-- the capture mode's bus bound (the tester holds the bus for a shift period), the designed clock steps (bank and
-  correlator macro clock leads, partition clock pins balanced from the partition's mean latency) and the scan and
-  BIST checks through the top's test ports with two faults at once (doc/test.rst, runs/test_access.rst).
+- the partition's bank clock pins: one buffer at each bank drives both of its clock pins and no bank takes a lead.
+  The five clock pins over the slew limit are gone, setup is met in every mode, and the bank address hold went from
+  -0.114 ns at 13 endpoints to -0.037 ns at 2 (partition run);
+- the tree builder's macro clustering by bank: one leaf had spanned three banks and put their clock pins 1.24 ns
+  after the capture registers (runs/bbr_band_route.rst);
+- the APB handshake's held request word is registered on the core side (the top's setup miss of -1.418 ns in func
+  and -1.567 ns in capture had no crossing bound that could close it); bench 12 of 12, mutants 30 of 30 and 18 of
+  20, coverage 99.72% and 99.27% on the new RTL;
+- the top's trunk of placed buffers for the partitions' clock pins, balanced at both corners against the routed
+  partition's latency, and delay at the partition inputs for the allowed skew (26 cells, 0.357 ns of hold slack on
+  estimates);
+- `strip_rebuffer_chains` passes instances to `remove_buffers` and stops on an unmatched name (it had stripped all
+  8,027 placement buffers at the top); at the new top placement it removed 80 rebuffers and nothing else;
+- the partition abstract's routing-layer obstructions reach the outline (the top's LVS at RTL freeze found four
+  wires touching a partition's Metal4 in its margin);
+- the gate-level BIST run at the partition: the bench's bank model now finds its bank in a netlist's escaped names
+  and counts marches from time 0 correctly; gate simulation 24 of 24 (partition run);
+- the hand-off: `make handoff` writes GDS, LEF, Liberty at three corners, netlists with and without supply pins,
+  sign-off's SPEF at three corners, one SDC per mode, and the chain and BIST descriptions (runs/handoff.rst, tested
+  on copies of the earlier databases).
 
 Open, each in signoff/pending with its figure and cause:
 
-- partition hold at the bank address pins (-0.039 ns slow, -0.114 ns fast, 13 endpoints) and five bank clock pins
-  over the slew limit (0.92 ns against 0.595 ns): the clock lead moved those pins to the ends of long tree wires.
-  The repair stage on the routed database buffers them, but its bounded reroute leaves six Metal4 shorts against
-  bank 0's supply pins, so it stays out of the chain (runs/bbr_band_route.rst);
-- the top routed at RTL freeze (flow d7dcb35, 0 router markers; `signoff --only
-  design,parasitics,slack,electrical,clocks,routing`): clocks and routing pass, setup misses by 1.418 ns on the APB
-  handshake's held data into the sample queues (a pclk-to-clk crossing bounded by one clk period), hold by 0.199 ns
-  at the fast corner from the partitions' offset port registers, and two clock buffers exceed the fanout limit after
-  the macro clock moves; its whole sign-off run (DRC, LVS, IR, levels, goals, faults) has not been run;
-- the stage that strips repair's rebuffer chains called `remove_buffers` with names it did not match, which strips
-  every buffer: at the top it removed 8,027 placement buffers, which global routing then rebuilt;
-- flat clock skew 1.205 ns at the slow corner and 0.750 ns at the fast corner against 0.7 ns (func; insertion 4.365
-  ns): the pin moves and balancing steps are judged on estimates, and a trunk of placed buffers is still to be
-  built (runs/clock_tree.rst);
-- the top's whole sign-off run (DRC, LVS, IR drop, power and the other checks) on the new database;
+- partition: the bank clock buffers' supply pins are on no net (grid fails and IR cannot count them), because the
+  buffers were set dont_touch before global_connect; fixed in `flow/macro_clock.tcl`, which needs a new tree step.
+  Hold -0.037 ns at the fast corner on two bank address paths, five hold buffers over 300 fF (348 fF) and one
+  capture register's clock pin at 154 ps against 150 ps at the typical corner remain for the repair stage;
+- the repair stage on the routed partition (`make eco-band`) was run as a trial on this database: 109 hold buffers,
+  10 repair buffers, 1,026 nets routed again and no router marker; it has not been judged by sign-off;
+- the top routed from the new RTL and trees (flow of commit ba3b50a) was still routing when the session ended: its
+  sign-off run, the flat clock and timing checks and its hand-off views are not run;
+- the top's trunk cannot meet both corners' windows at once: the routed partition's latency scales 0.53 times from
+  the slow to the fast corner and the buffer chain 0.44 times, so the best stage pair leaves the partitions' registers
+  -0.101 ns (slow) and +0.121 ns (fast) from the top's mean, 1.21 times the window;
+- the top's whole sign-off run on the routed database of RTL freeze showed DRC killed for want of memory when the
+  partition's decks ran beside it, and LVS touches at the partitions' edges (runs/bbr_top_route.rst);
 - a band whose compressor stalls keeps its lag after the stall (runs/verification.rst, design review).
 
 ## Targets and results
@@ -68,30 +72,31 @@ Open, each in signoff/pending with its figure and cause:
 |---|---|---|---|
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
 | Correction interval | <= 48 line times | 46 | partition run, bench |
-| Address to output latency | <= 12 cycles, equal in every band | 10 in every band | tb/unit/top_latency.sh |
+| Address to output latency | <= 12 cycles, equal in every band | 10 in every band | tb/unit/top_latency.sh (RTL freeze) |
 | Band alignment within the model's limits | same cycle in every band | pass on skew_borders, second_change, late_lead | partition run, bench |
-| Mutants | 26 of 30, 14 of 20 | band 28 and 15, top 30 and 18 | signoff --only ...,mutants, commit a5703ac |
-| Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.7% and 99.3% | same |
-| Setup, slow corner | >= 0 | partition met; top -1.418 ns (APB handshake data into the queues) | partition run; top --only run |
-| Flat timing across levels (func) | >= 0 | setup -0.889 ns slow, hold -0.233 ns fast | scripts/flat_sta.sh flat_timing --from flow --modes func |
-| Hold | >= 0 | partition -0.114 ns fast, -0.039 ns slow (bank A_ADDR); top -0.199 ns fast (offset ports) | partition run; top --only run |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 4.365 ns; skew 1.205 ns slow, 0.750 ns fast (func) | scripts/flat_sta.sh clock_tree --from flow --modes func |
-| Routing | no router marker | both levels clean | partition run; top --only run |
-| DRC deck | no marker | partition clean; top not run | partition run |
-| Clock-pin slew, top | <= 150 ps at typical | pass | top --only run, clocks |
-| Partition utilization | 54% +/- 1 | 53.65% | scripts/utilization.tcl on the routed partition |
-| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 (outline) | flow configuration |
-| IR drop | 1.0% partition, 0.6% top | partition 0.77% VDD, 0.72% VSS | partition run |
-| Scan chains | 20, longest within 3% of mean | 20 chains of 1,243 or 1,244 flops, 0.03% over the mean, 137 lockup latches | scripts/chain_description.sh on the final databases |
-| Memory BIST from the TAP | 20 macros pass, faults located | pass on the final netlists; planted faults located singly and two at once; 10,247 cycles, 86.8 us | scripts/check_bist_netlist.sh on the final netlists |
-| Scan through the top's ports | every chain shifts and captures | flush and random load, 20 predicted captures, pass on the final netlists (zero delay) | scripts/check_scan_flush.sh on the final netlists |
+| Mutants | 26 of 30, 14 of 20 | band 28 and 15 (commit a5703ac), top 30 and 18 (commit 9f1aa1c) | signoff --only ...,mutants |
+| Coverage | 90% lines and branches | band 99.3% and 99.0%, top 99.72% and 99.27% | same |
+| Setup, slow corner | >= 0 | partition met in every mode; top not judged on the new RTL | partition run |
+| Hold | >= 0 | partition -0.037 ns fast, -0.003 ns slow (2 endpoints, bank 3 A_ADDR[5]) | partition run |
+| Electrical | library limits | partition: five hold buffers at up to 348 fF against 300 fF | partition run |
+| Clock-pin slew | <= 150 ps at typical | partition 154 ps at one capture register | partition run, clocks |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | not measured on the new levels; 4.365 ns and 1.205 ns (slow) at RTL freeze | scripts/flat_sta.sh clock_tree --from flow --modes func (RTL freeze) |
+| Routing | no router marker | partition clean; top not finished | partition run |
+| LVS | clean | partition pass | partition run |
+| IR drop | 1.0% partition, 0.6% top | partition not counted (bank clock buffers' supplies); 0.77% VDD, 0.72% VSS at RTL freeze | partition run; runs/signoff.csv |
+| Partition utilization | 54% +/- 1 | 53.73% | scripts/utilization.tcl on the routed partition |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 | flow configuration, signoff --record |
+| Scan chains | 20, longest within 3% of mean | 20 chains of 1,243 or 1,244 flops, 0.03% over the mean, 137 lockup latches | scripts/chain_description.sh on the databases of RTL freeze |
+| Memory BIST from the TAP | 20 macros pass, faults located | pass on the final netlists of RTL freeze; planted faults located singly and two at once | scripts/check_bist_netlist.sh |
+| Scan through the top's ports | every chain shifts and captures | pass on the final netlists of RTL freeze (zero delay) | scripts/check_scan_flush.sh |
 | Size | at most twice the planned cells | pass at both levels | signoff --only size |
 
-The figures of this README come from the databases routed at RTL freeze (partition flow f711faf, top flow
-d7dcb35) and the checks named with each; runs/signoff.csv holds the figures recorded from them.
+The partition figures come from the partition routed by the flow of commit 6d4532c and its whole sign-off run;
+the top's and the test figures marked so come from the databases of RTL freeze (partition flow f711faf, top flow
+d7dcb35). runs/signoff.csv holds the figures recorded from whole runs.
 
-runs/ holds the table of runs (runs/runs.csv), the records of the runs that
-decided something and each level's layout picture.
+runs/ holds the table of runs (runs/runs.csv), the records of the runs that decided something and each level's
+layout picture.
 
 ## Layout of the repository
 
@@ -124,15 +129,20 @@ It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
 `signoff run --early` at both levels and the floorplan and scan check. It took
-about 30 minutes with an empty HOME on a clean checkout while the machine was running the flow.
+24 minutes 49 seconds with an empty HOME on a clean checkout of commit 9c37a0d
+while the machine was also routing both levels; later commits change the flow
+after placement, the records and the documents.
 
 `make signoff` (outside CI) builds both levels to GDS and their views, runs
 `signoff run` at each level, then `make handoff`, which writes the hand-off
 views of both levels into build/handoff with the parasitics that sign-off
 extracted, and then scripts/own_checks.sh. It ends with each level's verdict
-and the own checks' summary. On 8 threads the partition takes
-about 1.5 hours to GDS and the top about 2 hours after it; the partition's
-sign-off run took 27 minutes before its DRC deck, and the deck about an hour.
+and the own checks' summary. Measured stage times on 8 threads: partition
+placement 10 minutes, tree 2, global routing with repair 28, detailed routing
+37, GDS and pictures 5; top placement 15 minutes, tree 10, global routing with
+repair about 40; the top's whole sign-off run took 107 minutes, most of it in
+the DRC deck, whose runs need about 17 GB each and must not share the machine
+with the partition's.
 `make eco-band` and `make eco-top` run the repair stage on the routed
 databases, which is not in the chain yet. `tb/unit/band_unit.sh` and
 `tb/unit/top_units.sh` run the unit benches.
