@@ -112,14 +112,28 @@ The banks land at +0.008 to +0.183 ns from the registers' mean (bank 1 is the la
 window; the extremes are a warp shadow register (-0.159 ns), bank 1's clock pins (+0.185 ns) and the input packer's
 word registers and bank 0's capture registers at the fast corner (+0.128 ns).
 
-Tree step of the top, with the partition's tree-step latency (1.529 ns slow, 0.743 ns fast)::
+Tree step of the top. The first trunk was balanced with the partition's tree-step latency (1.529 ns slow, 0.743 ns
+fast) and chose tree stage 3 (-0.008 ns slow, +0.051 ns fast). The routed partition's views then gave 1.910 ns and
+1.020 ns, 0.38 and 0.28 ns more, so the trunk is balanced with the routed latency and the top's tree step waits for
+the partition's views. With it (flow of commit ba3b50a)::
 
     trunk stage  tree stage  partitions' registers from the top's mean
-    0            0           +0.314 ns slow   +0.191 ns fast
-    0            2           +0.087 ns slow   +0.093 ns fast
-    0            3           -0.008 ns slow   +0.051 ns fast   (chosen, 0.51 of the window)
-    0            4           -0.103 ns slow   +0.010 ns fast
+    0            6           +0.088 ns slow   +0.204 ns fast
+    0            7           -0.007 ns slow   +0.162 ns fast
+    0            8           -0.101 ns slow   +0.121 ns fast   (chosen, 1.21 of the window)
+    0            9           -0.196 ns slow   +0.079 ns fast
+    0            11          -0.386 ns slow   -0.004 ns fast
 
-The top's clk registers lie between 2.192 and 2.352 ns at slow from 5% to 95% (mean 2.30 ns); the correlator
-macro clock pins land +0.05 to +0.25 ns after the mean, and the test clock mux input was already on its target
-(1.593 ns against 1.634 ns). The 456 partition inputs took 125 delay cells for 0.35 ns of hold slack at both corners.
+No stage meets both windows. The routed partition's latency scales by 0.53 from the slow corner to the fast one,
+and a chain stage by 0.44, so each stage that moves the slow difference by 0.095 ns moves the fast one by only
+0.042 ns. Closing both needs delay on the top's side that scales like the partition's tree (its wire share), or a
+partition tree with less wire delay; neither was built in this attempt.
+
+On the first trunk the top's clk registers lay between 2.192 and 2.352 ns at slow from 5% to 95% (mean 2.30 ns).
+The correlator macro clock pins land +0.05 to +0.25 ns after the registers' mean, and the test clock mux input
+was already on its target (2.085 ns against 2.108 ns). The 456 partition inputs took 26 delay cells for 0.35 ns of
+hold slack at both corners.
+
+This third attempt at the flat skew has been judged at the tree step only: the top built on it was still routing
+when the session ended, so the flat check on the routed levels (``scripts/flat_sta.sh clock_tree``, every mode and
+both corners) has not been run on it.
