@@ -327,7 +327,13 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        routed levels.
      - ``scripts/flat_sta.sh clock_tree`` at the tree step and routed, every
        mode, both corners
-     - fix in the flow, not yet measured
+     - At the tree step the partition's sinks lie within -0.159 and +0.185 ns
+       of its mean at slow (1% to 99% within -0.136 and +0.103 ns); the top's
+       trunk leaves the partitions' registers -0.101 ns (slow) and +0.121 ns
+       (fast) from the top's mean, 1.21 times the window, because the routed
+       partition's latency and a buffer stage scale differently across
+       corners. Not yet measured flat on the routed levels (runs/, Clock tree
+       across levels).
    * - C2
      - In shift and capture the 88 APB registers reach ``clk`` through the
        test clock mux (about 0.30 ns) and their own branch of three levels
@@ -341,7 +347,9 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        ``flow/bbr_top/clock_trunk.tcl``), and the flat check runs in every
        mode.
      - ``scripts/flat_sta.sh clock_tree`` in shift and capture, both corners
-     - fix in the flow, not yet measured
+     - At the tree step the mux input was already on its target (2.085 ns
+       against 2.108 ns at slow, estimates), so it was not moved. The flat
+       check in shift and capture has not been run on the routed levels.
    * - C3
      - Sign-off of the top routed at RTL freeze missed setup by 1.418 ns in
        func on the APB handshake's held request word, through the register
@@ -354,7 +362,9 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        request, and decodes from that register, ``clk`` to ``clk``. The RTL
        change after the freeze is listed in runs/ (RTL freeze).
      - top setup in func and capture in sign-off, and the crossings check
-     - not yet measured on a top built from the changed RTL
+     - RTL changed and the benches pass (bench 12 of 12, mutants 30 of 30);
+       the top built from it was still routing when the session ended, so the
+       sign-off setup in func and capture is not yet measured.
    * - C4
      - Hold at the fast corner failed at the offset and ``line_go`` ports
        within the allowed skew, -0.199 ns at the top (``u_model/g_port[1]``
@@ -371,7 +381,8 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        have about 6 ns of setup to spare.
      - top hold at the fast corner in sign-off, and flat hold at the fast
        corner (``scripts/flat_sta.sh flat_timing``)
-     - fix in the flow, not yet measured
+     - 26 delay cells gave 0.357 ns of hold slack at the partition inputs on
+       estimates; not yet judged by sign-off or flat on the routed top.
    * - C5
      - The tree drove a bank's two clock pins from separate buffers, so
        ``A_CLK`` and ``A_BIST_CLK`` could see different edges. The bank's
@@ -382,7 +393,9 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        ``flow/macro_clock.tcl``), and one at each correlator macro drives its
        four.
      - partition timing in bist mode in sign-off
-     - fix in the flow, not yet measured
+     - Partition run with one buffer per bank: setup met in bist mode, and
+       the only hold miss (-0.037 ns, bank 3 address) is the same in every
+       mode.
    * - C6
      - Flat timing on the flow's extraction read the APB path of C3 0.53 ns
        optimistic on the levels routed at RTL freeze, -0.889 ns flat against
@@ -390,7 +403,8 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
      - minor
      - The flat checks read sign-off's parasitics.
      - ``scripts/flat_sta.sh flat_timing --from signoff``
-     - not yet run on sign-off's parasitics
+     - not yet run on sign-off's parasitics: the top of the designed trees
+       was still routing
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the
