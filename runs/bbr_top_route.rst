@@ -161,3 +161,18 @@ the top's grid in the channels (``PDN-0179``), so those two stay at the core. Th
 (runs/rtl_freeze.rst, changes after the freeze), the hold and fanout classes by the designed trees and the delay at
 the partition inputs (runs/clock_tree.rst). The top's deck runs need about 17 GB each, so the top's whole run is
 started only with nothing else of that size on the machine.
+
+Designed trees
+==============
+
+The top was rebuilt from the changed RTL and the designed trees (runs/clock_tree.rst): synthesis, placement with
+the chain-stripping fix (80 rebuffers removed, where the run at RTL freeze had lost 8,027 buffers), the trunk, one
+buffer per correlator macro and delay at the partition inputs. Placement ended at -0.189 ns setup on ideal clocks,
+and the tree step at -0.45 ns setup and +0.05 ns hold on estimates after its repair.
+
+With the partition's routing layers now obstructed out to its outline, the 25 um channels between partitions lost
+their 4.8 um margins, and global routing stopped with 31 overflowing edges at the channel mouths (``GRT-0116``).
+Extending the channels' relaxed capacity 20 um into the partitions moved the overflow onto them (40 edges), so the
+relaxed region keeps to the channel and takes in the strip's first 20 um and Metal5, and global routing runs with
+``-allow_congestion``, leaving 31 edges to the detailed router. The session ended with the top in routing; its
+sign-off run has not been made.
