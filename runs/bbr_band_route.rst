@@ -212,3 +212,20 @@ The gate-level BIST run had failed because the bench's bank model did not recogn
 escaped flat names, so no fault was planted, and because a flop starting at 1 under random initial values counted
 as a march at time 0. The model now reads the path without escapes and counts marches on rising edges after time
 0 (``tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``); the design was not changed.
+
+The repair stage was run again on the second route as a trial (flow of commit ce7a13e, outside make, since the
+stage's hash now differs from this database's tree step). It connected the four bank buffers' supplies, repaired
+24 capacitance and 5 fanout violations with 10 buffers and 2 resizes, found no setup miss, added 109 hold buffers
+for a margin of 0.10 ns on its extracted parasitics, and routed 1,026 nets again. Detailed routing ended at six
+markers after its antenna round, five of them Metal4 shorts against VDD inside bank 0::
+
+    violation type: Short
+        srcs: net:word_data\[13\] net:VDD
+        bbox = (364.2200, 2009.5550) - (364.4200, 2021.1850) on Layer Metal4
+    violation type: Short
+        srcs: net:VDD net:net7457
+        bbox = (296.3200, 2031.8150) - (296.5000, 2035.9800) on Layer Metal4
+
+No macro clock pin was moved in this trial, so the shorts of the first trial were not caused by the moved pins: the
+stage's incremental global routing lets repaired nets cross the bank's Metal4 supply columns, where the main route
+never went. The stage stays out of the chain; its reroute needs the banks' Metal4 kept out of its guides.

@@ -55,8 +55,9 @@ Open, each in signoff/pending with its figure and cause:
   buffers were set dont_touch before global_connect; fixed in `flow/macro_clock.tcl`, which needs a new tree step.
   Hold -0.037 ns at the fast corner on two bank address paths, five hold buffers over 300 fF (348 fF) and one
   capture register's clock pin at 154 ps against 150 ps at the typical corner remain for the repair stage;
-- the repair stage on the routed partition (`make eco-band`) was run as a trial on this database: 109 hold buffers,
-  10 repair buffers, 1,026 nets routed again and no router marker; it has not been judged by sign-off;
+- the repair stage on the routed partition was run as a trial on this database: 109 hold buffers, 10 repair
+  buffers and 1,026 nets routed again, ending at six router markers, Metal4 shorts against VDD inside bank 0 as in
+  the first trial, so it stays out of the chain (runs/bbr_band_route.rst);
 - the top routed from the new RTL and trees (flow of commit ba3b50a) was still routing when the session ended: its
   sign-off run, the flat clock and timing checks and its hand-off views are not run;
 - the top's trunk cannot meet both corners' windows at once: the routed partition's latency scales 0.53 times from
