@@ -363,7 +363,7 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
        change after the freeze is listed in runs/ (RTL freeze).
      - top setup in func and capture in sign-off, and the crossings check
      - RTL changed and the benches pass (bench 12 of 12, mutants 30 of 30);
-       the top built from it was still routing when the session ended, so the
+       the top built from it stopped in global routing, so the
        sign-off setup in func and capture is not yet measured.
    * - C4
      - Hold at the fast corner failed at the offset and ``line_go`` ports
@@ -404,7 +404,7 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
      - The flat checks read sign-off's parasitics.
      - ``scripts/flat_sta.sh flat_timing --from signoff``
      - not yet run on sign-off's parasitics: the top of the designed trees
-       was still routing
+       stopped in global routing
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the

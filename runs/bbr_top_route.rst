@@ -174,5 +174,9 @@ With the partition's routing layers now obstructed out to its outline, the 25 um
 their 4.8 um margins, and global routing stopped with 31 overflowing edges at the channel mouths (``GRT-0116``).
 Extending the channels' relaxed capacity 20 um into the partitions moved the overflow onto them (40 edges), so the
 relaxed region keeps to the channel and takes in the strip's first 20 um and Metal5, and global routing runs with
-``-allow_congestion``, leaving 31 edges to the detailed router. The session ended with the top in routing; its
-sign-off run has not been made.
+``-allow_congestion``, leaving 31 edges to the detailed router. That run (flow of commit ba3b50a) passed the
+first global route with 31 overflowing edges, but the incremental global routing after repair_design stopped with
+``GRT-0232`` (routing congestion too high) after 39 minutes, which ``-allow_congestion`` does not cover. The top of
+the designed trees therefore has no routed database and no sign-off run. The channel mouths need room before the
+next route: either the partitions' margin obstructions limited to the layers that their router really uses there
+(the LVS touches were on Metal4), or wider channels between the partitions.

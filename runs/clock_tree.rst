@@ -134,6 +134,6 @@ The correlator macro clock pins land +0.05 to +0.25 ns after the registers' mean
 was already on its target (2.085 ns against 2.108 ns). The 456 partition inputs took 26 delay cells for 0.35 ns of
 hold slack at both corners.
 
-This third attempt at the flat skew has been judged at the tree step only: the top built on it was still routing
-when the session ended, so the flat check on the routed levels (``scripts/flat_sta.sh clock_tree``, every mode and
+This third attempt at the flat skew has been judged at the tree step only: the top built on it stopped in global
+routing (runs/bbr_top_route.rst), so the flat check on the routed levels (``scripts/flat_sta.sh clock_tree``, every mode and
 both corners) has not been run on it.

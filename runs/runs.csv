@@ -23,4 +23,4 @@ designed tree with default macro clustering (flow 891fe99),bbr_band,GDS and sign
 designed tree with macro clustering by bank (flow 6d4532c),bbr_band,GDS and whole sign-off,met,0,-0.037,0,0 router,861996,53.73,62335,bbr_band_route.rst
 repair stage trial on it (flow ce7a13e),bbr_band,rerouted,-,-,-,-,6 router (Metal4 shorts to VDD in bank 0),-,-,-,bbr_band_route.rst
 designed trees with channel mouths relaxed into the partitions (flow 46b7c16),bbr_top,global route (stopped),-,-,-,40,-,-,-,-,bbr_top_route.rst
-designed trees (flow ba3b50a),bbr_top,detailed routing (session ended),-,-,-,31 (left to the router),-,-,-,-,bbr_top_route.rst
+designed trees (flow ba3b50a),bbr_top,global route (GRT-0232 in incremental routing after repair),-,-,-,31 at the first pass,-,-,-,-,bbr_top_route.rst

@@ -23,8 +23,8 @@ that covers each.
 The design is not signed off. The RTL was frozen at commit b7e0ca2 and changed once since, with its reason, in the
 APB handshake (runs/rtl_freeze.rst). Both levels are being rebuilt with designed clock trees (runs/clock_tree.rst,
 section Designed trees): the partition was routed twice and judged by a whole sign-off run; the top was placed
-and its tree built from the new RTL, and it was in global routing when the session ended, so it has not been
-judged. Figures name their run; "partition run" is
+and its tree built from the new RTL, but its global routing stopped at the channel mouths (GRT-0232), so it has
+no routed database and has not been judged. Figures name their run; "partition run" is
 `signoff run signoff/bbr_band.toml` on the partition routed by the flow of commit 6d4532c.
 
 Closed in this pass:
@@ -59,8 +59,9 @@ Open, each in signoff/pending with its figure and cause:
 - the repair stage on the routed partition was run as a trial on this database: 109 hold buffers, 10 repair
   buffers and 1,026 nets routed again, ending at six router markers, Metal4 shorts against VDD inside bank 0 as in
   the first trial, so it stays out of the chain (runs/bbr_band_route.rst);
-- the top built from the new RTL and trees (flow of commit ba3b50a) was in global routing when the session ended:
-  its sign-off run, the flat clock and timing checks, the final-netlist scan and BIST runs and its hand-off views
+- the top built from the new RTL and trees (flow of commit ba3b50a) stopped in global routing: 31 edges overflowed
+  at the channel mouths once the partitions' margins were obstructed, and the incremental routing after repair
+  stopped with GRT-0232 (runs/bbr_top_route.rst). Its sign-off run, the flat clock and timing checks, the final-netlist scan and BIST runs and its hand-off views
   are not run on it, and release 1.0 is not made;
 - the top's trunk cannot meet both corners' windows at once: the routed partition's latency scales 0.53 times from
   the slow to the fast corner and the buffer chain 0.44 times, so the best stage pair leaves the partitions' registers
