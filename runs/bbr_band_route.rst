@@ -201,7 +201,14 @@ clock-pin slew      154 ps        ``g_bank[0].u_port/capture[52]`` at the typica
 grid                8 pins        the four bank clock buffers' supply pins on no net: the buffers were set
                                   dont_touch before global_connect, which passes such cells over
 LVS, gate sim.      pass          gate simulation 24 of 24 after the bench's bank model was fixed (below)
+IR drop             not counted   the same four buffers' supply pins
+DRC deck            pass          3 of 3 deck runs with no marker
+record              fail          the run's new figures (power 74.7 mW, wire length 3,429 mm) are not yet written
 ==================  ============  ===============================================================================
+
+The run took 84 minutes and ended::
+
+    SIGNOFF FAIL bbr_band (not signed off): 24 passed; failed: grid, ir, clocks, record; open: slack, electrical
 
 Against the route at RTL freeze, the bank address hold went from -0.114 to -0.037 ns at the fast corner and from
 13 endpoints to 2, the five bank clock pins over the slew limit are gone, and setup stays met. The buffers' supply

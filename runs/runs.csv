@@ -20,7 +20,7 @@ global route with NDR clock roots (flow f711faf),bbr_top,global route (stopped),
 derived outline at RTL freeze (flow d7dcb35),bbr_top,GDS and partial sign-off,-1.418,-408.1,-0.199,0,0 router,-,-,-,bbr_top_route.rst
 whole sign-off at RTL freeze (flow d7dcb35),bbr_top,sign-off (DRC run killed for memory),-1.567,-591.1,-0.199,0,2 of 3 deck runs clean,-,-,-,bbr_top_route.rst
 designed tree with default macro clustering (flow 891fe99),bbr_band,GDS and sign-off (stopped),-0.120,-0.711,-0.199,0,0 router,-,-,-,bbr_band_route.rst
-designed tree with macro clustering by bank (flow 6d4532c),bbr_band,GDS and whole sign-off,met,0,-0.037,0,0 router,861996,53.73,62335,bbr_band_route.rst
+designed tree with macro clustering by bank (flow 6d4532c),bbr_band,GDS and whole sign-off (84 min),met,0,-0.037,0,0 router and 0 deck,861996,53.73,62335,bbr_band_route.rst
 repair stage trial on it (flow ce7a13e),bbr_band,rerouted,-,-,-,-,6 router (Metal4 shorts to VDD in bank 0),-,-,-,bbr_band_route.rst
 designed trees with channel mouths relaxed into the partitions (flow 46b7c16),bbr_top,global route (stopped),-,-,-,40,-,-,-,-,bbr_top_route.rst
 designed trees (flow ba3b50a),bbr_top,global route (GRT-0232 in incremental routing after repair),-,-,-,31 at the first pass,-,-,-,-,bbr_top_route.rst

@@ -22,7 +22,9 @@ that covers each.
 
 The design is not signed off. The RTL was frozen at commit b7e0ca2 and changed once since, with its reason, in the
 APB handshake (runs/rtl_freeze.rst). Both levels are being rebuilt with designed clock trees (runs/clock_tree.rst,
-section Designed trees): the partition was routed twice and judged by a whole sign-off run; the top was placed
+section Designed trees): the partition was routed twice and judged by a whole sign-off run (SIGNOFF FAIL: 24
+groups pass, including the DRC deck and LVS; grid, IR, clock-pin slew and record fail; slack and electrical
+open); the top was placed
 and its tree built from the new RTL, but its global routing stopped at the channel mouths (GRT-0232), so it has
 no routed database and has not been judged. Figures name their run; "partition run" is
 `signoff run signoff/bbr_band.toml` on the partition routed by the flow of commit 6d4532c.
@@ -85,7 +87,8 @@ Open, each in signoff/pending with its figure and cause:
 | Electrical | library limits | partition: five hold buffers at up to 348 fF against 300 fF | partition run |
 | Clock-pin slew | <= 150 ps at typical | partition 154 ps at one capture register | partition run, clocks |
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | not measured on the new levels; 4.365 ns and 1.205 ns (slow) at RTL freeze | scripts/flat_sta.sh clock_tree --from flow --modes func (RTL freeze) |
-| Routing | no router marker | partition clean; top not finished | partition run |
+| Routing | no router marker | partition clean; top not routed | partition run |
+| DRC deck | no marker | partition pass; top: two of three deck runs clean at RTL freeze, the third killed for memory | partition run; top whole run at RTL freeze |
 | LVS | clean | partition pass | partition run |
 | IR drop | 1.0% partition, 0.6% top | partition not counted (bank clock buffers' supplies); 0.77% VDD, 0.72% VSS at RTL freeze | partition run; runs/signoff.csv |
 | Partition utilization | 54% +/- 1 | 53.73% | scripts/utilization.tcl on the routed partition |
