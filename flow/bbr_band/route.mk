@@ -21,7 +21,10 @@ export TNS_END_PERCENT = 100
 # routing: the layer adjustments are in layers.tcl; repair at global routing works to the slow corner's sign-off
 # capacitance; antennas are repaired at global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/global_route.tcl
+# bank input hold to sign-off's margin and a second design repair after the hold buffers (post_grt.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/detail_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # fill without decap cells
