@@ -49,7 +49,7 @@ define hash
 endef
 
 .PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff signoff \
-	early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
+	tree-check-top early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
 
@@ -96,7 +96,7 @@ gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
 # clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
-BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/macro_clock.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/repair_lib.tcl flow/grt_setup.tcl
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/macro_clock.tcl flow/clock_leaves.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/bbr_band/margins.tcl flow/bbr_band/bank_blockages.tcl flow/bbr_band/grt_layers.tcl flow/bbr_band/detail_route.tcl flow/bbr_band/post_grt.tcl flow/pin_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl
 
 $(BAND)/cts.hash: $(BAND)/place.hash FORCE
 	$(call hash,$< $(BAND_CTS))
@@ -214,7 +214,7 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/clock_leaves.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.hash $(BAND)/views.done FORCE
 	$(call hash,$< $(TOP_CTS) $(BAND)/views/*.latency)
@@ -236,6 +236,20 @@ $(TOP)/final.done: $(TOP)/route.done $(BAND)/final.done
 	$(call orfs,bbr_top,$(TOP_RTL)) do-finish do-gds
 	$(call picture,$(TOP_RESULTS)/6_final.odb,$(TOP)/bbr_top_final)
 	touch $@
+
+# the tree step judged flat: the top's tree-step database on the flow's placement estimates (written as SPEF, one
+# corner a session) beside the routed partition with its parasitics in all four places, in every mode at both
+# corners, against the tree step's spread of 0.45 ns. The partition's parasitics are sign-off's when it has run on
+# the partition, else the flow's extraction (TREE_BAND_SPEF overrides).
+TREE_BAND_SPEF ?= $(if $(wildcard build/signoff/bbr_band/parasitics/slow*.spef),build/signoff/bbr_band/parasitics/CORNER*.spef,$(BAND_RESULTS)/6_final.spef)
+tree-check-top: $(TOP)/cts.done
+	$(call orfs,bbr_top,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/estimate_spef.tcl STAGE=4_cts \
+		OUT=$(CURDIR)/build/flat/tree_spef CORNERS=slow RUN_LOG_NAME_STEM=estimate_spef_slow
+	$(call orfs,bbr_top,$(TOP_RTL)) run RUN_SCRIPT=$(CURDIR)/flow/estimate_spef.tcl STAGE=4_cts \
+		OUT=$(CURDIR)/build/flat/tree_spef CORNERS=fast RUN_LOG_NAME_STEM=estimate_spef_fast
+	scripts/flat_sta.sh clock_tree --top-netlist $(TOP_RESULTS)/4_cts.odb --top-spef build/flat/tree_spef/bbr_top_CORNER.spef \
+		--band-netlist $(BAND_RESULTS)/6_final.odb --band-spef '$(TREE_BAND_SPEF)' --max-skew 0.45 \
+		--out build/flat/clock_tree_step | tee build/flat/clock_tree_step.txt
 
 cts-top: $(TOP)/cts.done
 grt-top: $(TOP)/grt.done

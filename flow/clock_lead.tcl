@@ -10,7 +10,7 @@ proc clock_arrival {pin {property arrival_max_rise}} {
   return $arrival
 }
 
-proc register_clock_mean {{property arrival_max_rise}} {
+proc register_clock_mean {{property arrival_max_rise} {clock clk}} {
   set total 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -20,7 +20,12 @@ proc register_clock_mean {{property arrival_max_rise}} {
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-        set total [expr {$total + [clock_arrival "[$inst getName]/[[$iterm getMTerm] getName]" $property]}]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        # registers of this clock only: at the top the APB and JTAG registers have clocks of their own
+        if {$clock ni [lmap found [get_property [get_pins $name] clocks] {get_name $found}]} {
+          continue
+        }
+        set total [expr {$total + [clock_arrival $name $property]}]
         incr count
       }
     }
@@ -30,6 +35,40 @@ proc register_clock_mean {{property arrival_max_rise}} {
   }
   puts [format "registers: %d clock pins, mean %s %.3f ns" $count $property [expr {$total / $count}]]
   return [expr {$total / $count}]
+}
+
+# earliest and latest clock arrival over the level's own sinks: register clock pins (clock gates left out, as in
+# the mean) and the clock pins of its macros other than the partitions, which the flat clock budget counts too
+proc sink_clock_range {{property arrival_max_rise} {clock clk}} {
+  set earliest 1e9
+  set latest -1e9
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match "*lgcp*" [$master getName]] || [$master getName] eq "bbr_band"} {
+      continue
+    }
+    if {![$master isSequential] && ![$master isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        # sinks of this clock only: the APB and JTAG registers have clocks of their own in this mode
+        if {$clock ni [lmap found [get_property [get_pins $name] clocks] {get_name $found}]} {
+          continue
+        }
+        set arrival [clock_arrival $name $property]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no sink clock pins found"
+  }
+  return [list $earliest $latest]
 }
 
 proc clock_lead {master_name pin_names lead} {

@@ -87,3 +87,104 @@ proc macro_clock_buffers {master pin_names buffer offset prefix} {
   }
   return $index
 }
+
+# A macro whose read data leave so late that their capture registers need the clock early: the macro's clock buffer
+# (macro_clock_buffers) moves up its branch of the tree until the macro's clock pins arrive, at the slow corner, the
+# lead ahead of the mean clock arrival of the registers that capture the macro's read data. Moving up only makes the
+# arrival earlier; a macro already earlier than that is reported and left.
+proc macro_clock_lead {master clock_pin data_patterns lead} {
+  set block [ord::get_db_block]
+  set results {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set name [$inst getName]
+    set data {}
+    foreach pattern $data_patterns {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        lappend data $pin
+      }
+    }
+    if {[llength $data] == 0} {
+      error "macro_clock_lead: no read data pins $data_patterns on $name"
+    }
+    set captures {}
+    foreach end [get_fanout -from $data -endpoints_only -flat] {
+      set cell [get_cells -of_objects $end]
+      set capture_clock [get_pins -quiet [get_full_name $cell]/CLK]
+      if {[llength $capture_clock] == 1} {
+        lappend captures [get_property $capture_clock arrival_max_rise]
+      }
+    }
+    if {[llength $captures] == 0} {
+      error "macro_clock_lead: no register captures the read data of $name"
+    }
+    set capture_mean [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]
+    set target [expr {$capture_mean - $lead}]
+
+    set clock [$inst findITerm $clock_pin]
+    set leaf [$clock getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "macro_clock_lead: nothing drives $name/$clock_pin"
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    set before [clock_arrival $name/$clock_pin]
+    set offset [expr {$before - [clock_arrival "[$buffer getName]/A"]}]
+
+    # up the branch from the buffer's input net: each step is the net that feeds the buffer driving the one below
+    set start [$input getNet]
+    set best $start
+    set best_error [expr {abs($before - $target)}]
+    set net $start
+    while {1} {
+      set source [$net getFirstOutput]
+      if {$source eq "NULL" || ![string match "sg13g2_buf_*" [[[$source getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$source getInst] findITerm A] getNet]
+      if {$upper eq "NULL"} {
+        break
+      }
+      set upper_source [$upper getFirstOutput]
+      if {$upper_source eq "NULL"} {
+        break
+      }
+      set predicted [expr {[clock_arrival "[[$upper_source getInst] getName]/[[$upper_source getMTerm] getName]"] + $offset}]
+      if {abs($predicted - $target) < $best_error} {
+        set best $upper
+        set best_error [expr {abs($predicted - $target)}]
+      }
+      if {$predicted < $target} {
+        break
+      }
+      set net $upper
+    }
+    if {$best ne $start} {
+      # the buffer is dont_touch from macro_clock_buffers
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect $best
+      $buffer setDoNotTouch 1
+      set loads 0
+      foreach iterm [$start getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set old_driver [$start getFirstOutput]
+      if {$loads == 0 && $old_driver ne "NULL"} {
+        odb::dbInst_destroy [$old_driver getInst]
+        odb::dbNet_destroy $start
+      }
+      estimate_parasitics -placement
+    }
+    set after [clock_arrival $name/$clock_pin]
+    puts [format "macro clock lead %s: %d capture registers at %.3f ns mean (slow); clock pin %.3f ns before, %.3f ns after, lead %.3f ns (target %.3f)" \
+      $name [llength $captures] $capture_mean $before $after [expr {$capture_mean - $after}] $lead]
+    lappend results [expr {$capture_mean - $after}]
+  }
+  return $results
+}

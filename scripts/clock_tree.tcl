@@ -77,4 +77,43 @@ foreach clock [lsort [dict keys $arrivals]] {
     puts [format "slew %-4s %7.3f  %s" $clock [lindex $slew 0] [get_full_name [lindex $slew 1]]]
   }
 }
+# the correlator macros' clock leads their read-capture registers by 0 to 0.15 ns at the slow corner
+set arrival_of {}
+foreach clock [dict keys $arrivals] {
+  foreach sink [dict get $arrivals $clock] {
+    dict set arrival_of [get_full_name [lindex $sink 1]] [lindex $sink 0]
+  }
+}
+set leads {}
+foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist" *] {
+  set name [get_full_name $cell]
+  if {![dict exists $arrival_of $name/A_CLK]} {
+    puts "fail: no clock arrival at $name/A_CLK"
+    continue
+  }
+  set data [lsearch -all -inline -glob [lmap pin [get_pins -of_objects $cell -filter "direction == output"] {get_full_name $pin}] *DOUT*]
+  set captures {}
+  foreach end [get_fanout -from [get_pins $data] -endpoints_only -flat] {
+    set clock_pin [get_full_name [get_cells -of_objects $end]]/CLK
+    if {[dict exists $arrival_of $clock_pin]} {
+      lappend captures [dict get $arrival_of $clock_pin]
+    }
+  }
+  if {[llength $captures] == 0} {
+    puts "fail: no capture register of $name has a clock arrival"
+    continue
+  }
+  set lead [expr {[tcl::mathop::+ {*}$captures] / [llength $captures] - [dict get $arrival_of $name/A_CLK]}]
+  lappend leads $lead
+  puts [format "lead %-44s %7.3f  (%d capture registers)" $name $lead [llength $captures]]
+}
+if {$::env(FLAT_CORNER) eq "slow"} {
+  if {[llength $leads] != 4} {
+    puts "fail: [llength $leads] correlator macro leads found, expected 4"
+  } else {
+    puts "result corr_lead_min [format %.3f [tcl::mathfunc::min {*}$leads]]"
+    puts "result corr_lead_max [format %.3f [tcl::mathfunc::max {*}$leads]]"
+  }
+}
+
 puts "done"

@@ -18,7 +18,8 @@ usage: $0 flat_timing|clock_tree [options]
   --max-unannotated N       drivers allowed without full parasitics, default 10
   --paths N                 worst paths or sinks listed, default 5
   --max-insertion NS        default 5.1 (clock_tree)
-  --max-skew NS             default 0.7 (clock_tree)
+  --max-skew NS             default 0.7 (clock_tree); the correlator macros' lead on their read-capture
+                            registers is held to 0 to 0.15 ns at the slow corner
   --out DIR                 default build/flat/SCRIPT
 END
   exit 1
@@ -196,6 +197,18 @@ judge() {
         return 1
       fi
       ;;
+    clock_tree:corr_lead_min)
+      if above 0 "$2"; then
+        echo "correlator macro clock after its capture registers: $1 $2"
+        return 1
+      fi
+      ;;
+    clock_tree:corr_lead_max)
+      if above "$2" 0.15; then
+        echo "correlator macro clock more than 0.15 ns ahead of its capture registers: $1 $2"
+        return 1
+      fi
+      ;;
     clock_tree:unclocked)
       if [ "$2" != 0 ]; then
         echo "$2 sinks have no clock arrival"
@@ -252,7 +265,7 @@ for mode in $modes; do
       status=1
       continue
     fi
-    grep -E "^(path|clock|sink|slew) " "$log" || true
+    grep -E "^(path|clock|sink|slew|lead) " "$log" || true
 
     # every figure must parse as a number, and is held to its limit
     while read -r key value; do

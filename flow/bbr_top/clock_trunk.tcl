@@ -4,17 +4,21 @@
 # registers (pin arrival plus the latency of its view) on the mean arrival of the top's registers at both corners. The buffers are the
 # tree builder's own kind, so the trunk follows the tree across corners; there are no delay cells on it.
 
+# a view's latency file: mean register arrival, register count, earliest and latest sink (macro clock pins included)
 proc read_latency {file} {
   if {![file exists $file]} {
     error "clock_trunk: no partition latency at $file"
   }
   set handle [open $file]
-  set latency [lindex [read $handle] 0]
+  set fields [read $handle]
   close $handle
-  if {![string is double -strict $latency]} {
-    error "clock_trunk: no latency in $file"
+  lassign $fields mean count earliest latest
+  foreach value [list $mean $earliest $latest] {
+    if {![string is double -strict $value]} {
+      error "clock_trunk: no mean, earliest and latest arrival in $file"
+    }
   }
-  return $latency
+  return [list $mean $earliest $latest]
 }
 
 proc trunk_inst {block master name x y} {
@@ -27,8 +31,9 @@ proc trunk_inst {block master name x y} {
   return $inst
 }
 
+# a net never shares its driver's name: SPEF readers then take the net's nodes for the instance's pins
 proc trunk_net {block name} {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -36,6 +41,23 @@ proc trunk_net {block name} {
 # the early arrival at the fast corner, scaled to the late one by the derates
 proc fast_late {arrival} {
   return [expr {$arrival * 1.05 / 0.95}]
+}
+
+# earliest and latest partition pin arrival
+proc band_pin_range {bands property} {
+  set arrivals [lmap inst $bands {clock_arrival "[$inst getName]/clk" $property}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# flat spread of every sink of both levels: the top's own sinks, and each partition pin plus the partition's
+# earliest and latest sink from its view
+proc flat_spread {top_range pin_range view} {
+  lassign $top_range top_early top_late
+  lassign $pin_range pin_early pin_late
+  lassign $view mean earliest latest
+  set early [expr {min($top_early, $pin_early + $earliest)}]
+  set late [expr {max($top_late, $pin_late + $latest)}]
+  return [expr {$late - $early}]
 }
 
 proc band_pin_arrivals {bands property} {
@@ -47,8 +69,12 @@ proc band_pin_arrivals {bands property} {
 }
 
 proc build_band_trunk {views chain_cell trunk_cell chain_length} {
-  set latency_slow [read_latency [file join $views bbr_band_slow.latency]]
-  set latency_fast [read_latency [file join $views bbr_band_fast.latency]]
+  set view_slow [read_latency [file join $views bbr_band_slow.latency]]
+  set view_fast [read_latency [file join $views bbr_band_fast.latency]]
+  set latency_slow [lindex $view_slow 0]
+  set latency_fast [lindex $view_fast 0]
+  # the fast view's arrivals are late ones; the top's fast arrivals are read early and scaled to late
+  set view_fast_late $view_fast
   set block [ord::get_db_block]
   set db [ord::get_db]
   set chain_master [$db findMaster $chain_cell]
@@ -95,8 +121,10 @@ proc build_band_trunk {views chain_cell trunk_cell chain_length} {
     lappend chain $inst
   }
 
-  # split above the middle channel, then above each outer channel, then to the pins
-  set split_y [expr {$pin_y + 10.0}]
+  # split above the middle channel, then above each outer channel (the pins stand at the partitions' centres, so
+  # these lie on the channels' centre lines), then to the pins; every trunk buffer stands above the strip's
+  # cell-free band, at least 35 um above the partitions, and every pin sees the same wire
+  set split_y [expr {$pin_y + 38.78}]
   set middle [trunk_inst $block $trunk_master clock_trunk_middle [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}] $split_y]
   set west [trunk_inst $block $trunk_master clock_trunk_west [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}] $split_y]
   set east [trunk_inst $block $trunk_master clock_trunk_east [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}] $split_y]
@@ -114,15 +142,16 @@ proc build_band_trunk {views chain_cell trunk_cell chain_length} {
   # over 573 um gave 0.44 ns of slew and a stage 0.62 times as fast at the fast corner as at the slow one)
   foreach inst $bands x $pin_x branch [list $west_net $west_net $east_net $east_net] {
     set index [lsearch $bands $inst]
-    set leaf [trunk_inst $block $trunk_master clock_trunk_band_$index $x [expr {$pin_y + 8.0}]]
+    set leaf [trunk_inst $block $trunk_master clock_trunk_band_$index $x [expr {$pin_y + 35.0}]]
     set leaf_net [trunk_net $block clock_trunk_band_$index]
     [$leaf findITerm A] connect $branch
     [$leaf findITerm X] connect $leaf_net
     [$inst findITerm clk] connect $leaf_net
   }
 
-  # the top's own tree and the partitions' trunk each take one stage of the chain; the pair is chosen that puts the
-  # partitions' registers nearest the top's mean, judged at both corners
+  # the top's own tree and the partitions' trunk each take one stage of the chain; the pair is chosen that makes the
+  # larger corner's flat spread of every sink of both levels smallest (the partitions' registers cannot sit on the
+  # top's mean at both corners, since the partition's latency and a trunk stage scale differently across corners)
   set tree_loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne [lindex $chain 0]} {
@@ -142,15 +171,19 @@ proc build_band_trunk {views chain_cell trunk_cell chain_length} {
       set slow [expr {[band_pin_arrivals $bands arrival_max_rise] + $latency_slow - [register_clock_mean arrival_max_rise]}]
       set fast [expr {[fast_late [band_pin_arrivals $bands arrival_min_rise]] + $latency_fast \
         - [fast_late [register_clock_mean arrival_min_rise]]}]
-      set cost [expr {max(abs($slow) / 0.15, abs($fast) / 0.10)}]
-      puts [format "clock trunk: trunk after stage %d, tree after stage %d, partition registers %+.3f ns (slow) %+.3f ns (fast) from the top's mean" \
-        [dict get $taps trunk] [dict get $taps tree] $slow $fast]
+      set spread_slow [flat_spread [sink_clock_range arrival_max_rise] [band_pin_range $bands arrival_max_rise] $view_slow]
+      set top_fast [lmap value [sink_clock_range arrival_min_rise] {fast_late $value}]
+      set pins_fast [lmap value [band_pin_range $bands arrival_min_rise] {fast_late $value}]
+      set spread_fast [flat_spread $top_fast $pins_fast $view_fast_late]
+      set cost [expr {max($spread_slow, $spread_fast)}]
+      puts [format "clock trunk: trunk after stage %d, tree after stage %d, partition registers %+.3f ns (slow) %+.3f ns (fast) from the top's mean, flat spread %.3f ns (slow) %.3f ns (fast)" \
+        [dict get $taps trunk] [dict get $taps tree] $slow $fast $spread_slow $spread_fast]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best [list [dict get $taps trunk] [dict get $taps tree]]
       }
-      # past the best, the difference only grows
-      if {$cost > $best_cost + 2.0} {
+      # past the best, the spread only grows
+      if {$cost > $best_cost + 0.3} {
         break
       }
     }
@@ -165,7 +198,7 @@ proc build_band_trunk {views chain_cell trunk_cell chain_length} {
   }
   global_connect
   estimate_parasitics -placement
-  puts [format "clock trunk: %d chain stages, trunk after stage %d, tree after stage %d, %.2f of the budget" \
+  puts [format "clock trunk: %d chain stages, trunk after stage %d, tree after stage %d, larger flat spread %.3f ns (estimate)" \
     [expr {$last + 1}] $trunk_stage $tree_stage $best_cost]
   return $best
 }

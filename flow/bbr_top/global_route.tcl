@@ -13,26 +13,12 @@ source [file join [file dirname [info script]] .. grt_setup.tcl]
 # Metal3 keeps more of its capacity for routing here than in the partition
 set_global_routing_layer_adjustment Metal3 0.3
 
-# the channels between the partitions carry the south edge's bus, test and scan nets up to the strip and hold no
-# cells, so their lower layers need no room for pin access
+# The corridors (channels and die margins with the partitions' side margins) and the cell-free band above the
+# partitions hold no cells, but they keep the layer adjustments of the rest of the die: with region adjustments of 0.1
+# over them, the router's derated resources came out at 207 times the original on Metal2 to Metal5 and every
+# corridor's mouth had a vertical capacity of 2 to 4 per routing cell, where 27 overflowing edges stood after 30
+# iterations. Without them a corridor keeps about 25 tracks of Metal2 and 61 of Metal4 for at most 53 nets.
 set block [ord::get_db_block]
-set bands {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bbr_band"} {
-    lappend bands [$inst getBBox]
-  }
-}
-set bands [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $bands]
-# The channels run on into the strip's first 20 um, where their nets turn toward the partitions' corner pins; once
-# the partitions' margins were obstructed, 31 edges overflowed at those mouths, so the region takes in the mouth and
-# Metal5 as well. A region reaching 20 um into the partitions moved the overflow (40 edges) onto them.
-foreach west [lrange $bands 0 end-1] east [lrange $bands 1 end] {
-  set channel [list [ord::dbu_to_microns [$west xMax]] 0 [ord::dbu_to_microns [$east xMin]] \
-    [expr {[ord::dbu_to_microns [$west yMax]] + 20.0}]]
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    set_global_routing_region_adjustment $channel -layer $layer -adjustment 0.1
-  }
-}
 
 source [file join [file dirname [info script]] antenna_guard.tcl]
 

@@ -16,15 +16,25 @@ foreach inst [$block getInsts] {
     [expr {[$box yMax] + [ord::microns_to_dbu $side_keepout]}]
 }
 
-# no rows below the strip: the top's cells stay out of the channels and margins, and its rails end at the strip
+# no rows below the strip: the top's cells stay out of the channels and margins, and its rails end at the strip.
+# Nor in a band of the strip 30.24 um (eight rows) deep above the partitions: the corridors' nets turn there toward
+# the strip and the neighbouring partitions' corner pins escape north, so the band's tracks are kept for them; trunk
+# buffers, port delay cells and slices stand above it.
+set free_band [ord::microns_to_dbu 30.24]
 set band_top [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bbr_band"} {
     set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
   }
 }
+if {$band_top == [$core yMin]} {
+  error "keepouts: no partition placed before the rows are cut"
+}
+set removed 0
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $band_top} {
+  if {[[$row getBBox] yMin] < $band_top + $free_band} {
     odb::dbRow_destroy $row
+    incr removed
   }
 }
+puts "keepouts: $removed rows removed below [ord::dbu_to_microns [expr {$band_top + $free_band}]] um"

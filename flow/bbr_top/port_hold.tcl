@@ -1,7 +1,8 @@
 # A partition's port registers may lag the top's launch registers by the skew that the clock budget allows between
 # the levels, which no balancing removes. The paths into the partitions therefore get delay cells at the partition
 # pins until their hold slack covers that skew at both corners; they have several nanoseconds of setup to spare.
-# Each round adds one cell to every pin still short, then estimates the parasitics once.
+# Each round adds one cell to every pin still short, then estimates the parasitics once. The cells stand above the
+# strip's cell-free band, 36 um or more above the pins.
 proc pad_band_inputs {pin_patterns margin setup_floor cell rounds} {
   set pins {}
   foreach pattern $pin_patterns {
@@ -30,7 +31,7 @@ proc pad_band_inputs {pin_patterns margin setup_floor cell rounds} {
       set iterm [sta::sta_to_db_pin $pin]
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $pin] \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 12.0 + 4.0 * $round}]] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 36.0 + 4.0 * $round}]] \
         -buffer_name port_hold_$added -net_name port_hold_$added
       incr added
     }

@@ -1,7 +1,9 @@
-# after the tree: a buffer at each correlator macro for its four clock pins, the partitions' trunk, the test clock
+# after the tree: a buffer at each correlator macro for its four clock pins with its lead, branch sinks moved to
+# leaves, the partitions' trunk, the test clock
 # tap and delay at the partition inputs, then the shared repair
 source [file join [file dirname [info script]] .. clock_lead.tcl]
 source [file join [file dirname [info script]] .. macro_clock.tcl]
+source [file join [file dirname [info script]] .. clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] port_hold.tcl]
 set ::clock_tree_built 1
@@ -9,6 +11,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 macro_clock_buffers RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} sg13g2_buf_8 14.0 macro_clock
+sinks_to_leaves 8 200.0 1
+estimate_parasitics -placement
+
+# the correlator macros' read data leave 6.56 ns after their clock at the slow corner, which leaves 1.34 ns for wire,
+# setup and clock difference: each macro's clock arrives 0 to 0.15 ns before its capture registers', aimed at 0.075
+macro_clock_lead RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK {A_DOUT* B_DOUT*} 0.075
 
 # the routed partition's latency from its views, one corner a session
 build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24

@@ -22,8 +22,8 @@ export TNS_END_PERCENT = 100
 # routing: diodes at the partitions' edges first; the layer adjustments are in layers.tcl, with Metal3's eased for
 # the strip's centre
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_top/global_route.tcl
-# a few overflowing edges at the channel mouths are left to the detailed router, which judges the result
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# global routing must end without overflow: a run that needs -allow_congestion is not routed on
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
