@@ -96,7 +96,7 @@ gp-band: $(BAND)/gp.done
 place-band: $(BAND)/place.done
 
 # clock tree, routing, fill and GDS; each stage restarts from the database that the one before saved
-BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/macro_clock.tcl flow/clock_leaves.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/bbr_band/margins.tcl flow/bbr_band/bank_blockages.tcl flow/bbr_band/grt_layers.tcl flow/bbr_band/detail_route.tcl flow/bbr_band/post_grt.tcl flow/pin_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl
+BAND_CTS := flow/bbr_band/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/bbr_band/post_cts.tcl flow/macro_clock.tcl flow/clock_leaves.tcl flow/bbr_band/clock_layers.tcl flow/bbr_band/global_route.tcl flow/bbr_band/margins.tcl flow/bbr_band/bank_blockages.tcl flow/bbr_band/post_grt.tcl flow/pin_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl
 
 $(BAND)/cts.hash: $(BAND)/place.hash FORCE
 	$(call hash,$< $(BAND_CTS))

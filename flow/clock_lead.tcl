@@ -38,8 +38,9 @@ proc register_clock_mean {{property arrival_max_rise} {clock clk}} {
 }
 
 # earliest and latest clock arrival over the level's own sinks: register clock pins (clock gates left out, as in
-# the mean) and the clock pins of its macros other than the partitions, which the flat clock budget counts too
-proc sink_clock_range {{property arrival_max_rise} {clock clk}} {
+# the mean) and the clock pins of its macros other than the partitions, which the flat clock budget counts too.
+# Sinks matching the skipped patterns are left out (a branch that is tapped onto the target later).
+proc sink_clock_range {{property arrival_max_rise} {clock clk} {skipped {}}} {
   set earliest 1e9
   set latest -1e9
   set count 0
@@ -56,6 +57,15 @@ proc sink_clock_range {{property arrival_max_rise} {clock clk}} {
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         # sinks of this clock only: the APB and JTAG registers have clocks of their own in this mode
         if {$clock ni [lmap found [get_property [get_pins $name] clocks] {get_name $found}]} {
+          continue
+        }
+        set skip 0
+        foreach pattern $skipped {
+          if {[string match $pattern [$inst getName]]} {
+            set skip 1
+          }
+        }
+        if {$skip} {
           continue
         }
         set arrival [clock_arrival $name $property]

@@ -63,8 +63,9 @@ for source, color, dither in (("1/0", 0x404040, 1), ("2/0", 0x90b0e0, 0), ("3/0"
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 if "window" in globals():
-    view.zoom_box(pya.DBox(*[float(value) for value in window.split()]))
+    box = pya.DBox(*[float(value) for value in window.split()])
 else:
-    view.zoom_fit()
-view.save_image(png_path, 1200, 400 if "window" in globals() else 800)
+    box = top.dbbox().enlarged(50, 50)
+view.zoom_box(box)
+view.save_image(png_path, 1200, max(200, int(1200 * box.height() / box.width())))
 print(f"{len(markers)} overflowing edges drawn from {report_path}: {png_path}")

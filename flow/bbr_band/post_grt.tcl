@@ -5,6 +5,7 @@
 #   difference on these paths exceeds 0.10 ns; the inputs keep at least 1 ns of setup.
 # - the design repair runs again, since the hold buffers of the timing repair came after the first one and five of
 #   them drove up to 348 fF against their 300 fF limit at sign-off.
+# - antennas are repaired with a margin, since the detailed route repairs none.
 # Each edit is routed incrementally.
 source [file join [file dirname [info script]] .. pin_hold.tcl]
 
@@ -24,6 +25,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hook.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
+
+# antennas with a 30% margin on the ratio, so that the detailed route needs no repair of its own
+repair_antennas -ratio_margin 30 -iterations 5
+check_placement -verbose
+check_antennas
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -19,13 +19,15 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # routing: the layer adjustments are in layers.tcl; repair at global routing works to the slow corner's sign-off
-# capacitance; antennas are repaired at global and detailed routing
+# capacitance; antennas are repaired at global routing only
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/global_route.tcl
 # bank input hold to sign-off's margin and a second design repair after the hold buffers (post_grt.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/detail_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# antennas are repaired once more after global routing with a 30% margin on the ratio (post_grt.tcl), and not after
+# detailed routing: the antenna repair's incremental routing there put its nets' crossings of banks 0 and 1 onto the
+# same TopMetal1 tracks, and the detailed router stalled at 311 markers where its first pass had ended with none
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

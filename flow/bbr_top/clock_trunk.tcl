@@ -68,7 +68,9 @@ proc band_pin_arrivals {bands property} {
   return [expr {$total / [llength $bands]}]
 }
 
-proc build_band_trunk {views chain_cell trunk_cell chain_length} {
+# later_tapped: sinks whose branch is tapped onto the target after the trunk (the test clock mux's), left out of the
+# flat spread while the stage is chosen
+proc build_band_trunk {views chain_cell trunk_cell chain_length {later_tapped {}}} {
   set view_slow [read_latency [file join $views bbr_band_slow.latency]]
   set view_fast [read_latency [file join $views bbr_band_fast.latency]]
   set latency_slow [lindex $view_slow 0]
@@ -171,11 +173,13 @@ proc build_band_trunk {views chain_cell trunk_cell chain_length} {
       set slow [expr {[band_pin_arrivals $bands arrival_max_rise] + $latency_slow - [register_clock_mean arrival_max_rise]}]
       set fast [expr {[fast_late [band_pin_arrivals $bands arrival_min_rise]] + $latency_fast \
         - [fast_late [register_clock_mean arrival_min_rise]]}]
-      set spread_slow [flat_spread [sink_clock_range arrival_max_rise] [band_pin_range $bands arrival_max_rise] $view_slow]
-      set top_fast [lmap value [sink_clock_range arrival_min_rise] {fast_late $value}]
+      set spread_slow [flat_spread [sink_clock_range arrival_max_rise clk $later_tapped] \
+        [band_pin_range $bands arrival_max_rise] $view_slow]
+      set top_fast [lmap value [sink_clock_range arrival_min_rise clk $later_tapped] {fast_late $value}]
       set pins_fast [lmap value [band_pin_range $bands arrival_min_rise] {fast_late $value}]
       set spread_fast [flat_spread $top_fast $pins_fast $view_fast_late]
-      set cost [expr {max($spread_slow, $spread_fast)}]
+      # ties on the larger corner go to the smaller spread at the other corner
+      set cost [expr {max($spread_slow, $spread_fast) + 0.001 * min($spread_slow, $spread_fast)}]
       puts [format "clock trunk: trunk after stage %d, tree after stage %d, partition registers %+.3f ns (slow) %+.3f ns (fast) from the top's mean, flat spread %.3f ns (slow) %.3f ns (fast)" \
         [dict get $taps trunk] [dict get $taps tree] $slow $fast $spread_slow $spread_fast]
       if {$cost < $best_cost} {

@@ -19,7 +19,7 @@ estimate_parasitics -placement
 macro_clock_lead RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK {A_DOUT* B_DOUT*} 0.075
 
 # the routed partition's latency from its views, one corner a session
-build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24
+build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24 {u_apb_regs/* scan_lockup_*}
 
 tap_test_clock u_apb_clock_mux/u_cell/A1 u_apb_regs/*
 
