@@ -23,6 +23,11 @@ the others are in the flow and the flat timing script. No level has yet been
 built and measured with them. Their figures, per corner and mode, are to be
 recorded under runs/ (Clock tree across levels) and in the sign-off runs.
 
+Rows D1 to D4 come from a review of the floorplan's channel mouths and of the tree step's clock budget, made
+after the top of the designed trees stopped in global routing. Their fixes are in the flow and in the flat clock
+script, and both levels were rebuilt and judged with them (runs/clock_tree.rst, third round, and
+runs/bbr_top_route.rst, channel mouths).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 28 17 14
@@ -405,6 +410,50 @@ recorded under runs/ (Clock tree across levels) and in the sign-off runs.
      - ``scripts/flat_sta.sh flat_timing --from signoff``
      - not yet run on sign-off's parasitics: the top of the designed trees
        stopped in global routing
+   * - D1
+     - The trunk stage was chosen against per-corner windows around the top's mean. Stage 8 left the partitions
+       at -0.101 ns (slow) and +0.121 ns (fast) from it, and with the partition's own sinks at -0.159 to +0.185 ns
+       about its mean and the correlator pins up to +0.25 ns, the flat spread at slow came to about 0.51 ns against
+       0.45 ns.
+     - serious
+     - The stage is chosen from the full range of every sink of both levels at both corners, the one that makes the
+       larger corner's flat spread smallest (``build_band_trunk`` in ``flow/bbr_top/clock_trunk.tcl``, with the
+       partition's earliest and latest sink from its view and the test clock branch left to its own tap).
+     - flat clock check at the tree step and on the routed levels, every mode, both corners
+       (``make tree-check-top``, ``scripts/flat_sta.sh clock_tree``)
+     - Stage 8 chosen again, now because the partition's own routed range (0.48 ns at slow) sets the spread from
+       stage 6 to 8. Tree step, flat: 0.521 ns at slow, both extremes in the partition. Routed, flat: 0.945 ns at
+       slow, open (third attempt at the flat skew).
+   * - D2
+     - The partition's tree-step view gave 1.529 ns at slow, the flow's own tree-step report 1.771 ns and the
+       routed view 1.910 ns, so a tree-step check on estimates saw its registers 0.14 to 0.38 ns early.
+     - serious
+     - The tree-step check links the routed partition with sign-off's parasitics in all four places, with only the
+       top on placement estimates (``make tree-check-top``, ``flow/estimate_spef.tcl``). The 0.24 ns is the flow's
+       driving cell on the partition's ``clk`` port (a ``sg13g2_buf_4`` into the tree root's 248 fF), which the
+       view leaves out on purpose since the top drives the pin from its own trunk buffer
+       (``scripts/latency_probe.tcl``: 1.5273 against 1.7690 ns at slow, 0.7412 against 0.8186 ns at fast).
+     - ``build/flat/clock_tree_step`` with the linked views named in runs/clock_tree.rst
+     - cause found and stated; the check runs as described
+   * - D3
+     - The correlator macros' clocks could lag their read-capture registers: read capture at slow leaves
+       8.474 - 0.25 - 1.05 x 6.56 = 1.34 ns, the first top missed it by 0.557 ns, and the designed tree put the
+       macros 0.05 to 0.25 ns after the top's mean.
+     - serious
+     - Each macro's clock buffer moves up the tree until the macro leads the mean of its read-capture registers
+       by 0.075 ns at slow (``macro_clock_lead`` in ``flow/macro_clock.tcl``); the flat clock script checks each
+       macro's lead against 0 to 0.15 ns at slow.
+     - top setup on the macros' read data at slow in sign-off; ``scripts/flat_sta.sh clock_tree``
+     - Leads 0.052 to 0.114 ns at the tree step; routed, flat -0.087 to +0.165 ns, open. The BIST read registers
+       (``u_corr/bist_dout``), which the lead does not count, miss setup by up to 0.49 ns in sign-off.
+   * - D4
+     - The trunk's split buffers stood 10 um and its pin buffers 8 um above the partitions, three of them at the
+       channel mouths, inside the new cell-free band.
+     - serious
+     - Split buffers on the channels' centre lines 38.78 um above the partitions, pin buffers at the pins' x
+       35 um above them, with the same wire to each pin; the band above the partitions holds no row.
+     - top placement (``check_placement``) and the tree-step flat check
+     - placed as described; global routing without overflow and detailed routing without marker on the top
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the

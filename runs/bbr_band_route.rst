@@ -236,3 +236,54 @@ markers after its antenna round, five of them Metal4 shorts against VDD inside b
 No macro clock pin was moved in this trial, so the shorts of the first trial were not caused by the moved pins: the
 stage's incremental global routing lets repaired nets cross the bank's Metal4 supply columns, where the main route
 never went. The stage stays out of the chain; its reroute needs the banks' Metal4 kept out of its guides.
+
+Third round: margins, bank crossings and bank input hold
+========================================================
+
+The partition was rebuilt from its tree step with the fixes of the second round's open classes (flow of commit
+0d23c5f, RTL of 9f1aa1c) and judged by a whole sign-off run. The tree step now connects the bank buffers' supplies
+before they are set dont_touch, and moves the 19 registers that the tree builder had hung on branch nets to the
+nearest leaf on the same branch (``flow/clock_leaves.tcl``; the bank-0 capture register with 154 ps of clock slew was
+one of them, moved 55 um). Four registers with no leaf within 200 um stay on their branches.
+
+Global and detailed routing needed three attempts:
+
+- With routing blockages over the west, east and south margins on Metal2 to Metal5, global routing overflowed by 14
+  edges, every one in the core's first column of routing cells (capacity 0, usage 1, ``GRT-0116``). The horizontal
+  layers and the south margin are now left open, so the blockages stand on Metal2 and Metal4 over the west and east
+  margins, which is what the top's vertical corridors need.
+- That run (r5) routed globally without overflow, but detailed routing stalled at 422 markers over banks 0 and 1
+  (223 on TopMetal1, 166 Metal4 shorts against the banks' supplies), where nets that join both banks' pins, or cross
+  them from the north band to bank 1's pin edge, competed for TopMetal1 and dropped their via stacks onto the
+  banks' Metal4. A routing blockage over each bank on Metal4 and TopMetal1 taken at two thirds of its tracks (a
+  wire beside a via needs 3.21 um against the 2.28 um track pitch) gave a first detailed pass with no marker (r6).
+- The detailed route's own antenna repair then inserted 58 diodes on 37 nets and rerouted them incrementally, and
+  the router stalled again at 311 markers on TopMetal1 over the same banks. Re-applying the layer settings in the
+  detailed route's session changed nothing. Antennas are now repaired only after global routing, with a 30% margin
+  on the ratio, and the detailed route repairs none (r7).
+
+After global routing and its repair, delay cells at the bank inputs bring their hold slack to 0.25 ns at both
+corners (67 cells on 1,124 inputs, ``flow/pin_hold.tcl``), and a second design repair splits the loads of the hold
+buffers (72 slew and 3 fanout violations, 56 cells resized, 13 buffers).
+
+r7 figures (flow of commit 0d23c5f): 62,589 cells, 865,843 um2 of standard cells, 53.87% with the banks
+(``scripts/utilization.tcl``); tree step 1.5 minutes, global routing with repair 22 minutes, detailed routing 17
+minutes on 8 threads with no marker; the west and east margins hold no wire of the partition
+(``scripts/check_margins.py``: MARGINS PASS; ``runs/bbr_band_margin.png`` shows the west margin beside the logic,
+where the partition of flow 6d4532c had 36 Metal4 and 10 Via4 shapes). The routed view's register mean is 1.915 ns
+at slow (1.629 to 2.305 ns with the bank clock pins) and 1.023 ns at fast (0.854 to 1.297 ns).
+
+Whole sign-off run on r7 (``signoff run signoff/bbr_band.toml``)::
+
+    PASS  grid, electrical, clocks, ir        (failing only because their pending rows had to go)
+    FAIL  antenna      26 nets over the ratio, worst 322.36 against 200 (net7107 at fanout7082/A)
+    OPEN  slack        setup met in every mode; hold -0.140 ns at slow on A_DIN[37] of bank 2 and -0.116 ns at
+                       fast on A_DIN[10] of bank 0, 7 endpoints at fast
+    PASS  bench, equiv, crossings, placement, coverage, parasitics, corners, constrained, exceptions, sdc,
+          routing, macros, rtl, gatesim (24 of 24), lvs, mutants
+
+The bank clock buffers' supplies, the five hold buffers over 300 fF and the capture register's clock slew are
+closed. The hold misses are on the long paths from the input packer in the north band to the banks' data inputs,
+where the bank clock pins arrive 0.35 ns after the launching registers at slow behind their own buffer; the delay
+cells were sized to 0.25 ns on the global route's estimate, which read these paths about 0.39 ns better than
+sign-off's extraction.

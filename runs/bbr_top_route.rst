@@ -180,3 +180,59 @@ first global route with 31 overflowing edges, but the incremental global routing
 the designed trees therefore has no routed database and no sign-off run. The channel mouths need room before the
 next route: either the partitions' margin obstructions limited to the layers that their router really uses there
 (the LVS touches were on Metal4), or wider channels between the partitions.
+
+Channel mouths, third round
+===========================
+
+A corridor is a channel or die margin with the partitions' side margins beside it, and its mouth is where it meets
+the strip. Before this round the partitions' abstracts obstructed their margins on every routing layer, all 83 APB
+nets came up the middle channel, the east margin carried nothing from the south edge, and the strip's rows ran down
+to the partitions. The first pass of global routing on that floorplan (flow of commit ba3b50a) left 24 overflowing
+edges at the mouths after 30 iterations (``runs/bbr_top_mouths_before.png``, red marks, drawn by
+``scripts/congestion_picture.py`` from the router's report).
+
+Changes, each in the flow:
+
+- The partition keeps its own routing out of its west and east margins on Metal2 and Metal4 (routing blockages in
+  its flow), and its abstract obstructs those layers only at the core's width, so each corridor gives the top's
+  vertical wires 25 um plus two 4.8 um margins. The partition's routed margins are empty
+  (``scripts/check_margins.py``, ``runs/bbr_band_margin.png``).
+- Rows are removed 30.24 um above the partitions, so the corridors' turns and the partitions' corner pins have
+  that band's tracks. The trunk's split buffers stand on the channels' centre lines and its pin buffers at the
+  pins' x, 38.78 and 35 um above the partitions; the partition inputs' delay cells start 36 um above them.
+- The south pins are spread by interface: scan inputs west, JTAG and the test controls through the western channel,
+  the APB write side (49 nets) through the middle channel, its read side (34 nets) through the eastern one, scan
+  outputs east.
+- The channels' region adjustments of 0.1 are gone. A trial with them on this floorplan reported derated resources
+  of about 207 times the original on Metal2 to Metal5 and a vertical capacity of 2 to 4 per routing cell at every
+  mouth, and left 27 overflowing edges; without them global routing had no overflow on its first pass.
+- Global routing runs without ``-allow_congestion``.
+
+Per corridor, from ``scripts/mouth_count.tcl`` on the placed top (flow of commit 90e3643): the south-edge nets that
+run up it, the partition pins within 60 um of its mouth, and the tracks that the corridor (vertical layers) and the
+cell-free band (horizontal layers) offer. The layer adjustments leave about 35% of Metal2's tracks and 85% of
+Metal4's, so the middle channel keeps about 86 vertical tracks for its 53 nets::
+
+    corridor      width  south corner  turns M2_tracks M4_tracks  M3_band  M5_band
+    west           45.1     20      2     22       94       94       72       72
+    channel_1      34.6      7      4     11       71       71       72       72
+    channel_2      34.6     49      4     53       72       72       72       72
+    channel_3      34.6     34      4     38       72       72       72       72
+    east           44.6     20      2     22       92       92       72       72
+
+The top's run of this round (flow of commit 0d23c5f, balanced against the routed partition of flow 6d4532c, whose
+mean register arrival is within 5 ps of the new partition's) routed globally without overflow on its first pass and
+after each repair; the router wrote no congestion report, so ``runs/bbr_top_mouths_after.png`` shows the floorplan with its cell-free band and no mark::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          251576        109097           43.37%             0 /  0 /  0
+    Metal3          574108        247008           43.02%             0 /  0 /  0
+    Metal4          605578         89561           14.79%             0 /  0 /  0
+    Metal5          751993        192622           25.61%             0 /  0 /  0
+    TopMetal1       124226           680            0.55%             0 /  0 /  0
+    TopMetal2        43125          2461            5.71%             0 /  0 /  0
+
+Repair after global routing ended at -0.459 ns setup on the router's estimates (a correlator butterfly register)
+with hold met at 0.101 ns. Detailed routing ended with no marker after its antenna rounds, in 38 minutes on 7
+threads (tree step 7 minutes, global routing 11). The horizontal trunk wires may use TopMetal2 (the clock nets'
+layer range is Metal4 to TopMetal2), but the router was not made to put them there.

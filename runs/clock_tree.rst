@@ -137,3 +137,73 @@ hold slack at both corners.
 This third attempt at the flat skew has been judged at the tree step only: the top built on it stopped in global
 routing (runs/bbr_top_route.rst), so the flat check on the routed levels (``scripts/flat_sta.sh clock_tree``, every mode and
 both corners) has not been run on it.
+
+Third round: trunk by flat spread
+=================================
+
+The tree step is now judged by the flat spread of every sink of both levels (plan, section Clock tree). The trunk's
+stage is chosen from the top's own sinks (registers, latches and the correlator macros' clock pins of ``clk``,
+estimated after the tree) and from each partition pin plus the partition's earliest and latest sink, which its timing
+view's latency file now carries; the choice is the stage whose larger corner's spread is smallest, ties going to the
+smaller spread at the other corner. The sinks behind the test clock mux (the APB registers and the lockup latches on
+that branch) are left out of the sweep, because the mux input is tapped onto the target afterwards; with them in,
+one lockup latch at 0.70 ns (fast) held the fast spread at 0.81 ns for every stage.
+
+Why the partition's tree-step view and the flow's tree-step report differed (1.529 against 1.771 ns at slow):
+``scripts/latency_probe.tcl`` on the partition's tree-step database gives the mean register arrival with and
+without the flow's ``set_driving_cell`` on the ``clk`` port::
+
+    corner  view (no driving cell)  flow (sg13g2_buf_4 on clk)  difference
+    slow    1.5273 ns               1.7690 ns                   0.2417 ns
+    fast    0.7412 ns               0.8186 ns                   0.0774 ns
+
+The ``sg13g2_buf_4`` drives the tree root's 248 fF, slowly at the slow corner. The view leaves the driving cell out on
+purpose: at the top the pin is driven by the trunk's own pin buffer, whose delay the top's timing counts.
+
+The top was balanced against the routed partition of flow 6d4532c (1.910 ns slow, 1.020 ns fast; earliest and latest
+1.660 and 2.140 ns at slow), whose mean is within 5 ps of the partition routed in this round (1.915 ns, 1.023 ns).
+The sweep (flow of commit 0d23c5f, estimates)::
+
+    tree stage  partitions from the top's mean   flat spread slow   flat spread fast
+    6           +0.090 ns slow  +0.228 ns fast   0.481 ns           0.461 ns
+    7           -0.009 ns slow  +0.185 ns fast   0.481 ns           0.418 ns
+    8           -0.107 ns slow  +0.142 ns fast   0.481 ns           0.374 ns   chosen
+    9           -0.205 ns slow  +0.099 ns fast   0.554 ns           0.331 ns
+
+From stage 6 to 8 the slow spread is the partition's own routed range, 0.48 ns, so no stage reaches 0.45 ns.
+
+Tree-step flat check (``scripts/flat_sta.sh clock_tree --max-skew 0.45``; top ``4_cts.odb`` on the flow's
+placement estimates written by ``flow/estimate_spef.tcl``; partition ``6_final.odb`` of flow 6d4532c with that
+run's sign-off parasitics ``build/signoff/bbr_band/parasitics/CORNER*.spef`` in all four places). Every mode gave the
+same clk figures::
+
+    corner  sinks   earliest  latest   mean    skew    largest clock-pin slew
+    slow    24992   2.544     3.065    2.799   0.521   0.188 (a bank-0 capture register of that partition)
+    fast    24992   1.194     1.544    1.348   0.350   0.134
+
+The slow spread misses 0.45 ns. Its ends are both in the partition: a filter register that the tree builder left on
+a branch (2.544 ns) and bank 3's clock pins behind their buffers (3.065 ns). The correlator macros lead their
+capture registers by 0.051 to 0.114 ns at slow.
+
+Routed flat check on the routed levels of this round (``scripts/flat_sta.sh clock_tree``; top ``6_final.odb`` of flow
+0d23c5f with the top's sign-off parasitics, partition ``layout/final.v`` of its sign-off run on flow 0d23c5f with
+that run's parasitics in all four places)::
+
+    mode      corner  clk sinks  earliest  latest   mean    skew    slew
+    func      slow    24992      2.633     3.579    3.081   0.945   0.077
+    func      fast    24992      1.223     1.791    1.455   0.568   0.040
+    shift     slow    25080      2.633     3.579    3.082   0.945   0.077
+    capture   slow    25080      2.633     3.579    3.082   0.945   0.077
+    bist, tap slow    24992      2.633     3.579    3.081   0.945   0.077
+    (fast: 0.568 ns in every mode)
+
+Insertion is within 5.1 ns (3.579 ns). The skew misses 0.7 ns at slow by 0.245 ns, and the correlator macros lead
+their capture registers by -0.087 to +0.165 ns at slow against 0 to 0.15 ns. Both ends are the partition's again:
+the latest sinks are banks 0 and 1's clock pins (3.55 to 3.58 ns), which arrive about 0.35 ns after the
+partition's registers behind their own buffers, and the earliest are the four registers left on branch nets and
+two lockup latches (2.63 to 2.69 ns). This third designed attempt at the flat skew misses; the miss stays in
+signoff/pending with these figures. The fixes for the next partition build are in the tree step: the bank buffer
+fed from the tree level that puts the bank on its capture registers (``macro_clock_lead`` with no lead), and a leaf
+buffer of its own for a register with no leaf nearby, as the top already does. A partition build with the first of
+them (and delay cells to 0.35 ns at the bank inputs) reached detailed routing in this session and was stopped for
+memory while the top's deck runs were on the machine, so it is not measured and the change is not in the flow.

@@ -24,3 +24,10 @@ designed tree with macro clustering by bank (flow 6d4532c),bbr_band,GDS and whol
 repair stage trial on it (flow ce7a13e),bbr_band,rerouted,-,-,-,-,6 router (Metal4 shorts to VDD in bank 0),-,-,-,bbr_band_route.rst
 designed trees with channel mouths relaxed into the partitions (flow 46b7c16),bbr_top,global route (stopped),-,-,-,40,-,-,-,-,bbr_top_route.rst
 designed trees (flow ba3b50a),bbr_top,global route (GRT-0232 in incremental routing after repair),-,-,-,31 at the first pass,-,-,-,-,bbr_top_route.rst
+margins blocked on Metal2 to Metal5 (r5 first try),bbr_band,global route (GRT-0116),-,-,-,14 in the core's first column,-,-,-,-,bbr_band_route.rst
+margins on Metal2 and Metal4 (r5),bbr_band,detailed route stalled,-0.05 (global route estimate),-,-0.10 (global route estimate),0,422 router (over banks 0 and 1),-,-,-,bbr_band_route.rst
+banks' Metal4 blocked and TopMetal1 at two thirds (r6),bbr_band,detailed route stalled after antenna repair,-0.83 (global route estimate),-,-0.50 (global route estimate),0,311 router after the antenna round (first pass 0),-,-,-,bbr_band_route.rst
+antennas at global routing only (r7; flow 0d23c5f),bbr_band,GDS and whole sign-off run,met,0,-0.140 slow / -0.116 fast (sign-off),0,0 router,865843,53.87,62589,bbr_band_route.rst
+region adjustments at the mouths (trial; flow 90e3643),bbr_top,global route,-,-,-,27 after 30 iterations,-,-,-,-,bbr_top_route.rst
+mouths without region adjustments (trial; tree on the partition's tree-step views),bbr_top,detailed route,-0.407 (global route estimate),-,0.101,0,0 router,-,-,-,bbr_top_route.rst
+third round (r10; flow 0d23c5f),bbr_top,GDS and whole sign-off run,-0.796 (sign-off),-13.34 (func),-0.0125 fast (sign-off),0,0 router,-,-,-,bbr_top_route.rst

@@ -4,14 +4,15 @@ bbr_band,bench_cycles,151805
 bbr_band,bench_load_from_ns,356900
 bbr_band,bench_load_to_ns,435073
 bbr_band,bench_pixels_per_kcycle,999
-bbr_band,cell_area_um2,860771
+bbr_band,cell_area_um2,866594
 bbr_band,core_area_um2,2.72182e+06
 bbr_band,die_area_um2,2.75381e+06
-bbr_band,hold_slack_ns,-0.113765
+bbr_band,hold_slack_ns,-0.140365
 bbr_band,period_ns,8.474
-bbr_band,setup_slack_ns,0.217753
+bbr_band,power_mw,74.9755
+bbr_band,setup_slack_ns,0.177694
 bbr_band,synth_cells,59839
-bbr_band,wire_length_um,3.35992e+06
+bbr_band,wire_length_um,3.465e+06
 bbr_top,cell_area_um2,1.02902e+06
 bbr_top,core_area_um2,1.42473e+07
 bbr_top,die_area_um2,1.43419e+07
