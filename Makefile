@@ -2,7 +2,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-NUM_CORES := 8
+# thread counts are pinned, since runs repeat exactly only at a fixed count: the partition's flow on 8 and the top's
+# on 7, so that the top's placement and the partition's routing share the machine's 15 cores
+BAND_CORES := 8
+TOP_CORES := 7
 SIGNOFF ?= signoff
 
 FLOW := build/flow
@@ -18,9 +21,11 @@ BAND_RTL ?= $(RTL)
 BAND_HEADER ?= rtl/bbr_band.sv
 TOP_RTL ?= $(filter-out $(BAND_HEADER),$(RTL)) $(TOP)/bbr_band_ports.sv
 
+cores_bbr_band := $(BAND_CORES)
+cores_bbr_top := $(TOP_CORES)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/$(1) \
-	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(2))"
+	NUM_CORES=$(cores_$(1)) VERILOG_FILES="$(abspath $(2))"
 
 # layout picture: the boxes from the database, drawn by KLayout
 define picture
@@ -48,7 +53,7 @@ define hash
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 endef
 
-.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff signoff \
+.PHONY: all synth-band floorplan-band gp-band place-band cts-band grt-band route-band final-band eco-band abstract-band views-band synth-top floorplan-top gp-top place-top cts-top grt-top route-top final-top eco-top views-top handoff signoff signoff-band signoff-top \
 	tree-check-top early early-band early-top check-floorplan check-floorplan-top ci signoff-ci check-cases check-fourstate clean-flow FORCE
 
 all: place-band place-top
@@ -292,11 +297,18 @@ gp-top: $(TOP)/gp.done
 place-top: $(TOP)/place.done
 
 # sign-off: every level to GDS, the command at each level, the hand-off with the parasitics that the command extracted,
-# then the project's own checks; each level's verdict last
-signoff: $(BAND)/views.done $(TOP)/views.done
+# then the project's own checks; each level's verdict last. With make -j the partition's run starts once its views
+# exist, beside the top's flow; the top's run waits for it, so that the two levels' DRC deck runs (12 to 17 GB each
+# at the top) never share the machine. Each run records its figures in runs/signoff.csv.
+signoff-band: $(BAND)/views.done
 	mkdir -p build/signoff
-	-$(SIGNOFF) run signoff/bbr_band.toml --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
-	-$(SIGNOFF) run signoff/bbr_top.toml --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+	-$(SIGNOFF) run signoff/bbr_band.toml --record --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
+
+signoff-top: $(TOP)/views.done signoff-band
+	mkdir -p build/signoff
+	-$(SIGNOFF) run signoff/bbr_top.toml --record --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+
+signoff: signoff-band signoff-top
 	-$(MAKE) --no-print-directory handoff 2>&1 | tee build/signoff/handoff.log
 	-scripts/own_checks.sh build/signoff/own
 	@echo; grep -h "^HANDOFF\|DESCRIPTION \(PASS\|FAIL\)\|^make.*Error" build/signoff/handoff.log || true

@@ -195,9 +195,15 @@ east         ``pix_out<b>_*`` of the four bands, within the north strip
 south        APB, JTAG, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 ===========  ==============================================================
 
-The south pins lie at the mouths of the channels between the partitions and
-of the side margins. Pixel inputs are registered at the west end of the top
-strip and pixel outputs are launched from registers at its east end.
+The south pins are grouped by interface under the five corridors that lead
+north to the strip: ``scan_in`` under the west margin, JTAG with ``scan_en``
+and ``test_mode`` under the channel between ``u_band0`` and ``u_band1``, the
+APB write side (``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``,
+``pwrite``, ``pwdata``) under the middle channel, the APB read side
+(``prdata``, ``pready``, ``pslverr``) under the channel between ``u_band2``
+and ``u_band3``, and ``scan_out`` under the east margin, each within 60 um of
+its corridor's centre line. Pixel inputs are registered at the west end of the
+top strip and pixel outputs are launched from registers at its east end.
 
 
 Port timing

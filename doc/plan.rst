@@ -930,12 +930,32 @@ slices and the broadcast wiring.
 Channels and margins
 --------------------
 
-The 130 south-edge signals (83 APB, 5 JTAG, 42 scan) run north through the
-three channels and the two side margins, because the partitions use all
-layers up to TopMetal1. On the vertical routing layers Metal2 and Metal4 at a
-pitch of 0.42 um, a 25 um channel has about 119 tracks and a 40 um margin
-about 190, about 740 in all. Their clocks of 50, 20 and 25 MHz leave ample
-time for the long route.
+The 130 south-edge signals (83 APB, 7 JTAG and test, 40 scan) run north
+through five corridors. A corridor is a channel or die margin with the
+partitions' side margins beside it: each partition keeps its own routing off
+Metal2 and Metal4 in its 4.8 um west and east margins, and its abstract
+obstructs those layers only at its core, so a channel corridor is 34.6 um wide
+for the top's vertical wires. Metal3, Metal5 and the south margin stay
+obstructed. The pins are grouped by interface, one group to a corridor:
+
+=============  =====  ====  =============================================
+Corridor       Width  Nets  Pins
+=============  =====  ====  =============================================
+west margin    45 um  20    ``scan_in``
+channel 1      35 um  7     JTAG, ``scan_en``, ``test_mode``
+channel 2      35 um  49    APB write side
+channel 3      35 um  34    APB read side
+east margin    45 um  20    ``scan_out``
+=============  =====  ====  =============================================
+
+A channel corridor has 72 tracks on each of Metal2 and Metal4 at 0.48 um, of
+which the global router's adjustments leave about 25 and 61, so no corridor
+uses much more than half of them. The mouths, where the corridors meet the
+strip, are where these nets turn and where the neighbouring partitions'
+corner pins escape north, so a band of the strip 30.24 um (eight rows) deep
+above the partitions holds no row and no cell. Trunk buffers, the partition
+inputs' delay cells and the slices stand above it. Their clocks of 50, 20 and
+25 MHz leave ample time for the long route.
 
 
 Power grid
@@ -1065,12 +1085,13 @@ partitions' pins are driven by a trunk of placed buffers:
 
 * a chain of buffers at the ``clk`` port, stacked south from the core's top
   row at the centre of the north edge,
-* one buffer in the strip above the middle channel, just north of the
-  partitions' edge, about 0.6 mm down the strip from the port,
-* one buffer above each outer channel, 1,145.8 um (one partition pitch) either
-  side of the middle one,
-* from each of those, equal wires of 572.9 um to a buffer placed at the
-  ``clk`` pin of each of the two partitions beside it.
+* one buffer on the middle channel's centre line, 38.78 um above the
+  partitions, about 0.55 mm down the strip from the port,
+* one buffer on each outer channel's centre line at the same height,
+  1,145.8 um (one partition pitch) either side of the middle one,
+* from each of those, equal wires of 572.9 um to a buffer placed at the x of
+  the ``clk`` pin of each of the two partitions beside it, 35 um above the
+  partitions, above the cell-free band.
 
 The buffer at each pin keeps the long wires off the partition pins. Without
 it a branch buffer drove two pins over 572.9 um at 0.44 ns of slew, and that
@@ -1079,10 +1100,12 @@ about 0.45 for the rest of the tree.
 
 Every partition pin sees about 2.3 mm of trunk and the same buffers
 at the same stage count. The top's own tree and the trunk each leave the chain
-at a stage of their own. The pair of stages is the one that puts the
-partitions' registers (the pin's arrival plus the routed partition's
-latency from its views) nearest the mean of the top's registers at both
-corners, judged against the 0.15 ns and 0.10 ns of the budget. The chain's
+at a stage of their own. The pair of stages is the one that makes the larger
+corner's flat spread of every sink of both levels smallest: the top's own
+sinks on estimates, and each partition pin's arrival plus the routed
+partition's earliest and latest sink from its views. The sinks behind the
+test clock mux are left out of that choice, since the mux input is tapped
+onto the target afterwards. The chain's
 stages beyond the later of the two are removed. The routed latency is used
 because the tree step's estimate fell short by 0.38 ns at the slow corner and
 0.28 ns at the fast corner (1.529 against 1.910 ns, 0.743 against 1.020 ns),

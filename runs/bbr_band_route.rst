@@ -280,7 +280,13 @@ Whole sign-off run on r7 (``signoff run signoff/bbr_band.toml``)::
     OPEN  slack        setup met in every mode; hold -0.140 ns at slow on A_DIN[37] of bank 2 and -0.116 ns at
                        fast on A_DIN[10] of bank 0, 7 endpoints at fast
     PASS  bench, equiv, crossings, placement, coverage, parasitics, corners, constrained, exceptions, sdc,
-          routing, macros, rtl, gatesim (24 of 24), lvs, mutants
+          routing, macros, rtl, gatesim (24 of 24), lvs, mutants, drc (3 of 3 deck runs, 68 minutes)
+
+The run took 84 minutes and ended ``SIGNOFF FAIL`` only because the pending rows of the classes that now pass had
+not yet been removed and the record was stale; the rows are gone and the figures were recorded with
+``--record --only design,size,placement,parasitics,slack,routing,power,ir`` (power 74.98 mW, wire length 3,465 mm,
+setup slack +0.178 ns). What remains on this database is antenna and slack, both listed in signoff/pending; no whole
+run was repeated with the renewed rows.
 
 The bank clock buffers' supplies, the five hold buffers over 300 fF and the capture register's clock slew are
 closed. The hold misses are on the long paths from the input packer in the north band to the banks' data inputs,

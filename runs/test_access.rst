@@ -144,3 +144,24 @@ scan through the top's ports       flush and random load pass from three start s
 BIST from the TAP                  all ports pass; band 2 bank 1 first fails at 301 and correlator macro 2
                                    port B at 158, alone and together; 10,247 cycles (86.8 us)
 =================================  ======================================================================
+
+Final netlists of the third round
+=================================
+
+The three checks were run on the final netlists of the levels routed in the third round (both levels by the flow of
+commit 0d23c5f; the top's GDS holds that partition), zero delay, with the chain description written from the
+routed databases:
+
+=================================  ======================================================================
+Check                              Result
+=================================  ======================================================================
+chain description                  20 chains of 1,245 to 1,247 flops, 0.09% over the mean, 138 lockup
+                                   latches, hop length 0.127 of random orders (worst chain 0.197)
+scan through the top's ports       flush and random load pass from three start states, 20 captures as
+                                   predicted, 0 positions differ from the chain description
+BIST from the TAP                  all ports pass; band 2 bank 1 first fails at 301 and correlator macro 2
+                                   port B at 158, alone and together; 10,247 cycles (86.8 us)
+=================================  ======================================================================
+
+No routed delay was simulated. The chains' timing evidence is sign-off's shift and capture modes on the same
+databases (the partition run and the top run of runs/signoff.csv and the records of each level).

@@ -1,8 +1,9 @@
 # After global routing and its repair, with global-route parasitics at the slow corner's sign-off capacitance and
 # both corners loaded:
-# - the bank inputs get delay cells until their hold slack is 0.25 ns at both corners. The flow's hold repair with a
-#   0.10 ns margin left bank 3's A_ADDR[5] at -0.037 ns fast and -0.003 ns slow at sign-off, so the extraction's
-#   difference on these paths exceeds 0.10 ns; the inputs keep at least 1 ns of setup.
+# - the bank inputs get delay cells until their hold slack is 0.35 ns at both corners. With 0.10 ns bank 3's
+#   A_ADDR[5] missed by 0.037 ns at sign-off, and with 0.25 ns bank 2's A_DIN[37] by 0.140 ns at slow, so sign-off's
+#   extraction reads these long paths across the banks well below the global route's estimate; the inputs keep at
+#   least 1 ns of setup.
 # - the design repair runs again, since the hold buffers of the timing repair came after the first one and five of
 #   them drove up to 348 fF against their 300 fF limit at sign-off.
 # - antennas are repaired with a margin, since the detailed route repairs none.
@@ -19,15 +20,16 @@ proc band_reroute {} {
 global_route -start_incremental
 pad_macro_inputs RM_IHPSG13_1P_512x64_c2_bm_bist \
   {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_ADDR* A_BIST_DIN* A_BIST_BM* A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_EN} \
-  0.25 1.0 sg13g2_dlygate4sd3_1 4 bank_hold 12.0 band_reroute
+  0.35 1.0 sg13g2_dlygate4sd3_1 4 bank_hold 12.0 band_reroute
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hook.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 
-# antennas with a 30% margin on the ratio, so that the detailed route needs no repair of its own
-repair_antennas -ratio_margin 30 -iterations 5
+# antennas with a 60% margin on the ratio, so that the detailed route needs no repair of its own: with 30% sign-off
+# found 26 nets over the limit (ratios up to 322 against 200)
+repair_antennas -ratio_margin 60 -iterations 5
 check_placement -verbose
 check_antennas
 report_worst_slack -max

@@ -24,7 +24,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/global_route.tcl
 # bank input hold to sign-off's margin and a second design repair after the hold buffers (post_grt.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bbr_band/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# antennas are repaired once more after global routing with a 30% margin on the ratio (post_grt.tcl), and not after
+# antennas are repaired once more after global routing with a 60% margin on the ratio (post_grt.tcl), and not after
 # detailed routing: the antenna repair's incremental routing there put its nets' crossings of banks 0 and 1 onto the
 # same TopMetal1 tracks, and the detailed router stalled at 311 markers where its first pass had ended with none
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
