@@ -21,9 +21,11 @@ BAND_RTL ?= $(RTL)
 BAND_HEADER ?= rtl/bbr_band.sv
 TOP_RTL ?= $(filter-out $(BAND_HEADER),$(RTL)) $(TOP)/bbr_band_ports.sv
 
+# each flow call runs its goals in order (-j1): under make -j the stock Makefile would otherwise run a clean goal
+# beside the stage goal that follows it, and its synthesis twice at once
 cores_bbr_band := $(BAND_CORES)
 cores_bbr_top := $(TOP_CORES)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW)/$(1) \
 	NUM_CORES=$(cores_$(1)) VERILOG_FILES="$(abspath $(2))"
 

@@ -15,9 +15,16 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/bbr_top/post_cts.tcl
 export BAND_LATENCY_DIR = $(PROJECT_DIR)/build/flow/bbr_band/views
-export HOLD_SLACK_MARGIN = 0.05
+# hold: with a margin of 0.05 ns a correlator macro's B_ADDR[3] missed by 0.0125 ns at the fast corner at sign-off
+# (third round), so the extraction reads these paths more than 0.06 ns below the flow's estimate
+export HOLD_SLACK_MARGIN = 0.10
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# capacitance: the south ports' drivers stand above the cell-free band and drive their corridor's whole length;
+# sign-off read 1,358 fF on scan_out[7]'s buffer against its 1,200 fF limit where the flow's estimate had kept it
+# under, so the design repair keeps 20% of each limit in hand
+export CAP_MARGIN = 20
 
 # routing: diodes at the partitions' edges first; the layer adjustments are in layers.tcl, with Metal3's eased for
 # the strip's centre
