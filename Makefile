@@ -302,13 +302,19 @@ place-top: $(TOP)/place.done
 # then the project's own checks; each level's verdict last. With make -j the partition's run starts once its views
 # exist, beside the top's flow; the top's run waits for it, so that the two levels' DRC deck runs (12 to 17 GB each
 # at the top) never share the machine. Each run records its figures in runs/signoff.csv.
-signoff-band: $(BAND)/views.done
+# each level's run leaves a stamp, so that a make resumed after a later stage's fix does not repeat a finished run
+build/signoff/bbr_band.done: $(BAND)/views.done
 	mkdir -p build/signoff
 	-$(SIGNOFF) run signoff/bbr_band.toml --record --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
+	touch $@
 
-signoff-top: $(TOP)/views.done signoff-band
+build/signoff/bbr_top.done: $(TOP)/views.done build/signoff/bbr_band.done
 	mkdir -p build/signoff
 	-$(SIGNOFF) run signoff/bbr_top.toml --record --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+	touch $@
+
+signoff-band: build/signoff/bbr_band.done
+signoff-top: build/signoff/bbr_top.done
 
 signoff: signoff-band signoff-top
 	-$(MAKE) --no-print-directory handoff 2>&1 | tee build/signoff/handoff.log
