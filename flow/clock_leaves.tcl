@@ -5,14 +5,9 @@
 # same stage count and local wire as its neighbours. With own_leaf set, a register with no such leaf within the given
 # distance gets a leaf buffer of its own, of the branch's buffer cell, beside it (a JTAG register left on its branch
 # at the top had 0.42 ns of clock slew at the slow corner); otherwise it stays on the branch.
-#
-# A register moved by odb leaves the timer's parasitics out of step with the database, and insert_buffer then stops
-# with EST-0104 (inconsistent parasitics state; seen on the top's tree step after one move): the parasitics are
-# estimated again before a leaf buffer is inserted after any move.
 proc sinks_to_leaves {fanout_limit max_distance own_leaf} {
   set reach [ord::microns_to_dbu $max_distance]
   set own 0
-  set rewired 0
   set block [ord::get_db_block]
   set moved 0
   set left 0
@@ -61,10 +56,6 @@ proc sinks_to_leaves {fanout_limit max_distance own_leaf} {
       if {$best eq ""} {
         set master [[lindex $buffers 0] getMaster]
         set name [[$iterm getInst] getName]
-        if {$rewired} {
-          estimate_parasitics -placement
-          set rewired 0
-        }
         set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
         insert_buffer -buffer_cell [$master getName] -net [$net getName] -load_pins [list $pin] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -76,7 +67,6 @@ proc sinks_to_leaves {fanout_limit max_distance own_leaf} {
       }
       $iterm disconnect
       $iterm connect $best
-      set rewired 1
       puts [format "clock leaves: %s from %s to %s (%.1f um)" [[$iterm getInst] getName] [$net getName] \
         [$best getName] [ord::dbu_to_microns $best_distance]]
       incr moved

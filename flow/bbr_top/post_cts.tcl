@@ -11,6 +11,10 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 macro_clock_buffers RM_IHPSG13_2P_512x32_c2_bm_bist {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} sg13g2_buf_8 14.0 macro_clock
+# moves first, then leaf buffers of their own for the registers that no leaf reaches: insert_buffer after a move by
+# odb, with the parasitics not estimated again, stopped the tree step with EST-0104 (inconsistent parasitics state)
+sinks_to_leaves 8 200.0 0
+estimate_parasitics -placement
 sinks_to_leaves 8 200.0 1
 estimate_parasitics -placement
 
