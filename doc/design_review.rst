@@ -19,9 +19,9 @@ die, and are named as such.
 Rows C1 to C6 come from a review of the clock budget against the requirements,
 the specification's section Clock tree and the figures measured on the levels
 routed at RTL freeze. C3's fix is a change to the RTL after the freeze, and
-the others are in the flow and the flat timing script. No level has yet been
-built and measured with them. Their figures, per corner and mode, are to be
-recorded under runs/ (Clock tree across levels) and in the sign-off runs.
+the others are in the flow and the flat timing script. Both levels were built
+and measured with them in the third closure round (runs/clock_tree.rst, third
+round) and in the release run (doc/release.rst).
 
 Rows D1 to D4 come from a review of the floorplan's channel mouths and of the tree step's clock budget, made
 after the top of the designed trees stopped in global routing. Their fixes are in the flow and in the flat clock
@@ -408,8 +408,10 @@ runs/bbr_top_route.rst, channel mouths).
      - minor
      - The flat checks read sign-off's parasitics.
      - ``scripts/flat_sta.sh flat_timing --from signoff``
-     - not yet run on sign-off's parasitics: the top of the designed trees
-       stopped in global routing
+     - Run on sign-off's parasitics on the third round's routed levels (partition r7, top r10; flow of commit
+       0d23c5f): setup -0.680 ns at slow inside the correlator's butterfly, hold -0.119 ns at fast at the
+       partitions' bank inputs; no path between the levels among the five worst. The release run's figures are
+       in doc/release.rst.
    * - D1
      - The trunk stage was chosen against per-corner windows around the top's mean. Stage 8 left the partitions
        at -0.101 ns (slow) and +0.121 ns (fast) from it, and with the partition's own sinks at -0.159 to +0.185 ns
