@@ -23,6 +23,8 @@ the others are in the flow and the flat timing script. Both levels were built
 and measured with them in the third closure round (runs/clock_tree.rst, third
 round) and in the release run (doc/release.rst).
 
+Rows E1 to E3 are faults found by the release run (runs/release.rst).
+
 Rows D1 to D4 come from a review of the floorplan's channel mouths and of the tree step's clock budget, made
 after the top of the designed trees stopped in global routing. Their fixes are in the flow and in the flat clock
 script, and both levels were rebuilt and judged with them (runs/clock_tree.rst, third round, and
@@ -132,8 +134,9 @@ runs/bbr_top_route.rst, channel mouths).
        the window.
      - workload window figures, and the top's IR drop check in sign-off,
        which reports that window and its power
-     - window reported by workload. Partition 0.78% against its 1.0% share
-       in the partition run, top not yet measured
+     - window reported by workload. Release run: partition 0.775% against
+       its 1.0% share; top 3.92% (VDD) and 3.96% (VSS) against 0.6% with the
+       partitions' power added, open (signoff/pending)
    * - M1
      - The row of partitions was wider than the die: 40 + 4 x 915 + 75 + 40 =
        3,815 um against 3,790 um.
@@ -278,7 +281,8 @@ runs/bbr_top_route.rst, channel mouths).
      - bench (every run), the model unit bench (each copy against
        ``line_go`` and the update), and the top's setup in sign-off
      - function passed, and the unit bench failed on two altered copies.
-       Timing not yet measured on this RTL
+       Release run: the model's ``offset_valid`` misses setup by 0.324 ns at
+       slow in the top's sign-off (2 endpoints), open
    * - A5
      - The partition's setup missed by 0.216 ns on 15 endpoints from
        ``u_window/current[19]`` to ``u_window/out_pixels[143]``. The fields of
@@ -353,8 +357,9 @@ runs/bbr_top_route.rst, channel mouths).
        mode.
      - ``scripts/flat_sta.sh clock_tree`` in shift and capture, both corners
      - At the tree step the mux input was already on its target (2.085 ns
-       against 2.108 ns at slow, estimates), so it was not moved. The flat
-       check in shift and capture has not been run on the routed levels.
+       against 2.108 ns at slow, estimates), so it was not moved. Release run,
+       flat on the routed levels: the clk skew is 0.875 ns at slow in shift and
+       capture, the same as in func, with both ends inside the partitions.
    * - C3
      - Sign-off of the top routed at RTL freeze missed setup by 1.418 ns in
        func on the APB handshake's held request word, through the register
@@ -367,9 +372,9 @@ runs/bbr_top_route.rst, channel mouths).
        request, and decodes from that register, ``clk`` to ``clk``. The RTL
        change after the freeze is listed in runs/ (RTL freeze).
      - top setup in func and capture in sign-off, and the crossings check
-     - RTL changed and the benches pass (bench 12 of 12, mutants 30 of 30);
-       the top built from it stopped in global routing, so the
-       sign-off setup in func and capture is not yet measured.
+     - RTL changed and the benches pass (bench 12 of 12, mutants 30 of 30).
+       Release run: no APB handshake path is among the top's setup misses in
+       func or capture; the crossings check passes.
    * - C4
      - Hold at the fast corner failed at the offset and ``line_go`` ports
        within the allowed skew, -0.199 ns at the top (``u_model/g_port[1]``
@@ -386,8 +391,9 @@ runs/bbr_top_route.rst, channel mouths).
        have about 6 ns of setup to spare.
      - top hold at the fast corner in sign-off, and flat hold at the fast
        corner (``scripts/flat_sta.sh flat_timing``)
-     - 26 delay cells gave 0.357 ns of hold slack at the partition inputs on
-       estimates; not yet judged by sign-off or flat on the routed top.
+     - Release run: the partition inputs had 0.357 ns on estimates without a
+       delay cell; the top's hold passes in every mode at both corners in
+       sign-off, and no path between the levels is among the worst flat.
    * - C5
      - The tree drove a bank's two clock pins from separate buffers, so
        ``A_CLK`` and ``A_BIST_CLK`` could see different edges. The bank's
@@ -425,7 +431,8 @@ runs/bbr_top_route.rst, channel mouths).
        (``make tree-check-top``, ``scripts/flat_sta.sh clock_tree``)
      - Stage 8 chosen again, now because the partition's own routed range (0.48 ns at slow) sets the spread from
        stage 6 to 8. Tree step, flat: 0.521 ns at slow, both extremes in the partition. Routed, flat: 0.945 ns at
-       slow, open (third attempt at the flat skew).
+       slow (third attempt). Release run: tree stage 9 chosen on the new partition's range (0.742 ns at slow);
+       routed, flat 0.875 ns at slow and 0.532 ns at fast, open.
    * - D2
      - The partition's tree-step view gave 1.529 ns at slow, the flow's own tree-step report 1.771 ns and the
        routed view 1.910 ns, so a tree-step check on estimates saw its registers 0.14 to 0.38 ns early.
@@ -446,8 +453,10 @@ runs/bbr_top_route.rst, channel mouths).
        by 0.075 ns at slow (``macro_clock_lead`` in ``flow/macro_clock.tcl``); the flat clock script checks each
        macro's lead against 0 to 0.15 ns at slow.
      - top setup on the macros' read data at slow in sign-off; ``scripts/flat_sta.sh clock_tree``
-     - Leads 0.052 to 0.114 ns at the tree step; routed, flat -0.087 to +0.165 ns, open. The BIST read registers
-       (``u_corr/bist_dout``), which the lead does not count, miss setup by up to 0.49 ns in sign-off.
+     - Leads 0.052 to 0.114 ns at the tree step; routed, flat -0.087 to +0.165 ns. The BIST read registers
+       (``u_corr/bist_dout``), which the lead does not count, miss setup by up to 0.49 ns in sign-off. Release
+       run: leads -0.017 to 0.106 ns at the tree step and -0.063 to +0.205 ns routed across the modes; the BIST
+       read registers miss by 0.462 ns (41 endpoints), open.
    * - D4
      - The trunk's split buffers stood 10 um and its pin buffers 8 um above the partitions, three of them at the
        channel mouths, inside the new cell-free band.
@@ -456,6 +465,34 @@ runs/bbr_top_route.rst, channel mouths).
        35 um above them, with the same wire to each pin; the band above the partitions holds no row.
      - top placement (``check_placement``) and the tree-step flat check
      - placed as described; global routing without overflow and detailed routing without marker on the top
+   * - E1
+     - Release run, partition: bank 1's ``A_DIN[19]`` missed hold by 0.161 ns at slow. The input had its 0.35 ns
+       when the delay cells were placed after global routing, and the design repair that runs after them then
+       put a buffer on the path (``load_slew6228``), which read -0.011 ns on the flow's estimate.
+     - serious
+     - Not in the release. Trial: the design repair first, then the flow's hold repair once more, then the delay
+       cells; the design repair must run once more after the last hold buffers, since one of them then drove
+       338.6 fF against 300 fF.
+     - partition hold in sign-off; ``--only slack,electrical,antenna,clocks`` on the trial
+     - trial: no bank input misses; hold -0.022 ns at fast (3 endpoints), setup -0.010 ns, one buffer over its
+       capacitance and one port register 0.504 ns from the mean remain, open
+   * - E2
+     - Release run, top: the drop was 3.92% on VDD and 3.96% on VSS against 0.6%. Sign-off adds each
+       partition's 74.95 mW at the partition's centre; its full-height TopMetal1 pins are joined only at their
+       north ends, and the strip carries 0.371 W from the north taps on TopMetal1 pairs of 6 um at 143 um pitch
+       (the top's own cells see 2.1%).
+     - serious
+     - Not yet made: TopMetal2 straps over the partitions, joined to their pins along their length, and more
+       vertical metal in the strip.
+     - top IR drop in sign-off
+     - open
+   * - E3
+     - Release run, top tree step: ``insert_buffer`` for a branch register's own leaf buffer, after another
+       register had been moved to a leaf by odb, stopped with ``EST-0104`` (inconsistent parasitics state).
+     - minor
+     - Moves first, then own leaf buffers, with the parasitics estimated between (``flow/bbr_top/post_cts.tcl``).
+     - the top's tree step
+     - the tree step ran (3 moved, 4 own leaf buffers)
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the

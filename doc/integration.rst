@@ -232,3 +232,71 @@ Ports                                                      Clock     Input delay
 The scan budgets apply in shift at 25 MHz. ``tdo`` changes on the falling edge
 of ``tck``. ``clk``, ``pclk``, ``tck``, the resets, ``scan_en`` and
 ``test_mode`` carry no port delay.
+
+
+Release 1.0 as measured
+=======================
+
+Every figure in this section comes from the release run (Mildew-BBR release 1.0; flow of commit 0d28b19): the
+sign-off command at each level, and the project's own checks after the hand-off. The views listed under Hand-off
+views are built by ``make handoff`` from that run's databases and its sign-off runs. The design is not signed off;
+the known misses are listed at the end of this section.
+
+Supply and drop
+---------------
+
+The drop budget is split between the levels: at most 1.0% inside the partition, counted from its TopMetal1 supply
+pins, and at most 0.6% in the top, counted from the taps. Sign-off measured, at the workload's full-load power:
+
+=============  ==========================  ==========================================================
+Level          Drop                        Note
+=============  ==========================  ==========================================================
+``bbr_band``   0.775% (9.3 mV)             74.95 mW; fed over its TopMetal1 pins
+``bbr_top``    3.92% VDD, 3.96% VSS        0.371 W with the four partitions; fails its 0.6%
+=============  ==========================  ==========================================================
+
+At the top, sign-off adds each partition's power at one node at the partition's centre, which its pins reach only
+from their north ends; the top's own cells see up to 24.9 mV (2.1%). The chip must expect the top's grid to change
+in a later release (TopMetal2 straps over the partitions and more vertical metal in the strip).
+
+Clock insertion and skew
+------------------------
+
+``clk`` measured flat, with sign-off's parasitics of both levels, at every flop, latch and macro clock pin:
+
+==========  ==================  ==================  ==========  ==============
+Corner      Earliest            Latest (insertion)  Skew        Limit
+==========  ==================  ==================  ==========  ==============
+slow        2.832 ns            3.707 ns            0.875 ns    5.1 ns, 0.7 ns
+fast        1.367 ns            1.898 ns            0.532 ns    5.1 ns, 0.7 ns
+==========  ==================  ==================  ==========  ==============
+
+The figures are the same in func, shift, capture, bist and tap. The skew misses its limit at the slow corner
+(Known misses). ``pclk`` and ``tck`` are measured too (0.041 ns and 0.207 ns of skew at the slow corner).
+
+Known misses
+------------
+
+Each is open in the project's pending list with its cause (Mildew-BBR release 1.0, section Pending list):
+
+=====================================  ==========================================================================
+Item                                   Figure
+=====================================  ==========================================================================
+partition hold                         -0.161 ns at slow (a bank data input), -0.114 ns at fast (7 endpoints,
+                                       among them a scan path inside the partition, so shift at the fast corner
+                                       is not met there)
+partition antenna                      30 nets over the ratio, worst 267.91 against 200
+top setup                              -0.660 ns at slow from ``rst_n`` into the partitions in func and bist (the
+                                       partition's view carries its test-mode reset bypass; flat timing does not
+                                       show it), -0.481 ns in the correlator's butterfly, -0.462 ns on the
+                                       correlator's BIST read registers; 67 endpoints in func. The block does not
+                                       meet 118 MHz at the slow corner.
+top drop                               3.92% VDD, 3.96% VSS against 0.6%
+top DRC deck                           41 markers: supply tap pins off the 5 nm grid (32), TopMetal2 wide-line
+                                       spacing in the strip (9)
+flat clock skew                        0.875 ns at slow against 0.7 ns (insertion 3.707 ns)
+flat timing                            setup -0.481 ns at slow, hold -0.114 ns at fast
+=====================================  ==========================================================================
+
+A band whose compressor stalls keeps its lag after the stall; the specification does not yet decide whether it
+must recover it.

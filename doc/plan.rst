@@ -1004,6 +1004,16 @@ apart and clear of the clock pins at the centre. A TopMetal2 strap across each
 partition's north end joins the partition's pins. No other supply strap of the
 top crosses a partition, so the two analyses add without overlap.
 
+As built in release 1.0 (sign-off of the release run): the partition's drop is
+0.775% (9.3 mV at 74.95 mW) against its 1.0%. The top's is 3.92% on VDD and
+3.96% on VSS against its 0.6%: the sign-off analysis at the top adds each
+partition's power at one node at the partition's centre, so it also counts the
+partition's straps down to that node, and the top's own cells see up to
+24.9 mV (2.1%), because the strip carries all 0.371 W from the north taps on
+TopMetal1 pairs of 6 um at a pitch of 143 um. The top's grid is to be rebuilt
+with TopMetal2 straps over the partitions, joined to their pins along their
+length, and more vertical metal in the strip.
+
 
 Clock tree
 ==========
@@ -1038,7 +1048,14 @@ flat skew on the routed levels with sign-off's extraction              at most 0
 
 The target at each corner is the mean arrival of the top's own registers. The
 figures measured per corner and mode, at the tree step and on the routed
-levels, are recorded under runs/ (Clock tree across levels).
+levels, are recorded in runs/clock_tree.rst.
+
+As built in release 1.0: at the top's tree step the estimated flat spread was
+0.745 ns at the slow corner, the routed partition's own range; on the routed
+levels with sign-off's parasitics the insertion is 3.707 ns and the skew
+0.875 ns at the slow corner and 0.532 ns at the fast corner, the same in func,
+shift, capture, bist and tap. The skew limit is not met at the slow corner;
+both ends lie inside the partitions.
 
 Partition
 ---------
@@ -1053,15 +1070,21 @@ After the tree, one buffer placed at each bank drives both of the bank's clock
 pins (``A_CLK`` and ``A_BIST_CLK``). It sits 14 um beyond the pin edge, outside
 the bank's 10 um halo. Both pins therefore see the same edge, which the bank's
 timing model needs because it times read data from ``A_CLK`` alone, and
-neither pin hangs at the end of a long tree wire. The banks take no lead, since
-read capture next to the pins leaves about 1.3 ns at the slow corner without
-one.
+neither pin hangs at the end of a long tree wire. Each bank's buffer then moves
+up its branch of the tree to the buffer whose arrival puts the bank's clock
+pins nearest the mean clock arrival of the bank's read-capture registers (a
+lead of 0 at the slow corner), so that the bank clock does not lag the
+registers that launch into the bank; behind its own buffer it arrived about
+0.35 ns after them when routed.
 
 Hold at the bank inputs (1.05 ns of hold time at the slow corner and 0.41 ns at
 the fast corner) is met by delay on those data paths, which have about 7 ns of
-setup to spare. The repair that places it runs with both corners loaded and a
-hold margin of 0.10 ns, because delay sized at the slow corner alone leaves
-only a few tens of picoseconds at the fast corner.
+setup to spare. After global routing, with both corners loaded, delay cells go
+in front of each bank input until its hold slack is 0.35 ns at both corners on
+the global route's estimate, while its setup slack stays above 1.0 ns, because
+sign-off's extraction read these long paths up to 0.39 ns below that estimate
+and delay sized at the slow corner alone leaves only a few tens of picoseconds
+at the fast corner. The flow's general hold repair keeps a margin of 0.10 ns.
 
 All four partitions are one layout, so they share one internal latency. The
 view step after the partition's tree writes it for each corner as the mean
@@ -1114,7 +1137,10 @@ differently from a buffer's across corners.
 
 One buffer placed at each correlator macro, beyond its pin edge, drives the
 macro's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
-``B_BIST_CLK``). Like the banks, the correlator macros take no lead.
+``B_BIST_CLK``). The macros' read data leave 6.56 ns after their clock at the
+slow corner, which leaves 1.34 ns for wire, setup and clock difference, so each
+macro's buffer moves up the tree until the macro's clock leads the mean of its
+read-capture registers by 0 to 0.15 ns at the slow corner, aimed at 0.075 ns.
 
 Test clock
 ----------

@@ -293,3 +293,56 @@ closed. The hold misses are on the long paths from the input packer in the north
 where the bank clock pins arrive 0.35 ns after the launching registers at slow behind their own buffer; the delay
 cells were sized to 0.25 ns on the global route's estimate, which read these paths about 0.39 ns better than
 sign-off's extraction.
+
+Release run
+===========
+
+The partition of the release run (``make signoff`` from an empty build folder, runs/release.rst; flow of commit
+35bcc0f, whose partition files are those of commit 0d28b19) differs from r7 in three settings, each from r7's
+sign-off: each bank's clock buffer moves up its branch until the bank clock arrives with the bank's read-capture
+registers (lead 0 at slow; at the tree step only bank 1 moved, from 0.205 to 0.013 ns after its capture registers'
+mean; the others were within 0.045 ns), the delay cells at the bank inputs bring their hold slack to 0.35 ns, and antennas are repaired after
+global routing with a 60% margin on the ratio. Global routing with repair took 24.9 minutes (213 delay cells on
+1,124 bank inputs, worst hold slack 0.351 ns on the estimate), detailed routing 16.3 minutes on 8 threads with no
+marker.
+
+Whole sign-off run (67.5 minutes, the DRC deck 67), ``SIGNOFF OPEN``, 26 groups pass::
+
+    OPEN  antenna      30 nets over the ratio, worst 267.91 against 200 (capture[99] on Metal4 at u_window/_15246_/A1)
+    OPEN  slack        setup met, worst +0.0097 ns (u_window/out_coef[47] to u_vfilt/product[26]); hold -0.161 ns at
+                       slow (word_data[19] to bank 1's A_DIN[19], 1 endpoint) and -0.114 ns at fast (7 endpoints,
+                       worst bank 1's addr[3] to bank 0's capture[28]/SCD), the same in every mode
+    PASS  drc (3 of 3 deck runs), lvs, gatesim (24 of 24), grid, ir (0.775%), power (74.95 mW), electrical, clocks,
+          routing, macros, placement, equiv, crossings, structure, bench, coverage, mutants, rtl, sdc, constrained,
+          exceptions, corners, parasitics, size, goals
+
+62,657 cells, 865,770 um2 of standard cells, 53.87% utilization, 3,453 mm of wire (figures of the run's record in
+runs/signoff.csv).
+
+Why the bank inputs still miss hold. A session on the routed database (``report_checks -path_delay min`` on the
+flow's placement estimate, then with sign-off's slow SPEF read) shows the worst path with no delay cell on it::
+
+    u_in_pack/word_data[19]/Q  0.567   hold7485/X (buf_2) 0.395   g_bank[1].u_sram/load_slew6228/X (buf_1) 0.198
+    data arrival 3.249 ns; bank 1's A_CLK at 2.369 ns + 0.050 uncertainty + 0.991 library hold = 3.410 ns
+    slack -0.161 ns with sign-off's SPEF, -0.011 ns on the flow's estimate
+
+The input had 0.35 ns when the delay cells were placed, so it took none; the design repair that runs after them
+(it splits the hold buffers' loads) then put ``load_slew6228`` on the path and sped it up. The bank clocks
+themselves now arrive with the registers except bank 0's, whose branch reads 0.20 ns slower routed than estimated
+(A_CLK 2.631 ns against a register mean of 2.353 ns with sign-off's SPEF). This is the third attempt at the bank
+inputs' hold (margins of 0.10, 0.25 and 0.35 ns), and the class stays listed.
+
+Trial of the cause's fix (not in the flow): in a copy of this build, the partition's post-global-route hook ran the
+design repair first, then the flow's hold repair once more (26 endpoints), then the delay cells (204 cells, worst
+0.282 ns on the estimate, two inputs held back by their 1 ns setup floor). Detailed routing ended with no marker.
+``signoff run signoff/bbr_band.toml --only slack,electrical,antenna,clocks`` on it: no bank input misses hold any
+more; hold -0.022 ns at fast (3 endpoints, pix_in_valid_q to u_in_pack/queue_count[0]), setup -0.010 ns at slow
+(1 endpoint), one new hold buffer at 338.6 fF against 300 fF, one port register 0.504 ns from the mean against
+0.5 ns, and 31 antenna nets. It trades the bank class for four smaller ones, so it was not taken into the release;
+it is the starting point of the next partition run, with the design repair run once more after the last hold
+buffers.
+
+Antennas: the third attempt. The detailed route's own repair stalled the router (r6), and repair after global
+routing with 30% (r7, 26 nets) and 60% (this run, 30 nets) margin on the ratio leaves about the same count, since
+the nets over the limit are long Metal4 and Metal5 runs that the detailed route lays out longer than the global
+route's estimate; the class stays listed.

@@ -236,3 +236,77 @@ Repair after global routing ended at -0.459 ns setup on the router's estimates (
 with hold met at 0.101 ns. Detailed routing ended with no marker after its antenna rounds, in 38 minutes on 7
 threads (tree step 7 minutes, global routing 11). The horizontal trunk wires may use TopMetal2 (the clock nets'
 layer range is Metal4 to TopMetal2), but the router was not made to put them there.
+
+Release run
+===========
+
+The top of the release run (runs/release.rst; flow of commit 0d28b19, thread count 7) was built on the partition of
+the same run. Two settings changed from r10, each from r10's sign-off: the design repair keeps 20% of each
+capacitance limit (``CAP_MARGIN``), and the hold repair a margin of 0.10 ns. The tree step now moves branch
+registers to leaves before it gives the rest leaf buffers of their own (3 moved, 4 own leaf buffers), since
+``insert_buffer`` after a move stopped the first tree step with ``EST-0104``.
+
+The trunk sweep on the routed partition's views (slow 1.875 ns mean, 1.622 to 2.364 ns; fast 0.993 ns, 0.850 to
+1.377 ns) chose the trunk at stage 0 and the top's tree at stage 9 of a 10-stage chain, with a larger flat spread
+of 0.745 ns on estimates: from tree stage 6 to 9 the slow spread is the partition's own range, 0.742 ns, which is
+wider than the 0.48 ns of the partition that r10 was balanced on, so no stage reaches 0.45 ns. The correlator
+macros' leads at the tree step were 0.106, -0.014, -0.017 and 0.049 ns (macros 1 and 2 stopped one buffer short
+of the window). The partition inputs needed no delay cell (worst hold slack 0.357 ns on estimates).
+
+Global routing: no overflow on its first pass, without ``-allow_congestion``::
+
+    Metal2          251576        109609           43.57%             0 /  0 /  0
+    Metal3          574108        247601           43.13%             0 /  0 /  0
+    Metal4          605578         88913           14.68%             0 /  0 /  0
+    Metal5          751993        192073           25.54%             0 /  0 /  0
+    TopMetal1       124226          1072            0.86%             0 /  0 /  0
+    TopMetal2        43125          3044            7.06%             0 /  0 /  0
+
+Detailed routing ended with no marker after one antenna round, in 34.6 minutes on 7 threads (tree step 8.5
+minutes, global routing with repair 11.2).
+
+Whole sign-off run (``signoff run signoff/bbr_top.toml --record``), 115 minutes with the machine to
+itself, ``SIGNOFF FAIL`` (25 groups pass)::
+
+    OPEN  slack        setup at slow only; hold met in every mode at every corner
+    FAIL  ir           3.92% on VDD, 3.96% on VSS against 0.6% (first measurement at the top)
+    FAIL  drc          41 markers: 32 topmetal2_pin_Offgrid (supply taps off the 5 nm grid), 9 TM2.bR in the strip
+    OPEN  levels       the partition's report says OPEN
+    PASS  lvs, electrical (46 of 46), antenna, grid, routing, placement, power, gatesim (24 of 24), equiv,
+          crossings, structure, bench, coverage, mutants, rtl, sdc, constrained, exceptions, corners, parasitics,
+          macros, clocks, size
+
+Setup misses at slow by class, from the run's endpoint slacks (func; capture and tap have the same classes but
+the first)::
+
+    class                                                     worst     endpoints  total
+    rst_n to the partitions' rst_n (func and bist only)       -0.660    4          -2.32
+    correlator butterfly, v_sum_2 to product_sum_3           -0.481    2          -0.95
+    correlator BIST read registers (u_corr/bist_dout)         -0.462    41         -7.95
+    correlator fit (divide_start, state, peak_low)            -0.438    4          -0.83
+    model's offset_valid to the partitions                    -0.324    2          -0.60
+    model queue clock gates (GATE) and entries                -0.176    12         -0.75
+    input slice 3 entries                                     -0.156    2          -0.24
+
+The rst_n class is the partition view's test-mode reset bypass (its rst_n setup arc, 3.676 ns at slow in this run's view, times
+the bypass into every register) being applied in func and bist, where the mission path inside the partition is
+0.65 ns; the view is written once for every mode. The other classes are the strip's own logic and the correlator's
+BIST read path, whose registers stand away from the macros and are clocked before them. Electrical passes:
+scan_out[7]'s driver, 1,358 fF against 1,200 fF in r10, is within its limit with the 20% capacitance margin, and
+hold passes with the 0.10 ns margin.
+
+The drop: sign-off adds each partition's own power (74.95 mW from the partition's run) at one node at the
+partition's centre, 0.371 W in all on VDD. The node sees 42.7 to 47.5 mV; the top's own cells see up to 24.9 mV,
+since that current comes from six taps on the north edge down the strip's TopMetal1 pairs (6 um at 143 um pitch)
+to the southmost TopMetal2 pair, which joins each partition's six full-height TopMetal1 pins per net at their
+north ends (24 via arrays of 27.78 by 12 um per net, counted on the routed database). The flow's own drop analysis,
+fed over all of the top's straps, reads 12.6% at isolated cells in the strip's centre. No earlier top had a drop
+figure. The class is open; the grid needs the partitions joined along their length (TopMetal2 straps over them,
+which the partitions leave free) and more vertical metal in the strip.
+
+The deck run, the top's first complete one, took 104 minutes (its longest rule run 103) and found 41 markers: 32
+``topmetal2_pin_Offgrid`` at the supply taps on the north edge, whose pin rectangles stand off the 5 nm drawing grid
+(x = 376.516 um and the like, placed by ``flow/bbr_top/supply_taps.tcl``), and 9 ``TM2.bR`` (5.0 um between
+TopMetal2 lines wider than 2.5 um over more than 50 um of parallel run) in the strip at x of about 1,579 and
+2,027 um, y 2,825 to 2,856 um, where the TopMetal2 supply straps run; the router reported none. Both are open: the
+taps are to be snapped to the grid, and the TM2.bR shapes were not examined in this run.

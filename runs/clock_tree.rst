@@ -207,3 +207,37 @@ fed from the tree level that puts the bank on its capture registers (``macro_clo
 buffer of its own for a register with no leaf nearby, as the top already does. A partition build with the first of
 them (and delay cells to 0.35 ns at the bank inputs) reached detailed routing in this session and was stopped for
 memory while the top's deck runs were on the machine, so it is not measured and the change is not in the flow.
+
+Release run
+===========
+
+The release run (runs/release.rst) took the first of those fixes into the partition: each bank's clock buffer is
+fed from the tree level that puts the bank on its read-capture registers (``macro_clock_lead`` with no lead; at
+the tree step only bank 1 moved, from 0.205 to 0.013 ns after its registers' mean). The second (a leaf buffer of
+its own for a partition register on a branch) was not made. The top was balanced on that run's routed partition
+(views: slow 1.875 ns mean, 1.622 to 2.364 ns; fast 0.993 ns, 0.850 to 1.377 ns) and chose the top's tree stage 9
+with the trunk at stage 0, for an estimated larger flat spread of 0.745 ns, which is the partition's own slow range
+(runs/bbr_top_route.rst, release run).
+
+Routed flat check (``scripts/flat_sta.sh clock_tree``; both levels' sign-off layouts of the release run with their
+sign-off parasitics, the partition's in all four places)::
+
+    mode      corner  clk sinks  earliest  latest   mean    skew    slew
+    func      slow    24992      2.832     3.707    3.172   0.875   0.081
+    func      fast    24992      1.367     1.898    1.509   0.532   0.038
+    shift     slow    25080      2.832     3.707    3.173   0.875   0.081
+    shift     fast    25080      1.367     1.898    1.509   0.532   0.038
+    capture   slow    25080      2.832     3.707    3.173   0.875   0.081
+    capture   fast    25080      1.367     1.898    1.509   0.532   0.038
+    bist, tap slow    24992      2.832     3.707    3.172   0.875   0.081
+    bist, tap fast    24992      1.367     1.898    1.509   0.532   0.038
+
+Insertion is within 5.1 ns (3.707 ns). The skew misses 0.7 ns at slow by 0.175 ns (0.945 ns in the third round) and
+meets it at fast. Both ends are again inside the partitions: the latest sinks are u_band1's BIST and bank-0 port
+registers (3.706 to 3.707 ns), on bank 0's branch, which the routed extraction reads 0.20 ns slower than the
+estimate (runs/bbr_band_route.rst, release run); the earliest are the registers that the partition's tree builder
+left on branch nets (``u_vfilt/out_sums[39]``, ``u_hfilt/product[45]``) and a lockup latch in u_band2 and u_band3
+(2.832 to 2.851 ns). The correlator macros lead their capture registers by -0.063 to +0.205 ns at slow across the
+modes, against 0 to 0.15 ns (macro 2 is late in func, capture and bist, macro 0 early in shift and tap). The miss
+stays in signoff/pending: it is the fourth attempt at the flat skew, and the partition's own routed spread (0.742 ns
+at slow in its view) is now what limits it.

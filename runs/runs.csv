@@ -31,3 +31,6 @@ antennas at global routing only (r7; flow 0d23c5f),bbr_band,GDS and whole sign-o
 region adjustments at the mouths (trial; flow 90e3643),bbr_top,global route,-,-,-,27 after 30 iterations,-,-,-,-,bbr_top_route.rst
 mouths without region adjustments (trial; tree on the partition's tree-step views),bbr_top,detailed route,-0.407 (global route estimate),-,0.101,0,0 router,-,-,-,bbr_top_route.rst
 third round (r10; flow 0d23c5f),bbr_top,GDS and whole sign-off run,-0.796 (sign-off),-13.34 (func),-0.0125 fast (sign-off),0,0 router,-,-,-,bbr_top_route.rst
+release run (make signoff; flow 35bcc0f to 0d28b19),bbr_band,GDS and whole sign-off run (SIGNOFF OPEN),+0.0097 (sign-off),0,-0.161 slow / -0.114 fast (sign-off),0,0 router and 0 deck,865770,53.87,62657,bbr_band_route.rst
+design repair before the bank delay cells (trial on the release partition),bbr_band,GDS and sign-off of slack electrical antenna clocks,-0.010 (sign-off),-0.010,-0.022 fast (sign-off),0,0 router,-,-,-,bbr_band_route.rst
+release run (make signoff; flow 0d28b19),bbr_top,GDS and whole sign-off run (SIGNOFF FAIL),-0.660 (sign-off),-13.65 (func),+0.026 (sign-off),0,0 router and 41 deck,1034660,-,60688,bbr_top_route.rst

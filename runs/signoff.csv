@@ -1,24 +1,38 @@
 name,figure,value
 bbr_band,bench_correction_line_times,46
-bbr_band,bench_cycles,151805
-bbr_band,bench_load_from_ns,356900
-bbr_band,bench_load_to_ns,435073
+bbr_band,bench_cycles,151807
+bbr_band,bench_load_from_ns,356909
+bbr_band,bench_load_to_ns,435082
 bbr_band,bench_pixels_per_kcycle,999
-bbr_band,cell_area_um2,866594
+bbr_band,cell_area_um2,865770
 bbr_band,core_area_um2,2.72182e+06
 bbr_band,die_area_um2,2.75381e+06
-bbr_band,hold_slack_ns,-0.140365
+bbr_band,excepted_endpoints,17676
+bbr_band,exceptions,12
+bbr_band,hold_slack_ns,-0.160732
+bbr_band,max_delays_ns,52.474
 bbr_band,period_ns,8.474
-bbr_band,power_mw,74.9755
-bbr_band,setup_slack_ns,0.177694
+bbr_band,power_mw,74.9501
+bbr_band,setup_slack_ns,0.009739
 bbr_band,synth_cells,59839
-bbr_band,wire_length_um,3.465e+06
-bbr_top,cell_area_um2,1.02902e+06
+bbr_band,timed_endpoints,55788
+bbr_band,wire_length_um,3.45278e+06
+bbr_top,bench_correction_line_times,46
+bbr_top,bench_cycles,151807
+bbr_top,bench_load_from_ns,356909
+bbr_top,bench_load_to_ns,435082
+bbr_top,bench_pixels_per_kcycle,999
+bbr_top,cell_area_um2,1.03466e+06
 bbr_top,core_area_um2,1.42473e+07
 bbr_top,die_area_um2,1.43419e+07
 bbr_top,die_aspect,1.5
-bbr_top,hold_slack_ns,-0.199435
+bbr_top,excepted_endpoints,22516
+bbr_top,exceptions,36
+bbr_top,hold_slack_ns,0.025915
+bbr_top,max_delays_ns,78.474
 bbr_top,period_ns,8.474
-bbr_top,setup_slack_ns,-1.5674
-bbr_top,synth_cells,48179
-bbr_top,wire_length_um,4.946e+06
+bbr_top,power_mw,370.613
+bbr_top,setup_slack_ns,-0.659534
+bbr_top,synth_cells,48340
+bbr_top,timed_endpoints,101340
+bbr_top,wire_length_um,4.69215e+06

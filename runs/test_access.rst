@@ -165,3 +165,39 @@ BIST from the TAP                  all ports pass; band 2 bank 1 first fails at 
 
 No routed delay was simulated. The chains' timing evidence is sign-off's shift and capture modes on the same
 databases (the partition run and the top run of runs/signoff.csv and the records of each level).
+
+Final netlists of release 1.0
+=============================
+
+The three checks ran on the final netlists of the release run (runs/release.rst; flow of commit 0d28b19), zero
+delay, with the chain description written from the routed databases by ``make handoff``:
+
+=================================  ======================================================================
+Check                              Result
+=================================  ======================================================================
+chain description                  24,918 flops on 20 chains of 1,245 to 1,247 flops, 0.09% over the
+                                   mean, 138 lockup latches, hop length 0.127 of random orders (worst
+                                   chain 6 at 0.197); 274 top flops off the chains (the TAP)
+scan through the top's ports       flush and random load pass from three start states (2,598 and 1,255
+                                   shift cycles, 52,142 bits compared, 0 wrong), 20 captures as
+                                   predicted, 0 of 25,056 positions differ from the chain description
+BIST from the TAP                  all ports pass clean; band 2 bank 1 (bit 41 of address 301 stuck at 1)
+                                   and correlator macro 2 port B (B_DOUT[7] stuck at 1) are located alone
+                                   and together; 10,247 cycles (86.8 us)
+=================================  ======================================================================
+
+No routed delay was simulated. The chains' timing evidence is sign-off's shift and capture modes on the same
+databases:
+
+========  =======  ========================  =========================  ==========================
+Level     Corner   shift setup, hold         capture setup              capture hold
+========  =======  ========================  =========================  ==========================
+top       slow     +15.466 ns, +0.139 ns     -0.481 ns (butterfly)      +0.139 ns
+top       fast     +17.874 ns, +0.026 ns     +2.659 ns                  +0.026 ns
+bbr_band  slow     +17.913 ns, -0.161 ns     +0.0097 ns                 -0.161 ns
+bbr_band  fast     +18.997 ns, -0.114 ns     +2.574 ns                  -0.114 ns
+========  =======  ========================  =========================  ==========================
+
+The partition's hold misses are its open class (signoff/pending); at the fast corner the worst is a scan path
+inside the partition (bank 1's ``addr[3]`` to bank 0's ``capture[28]``), so shift at the fast corner is not met
+there. Capture setup at the top misses at slow in the correlator's butterfly, the top's open setup class.
