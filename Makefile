@@ -37,7 +37,8 @@ endef
 
 # repair on the routed database (flow/eco.tcl) into the variant eco; the parasitics are extracted in a session of
 # their own first. The partition's repaired database is the one that its sign-off, its views and the top read
-# (runs/repair_stage.rst); the top's stage stands apart from the chain until it has a trial of its own.
+# (runs/repair_stage.rst). The top's repaired database is likewise the one that its sign-off, views and hand-off
+# read, after the stage's trial on the fourth round's top (runs/repair_stage.rst).
 define eco
 	mkdir -p $(FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco
 	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
@@ -272,12 +273,12 @@ $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/final.done
 
 eco-top: $(TOP)/eco.done
 
-$(TOP)/views.hash: $(TOP)/cts.hash FORCE
+$(TOP)/views.hash: $(TOP)/eco.hash FORCE
 	$(call hash,$< flow/abstract.tcl scripts/compare_arcs.py)
 
-$(TOP)/views.done: $(TOP)/views.hash $(TOP)/final.done
+$(TOP)/views.done: $(TOP)/views.hash $(TOP)/eco.done
 	$(call views,bbr_top,$(TOP_RTL),$(TOP)/views,$(SRAM_LIB)/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-		$(CURDIR)/$(BAND)/views/bbr_band_typ.lib,base)
+		$(CURDIR)/$(BAND)/views/bbr_band_typ.lib,eco)
 	touch $@
 
 views-top: $(TOP)/views.done
@@ -289,8 +290,8 @@ HANDOFF := build/handoff
 handoff: $(BAND)/views.done $(TOP)/views.done
 	scripts/handoff.sh bbr_band
 	scripts/handoff.sh bbr_top
-	scripts/chain_description.sh --out $(HANDOFF)/scan $(BAND_ECO)/6_final.odb $(TOP_RESULTS)/6_final.odb
-	python3 scripts/bist_description.py --out $(HANDOFF)/bist $(BAND_ECO)/6_final.v $(TOP_RESULTS)/6_final.v
+	scripts/chain_description.sh --out $(HANDOFF)/scan $(BAND_ECO)/6_final.odb $(TOP_ECO)/6_final.odb
+	python3 scripts/bist_description.py --out $(HANDOFF)/bist $(BAND_ECO)/6_final.v $(TOP_ECO)/6_final.v
 	ls -l $(HANDOFF)/*
 
 synth-top: $(TOP)/synth.done

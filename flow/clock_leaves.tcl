@@ -25,7 +25,7 @@ proc sinks_to_leaves {fanout_limit max_distance own_leaf} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master] && [string match clkbuf_* [$inst getName]]} {
         lappend buffers $inst
-      } elseif {[string match sg13g2_*df* $master]} {
+      } elseif {[string match sg13g2_*df* $master] || [regexp {^sg13g2_dl[hl]r?q} $master]} {
         lappend registers $iterm
       }
     }

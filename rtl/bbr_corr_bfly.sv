@@ -159,6 +159,43 @@ module bbr_corr_bfly (
     end
   end
 
+  // partial products: each product's second factor splits at bit 9 into a signed high and an unsigned low part, and
+  // the two partial products are registered before they are summed, since the whole 16 x 18 product in one cycle
+  // missed setup at the slow corner by 0.161 ns after routing (v_sum_2 to product_sum_3)
+  logic [1:0]         mode_p;
+  logic signed [24:0] sum_high_p;
+  logic signed [25:0] sum_low_p;
+  logic signed [24:0] im_high_p;
+  logic signed [25:0] im_low_p;
+  logic signed [24:0] re_high_p;
+  logic signed [25:0] re_low_p;
+  logic signed [16:0] hold_re_p;
+  logic signed [16:0] hold_im_p;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_p <= MODE_DIT;
+      sum_high_p <= '0;
+      sum_low_p <= '0;
+      im_high_p <= '0;
+      im_low_p <= '0;
+      re_high_p <= '0;
+      re_low_p <= '0;
+      hold_re_p <= '0;
+      hold_im_p <= '0;
+    end else begin
+      mode_p <= mode_2;
+      sum_high_p <= 25'(w_re_2 * $signed(v_sum_2[17:9]));
+      sum_low_p <= 26'(w_re_2 * $signed({1'b0, v_sum_2[8:0]}));
+      im_high_p <= 25'(v_re_2 * $signed(w_diff_2[16:9]));
+      im_low_p <= 26'(v_re_2 * $signed({1'b0, w_diff_2[8:0]}));
+      re_high_p <= 25'(v_im_2 * $signed(w_sum_2[16:9]));
+      re_low_p <= 26'(v_im_2 * $signed({1'b0, w_sum_2[8:0]}));
+      hold_re_p <= hold_re_2;
+      hold_im_p <= hold_im_2;
+    end
+  end
+
   // products, kept modulo 2^33 because both sums fit in 33 bits
   logic [1:0]         mode_3;
   logic signed [32:0] product_sum_3;
@@ -176,12 +213,12 @@ module bbr_corr_bfly (
       hold_re_3 <= '0;
       hold_im_3 <= '0;
     end else begin
-      mode_3 <= mode_2;
-      product_sum_3 <= 33'(w_re_2 * v_sum_2);
-      product_im_3 <= 33'(v_re_2 * w_diff_2);
-      product_re_3 <= 33'(v_im_2 * w_sum_2);
-      hold_re_3 <= hold_re_2;
-      hold_im_3 <= hold_im_2;
+      mode_3 <= mode_p;
+      product_sum_3 <= (33'(sum_high_p) <<< 9) + 33'(sum_low_p);
+      product_im_3 <= (33'(im_high_p) <<< 9) + 33'(im_low_p);
+      product_re_3 <= (33'(re_high_p) <<< 9) + 33'(re_low_p);
+      hold_re_3 <= hold_re_p;
+      hold_im_3 <= hold_im_p;
     end
   end
 

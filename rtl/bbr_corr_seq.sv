@@ -36,8 +36,8 @@ module bbr_corr_seq #(
 
   // issue to operand stage and to write register, in cycles
   localparam int OPERAND_STAGE = 2;
-  localparam int CROSS_STAGE = 7;
-  localparam int WRITE_STAGE = 8;
+  localparam int CROSS_STAGE = 8;
+  localparam int WRITE_STAGE = 9;
 
   typedef struct packed {
     logic       valid;

@@ -19,13 +19,13 @@ usage() {
 # final netlist when the flow has written it, else the synthesized one
 default_netlist() {
   local dir=build/flow/$1/results/ihp-sg13g2/$1
-  for name in base/6_final.v base/1_synth.v base/1_2_yosys.v; do
+  for name in eco/6_final.v base/1_synth.v base/1_2_yosys.v; do
     if [ -f "$dir/$name" ]; then
       echo "$dir/$name"
       return
     fi
   done
-  echo "$dir/base/6_final.v"
+  echo "$dir/eco/6_final.v"
 }
 
 mode=netlist

@@ -20,7 +20,7 @@ usage() {
 
 # the flow's final netlist, or its final database
 default_netlist() {
-  local dir=build/flow/$1/results/ihp-sg13g2/$1/base
+  local dir=build/flow/$1/results/ihp-sg13g2/$1/eco
   for name in 6_final.v 6_final.odb; do
     if [ -f "$dir/$name" ]; then
       echo "$dir/$name"

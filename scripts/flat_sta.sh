@@ -93,7 +93,7 @@ command -v sta > /dev/null || fail "sta not found"
 # 6_final.spef
 signoff_dir=build/signoff
 flow_dir() {
-  echo "build/flow/$1/results/ihp-sg13g2/$1/base"
+  echo "build/flow/$1/results/ihp-sg13g2/$1/eco"
 }
 if [ -z "$from" ]; then
   from=flow

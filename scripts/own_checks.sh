@@ -13,7 +13,7 @@ selected=" $* "
 
 mkdir -p "$out"
 band=build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco
-top=build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base
+top=build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco
 pending=signoff/pending
 summary=$out/summary.txt
 : > "$summary"

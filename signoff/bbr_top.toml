@@ -85,8 +85,8 @@ reason = "while the TAP runs the memory test the bus and the pixel streams are i
 # implementation: flow results and the timing modes
 [files]
 synth = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/1_2_yosys.v"
-odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.odb"
-gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.gds"
+odb = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.odb"
+gds = "build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

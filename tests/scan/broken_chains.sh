@@ -27,8 +27,8 @@ while [ $# -gt 0 ]; do
   shift
 done
 [ ${#arguments[@]} -le 2 ] || usage
-band_netlist=${arguments[0]:-build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.v}
-top_netlist=${arguments[1]:-build/flow/bbr_top/results/ihp-sg13g2/bbr_top/base/6_final.v}
+band_netlist=${arguments[0]:-build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.v}
+top_netlist=${arguments[1]:-build/flow/bbr_top/results/ihp-sg13g2/bbr_top/eco/6_final.v}
 
 rm -rf "$out"
 mkdir -p "$out"
