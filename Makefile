@@ -302,16 +302,20 @@ place-top: $(TOP)/place.done
 # sign-off: every level to GDS, the command at each level, the hand-off with the parasitics that the command extracted,
 # then the project's own checks; each level's verdict last. With make -j the partition's run starts once its views
 # exist, beside the top's flow; the top's run waits for it, so that the two levels' DRC deck runs (12 to 17 GB each
-# at the top) never share the machine. Each run records its figures in runs/signoff.csv.
-# each level's run leaves a stamp, so that a make resumed after a later stage's fix does not repeat a finished run
+# at the top) never share the machine. Each run records its figures in runs/signoff.csv, unless RELEASE is set.
+# each level's run leaves a stamp, so that a make resumed after a later stage's fix does not repeat a finished run.
+# RELEASE=1 applies the release bars in place of recording: a release compares its figures with runs/signoff.csv,
+# which a run on the same flow recorded, and fails on any open item.
+SIGNOFF_RUN := $(if $(RELEASE),--release,--record)
+
 build/signoff/bbr_band.done: $(BAND)/views.done
 	mkdir -p build/signoff
-	-$(SIGNOFF) run signoff/bbr_band.toml --record --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
+	-$(SIGNOFF) run signoff/bbr_band.toml $(SIGNOFF_RUN) --out build/signoff/bbr_band 2>&1 | tee build/signoff/bbr_band.log
 	touch $@
 
 build/signoff/bbr_top.done: $(TOP)/views.done build/signoff/bbr_band.done
 	mkdir -p build/signoff
-	-$(SIGNOFF) run signoff/bbr_top.toml --record --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
+	-$(SIGNOFF) run signoff/bbr_top.toml $(SIGNOFF_RUN) --out build/signoff/bbr_top 2>&1 | tee build/signoff/bbr_top.log
 	touch $@
 
 signoff-band: build/signoff/bbr_band.done

@@ -38,6 +38,11 @@ Commit     Change                                           Reason
            synchronized request, and raises the core's      ``u_apb_regs/u_handshake/dst_request`` through
            request one cycle later                          the register decode into ``u_model/g_queue``
                                                             (runs/bbr_top_route.rst)
+d92ed02    the butterfly registers its partial products     top sign-off setup -0.161 ns at slow in func,
+           (each product's second factor split at bit 9)    capture, bist and tap, 4 endpoints, from
+           and sums them in the next cycle; the             ``v_sum_2`` to ``product_sum_3[31]``, with the
+           sequencer's cross and write stages move from     product registers already at their last gate
+           7 and 8 to 8 and 9                               (runs/closure_round4.rst)
 =========  ===============================================  ================================================
 
 The sign-off run on the top routed at the freeze (flow d7dcb35, ``signoff --only slack``) reported::
@@ -60,3 +65,23 @@ passed the bench (12 runs), 99.72% of lines (2,142 of 2,148), 99.27% of branches
 The partition's ``--only lock,design,bench`` passed, as did the top's unit testbenches (APB 2,098 checks) and the
 four-state reset check. The lock had nothing to compare from a separate checkout. The crossing check did not run:
 it reads the routed partition's timing views. Timing on a layout of this RTL has not been run.
+
+The fourth round's top sign-off (flow e175809) reported::
+
+    setup/func/slow_1p08V_125C -0.16056 ns (at least 0), u_corr/g_bfly[0].u_bfly/v_sum_2[5]$_DFF_PN0_/Q to
+        u_corr/g_bfly[0].u_bfly/product_sum_3[31]$_DFF_PN0_/D; 4 of 15896 endpoints miss, by 0.4249 ns in all
+
+The next endpoint in that group had +0.023 ns. The 16 x 18 product and its 33-bit carry chain filled the cycle at
+the slow corner after routing, although placement had already put each product register beside its last gate. The
+plan's Budgets section allows one more pipeline register in a correlator stage if the correction interval stays
+within 48 line times. The butterfly now forms, for each of its three products, a 16 x 9 (or 17 x 8) signed high
+part and a 16 x 10 (or 17 x 10) low part with an unsigned low factor, registers both, and adds the shifted high
+part to the low part in the next cycle. The sum is the same product modulo 2^33. The sequencer's operation pipeline
+grows by one stage, so each drained pass waits one more cycle.
+
+On the correlator's unit testbench (tb/unit/bbr_corr_unit_tb.sv, built with Verilator, all seven cases of
+tb/unit/bbr_corr_unit_cases.py) every result matched the reference model. The slot's budget from the last
+captured pixel to the result went from 11,734 to 11,747 cycles (11.43 line times), and the correction interval
+stayed 46 line times. ``signoff run signoff/bbr_top.toml --only lock,design,bench,coverage,mutants`` on this RTL
+passed the bench (17 runs, ``bench_correction_line_times`` 46), 100% of lines, 99.64% of branches, and mutants 30
+of 30 and 20 of 20 in control logic (one equivalent in each draw).
