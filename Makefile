@@ -363,6 +363,7 @@ check-cases:
 	python3 model/gen_cases.py --selftest
 	python3 tb/border_lead_case.py --check
 	python3 tb/lost_lead_case.py --check
+	python3 tb/replan_update_case.py --check
 
 check-fourstate:
 	scripts/check_fourstate.sh

@@ -540,9 +540,19 @@ total                                      about 11,600
 =========================================  ========
 
 With ``N_BFLY`` = 2 the column passes of the two spectra run side by side
-(2,560 cycles). As built, the result follows the last captured pixel by
+(2,560 cycles). At release 1.0 the result followed the last captured pixel by
 11,734 cycles (11.41 line times) with ``N_BFLY`` = 1, and by 9,156 cycles with
 ``N_BFLY`` = 2 against the 12 line times (12,300 cycles) of a 44-line slot.
+
+The butterfly is a pipeline of seven register stages: the operands, the
+factors, the sums of the three-multiplier form, the partial products, the
+products, the scaled sums and the outputs. Each product's second factor is split at
+bit 9 into a signed high part and an unsigned low part, and the two partial
+products are registered before they are added, because the whole 16 x 18
+product in one cycle missed setup at the slow corner after routing. The extra
+stage costs one cycle on each drained pass. With it the result follows the
+last captured pixel by 11,747 cycles (11.43 line times) with ``N_BFLY`` = 1
+(correlator unit testbench), and the correction interval stays 46 line times.
 
 Forward transform
 -----------------

@@ -157,6 +157,7 @@ module bbr_top_tb;
   logic [31:0] expect_crc [EXPECT_WORDS];
   logic [31:0] corr [CORR_WORDS];
   logic [31:0] window [2];
+  logic [31:0] hold [2];
   int          lines_expected = 0;
   int          slots_expected = 0;
   logic [31:0] image_kind [4];
@@ -205,6 +206,8 @@ module bbr_top_tb;
   bit     check_hold = 1'b0;
   int     source_gap_column = -1;
   int     source_gap_spread = 0;
+  int     source_hold_line = -1;
+  bit     source_released = 1'b0;
   bit     input_limited = 1'b0;
   longint cycle = 0;
 
@@ -224,7 +227,8 @@ module bbr_top_tb;
   always @(posedge clk or negedge rst_n)
     restart <= !rst_n;
 
-  // the gap before source_gap_column is one cycle, or line modulo source_gap_spread cycles
+  // the gap before source_gap_column is one cycle, or line modulo source_gap_spread cycles, and the last pixel of
+  // source line source_hold_line waits for source_released
   function automatic int gap_length(logic [31:0] line);
     return source_gap_spread > 0 ? int'(line % 32'(source_gap_spread)) : 1;
   endfunction
@@ -306,7 +310,8 @@ module bbr_top_tb;
         if (!pix_in_valid[b] || pix_in_ready[b]) begin
           gap_cycles[b] <= int'(column) == source_gap_column ? gap_cycles[b] + 1 : 0;
           pix_in_valid[b] <= source_enable && flow_bit(source_mode[b]) &&
-                             !(int'(column) == source_gap_column && gap_cycles[b] < gap_length(line));
+                             !(int'(column) == source_gap_column && gap_cycles[b] < gap_length(line)) &&
+                             !(int'(line) == source_hold_line && column == COLUMNS - 1 && !source_released);
           pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
         end
       end
@@ -1178,6 +1183,39 @@ module bbr_top_tb;
     $display("%0d slots measured a converged band after a segment load", checks_after_load);
     if (checks_after_load == 0)
       report("no slot measured a converged band after a segment load");
+    replan_update();
+  endtask
+
+  // The replan_update case follows in the converge run. Band 1's segment from line 60 is committed during line 45 and
+  // restarts the plan of line 46, whose line_go carries slot 0's update for band 1. The source holds the last pixel of
+  // the last source line that line 46 needs until REPLAN_CYCLES after the first pixel of line 45, so that this line_go
+  // reaches the partition in the cycle after the commit, and line 46 must still use the old target. The figure fits
+  // the latencies of the model unit and the line control of this RTL, which the specification gives only roughly:
+  // 179 and 180 place the line_go in that cycle, 178 in the cycle before the commit and 181 a cycle too late.
+  localparam int REPLAN_CYCLES = 180;
+
+  task automatic replan_update();
+    int first;
+    load_case("replan_update");
+    $readmemh("tests/cases/replan_update/hold.hex", hold);
+    first = int'(hold[1]);
+    source_hold_line = int'(hold[0]);
+    source_released = 1'b0;
+    source_enable = 1'b1;
+    power_on();
+    replay_stim();
+    fork
+      check_slots();
+      begin
+        wait (lines_started[0] > first);
+        while (cycle < line_cycle[0][first] + REPLAN_CYCLES)
+          @(posedge clk);
+        source_released = 1'b1;
+      end
+    join
+    wait_lines(lines_expected);
+    check_line_periods(4, lines_expected - 1);
+    source_hold_line = -1;
   endtask
 
   // Band 1 steps down three lines under backpressure, band 2 steps up three lines at full rate. The detector skips
