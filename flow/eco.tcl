@@ -172,14 +172,22 @@ if {$::env(DESIGN_NAME) eq "bbr_top"} {
 # limit, and the load repair that mends it can speed up a path that had only its hold margin. Load repair works to
 # the library's slew limit here, since a net that the repair creates has no parasitics in this session and a buffer
 # sized for the flow's slew margin without its wire drove 400 um from a buf_1 (0.84 ns at a bank pin against 0.60 ns).
+# A round that leaves its load violations with hold met ends the loop: the next load repair would only repeat the
+# last, and on the top it stopped the stage (RSZ-0074, a net's global route reached 1 of its 2 pins after the hold
+# buffers). What is left is judged at sign-off.
+proc load_violations {diode_nets} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+    [sta::max_fanout_violation_count] - [llength $diode_nets]}]
+}
+set loads [load_violations $diode_nets]
 for {set round 0} {$round < 4} {incr round} {
+  set loads_before $loads
   repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 0 -verbose
   repair_timing_helper -hold
-  set loads [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-    [sta::max_fanout_violation_count] - [llength $diode_nets]}]
+  set loads [load_violations $diode_nets]
   set hold [sta::worst_slack_cmd min]
   puts [format "eco: round %d, %d load violations, worst hold %.3f ns" $round $loads [expr {$hold * 1e9}]]
-  if {$loads == 0 && $hold >= 0.0} {
+  if {$hold >= 0.0 && ($loads == 0 || $loads >= $loads_before)} {
     break
   }
 }

@@ -41,7 +41,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing [expr {$half - $strap}] -pitch $pitch \
   -offset $offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
+# sixteen cuts a level where a rail meets a strap: with eight, half of the worst VSS drop (1.77 of 3.71 mV at
+# clkbuf_leaf_448_clk_regs) lay in the rail's via stack under its strap
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 16
 
 # the banks' supply pins run upright on Metal4, and Metal5 straps over each bank cross them and reach the
 # TopMetal1 straps. Metal5 runs parallel to the Metal1 rails in this kit and pdngen joins only crossing layers, so
