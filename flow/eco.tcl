@@ -241,7 +241,11 @@ foreach net [[ord::get_db_block] getNets] {
   lappend touched $net
 }
 puts "eco: [llength $touched] nets to route again"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# The incremental route may leave overflow where the main route filled an edge (on the fifth round's top its 253
+# nets stopped the stage with GRT-0116): the overflow is printed, and detailed routing and sign-off's routing check
+# judge what remains.
+log_cmd global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # the new guides against the main route's: a guide inside a blockage of its layer means the reroute lost it
 set obstructions [obstruction_keys]

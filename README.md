@@ -158,8 +158,10 @@ repair scripts outside CI's path, records and documents. `.ci/run` installs what
 at each level (the partition's beside the top's flow, the top's after it), then `make handoff`, which writes the
 hand-off views of both levels into build/handoff with the parasitics that sign-off extracted, and then
 scripts/own_checks.sh. It ends with each level's verdict and the own checks' summary, and fails when a level's
-verdict is neither PASS nor OPEN or an own check fails without its row in signoff/pending. The partition's repair
-stage (`make eco-band`) is in the chain; `make eco-top` runs the top's, which is not. `tb/unit/band_unit.sh` and
+verdict is neither PASS nor OPEN or an own check fails without its row in signoff/pending. Both levels' repair
+stages (`make eco-band`, `make eco-top`) are in the chain, and each level's repaired database is the one that its
+sign-off, views and hand-off read. `make signoff RELEASE=1` runs `signoff run --release` at each level in place of
+`--record`; a release compares its figures with runs/signoff.csv and fails on any open item. `tb/unit/band_unit.sh` and
 `tb/unit/top_units.sh` run the unit benches. `scripts/stage_times.py` prints the flow's stage times of a build.
 
 build/ may be a link to a cache folder; stages rebuild when the content of
