@@ -247,6 +247,31 @@ puts "eco: [llength $touched] nets to route again"
 log_cmd global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# the incremental route marks an overflowing net's guides congested even with -allow_congestion, and the detailed
+# router then refuses them all (DRT-0352): such guides are written again unmarked
+set unmarked 0
+foreach net [[ord::get_db_block] getNets] {
+  set guides [$net getGuides]
+  set congested 0
+  foreach guide $guides {
+    if {[$guide isCongested]} {
+      set congested 1
+      break
+    }
+  }
+  if {!$congested} {
+    continue
+  }
+  foreach guide $guides {
+    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+  }
+  incr unmarked
+}
+puts "eco: guides of $unmarked congested nets written again unmarked"
+
 # the new guides against the main route's: a guide inside a blockage of its layer means the reroute lost it
 set obstructions [obstruction_keys]
 set rerouted 0
