@@ -134,6 +134,51 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# A clock net over the library's fanout limit of 8 has its loads split west to east under buffers of its driver's
+# cell, each at its loads' centre. The tree builder left out the middle levels of the fifth round's APB tree, whose
+# root then drove 16 buffers, and load repair does not touch clock nets.
+set split_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+      lassign $load x y name
+      lappend pins [sta::find_pin $name]
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]] \
+      -buffer_name eco_clock_split_$split_buffers -net_name eco_clock_split_$split_buffers
+    incr split_buffers
+  }
+  puts "eco: clock net [$net getName] of [llength $loads] loads split under $groups buffers"
+}
+
 # the timer counts antenna diodes as fanout and sign-off does not. On the top, where the partition guard puts a diode
 # beside every gate that a partition output drives, a net over the limit only through its diodes is kept out of the
 # repair: the buffers that split such nets had no wire in this session, and a buf_1 under u_model/wire4475 (six gates,
