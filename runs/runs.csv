@@ -38,3 +38,6 @@ fourth closure round (make views-band; flow 4bdb929),bbr_band,GDS and whole sign
 fourth closure round repair stage (flow/eco.tcl of 375b3cd; outside make),bbr_band,repaired database and whole sign-off run under a configuration of its own (29 groups pass; record has no row for that name),+0.082 (sign-off),0,+0.100 fast (sign-off),0,0 router and 0 deck,891511,54.81,64182,repair_stage.rst
 fourth closure round (make final-top views-top; flow e175809; resumed at the tree step),bbr_top,GDS and whole sign-off run,-0.161 (sign-off),-0.425 (func),met (sign-off),0,0 router and 0 deck,1058156,-,61811,closure_round4.rst
 repair stage trial on the fourth round's top (outside make),bbr_top,repaired database and sign-off of slack electrical antenna clocks routing,-0.099 (sign-off),-0.180,met (sign-off),0,0 router,-,-,-,repair_stage.rst
+fifth closure round release bars on the fourth round's repaired partition (signoff --release; configuration of 3326df7),bbr_band,release bars (SIGNOFF PASS),+0.082 (sign-off),0,+0.100 fast (sign-off),0,0 router and 0 deck,891511,54.81,64182,closure_round5.rst
+fifth closure round partition from an empty build folder (make signoff-band; flow 68e35cb),bbr_band,GDS and repair stage and whole sign-off run (SIGNOFF FAIL on drop),+0.098 (sign-off),0,+0.098 fast (sign-off),0,0 router and 0 deck,894853,54.94,64385,closure_round5.rst
+fifth closure round partition with sixteen via cuts (make signoff-band from an empty build folder; flow 075bafb),bbr_band,GDS and repair stage and whole sign-off run (SIGNOFF PASS),+0.116 (sign-off),0,+0.069 fast (sign-off),0,0 router and 0 deck,895459,54.96,64408,closure_round5.rst
