@@ -514,7 +514,9 @@ runs/bbr_top_route.rst, channel mouths).
      - 1.3% at the top (taps to each partition's centre node) and 0.3% in the partition (pins to cells, fed along
        their length); the partition's north-end sources are gone from its configuration.
      - sign-off's drop at both levels
-     - partition 0.291% (fourth round, flow of commit 4bdb929), passes; top 0.52% and 0.74% against 1.3%, passes
+     - partition 0.291% (fourth round, flow of commit 4bdb929), passes; top 0.52% and 0.74% against 1.3%, passes.
+       Fifth round: a partition rebuilt on commit 68e35cb read 0.3095% on VSS, half of it in the rails' via stacks
+       under the straps; with sixteen cuts a level (commit 075bafb) 0.17% and 0.259%; top 0.64% and 0.82%
    * - F3
      - The repair stage repeated the release's hold failure (no hold pass after its load repair) and its acceptance
        could not fail on timing (no extraction after its route).
@@ -524,7 +526,10 @@ runs/bbr_top_route.rst, channel mouths).
      - ``signoff run --only slack,electrical,antenna,clocks`` on the repaired partition (runs/repair_stage.rst)
      - trial on the fourth round's partition: no router marker, 16 antenna nets to 0, hold +0.100 ns, setup
        +0.082 ns; its whole sign-off run passed every group but the record of its own name, the DRC deck
-       among them. In the chain from commit 0d8e5a3, not yet run there. Top trial: -0.161 to -0.099 ns
+       among them. In the chain from commit 0d8e5a3, not yet run there. Top trial: -0.161 to -0.099 ns.
+       Fifth round: in the partition's chain from an empty build folder (commit 075bafb) it ran clean and the
+       partition passed; on the top it stopped three times (RSZ-0074, GRT-0116, DRT-0352), each fixed in the stage,
+       and its fourth attempt (commit ad36990) passed slack (+0.130 ns), electrical, antenna, clocks and routing
    * - F4
      - The hold margin was to be measured on the nets that the wire fit was made from, whose leftover error is near
        zero by construction.
@@ -534,7 +539,7 @@ runs/bbr_top_route.rst, channel mouths).
      - the own check ``hold_classes`` on the routed partition
      - fourth round: bank inputs -0.165 ns at slow against 0.35, partition inputs -0.240 against 0.10, port
        registers +0.010 against 0.10 (a negative difference is an estimate that reads worse than the extraction);
-       passes
+       passes. Fifth round, on the same partition: -0.167, -0.230 and +0.010 ns; passes
    * - F5
      - Registers on the macro's own branch arrive with its clock pin within a few picoseconds either way, so a
        window of 0 to 0.15 ns failed at any small negative lead.
@@ -545,7 +550,8 @@ runs/bbr_top_route.rst, channel mouths).
      - the flat clock check per macro; top setup at ``u_corr/bist_dout``
      - tree step: leads 0.014, 0.006, -0.021 and 0.039 ns at slow (the fourth macro kept its lead, since the
        registers' branch read -0.031 ns); routed, flat: -0.038 to +0.052 ns in func at slow, macro 0 0.018 ns
-       early of the window; the BIST read registers no longer miss setup
+       early of the window; the BIST read registers no longer miss setup. Fifth round, flat: -0.008, -0.003,
+       -0.031 and +0.069 ns, macro 2 0.011 ns below the window (tree step -0.021 ns); open
 
 The following were also worked through the plan and found to hold:
 the read-capture margin of the macros (about 1.3 to 1.5 ns before setup at the

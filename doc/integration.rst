@@ -323,12 +323,13 @@ flat timing                            setup -0.481 ns at slow, hold -0.114 ns a
 A band whose compressor stalls keeps its lag after the stall; the specification does not yet decide whether it
 must recover it.
 
-Fourth closure round as measured
-================================
+Fifth closure round as measured
+===============================
 
-Every figure in this section comes from the fourth closure round (runs/closure_round4.rst): the partition of the
-flow of commit 4bdb929 with its repair stage, and the top of the flow of commit e175809, which holds the partition
-from before the repair stage. The design is not signed off at the top.
+Every figure in this section comes from the fifth closure round (runs/closure_round5.rst): the partition built by
+the chain of commit 075bafb from an empty build folder, and the top of the flow of commit d92ed02 with its repair
+stage of commit ad36990, around the fourth round's repaired partition. The two partitions have the same pins, and
+the later one differs in its grid's via stacks under the straps.
 
 Supply and drop
 ---------------
@@ -340,15 +341,15 @@ fed along their length. Sign-off measured, at the workload's full-load power:
 =============  ==========================  ==========================================================
 Level          Drop                        Note
 =============  ==========================  ==========================================================
-``bbr_band``   0.194% VDD, 0.291% VSS      75.75 mW; pins fed along their length
-``bbr_top``    0.52% VDD, 0.74% VSS        worst nodes in the strip's southmost rows
+``bbr_band``   0.17% VDD, 0.26% VSS        76.26 mW; pins fed along their length
+``bbr_top``    0.64% VDD, 0.82% VSS        worst nodes in the strip's southmost rows
 =============  ==========================  ==========================================================
 
 Sign-off's analysis at the top ties each partition's load to all of its pin rectangles, the pins' north ends among
 them, so its figure leaves out the pins' own drop from the north edge to the partition's centre. The grid's
-resistance budget puts that segment at about 3.9 mV with the top's TopMetal2 stacks over the pins, and the sum from
-the taps to a partition's centre at 11.8 mV on VDD and 11.5 mV on VSS (0.98% and 0.96%). The chip feeds the taps
-as before: six a rail on TopMetal2 along the north edge, on two buses of 28 um.
+resistance budget puts that segment at about 3.9 mV with the top's TopMetal2 stacks over the pins
+(runs/bbr_top_grid.rst). The chip feeds the taps as before: six a rail on TopMetal2 along the north edge, on two
+buses of 28 um.
 
 Clock insertion and skew
 ------------------------
@@ -356,11 +357,12 @@ Clock insertion and skew
 ==========  ==================  ==================  ==========  ==============
 Corner      Earliest            Latest (insertion)  Skew        Limit
 ==========  ==================  ==================  ==========  ==============
-slow        2.619 ns            3.337 ns            0.718 ns    5.1 ns, 0.7 ns
-fast        1.173 ns            1.638 ns            0.465 ns    5.1 ns, 0.7 ns
+slow        2.829 ns            3.350 ns            0.521 ns    5.1 ns, 0.7 ns
+fast        1.322 ns            1.646 ns            0.324 ns    5.1 ns, 0.7 ns
 ==========  ==================  ==================  ==========  ==============
 
-The figures are the same in every mode. The earliest sink at slow is one scan lockup latch; the next is at 2.725 ns.
+The figures are the same in every mode. Flat timing over both levels with sign-off's parasitics meets setup by
+0.072 ns at slow and hold by 0.079 ns at fast, in every mode.
 
 Known misses
 ------------
@@ -368,8 +370,10 @@ Known misses
 =====================================  ==========================================================================
 Item                                   Figure
 =====================================  ==========================================================================
-top setup                              -0.161 ns at slow, 4 endpoints in the correlator's butterfly, in func,
-                                       capture, bist and tap. The block does not meet 118 MHz at the slow corner.
-flat clock skew                        0.718 ns at slow against 0.7 ns
-flat timing                            setup -0.161 ns at slow (the same endpoints); hold met
+correlator macro clock window          macro 2's clock pin 0.031 ns after its read-capture registers at slow,
+                                       against -0.02 to +0.15 ns. Flat timing, which includes the read path, is
+                                       met.
 =====================================  ==========================================================================
+
+A band whose compressor stalls keeps its lag after the stall; the specification does not yet decide whether it
+must recover it.
