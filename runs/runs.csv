@@ -41,3 +41,6 @@ repair stage trial on the fourth round's top (outside make),bbr_top,repaired dat
 fifth closure round release bars on the fourth round's repaired partition (signoff --release; configuration of 3326df7),bbr_band,release bars (SIGNOFF PASS),+0.082 (sign-off),0,+0.100 fast (sign-off),0,0 router and 0 deck,891511,54.81,64182,closure_round5.rst
 fifth closure round partition from an empty build folder (make signoff-band; flow 68e35cb),bbr_band,GDS and repair stage and whole sign-off run (SIGNOFF FAIL on drop),+0.098 (sign-off),0,+0.098 fast (sign-off),0,0 router and 0 deck,894853,54.94,64385,closure_round5.rst
 fifth closure round partition with sixteen via cuts (make signoff-band from an empty build folder; flow 075bafb),bbr_band,GDS and repair stage and whole sign-off run (SIGNOFF PASS),+0.116 (sign-off),0,+0.069 fast (sign-off),0,0 router and 0 deck,895459,54.96,64408,closure_round5.rst
+fifth closure round release bars on the partition of 075bafb (signoff --release),bbr_band,release bars (SIGNOFF PASS),+0.116 (sign-off),0,+0.069 fast (sign-off),0,0 router and 0 deck,895459,54.96,64408,closure_round5.rst
+fifth closure round top before the repair stage (make signoff-top with -o on the partition's targets; flow d92ed02),bbr_top,GDS and sign-off run stopped in its DRC deck (electrical failed on the APB clock root's fanout),-0.017 (sign-off),-0.017,met (sign-off),0,0 router,-,-,-,closure_round5.rst
+fifth closure round top repair stage (make eco-top; stage of ad36990; fourth attempt),bbr_top,repaired database with sign-off of slack electrical antenna clocks routing placement (all pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router,1067431,-,61947,closure_round5.rst
