@@ -116,7 +116,7 @@ the top's on 7, beside each other and beside sign-off runs, so the times are lon
 | fill, final report and GDS | 3.6 min | 3.3 min |
 | flow in all | 67.4 min | 78.5 min |
 | repair stage | 16 min | 22 min (fourth attempt) |
-| whole sign-off run | 69 min, its DRC deck 69 min | not ended after 2 h TOP_ELAPSED; its DRC deck's two longest runs were still running |
+| whole sign-off run | 69 min, its DRC deck 69 min | not ended when this commit was made (started 23:46 UTC); the DRC deck's two longest runs were still running |
 
 ## Layout of the repository
 
