@@ -148,10 +148,10 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 23 minutes
-13 seconds with an empty HOME on a clean clone of commit ad36990, beside layout and sign-off runs (14 minutes 27
-seconds on a quieter machine in the fourth round); later commits change records and documents. `.ci/run` installs
-what it needs and runs `make ci`.
+`signoff run --early` at both levels and the floorplan and scan check. It took 14 minutes
+11 seconds with an empty HOME on a clean clone of commit 0cc74d0, beside one sign-off run, and 23 minutes 13 seconds
+on commit ad36990 beside layout runs; later commits change records and documents. `.ci/run` installs what it needs
+and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
 at each level (the partition's beside the top's flow, the top's after it), then `make handoff`, which writes the
