@@ -130,9 +130,10 @@ placement, structure, antenna, bench, crossings, coverage, equivalence, grid, pa
 slack (99 of 99), corners, clocks, constrained, exceptions, sdc, routing, power, macros, gate-level simulation, drop
 (0.64% on VDD, 0.82% on VSS against 1.3%), RTL, mutants and LVS. The DRC deck's main runs (front, back, wells) and
 extra runs 1, 2, 3 and 5 had ended with no counted marker; extra 5 lists 10 ``M2.d`` at the partitions' north pins,
-which the verdict does not count, as in the fourth round (11). Extra runs 0 and 4, the deck's longest, had not ended
-at the time of this record (they took about 2 and 2.5 hours in the fourth round), nor the levels, goals and record
-checks that follow, so the run has no verdict yet and no figure of it is recorded in runs/signoff.csv.
+which the verdict does not count, as in the fourth round (11). Extra run 0 ended clean after 7,642 s. Extra run 4,
+the deck's longest (about 2.5 hours in the fourth round), had not ended at the time of this record, nor the levels,
+goals and record checks that follow, so the run has no verdict yet and no figure of it is recorded in
+runs/signoff.csv.
 
 ==========================================  =======================  =======================
 Figure                                      fourth round             this round, repaired

@@ -34,9 +34,9 @@ uninterrupted `make -j3 signoff RELEASE=1` from an empty build folder on the flo
   and its repair stage (commit ad36990) ran on the routed database. Its whole sign-off run
   (`signoff run signoff/bbr_top.toml --record` from 23:46 UTC) had passed 27 groups when this commit was made, slack
   (setup +0.130 ns, hold +0.079 ns), electrical, antenna, clocks, routing, LVS, drop (0.64% VDD, 0.82% VSS), power,
-  gate-level simulation and mutants among them. The DRC deck's main runs and four of its six extra runs had ended
-  clean; extra runs 0 and 4, then the levels, goals and record checks, had not ended, so the top has no verdict and
-  is not signed off.
+  gate-level simulation and mutants among them. The DRC deck's main runs and five of its six extra runs had ended
+  clean; extra run 4, then the levels, goals and record checks, had not ended, so the top has no verdict and is not
+  signed off.
 - **Own checks:** 8 of 9 pass, flat timing among them (setup +0.072 ns at slow, hold +0.079 ns at fast) and the
   flat clock skew (0.521 ns at slow against 0.7 ns). The clock-tree check fails on one correlator macro's clock
   lead (macro 2 at -0.031 ns against a window of -0.02 to +0.15 ns), which is listed open.
@@ -85,7 +85,7 @@ the fourth round's partition, which the top holds).
 | Routing | no router marker | partition and top clean | partition run; top run |
 | Global routing at the top | no overflow, no -allow_congestion | 0 overflow in the main route and in the repair stage's incremental route | top flow log (5_1_grt), repair stage log |
 | Antenna | ratio <= 200 | partition pass; top pass | partition run; top run |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top main deck runs and extra runs 1, 2, 3 and 5 clean; extra runs 0 and 4 not ended | partition run; top run |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); top main deck runs and extra runs 0, 1, 2, 3 and 5 clean; extra run 4 not ended | partition run; top run |
 | LVS | clean | partition pass; top pass | partition run; top run |
 | IR drop | 0.3% partition, 1.3% top | partition 0.17% VDD, 0.259% VSS; top 0.64% VDD, 0.82% VSS | partition run; top run |
 | Power | figure | partition 76.26 mW; top not read (the run had not ended) | partition run; top run |
@@ -116,7 +116,7 @@ the top's on 7, beside each other and beside sign-off runs, so the times are lon
 | fill, final report and GDS | 3.6 min | 3.3 min |
 | flow in all | 67.4 min | 78.5 min |
 | repair stage | 16 min | 22 min (fourth attempt) |
-| whole sign-off run | 69 min, its DRC deck 69 min | not ended when this commit was made (started 23:46 UTC); the DRC deck's two longest runs were still running |
+| whole sign-off run | 69 min, its DRC deck 69 min | not ended when this commit was made (started 23:46 UTC); the DRC deck's longest run was still running |
 
 ## Layout of the repository
 
