@@ -124,16 +124,19 @@ routing,placement`` on the repaired database (23:33 to 23:38 UTC) passed placeme
 clocks and routing, with setup +0.1295 ns and hold +0.0792 ns in every mode. Its slack group failed only because
 the pending row for the top's slack had nothing left under it; the row is removed.
 
-The whole run on the repaired database, ``signoff run signoff/bbr_top.toml --record`` from 23:46 UTC with the pending
-row for the top's slack removed, passed every group that had ended by the time of this record: lock, design, size,
-placement, structure, antenna, bench, crossings, coverage, equivalence, grid, parasitics, electrical (46 of 46),
-slack (99 of 99), corners, clocks, constrained, exceptions, sdc, routing, power, macros, gate-level simulation, drop
-(0.64% on VDD, 0.82% on VSS against 1.3%), RTL, mutants and LVS. The DRC deck's main runs (front, back, wells) and
-extra runs 1, 2, 3 and 5 had ended with no counted marker; extra 5 lists 10 ``M2.d`` at the partitions' north pins,
-which the verdict does not count, as in the fourth round (11). Extra run 0 ended clean after 7,642 s. Extra run 4,
-the deck's longest (about 2.5 hours in the fourth round), had not ended at the time of this record, nor the levels,
-goals and record checks that follow, so the run has no verdict yet and no figure of it is recorded in
-runs/signoff.csv.
+The whole run on the repaired database, ``signoff run signoff/bbr_top.toml --record`` (23:46 to 02:22 UTC, with the
+pending row for the top's slack removed), ended ``SIGNOFF FAIL`` with 29 groups passing, the DRC deck (3 of 3, 9,366
+s), LVS, slack, electrical, drop (0.64% VDD, 0.82% VSS), power (377.74 mW), gate-level simulation and mutants (30 of
+30, 20 of 20) among them. Extra run 5 lists 10 ``M2.d`` at the partitions' north pins, which the verdict does not
+count, as in the fourth round (11). One group failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail bbr_band: build/signoff/bbr_band/report.json says PASS, but changed since: rtl/bbr_corr_bfly.sv,
+            rtl/bbr_corr_seq.sv
+
+The partition report beside the top is the fourth round's, and the partition's RTL set holds every file of rtl/, so
+the butterfly's change makes it stale although the partition's netlist does not change. The run recorded its
+figures in runs/signoff.csv.
 
 ==========================================  =======================  =======================
 Figure                                      fourth round             this round, repaired
@@ -182,6 +185,8 @@ Not run or left open
 - The top's repair stage of commit ad36990 ran once to its end on this top. The partition's run used the stage of
   commit 075bafb.
 - Correlator macro 2's clock lead (-0.031 ns at slow) is open in signoff/pending.
+- The top's levels check failed on the stale partition report of the fourth round; no partition run on the
+  butterfly's RTL stands beside this top.
 - The replan_update case's release timing (180 cycles) was set with a probe on the RTL (runs/verification.rst); a
   latency change in the warp can make it pass on the mutant again.
 - The hand-off (``make handoff``) was not rebuilt from this round's databases; the scan chain description that the

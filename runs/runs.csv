@@ -44,3 +44,4 @@ fifth closure round partition with sixteen via cuts (make signoff-band from an e
 fifth closure round release bars on the partition of 075bafb (signoff --release),bbr_band,release bars (SIGNOFF PASS),+0.116 (sign-off),0,+0.069 fast (sign-off),0,0 router and 0 deck,895459,54.96,64408,closure_round5.rst
 fifth closure round top before the repair stage (make signoff-top with -o on the partition's targets; flow d92ed02),bbr_top,GDS and sign-off run stopped in its DRC deck (electrical failed on the APB clock root's fanout),-0.017 (sign-off),-0.017,met (sign-off),0,0 router,-,-,-,closure_round5.rst
 fifth closure round top repair stage (make eco-top; stage of ad36990; fourth attempt),bbr_top,repaired database with sign-off of slack electrical antenna clocks routing placement (all pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router,1067431,-,61947,closure_round5.rst
+fifth closure round top whole sign-off on the repaired database (stage of ad36990),bbr_top,whole sign-off run (SIGNOFF FAIL on levels alone; 29 groups pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router and 0 deck,1067431,-,61947,closure_round5.rst

@@ -22,17 +22,17 @@ bbr_top,bench_cycles,151807
 bbr_top,bench_load_from_ns,356909
 bbr_top,bench_load_to_ns,435082
 bbr_top,bench_pixels_per_kcycle,999
-bbr_top,cell_area_um2,1.05816e+06
+bbr_top,cell_area_um2,1.06743e+06
 bbr_top,core_area_um2,1.42473e+07
 bbr_top,die_area_um2,1.43419e+07
 bbr_top,die_aspect,1.5
-bbr_top,excepted_endpoints,22489
+bbr_top,excepted_endpoints,23336
 bbr_top,exceptions,36
-bbr_top,hold_slack_ns,0.076694
+bbr_top,hold_slack_ns,0.07921
 bbr_top,max_delays_ns,78.474
 bbr_top,period_ns,8.474
-bbr_top,power_mw,375.583
-bbr_top,setup_slack_ns,-0.160562
-bbr_top,synth_cells,48340
-bbr_top,timed_endpoints,101313
-bbr_top,wire_length_um,5.36937e+06
+bbr_top,power_mw,377.742
+bbr_top,setup_slack_ns,0.129535
+bbr_top,synth_cells,48791
+bbr_top,timed_endpoints,104468
+bbr_top,wire_length_um,5.71138e+06

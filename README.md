@@ -18,7 +18,7 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: fifth closure round, not yet released
+## Status: fifth closure round, not signed off as one design
 
 The figures below come from the fifth closure round (runs/closure_round5.rst), which was not one clean
 `make signoff`. Sign-off is version 1.6d. Release 1.0 (doc/release.rst) stands as it was made. Release 1.1, one
@@ -30,13 +30,13 @@ uninterrupted `make -j3 signoff RELEASE=1` from an empty build folder on the flo
   0.3%); commit 075bafb gives the rails' via stacks sixteen cuts, which took it to 0.26%. The same database then
   passed the release bars (`signoff run signoff/bbr_band.toml --release`, `SIGNOFF PASS`, 30 groups, its figures
   matching the record), as did the fourth round's repaired partition.
-- **Top: meets timing, whole sign-off not ended.** The top was built by the flow of commit d92ed02 around the fourth round's repaired partition,
-  and its repair stage (commit ad36990) ran on the routed database. Its whole sign-off run
-  (`signoff run signoff/bbr_top.toml --record` from 23:46 UTC) had passed 27 groups when this commit was made, slack
-  (setup +0.130 ns, hold +0.079 ns), electrical, antenna, clocks, routing, LVS, drop (0.64% VDD, 0.82% VSS), power,
-  gate-level simulation and mutants among them. The DRC deck's main runs and five of its six extra runs had ended
-  clean; extra run 4, then the levels, goals and record checks, had not ended, so the top has no verdict and is not
-  signed off.
+- **Top: every group passes but levels.** The top was built by the flow of commit d92ed02 around the fourth round's
+  repaired partition, and its repair stage (commit ad36990) ran on the routed database. Its whole sign-off run
+  (`signoff run signoff/bbr_top.toml --record`, 23:46 to 02:22 UTC) ended `SIGNOFF FAIL` with 29 groups passing:
+  slack (setup +0.130 ns, hold +0.079 ns), electrical, antenna, clocks, routing, LVS, the DRC deck (3 of 3), drop
+  (0.64% VDD, 0.82% VSS), power (377.74 mW), gate-level simulation and mutants among them. Levels failed because the
+  partition report beside it is the fourth round's, made before the butterfly's RTL change (the partition's RTL set
+  holds every file of rtl/). The release run signs both levels off on one RTL.
 - **Own checks:** 8 of 9 pass, flat timing among them (setup +0.072 ns at slow, hold +0.079 ns at fast) and the
   flat clock skew (0.521 ns at slow against 0.7 ns). The clock-tree check fails on one correlator macro's clock
   lead (macro 2 at -0.031 ns against a window of -0.02 to +0.15 ns), which is listed open.
@@ -85,10 +85,10 @@ the fourth round's partition, which the top holds).
 | Routing | no router marker | partition and top clean | partition run; top run |
 | Global routing at the top | no overflow, no -allow_congestion | 0 overflow in the main route and in the repair stage's incremental route | top flow log (5_1_grt), repair stage log |
 | Antenna | ratio <= 200 | partition pass; top pass | partition run; top run |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top main deck runs and extra runs 0, 1, 2, 3 and 5 clean; extra run 4 not ended | partition run; top run |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs) | partition run; top run |
 | LVS | clean | partition pass; top pass | partition run; top run |
 | IR drop | 0.3% partition, 1.3% top | partition 0.17% VDD, 0.259% VSS; top 0.64% VDD, 0.82% VSS | partition run; top run |
-| Power | figure | partition 76.26 mW; top not read (the run had not ended) | partition run; top run |
+| Power | figure | partition 76.26 mW; top 377.74 mW | partition run; top run |
 | Partition utilization | 54% +/- 1 | 54.96% | partition run (utilisation) |
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 | partition run; top run |
 | Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.167 ns (0.35), partition inputs -0.230 ns (0.10), port registers +0.010 ns (0.10) | own checks (scripts/hold_classes.tcl) on the fourth round's partition |
@@ -116,7 +116,7 @@ the top's on 7, beside each other and beside sign-off runs, so the times are lon
 | fill, final report and GDS | 3.6 min | 3.3 min |
 | flow in all | 67.4 min | 78.5 min |
 | repair stage | 16 min | 22 min (fourth attempt) |
-| whole sign-off run | 69 min, its DRC deck 69 min | not ended when this commit was made (started 23:46 UTC); the DRC deck's longest run was still running |
+| whole sign-off run | 69 min, its DRC deck 69 min | 2 h 36 min, its DRC deck 2 h 36 min |
 
 ## Layout of the repository
 
