@@ -132,6 +132,7 @@ module bbr_band (
 
   // warp
   logic        go_pending;
+  logic        line_ending;
   logic        next_valid;
   logic        slow_descent;
   logic [15:0] next_low;
@@ -176,6 +177,7 @@ module bbr_band (
     .ofs_u             (ofs_u_q),
     .ofs_v             (ofs_v_q),
     .go_pending        (go_pending),
+    .line_ending       (line_ending),
     .next_valid        (next_valid),
     .slow_descent      (slow_descent),
     .next_low          (next_low),
@@ -279,6 +281,7 @@ module bbr_band (
     .next_low    (next_low),
     .next_high   (next_high),
     .go_pending  (go_pending),
+    .line_ending (line_ending),
     .line_go     (line_go_q),
     .out_empty   (out_empty),
     .line_ready  (line_ready)

@@ -16,6 +16,7 @@ module bbr_strip_ctrl (
   input  logic [15:0] next_low,
   input  logic [16:0] next_high,
   input  logic        go_pending,
+  input  logic        line_ending,
   input  logic        line_go,
   input  logic        out_empty,
   output logic        line_ready
@@ -39,16 +40,20 @@ module bbr_strip_ctrl (
 
   // line w reuses the slot of line w - 8, which must lie below the lowest line
   // of the line being read, of a started line the reads have not reached, and
-  // of the next line, or of the last started line while the next is unknown.
-  // reused holds w - 7; one line more is kept while line starts can move up
-  function automatic logic below(input logic signed [16:0] line, input logic [15:0] low, input logic strict);
-    return (strict && low != 16'd0) ? line < $signed({1'b0, low}) : line <= $signed({1'b0, low});
+  // two lines below the lowest line of the next line (one line below from
+  // dv0 = 0.5 on), or of the last started line while the next is unknown.
+  // Those kept lines serve later output lines that need lower lines than the
+  // next: offset steps up and a falling line end. reused holds w - 7
+  function automatic logic below(input logic signed [16:0] line, input logic [15:0] low, input logic [1:0] keep);
+    logic signed [17:0] floor;
+    floor = $signed({2'b00, low}) - $signed({16'd0, keep});
+    return floor < 18'sd0 ? line <= 17'sd0 : $signed({line[16], line}) <= floor;
   endfunction
 
   assign hold_low      = started ? started_low : 16'd0;
-  assign below_next    = below(reused, next_valid ? next_low : hold_low, slow_descent);
-  assign below_started = !gen_ahead || below(reused, started_low, slow_descent);
-  assign below_reading = !reading || below(reused, reading_low, slow_descent);
+  assign below_next    = below(reused, next_valid ? next_low : hold_low, slow_descent ? 2'd2 : 2'd1);
+  assign below_started = !gen_ahead || below(reused, started_low, 2'd0);
+  assign below_reading = !reading || below(reused, reading_low, 2'd0);
 
   // the head word of the write queue drives the macro data pins during the
   // write cycle and leaves the queue after it
@@ -104,12 +109,13 @@ module bbr_strip_ctrl (
     end
   end
 
-  // the last word of a counted line is in its macro before line_ready can show it
+  // the last word of a counted line is in its macro before line_ready can show
+  // it, and line_ready waits for the last pixels of the line being generated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_ready <= 1'b0;
     end else begin
-      line_ready <= !stop && next_valid && !go_pending && !line_go && out_empty && next_high < {1'b0, write_line};
+      line_ready <= !stop && next_valid && !go_pending && !line_go && line_ending && out_empty && next_high < {1'b0, write_line};
     end
   end
 

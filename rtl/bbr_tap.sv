@@ -1,6 +1,7 @@
 module bbr_tap (
   input  logic         tck,
   input  logic         trst_n,
+  input  logic         rst_n,
   input  logic         test_mode,
   input  logic         tms,
   input  logic         tdi,
@@ -37,6 +38,8 @@ module bbr_tap (
   tap_state_t   state;
   tap_state_t   state_next;
   logic         tap_rst_n;
+  logic         core_rst_n;
+  logic         status_rst_n;
   logic [3:0]   instruction;
   logic [3:0]   ir_shift;
   logic [241:0] dr_shift;
@@ -105,10 +108,21 @@ module bbr_tap (
     end
   end
 
-  // the status words are held once done is set, so done alone is synchronized and qualifies them
+  // the status words are held once done is set, so done alone is synchronized and qualifies them. rst_n clears
+  // done and the status words in the clk domain at once, so it clears the synchronizer at once too, and its release
+  // is taken on tck
+  bbr_reset_sync u_status_reset (
+    .clk       (tck),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  assign status_rst_n = tap_rst_n && core_rst_n;
+
   bbr_sync2 #(.RESET_VALUE(1'b0)) u_done_sync (
     .clk   (tck),
-    .rst_n (tap_rst_n),
+    .rst_n (status_rst_n),
     .d     (bist_status[0]),
     .q     (status_valid)
   );

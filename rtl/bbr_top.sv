@@ -296,6 +296,7 @@ module bbr_top (
   bbr_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
+    .rst_n            (rst_n),
     .test_mode        (test_mode),
     .tms              (tms),
     .tdi              (tdi),

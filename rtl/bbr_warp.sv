@@ -14,6 +14,7 @@ module bbr_warp (
   input  logic [15:0] ofs_u,
   input  logic [15:0] ofs_v,
   output logic        go_pending,
+  output logic        line_ending,
   output logic        next_valid,
   output logic        slow_descent,
   output logic [15:0] next_low,
@@ -107,10 +108,10 @@ module bbr_warp (
     end
   end
 
-  // below 0.75 lines per line a half-line step up can take the line after
-  // next below the lines that the writer keeps for the current and next lines
-  assign slow_descent = (active_present && $signed(active_dv0) < 32'sh00c0_0000) ||
-                        (shadow_present && $signed(shadow_word[5]) < 32'sh00c0_0000);
+  // below 0.5 lines per line an offset step can move line starts up, so the
+  // writer keeps two lines below the next line rather than one
+  assign slow_descent = (active_present && $signed(active_dv0) < 32'sh0080_0000) ||
+                        (shadow_present && $signed(shadow_word[5]) < 32'sh0080_0000);
 
   // line state
   logic [15:0]        line_number;
@@ -406,8 +407,35 @@ module bbr_warp (
   end
 
   // line_go, segment switch and offset target
-  assign activate = !stop && next_valid && plan_switch && !switch_taken && (line_go || go_pending);
-  assign commit   = !stop && go_pending && next_valid && !gen_active;
+  //
+  // Every band starts a line START_WAIT cycles after its line_go is taken,
+  // or after its own last pixel if that is later, so that all four start
+  // together once each has raised line_ready from pixel READY_PIXEL on. The
+  // last band to raise it reaches that pixel five cycles before go_pending
+  // (line_ready, the top's ready and line_go registers, the partition's
+  // input register, go_pending) and emits its last pixel in the cycle before
+  // the start, which keeps the line period at 1,025 cycles at full rate.
+  localparam int READY_AHEAD = 32;
+  localparam int START_WAIT  = READY_AHEAD - 5;
+  localparam logic [9:0] READY_PIXEL = 10'(1024 - READY_AHEAD);
+
+  logic [4:0] go_wait;
+
+  assign activate    = !stop && next_valid && plan_switch && !switch_taken && (line_go || go_pending);
+  assign commit      = !stop && go_pending && next_valid && !gen_active && go_wait == 5'd0;
+  assign line_ending = !gen_active || pixel_count >= READY_PIXEL;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go_wait <= 5'd0;
+    end else if (stop) begin
+      go_wait <= 5'd0;
+    end else if (line_go) begin
+      go_wait <= 5'(START_WAIT);
+    end else if (go_wait != 5'd0) begin
+      go_wait <= go_wait - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -41,6 +41,12 @@ to = ["u_tap.u_reset_sync.stage1", "u_tap.u_reset_sync.stage2"]
 reason = "TAP reset into the tck domain's synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_tap.u_status_reset.stage1", "u_tap.u_status_reset.stage2"]
+reason = "core reset into the tck domain's synchronizer that clears the TAP's BIST done synchronizer"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_band*.rst_n"]
@@ -61,7 +67,7 @@ reason = "request and response words are held from before their level toggles un
 scheme = "static"
 from = ["u_band*.bist_fail", "u_band*.bist_fail_addr", "u_bist_sched.pass", "u_mbist.g_compare[*].g_port[*].port_fail", "u_mbist.g_compare[*].g_port[*].port_fail_addr"]
 to = ["u_tap.dr_shift"]
-reason = "BIST results settle before the done flag and then hold until rst_n; the TAP captures them after it has seen done through its synchronizer"
+reason = "BIST results settle before the done flag and then hold until rst_n. The TAP captures them only after it has seen done through its synchronizer, which rst_n clears at once together with the results"
 
 # test modes
 [[crossing]]

@@ -53,6 +53,7 @@ module bbr_tap_unit_tb;
   bbr_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
+    .rst_n            (rst_n),
     .test_mode        (1'b0),
     .tms              (tms),
     .tdi              (tdi),
