@@ -81,7 +81,9 @@ and the ``pclk`` domain is clocked from ``clk``.
 The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, one
 per tester channel, with ``scan_en`` selecting shift. Shift runs at 25 MHz and
 capture at 118 MHz on ``clk``. Each chain ends in a flop of the top, which
-launches ``scan_out`` on the rising edge. The TAP is not on the chains.
+launches ``scan_out`` on the rising edge. The TAP is not on the chains. The
+APB inputs must stay unchanged from the last shift cycle through the capture
+pulses, and the tester must strobe the APB outputs only in shift.
 
 Memory BIST of all 20 macros is run from the TAP with ``test_mode`` at 0,
 through the BIST_CTRL and BIST_STAT data registers described in the interface
@@ -104,7 +106,7 @@ Hand-off views
 ``make handoff`` writes the views of each level into ``build/handoff/bbr_band``
 and ``build/handoff/bbr_top`` with ``scripts/handoff.sh``, once per level.
 Every view is made from the level's final routed database (``6_final.odb`` of
-the flow's base variant, the database that sign-off reads) and from the
+the flow's eco variant, the repaired database that sign-off reads) and from the
 sign-off run on that database, so all of them belong to the same commit. The
 parasitics are taken only from a sign-off run whose report names that
 database by its checksum. A missing or empty input or view fails the target,
@@ -320,9 +322,6 @@ flat clock skew                        0.875 ns at slow against 0.7 ns (insertio
 flat timing                            setup -0.481 ns at slow, hold -0.114 ns at fast
 =====================================  ==========================================================================
 
-A band whose compressor stalls keeps its lag after the stall; the specification does not yet decide whether it
-must recover it.
-
 Fifth closure round as measured
 ===============================
 
@@ -374,6 +373,3 @@ correlator macro clock window          macro 2's clock pin 0.031 ns after its re
                                        against -0.02 to +0.15 ns. Flat timing, which includes the read path, is
                                        met.
 =====================================  ==========================================================================
-
-A band whose compressor stalls keeps its lag after the stall; the specification does not yet decide whether it
-must recover it.

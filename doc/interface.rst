@@ -52,7 +52,9 @@ Port                   Dir   Width  Timed on        Function
 Pixel streams
 -------------
 
-At the top's edge ports the ordinary valid/ready rule holds, and a beat
+At the top's edge ports the ordinary valid/ready rule holds: valid, once 1,
+stays 1 with its data unchanged until the beat transfers, except that
+``rst_n`` and the BIST hold clear it. A beat
 transfers at a rising ``clk`` edge at which valid and ready are both 1. Each source line
 is 1,024 pixels in raster order with no line marker, and source lines are
 numbered from 0 at the end of ``rst_n``. Each output line is 1,024 pixels in
@@ -61,9 +63,10 @@ stalled only by that band's strip buffer, so the detector may deliver the bands 
 different times.
 
 With the compressor always ready, pixel k of output line y leaves all four
-bands in the same cycle. The latency and the throughput are given in the
-specification's section Pipeline and latency. The one case in which a band
-can lose a cycle at a line start is given in its section Window and filters.
+bands in the same cycle. After a band's compressor has stalled, the bands are
+back in step from the next line start, or from the one after it when the
+stall ends within the band's last 32 pixels of a line. The latency and the
+throughput are given in the specification's section Pipeline and latency.
 
 
 Partition ports
@@ -132,9 +135,12 @@ all four registered values are 1 and then ignores them for the next six
 cycles, so ``line_go`` pulses are at least seven cycles apart. A partition
 lowers ``line_ready`` in the cycle after its port register captures
 ``line_go``. The conditions under which ``line_ready`` rises are given in the
-specification's section Line control. After ``line_go`` the partition produces
-exactly 1,024 pixels of the new line, and a ``line_go`` that arrives during a
-line starts the new line directly after its last pixel.
+specification's section Line control. A partition raises it no earlier
+than after it generates pixel 992 of its current line. After ``line_go`` the
+partition produces exactly 1,024 pixels of the new line. It starts that line
+29 cycles after the cycle in which ``line_go`` is 1 at its pin, or directly
+after the last pixel of the line before if that is later, so that all four
+partitions start each line together.
 
 ``ofs_valid``, ``ofs_band``, ``ofs_u`` and ``ofs_v`` are read only in the cycle
 of ``line_go``. The partition whose ``band_id`` equals ``ofs_band`` stores the
@@ -286,7 +292,7 @@ Register map
      - CORR_AC_MIN
      - RW
      - 0x0000_0100
-     - AC energy threshold, compared as AC < CORR_AC_MIN << 8
+     - [31:0] AC energy threshold, compared as AC < CORR_AC_MIN << 8
    * - 0x048
      - CORR_PR_MIN
      - RW
@@ -301,7 +307,7 @@ Register map
      - CORR_STEP
      - RW
      - 0x0200_0200
-     - [15:0] STEP_U, [31:16] STEP_V, clamp of the residual, Q8.8
+     - [15:0] STEP_U, [31:16] STEP_V, clamp of the residual, unsigned Q8.8
    * - 0x054
      - CORR_COUNT
      - RO
@@ -385,7 +391,12 @@ BIST_STAT     1001   242       BIST result, captured in Capture-DR, shifted LSB 
 ============  =====  ========  =========================================================
 
 Capture-IR loads 0001 and BIST_CTRL captures 0. BIST_STAT captures all zeros
-until the TAP has seen done through its synchronizer.
+until the TAP has seen done through its synchronizer. The scheduler sets done
+at the 10,252nd rising ``clk`` edge after the falling ``tck`` edge of the
+Update-DR, or at the 10,253rd when the request meets the first edge inside its
+setup window. BIST_STAT captures it from the third rising ``tck`` edge after
+that, since done crosses two ``tck`` flops. ``rst_n`` clears that synchronizer
+at once, and its release is taken on ``tck``.
 
 The IDCODE value is 0x1BB2_D001: version 0x1 in [31:28], part number 0xBB2D in
 [27:12], manufacturer 0x000 in [11:1] and 1 in [0]. The manufacturer field is
@@ -429,25 +440,26 @@ domain.
 
    * - Reset
      - Domain
-     - Minimum low time
+     - Minimum low time (ns at the nominal clocks)
      - Clears
    * - ``rst_n``
      - ``clk``
-     - 16 ``clk`` cycles (135.6 ns)
+     - 16 ``clk`` cycles and 3 ``pclk`` cycles (135.6 ns)
      - Every ``clk`` register: strip-buffer pointers, warp, filters, output
        buffers, line sequencer, sample queues, correlator, targets and applied
        offsets, BIST engines and results, the BIST hold, and the registers
-       that APB reaches in the core, configuration included. The memory
-       contents are kept and are not needed.
+       that APB reaches in the core, configuration included, and at once
+       the TAP's synchronizer of the BIST done flag. The memory contents are
+       kept and are not needed.
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` cycles (80 ns)
+     - 4 ``pclk`` cycles and 3 ``clk`` cycles (80 ns)
      - The APB interface's request and acknowledge state, ``pready`` and the
        read data register. The registers that hold an access's address and
        write data across the handshake keep their value.
    * - ``trst_n``
      - ``tck``
-     - 2 ``tck`` cycles (100 ns)
+     - 2 ``tck`` cycles and 3 ``clk`` cycles (100 ns)
      - The TAP controller, which enters Test-Logic-Reset, the instruction
        register, which selects IDCODE, and the BIST start request. A BIST run
        already started continues.
@@ -589,7 +601,11 @@ then stated from the RTL alone.
        against the model). The rule is not broken by any run, and no run
        checks a partition against a segment sent early.
    * - ``line_go`` during a line
-     - The new line starts directly after the last pixel of the current line.
+     - The new line starts 29 cycles after ``line_go`` reaches the partitions,
+       or directly after the last pixel of the current line if that is later.
+       After a compressor stall the bands are back in step from the next line
+       start, or from the one after it when the stall ends within a band's
+       last 32 pixels.
      - workload, skew_borders (every band's line period and the same-cycle
        check)
    * - Strip-buffer read and write on one bank

@@ -123,19 +123,29 @@ line W - 8 lies below the lowest line needed by each of these lines:
 * the output line being read, from its fill cycle until the read of its last
   pixel is issued,
 * a started output line that the reads have not reached yet,
-* the next output line, taken with its pending vertical step.
 
-While the next line is not known, the lines of the last started line are kept
-in its place, and before the first line starts, lines 0 to 7 are kept. An
-output line frees its lines once the read of its last pixel is issued rather
-than at the next ``line_go``, because with dv0 = 2 and a half-line offset step
-the next line can need nine lines counted from the current line's lowest, and
-holding them until the next ``line_go`` would deadlock.
+and at least R lines below the lowest line needed by the next output line,
+taken with its pending vertical step. R is 2 while the active or the present
+shadow segment has DV0 below 0.5 lines per line, and 1 otherwise. While the
+next line is not known, the lines of the last started line are kept in its
+place, or lines 0 to 7 before the first line starts.
 
-One line more is kept while the active or the present shadow segment has DV0
-below 0.75 lines per line. Without it a segment with DV0 = 0 and V0 = 2.25 and
-a target step of -2 lines sent with line 5 gave wrong pixels from line 6 on,
-because line y + 2 needed a source line that had already been overwritten.
+The R lines kept below the next line serve later lines that need lower lines
+than the next one: an offset step up, which can move line starts up only while
+dv0 is below 0.5, and a line end that falls within a segment or at a
+segment's first line. Section Model limits bounds both to R lines. With
+R = 1, or with a next line of five lines or fewer, the writer can also write
+the source line that the line after next needs, so the line period stays
+1,025 cycles where the source lines come in time. With a next line of six
+lines and R = 2 it can write a new source line only once the output line that
+needs it is the next line. While dv0 is below 0.5 such a line then waits for
+that source line's input, an estimated 40 cycles beyond the line period, at
+most every other line.
+
+An output line frees its lines once the read of its last pixel is issued
+rather than at the next ``line_go``, because with dv0 = 2 and a half-line
+offset step the next line can need nine lines counted from the current line's
+lowest, and holding them until the next ``line_go`` would deadlock.
 
 Warp address generator
 ----------------------
@@ -165,13 +175,13 @@ after a word step on pixel 1, while a change on pixel 3 or later always finds
 one. The line plan decodes pixels 1 and 2 as well, and the first word of a
 line entered on pixel 1, or else on pixel 2, is read into a second spare
 register (the lead) in any cycle in which its bank is idle. The lead is
-requested from ``line_go`` until the line starts and, while it is still
-unread, until its pixel is decoded. When ``line_go`` arrives in the last
-cycles of the line before, the lead still has at least two cycles. Only when
-the previous line's last pixels read the lead's bank in all of them, which
-takes both a word step and a line change in that bank among those pixels, is
-the change read as above, at the cost of one cycle. Banks that no tap uses at
-the top border are not read.
+requested from ``line_go`` until the line starts, which is at least 28
+cycles (section Line control), and while it is still unread, until its pixel
+is decoded. Within the model limits the last pixels of the line before leave
+the lead's bank idle in most of those cycles, because a line changes its
+integer source line at most twice and no two adjacent pixels both step a
+column word, so a change on pixel 1 or 2 costs no cycle. Banks that no tap
+uses at the top border are not read.
 The controls of the window select (column positions, shift, fill and the
 entering line) are held in one register copy per bank, so that each copy
 drives only that bank's word multiplexers.
@@ -235,13 +245,21 @@ these hold:
 * every source line that y + 1 needs is written, with y + 1's vertical step
   computed from the stored target,
 * the output buffer is empty,
+* the partition generates pixel 992 or a later pixel of line y, or no pixel,
 * no BIST has run since ``rst_n``,
 * no ``line_go`` is outstanding.
 
 After ``line_go`` the partition produces exactly 1,024 pixels of the new line
-in order and then waits for the next ``line_go``. A ``line_go`` that arrives
-while a line is still being produced starts the new line directly after its
-last pixel.
+in order and then waits for the next ``line_go``. It starts the new line 29
+cycles after the cycle in which ``line_go`` is 1 at its pin, or directly
+after the last pixel of line y if that is later. The last partition to raise
+``line_ready`` at full rate does so after pixel 992, 32 cycles before its line
+ends, and ``line_go`` reaches the pins three cycles later, so its last pixel
+falls in the cycle before that start. All four therefore start together and a
+line still takes 1,025 cycles. A band whose compressor has stalled holds
+pixels in its output buffer and raises ``line_ready`` late, so the bands are
+back in step from the next line start, or from the one after it when the
+stall ends within the band's last 32 pixels.
 
 Segments
 --------
@@ -368,8 +386,11 @@ stored::
 
 The horizontal offset follows the target at once, and the vertical offset
 moves toward it by at most half a line per output line, so the strip buffer
-always holds the lines of the next output line. The start coordinates of line
-y are::
+always holds the lines of the next output line. A step up moves line starts
+up only while dv0 is below 0.5, by at most STEP_V for one correction, and the
+writer then keeps two lines below the next line for it (section Strip
+buffer). Section Model limits bounds STEP_V accordingly. The start
+coordinates of line y are::
 
     us = u0 + (au << 24)
     vs = v0 + (av << 24)
@@ -396,10 +417,24 @@ The output is defined only for models within these limits:
 * \|1023 * dv\| < 2 lines, so that the integer source line changes by at most
   two along a line and its taps span at most six lines,
 * 0.5 <= du <= 1.5,
-* 0 <= dv0 <= 2, so that line starts move up only through offset steps.
+* 0 <= dv0 <= 2, so that line starts move up only through offset steps,
+* no output line of a band needs a source line more than R lines below the
+  lowest line needed by an earlier output line of the band, where R is that
+  of the earlier line (section Strip buffer), offset steps included,
+* STEP_V at most 2 lines (0x0200, its reset value) while a band's dv0 is below
+  0.5.
 
-Four of the eight buffered lines serve the taps, two serve the change of the
-integer line along a line, one is being written and one is slack.
+The strip buffer keeps only R lines below the next line, so a lower line may
+already be overwritten. A single vertical step of up to two lines keeps the
+third limit on a segment whose dv does not change (DDV = 0) and whose line end
+does not fall at its first line. A line end that falls within a segment (DDV
+below -dv0 / 1023), a second upward correction before the line starts have
+moved down past the first, or a falling line end together with a step can
+break it.
+
+Four of the eight buffered lines serve the taps and two the change of the
+integer line along a line. The other two are kept below the next line or are
+being written.
 
 
 Filters

@@ -51,9 +51,7 @@ Open:
 
 - correlator macro 2's clock pin 0.031 ns after its read-capture registers at slow, against the plan's window of
   -0.02 to +0.15 ns (macro 0 at -0.038 ns in the fourth round); flat timing over the read path is met. It is in
-  signoff/pending with its figures;
-- a band whose compressor stalls keeps its lag after the stall (runs/verification.rst, design review); the
-  specification does not yet decide it.
+  signoff/pending with its figures.
 
 Closed in this round: the top's setup (from -0.161 ns at 4 butterfly endpoints to +0.130 ns, the butterfly's
 partial products now registered), flat timing (+0.072 ns setup at slow, +0.079 ns hold at fast), the flat clock
