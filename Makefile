@@ -364,6 +364,9 @@ check-cases:
 	python3 tb/border_lead_case.py --check
 	python3 tb/lost_lead_case.py --check
 	python3 tb/replan_update_case.py --check
+	python3 tb/upward_hold_case.py --check
+	python3 tb/slope_turn_case.py --check
+	python3 tb/stall_realign_case.py --check
 
 check-fourstate:
 	scripts/check_fourstate.sh

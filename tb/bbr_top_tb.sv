@@ -157,7 +157,6 @@ module bbr_top_tb;
   logic [31:0] expect_crc [EXPECT_WORDS];
   logic [31:0] corr [CORR_WORDS];
   logic [31:0] window [2];
-  logic [31:0] hold [2];
   int          lines_expected = 0;
   int          slots_expected = 0;
   logic [31:0] image_kind [4];
@@ -202,12 +201,12 @@ module bbr_top_tb;
   bit     source_enable = 1'b0;
   bit     source_random [4];
   bit     sink_random [4];
+  int     sink_refusals [4];
   bit     check_alignment [4];
+  bit     realign [4];
   bit     check_hold = 1'b0;
   int     source_gap_column = -1;
   int     source_gap_spread = 0;
-  int     source_hold_line = -1;
-  bit     source_released = 1'b0;
   bit     input_limited = 1'b0;
   longint cycle = 0;
 
@@ -227,8 +226,7 @@ module bbr_top_tb;
   always @(posedge clk or negedge rst_n)
     restart <= !rst_n;
 
-  // the gap before source_gap_column is one cycle, or line modulo source_gap_spread cycles, and the last pixel of
-  // source line source_hold_line waits for source_released
+  // the gap before source_gap_column is one cycle, or line modulo source_gap_spread cycles
   function automatic int gap_length(logic [31:0] line);
     return source_gap_spread > 0 ? int'(line % 32'(source_gap_spread)) : 1;
   endfunction
@@ -256,6 +254,7 @@ module bbr_top_tb;
   int          lines_matched [4];
   logic [31:0] out_crc [4];
   bit          stalled [4];
+  int          refused_beats [4];
   logic [15:0] stalled_data [4];
   longint      line_cycle [4][MAX_LINES];
   real         line_time [4][MAX_LINES];
@@ -310,8 +309,7 @@ module bbr_top_tb;
         if (!pix_in_valid[b] || pix_in_ready[b]) begin
           gap_cycles[b] <= int'(column) == source_gap_column ? gap_cycles[b] + 1 : 0;
           pix_in_valid[b] <= source_enable && flow_bit(source_mode[b]) &&
-                             !(int'(column) == source_gap_column && gap_cycles[b] < gap_length(line)) &&
-                             !(int'(line) == source_hold_line && column == COLUMNS - 1 && !source_released);
+                             !(int'(column) == source_gap_column && gap_cycles[b] < gap_length(line));
           pix_in_data[b] <= source_pixel(image_kind[b], image_ex[b], image_ey[b], b, column, line);
         end
       end
@@ -333,6 +331,7 @@ module bbr_top_tb;
         lines_matched[b] <= 0;
         out_crc[b] <= '1;
         stalled[b] <= 1'b0;
+        refused_beats[b] <= 0;
         idle_in_line[b] <= 0;
       end else begin
         if (!pix_out_valid[b] && out_column[b] != 0)
@@ -342,6 +341,8 @@ module bbr_top_tb;
         if (check_hold && (pix_out_valid[b] || pix_in_ready[b]))
           report($sformatf("band %0d: stream not held after the BIST start", b));
         stalled[b] <= pix_out_valid[b] && !pix_out_ready[b];
+        if (pix_out_valid[b] && !pix_out_ready[b])
+          refused_beats[b] <= refused_beats[b] + 1;
         stalled_data[b] <= pix_out_data[b];
         if (pix_out_valid[b] && pix_out_ready[b]) begin
           crc = crc32_pixel(out_crc[b], pix_out_data[b]);
@@ -366,7 +367,24 @@ module bbr_top_tb;
           end
         end
       end
-      pix_out_ready[b] <= flow_bit(sink_mode[b]);
+      pix_out_ready[b] <= flow_bit(sink_mode[b]) && sink_refusals[b] == 0;
+      if (sink_refusals[b] > 0)
+        sink_refusals[b] <= sink_refusals[b] - 1;
+    end
+
+    // back into the alignment check from the second line start after the sink's last refusal
+    int starts_since_refusal;
+
+    always @(posedge clk) begin
+      if (!pix_out_ready[b]) begin
+        starts_since_refusal <= 0;
+      end else if (rst_n && !restart && pix_out_valid[b] && out_column[b] == 0) begin
+        if (realign[b] && starts_since_refusal == 1) begin
+          check_alignment[b] = 1'b1;
+          realign[b] = 1'b0;
+        end
+        starts_since_refusal <= starts_since_refusal + 1;
+      end
     end
 
     // A held input leaves whole source lines written, two queued words and three gathered pixels in the partition,
@@ -389,8 +407,9 @@ module bbr_top_tb;
   end
 
   // pixel k of line y leaves every band in the same cycle
-  // A band whose sink has stalled can stay behind after the sink is ready again, until the lines pause, so a run
-  // takes it out of the check.
+  // A run takes a band out of the check while its sink stalls at random. Once the sink is ready for good the run sets
+  // realign, and the band is checked again from its second line start after the last refusal, by which time every
+  // band must be back in step.
   // Positions are compared in idle cycles too, to catch a band that has sent a pixel more or less while every valid
   // is low.
   always @(posedge clk) begin
@@ -1047,6 +1066,13 @@ module bbr_top_tb;
     end
   endtask
 
+  // a band that a run took out of the alignment check must be back in it
+  function automatic void check_realigned(string when);
+    for (int b = 0; b < 4; b++)
+      if (realign[b])
+        report($sformatf("band %0d not back in the alignment check %s", b, when));
+  endfunction
+
   // runs
 
   task automatic stream_case(string name);
@@ -1163,7 +1189,10 @@ module bbr_top_tb;
     wait_lines(split);
     $display("random flow over lines 0 to %0d, full rate from there", split - 1);
     set_flow(1'b0, 1'b0);
+    for (int b = 0; b < 4; b++)
+      realign[b] = 1'b1;
     wait_lines(lines_expected);
+    check_realigned("after the random flow");
     if (lines_expected - 1 - (split + 3) >= 2) begin
       rate = line_rate(split + 3, lines_expected - 1);
       $display("full-rate output over lines %0d to %0d: %0.1f pixels per 1,000 cycles", split + 3,
@@ -1174,6 +1203,39 @@ module bbr_top_tb;
       report("the case is too short for the full-rate check");
     end
     extend_segments();
+    single_stall();
+  endtask
+
+  // The stall_realign case follows in the backpressure run. Band 3's sink refuses beats for 9 cycles once in the
+  // middle of line 3, and every ready is 1 before and after. The stall ends long before the last 32 pixels of line 3,
+  // so band 3 must be back in step from the start of line 4, and the lines from there on take 1,025 cycles.
+  localparam int STALL_LINE = 3;
+  localparam int STALL_CYCLES = 9;
+
+  task automatic single_stall();
+    set_flow(1'b0, 1'b0);
+    load_case("stall_realign");
+    source_enable = 1'b1;
+    power_on();
+    fork
+      replay_stim();
+      begin
+        wait (out_line[3] == STALL_LINE && out_column[3] == COLUMNS / 2);
+        check_alignment[3] = 1'b0;
+        realign[3] = 1'b1;
+        sink_refusals[3] = STALL_CYCLES;
+      end
+    join
+    wait_lines(lines_expected);
+    for (int b = 0; b < 4; b++)
+      if (refused_beats[b] != (b == 3 ? STALL_CYCLES : 0))
+        report($sformatf("band %0d: %0d beats refused, expected %0d", b, refused_beats[b], b == 3 ? STALL_CYCLES : 0));
+    for (int line = STALL_LINE + 1; line < lines_expected; line++)
+      if (line_cycle[3][line] != line_cycle[0][line])
+        report($sformatf("band 3 line %0d starts %0d cycles after band 0, after a stall of %0d cycles in line %0d", line,
+                         line_cycle[3][line] - line_cycle[0][line], STALL_CYCLES, STALL_LINE));
+    check_realigned("after a single stall");
+    check_line_periods(STALL_LINE + 1, lines_expected - 1);
   endtask
 
   task automatic run_converge();
@@ -1186,41 +1248,44 @@ module bbr_top_tb;
     replan_update();
   endtask
 
-  // The replan_update case follows in the converge run. Band 1's segment from line 60 is committed during line 45 and
-  // restarts the plan of line 46, whose line_go carries slot 0's update for band 1. The source holds the last pixel of
-  // the last source line that line 46 needs until REPLAN_CYCLES after the first pixel of line 45, so that this line_go
-  // reaches the partition in the cycle after the commit, and line 46 must still use the old target. The figure fits
-  // the latencies of the model unit and the line control of this RTL, which the specification gives only roughly:
-  // 179 and 180 place the line_go in that cycle, 178 in the cycle before the commit and 181 a cycle too late.
-  localparam int REPLAN_CYCLES = 180;
+  // The replan_update case follows in the converge run. Band 1's segment from line 60 commits late in line 45 and
+  // restarts the plan of line 46, whose line_go carries slot 0's update for band 1. The bench pushes band 1's last
+  // sample PUSH_CYCLES after the first pixel of line 45, so that the partition's port takes the segment's last word
+  // in the cycle before line 46's line_go, and line 46 must still use the old target. The figure was found with a
+  // probe on band 1's ports over pushes from 776 to 790 cycles: 782 to 784 give that cycle, 780 and 781 take the last
+  // word three cycles before the line_go, 785 and later take it after the line_go, and 776 to 779 restart the plan
+  // early enough to hold the line_go back by five to seven cycles. It fits the latencies of the APB crossing, the model unit
+  // and the line control of this RTL, which the specification gives only roughly.
+  localparam int PUSH_CYCLES = 783;
 
   task automatic replan_update();
+    logic [31:0] late [7];
     int first;
     load_case("replan_update");
-    $readmemh("tests/cases/replan_update/hold.hex", hold);
-    first = int'(hold[1]);
-    source_hold_line = int'(hold[0]);
-    source_released = 1'b0;
+    $readmemh("tests/cases/replan_update/push.hex", late);
+    first = int'(late[0]);
     source_enable = 1'b1;
     power_on();
     replay_stim();
+    for (int i = 0; i < 5; i++)
+      write_ok(REG_SMP_LINE + 12'(4 * i), late[2 + i]);
     fork
       check_slots();
       begin
         wait (lines_started[0] > first);
-        while (cycle < line_cycle[0][first] + REPLAN_CYCLES)
+        while (cycle < line_cycle[0][first] + PUSH_CYCLES)
           @(posedge clk);
-        source_released = 1'b1;
+        write_ok(REG_SMP_PUSH, late[1]);
       end
     join
     wait_lines(lines_expected);
     check_line_periods(4, lines_expected - 1);
-    source_hold_line = -1;
   endtask
 
   // Band 1 steps down three lines under backpressure, band 2 steps up three lines at full rate. The detector skips
   // one cycle in front of column 10 of every line, so that a held input loses one of the beats still in flight and
-  // takes its last pixel on a second request.
+  // takes its last pixel on a second request. Band 1's sink is ready again from line 70, and band 1 must then fall
+  // back in step with the others.
   task automatic run_vstep();
     set_flow(1'b0, 1'b0);
     sink_random[1] = 1'b1;
@@ -1235,9 +1300,11 @@ module bbr_top_tb;
       begin
         wait_lines(SLOT_LINES + 24);
         sink_random[1] = 1'b0;
+        realign[1] = 1'b1;
       end
     join
     wait_lines(lines_expected);
+    check_realigned("after the random sink");
     check_line_periods(SLOT_LINES + 28, lines_expected - 1);
   endtask
 
@@ -1261,21 +1328,25 @@ module bbr_top_tb;
 
   // Band 2 changes source line on pixel 2 of every line, one pixel after its first column word step, and band 3 on
   // pixel 1 at the top border. With the compressor always ready every band stays aligned over the whole case.
+  // The slope_turn and upward_hold cases follow in the same run. In both a band stands still while the lowest source
+  // line that it needs falls two lines below that of earlier lines, through a turning slope or through an upward
+  // offset step, so the writer must still hold those lines.
   task automatic run_skew_borders();
     set_flow(1'b0, 1'b0);
     stream_case("skew_borders");
     check_line_periods(1, lines_expected - 1);
+    stream_case("slope_turn");
+    check_line_periods(1, lines_expected - 1);
+    stream_case("upward_hold");
+    check_line_periods(1, lines_expected - 1);
   endtask
 
-  // RUN is set without waiting for full strip buffers, so every line waits for its last source line, which the
-  // source finishes in the last pixels of the line before. The source holds back 0 to 3 cycles in the middle of each
-  // line, which moves line_go over the last pixels and past the line end. Band 3 then often has its pixel-1 lead still
-  // unread at the line start.
-  localparam int LATE_PIXELS = 32;
-
+  // RUN is set without waiting for full strip buffers, and the source holds back 0 to 3 cycles in the middle of each
+  // line, so the source falls behind the output and holds line starts back by a few cycles at a time. A band starts
+  // each line a fixed time after its line_go, however late the source lets it come, so band 3's pixel-1 lead always
+  // has free cycles to be read and no line has an idle cycle.
   int input_end_first = COLUMNS;
   int input_end_last = -1;
-  int input_ends_late = 0;
 
   function automatic void note_input_end();
     if (!input_limited || lines_started[0] == 0)
@@ -1284,8 +1355,39 @@ module bbr_top_tb;
       input_end_first = out_column[0];
     if (out_column[0] > input_end_last)
       input_end_last = out_column[0];
-    if (out_column[0] >= COLUMNS - LATE_PIXELS)
-      input_ends_late++;
+  endfunction
+
+  // Over whole rounds of the source's gap pattern from line first, every band's lines take exactly the source's time,
+  // and some take longer than 1,025 cycles.
+  function automatic void check_source_paced(int first, int last);
+    int lines;
+    longint source_cycles;
+    longint output_cycles;
+    int held;
+    lines = (last - first) / source_gap_spread * source_gap_spread;
+    if (lines == 0)
+      report($sformatf("lines %0d to %0d: no whole round of the source's gaps", first, last));
+    source_cycles = 0;
+    for (int line = first; line < first + lines; line++)
+      source_cycles += COLUMNS + gap_length(line);
+    for (int b = 0; b < 4; b++) begin
+      output_cycles = line_cycle[b][first + lines] - line_cycle[b][first];
+      held = 0;
+      for (int line = first; line < first + lines; line++)
+        if (line_cycle[b][line + 1] - line_cycle[b][line] > COLUMNS + 1)
+          held++;
+      if (output_cycles != source_cycles || held == 0)
+        report($sformatf("band %0d lines %0d to %0d: %0d cycles, %0d lines held back, the source's lines take %0d",
+                         b, first, first + lines, output_cycles, held, source_cycles));
+    end
+    $display("lines %0d to %0d follow the source's %0d cycles", first, first + lines, source_cycles);
+  endfunction
+
+  function automatic void check_no_idle(int last);
+    for (int line = 0; line <= last; line++)
+      for (int b = 0; b < 4; b++)
+        if (line_idle[b][line] != 0)
+          report($sformatf("band %0d line %0d: %0d idle cycles inside the line", b, line, line_idle[b][line]));
   endfunction
 
   task automatic run_late_lead();
@@ -1295,37 +1397,25 @@ module bbr_top_tb;
     source_gap_spread = 4;
     stream_case("skew_borders");
     check_line_periods(1, lines_expected - 1, COLUMNS + 1 + 2 * (source_gap_spread - 1));
-    $display("%0d source lines ended at output pixels %0d to %0d of band 0", input_ends_late, input_end_first,
-             input_end_last);
-    if (input_ends_late < lines_expected - 2 || input_end_last - input_end_first < source_gap_spread - 1)
-      report("the source did not hold the line starts back to the line ends");
+    check_source_paced(4, lines_expected - 1);
+    check_no_idle(lines_expected - 1);
+    $display("source lines ended at output pixels %0d to %0d of band 0", input_end_first, input_end_last);
+    if (input_end_last - input_end_first < source_gap_spread - 1)
+      report("the source's gaps did not move the line ends");
     lost_leads();
   endtask
 
   // The lost_lead case follows under the same source. Each line steps a column word on pixel 1021 and enters on pixel
-  // 1022 the source line that the next line enters on pixel 1, so a line_go in the last two cycles of a line leaves
-  // the next line's lead no free cycle in its bank. Every band has that geometry and loses the lead in the same line,
-  // which costs the one cycle that the specification allows. The segment ends after a line that lost its lead, and
-  // the lines after the hold run at full rate, each with a lead on pixel 1.
+  // 1022 the source line that the next line enters on pixel 1, so the last pixels of a line read the bank of the next
+  // line's lead in two cycles running. The lead is read in the cycles between line_go and pixel 1021, so every line
+  // runs without an idle cycle. The segment ends at line 24, and the lines after the hold run at full rate.
   task automatic lost_leads();
-    int lost;
     int last;
     stream_case("lost_lead");
     last = lines_expected - 1;
     check_line_periods(1, last, COLUMNS + 1 + 2 * (source_gap_spread - 1));
-    lost = 0;
-    for (int line = 0; line <= last; line++) begin
-      for (int b = 0; b < 4; b++)
-        if (line_idle[b][line] > 1)
-          report($sformatf("band %0d line %0d: %0d idle cycles inside the line", b, line, line_idle[b][line]));
-      if (line_idle[0][line] > 0)
-        lost++;
-    end
-    for (int b = 0; b < 4; b++)
-      if (line_idle[b][last] != 1)
-        report($sformatf("band %0d line %0d, the last before the hold: %0d idle cycles, expected the lost lead's one",
-                         b, last, line_idle[b][last]));
-    $display("%0d of %0d lines lost a cycle to an unread lead in every band", lost, lines_expected);
+    check_source_paced(4, last);
+    check_no_idle(last);
     extend_segments();
     check_line_periods(last + 1, last + 10);
   endtask
@@ -1591,6 +1681,7 @@ module bbr_top_tb;
     check_hold = 1'b1;
     wait_bist_done(status);
     check_bist_pass(status, " after a stopped BIST");
+    status_across_reset();
 
     // the fourth march meets the planted read fault
     if (fault_port >= 0 && fault_march != 4)
@@ -1602,6 +1693,34 @@ module bbr_top_tb;
     start_bist(update_time);
     wait_bist_done(status);
     check_bist_fault(status);
+  endtask
+
+  // A BIST_STAT scan from Run-Test/Idle enters Select-DR-Scan at one rising tck edge and captures two rising edges
+  // later. rst_n falls STATUS_RESET_LEAD ns before the capture edge, after a scan that read done and pass, and is held
+  // over the whole scan, so the scan must shift out all zeros.
+  localparam real STATUS_RESET_LEAD = 15.0;
+
+  task automatic status_across_reset();
+    logic [255:0] status;
+    int fails;
+    fork
+      jtag_dr(BIST_STAT_BITS, '0, status);
+      begin
+        @(posedge tck);
+        #(2.0 * tck_period - STATUS_RESET_LEAD);
+        check_hold = 1'b0;
+        rst_n = 1'b0;
+      end
+    join
+    fails = 0;
+    for (int p = 0; p < 24; p++)
+      if (status[2 + 10 * p] !== 1'b0 || status[3 + 10 * p +: 9] !== 9'd0)
+        fails++;
+    if (status[BIST_STAT_BITS - 1:0] !== '0)
+      report($sformatf("BIST_STAT with rst_n falling %0.1f ns before capture: done %0d pass %0d, %0d ports not clear",
+                       STATUS_RESET_LEAD, status[0], status[1], fails));
+    rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   // done without pass, and a fail with the planted address on the faulty bank's port alone
@@ -2115,7 +2234,9 @@ module bbr_top_tb;
     for (int b = 0; b < 4; b++) begin
       source_random[b] = 1'b0;
       sink_random[b] = 1'b0;
+      sink_refusals[b] = 0;
       check_alignment[b] = 1'b1;
+      realign[b] = 1'b0;
       source_column[b] = '0;
       source_line[b] = '0;
       input_blocked[b] = 0;
@@ -2128,6 +2249,7 @@ module bbr_top_tb;
       lines_matched[b] = 0;
       out_crc[b] = '1;
       stalled[b] = 1'b0;
+      refused_beats[b] = 0;
       pix_in_valid[b] = 1'b0;
       pix_in_data[b] = '0;
       pix_out_ready[b] = 1'b1;

@@ -8,7 +8,6 @@ sys.path.insert(0, str(ROOT / "model"))
 import corr
 import gen_cases
 import system
-from band import Band
 from gen_cases import AC_MIN, Warp
 from system import CORR_AC_MIN, CTRL_CORR_BAND, CTRL_CORR_EN, CTRL_RUN, KIND_TEXTURE, SLOT_LINES, Case
 
@@ -22,11 +21,10 @@ SEGMENT_LINES = [0, BOUNDARY - 1, 60, 104]
 
 def replan_update():
     # Band 1 is band 0's image moved by 3 columns and -1 line, so slot 0 ends in an accepted update for band 1, clamped
-    # to 2 pixels, which goes out with the line_go of line 46. Band 1 alone has segments starting at lines 45 and 60,
-    # so the model unit sends the segment from line 60 during line 45, while the plan of line 46 waits for that line_go.
-    # Every band has the same geometry, one line step per line with no skew. Columns start at 2.75 because at 1.75 the
-    # bench's release of the held source pixel meets a window read of bank 1 in the write cycle of source line 49's
-    # last word, which moves the line_go by two cycles and past the one cycle that the case needs.
+    # to 2 pixels, which goes out with the line_go of line 46. Band 1 alone has segments starting at lines 45 and 60.
+    # Its last sample is left out of the stimulus and pushed by the bench late in line 45, so that the segment from
+    # line 60 commits just before the line_go of line 46, which comes no earlier than the last 32 pixels of line 45.
+    # Every band has the same geometry, one line step per line with no skew.
     warp = Warp(u0=2.75, v0=1.25, du=1.0, dv=0.0, du0=0.0, dv0=1.0)
     samples = [warp.samples([0, 104])] * 4
     samples[1] = warp.samples(SEGMENT_LINES)
@@ -40,22 +38,6 @@ def replan_update():
     )
 
 
-def last_lines(case):
-    # highest source line that each band needs for lines 45 and 46
-    result = []
-    for samples in case.samples:
-        band = Band(None)
-        pending = system.segments(samples)
-        highest = []
-        for y in range(case.lines):
-            if pending and band.shadow_free():
-                band.load(pending.pop(0))
-            band.line_start(y)
-            highest.append(band.needed_lines()[1])
-        result.append((highest[BOUNDARY - 1], highest[BOUNDARY]))
-    return result
-
-
 def files():
     case = replan_update()
     run = system.run(case)
@@ -66,16 +48,16 @@ def files():
     gen_cases.require(record.cause == corr.CAUSE_ACCEPTED, f"{NAME}: slot 0 rejected")
     gen_cases.require(gen_cases.target_pair(record.target)[0] != 0, f"{NAME}: slot 0 leaves the horizontal target at 0")
 
-    # the source is held on the last source line of line 46, which no earlier line needs
-    highest = last_lines(case)
-    gen_cases.require(len(set(highest)) == 1, f"{NAME}: bands need different source lines {highest}")
-    before, held = highest[0]
-    gen_cases.require(held == before + 1, f"{NAME}: line {BOUNDARY} needs source line {held}, line {BOUNDARY - 1} {before}")
-
+    # the stimulus without band 1's last sample, which the bench pushes during line 45
+    early = Case(case.name, case.lines, case.images, list(case.samples), case.ctrl, case.config)
+    early.samples[1] = case.samples[1][:-1]
     outputs = {}
     for name, text in gen_cases.case_files(case, run).items():
         outputs[FOLDER / name] = text.replace(gen_cases.TITLE, TITLE, 1)
-    outputs[FOLDER / "hold.hex"] = gen_cases.hex_file([held, BOUNDARY - 1]).replace(gen_cases.TITLE, TITLE, 1)
+    stim = gen_cases.case_files(early, run)["stim.hex"]
+    outputs[FOLDER / "stim.hex"] = stim.replace(gen_cases.TITLE, TITLE, 1)
+    late = [BOUNDARY - 1, 1] + list(case.samples[1][-1])
+    outputs[FOLDER / "push.hex"] = gen_cases.hex_file(late).replace(gen_cases.TITLE, TITLE, 1)
     return outputs
 
 

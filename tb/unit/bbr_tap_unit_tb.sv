@@ -360,6 +360,29 @@ module bbr_tap_unit_tb;
     check(start_count == 3, "request after core reset");
     read_status(1'b1, "run after dropped request");
 
+    // a BIST_STAT scan after a clean run, with rst_n falling between Select-DR-Scan and the capture edge and held
+    // over the scan, shifts out all zeros at every offset
+    for (real lead = 1.0; lead < 2.0 * TCK_PERIOD; lead += 4.0) begin
+      core_reset_pulse();
+      request_bist(1'b1);
+      wait_run();
+      read_status(1'b1, $sformatf("run before rst_n %.1f ns ahead of capture", lead));
+      fork
+        shift_dr(242, 256'h0, dr_out, 1'b0);
+        begin
+          @(posedge tck);
+          #(2.0 * TCK_PERIOD - lead);
+          rst_n = 1'b0;
+        end
+      join
+      check(dr_out[241:0] == '0, $sformatf("rst_n %.1f ns ahead of capture: done %0d pass %0d", lead, dr_out[0],
+                                          dr_out[1]));
+      rst_n = 1'b1;
+      repeat (4) begin
+        step(1'b0, 1'b0);
+      end
+    end
+
     // rst_n or trst_n at every phase of a request: never more than one start, and the tap recovers
     for (int kind = 0; kind < 2; kind++) begin
       for (real offset = 0.0; offset < 400.0; offset += 9.7) begin
