@@ -317,14 +317,16 @@ runs/bbr_top_route.rst, channel mouths).
        returns. With the stalled bands under the same-cycle check, backpressure
        failed (band 2 at pixel 150 while band 0 was at 192) and vstep ended
        with band 1 993 pixels behind, with every line CRC correct.
-     - open
-     - None yet. The specification states alignment only for a compressor
-       that is always ready, and whether the bands must line up again after
-       one band's stall is still to be decided. Until then a stalled band is
-       left out of the same-cycle check.
-     - trial bench runs of backpressure and vstep with the stalled bands
-       checked (not committed)
-     - failed, 51,931 and 33,825 errors
+     - serious
+     - A partition raises ``line_ready`` only from pixel 992 of the line it
+       generates and starts the next line 29 cycles after ``line_go``, or
+       after its last pixel if later, so the last band to be ready sets one
+       start for all four (specification, Line control).
+     - backpressure (band 3 held for nine cycles in line 3, and the random
+       stalls) and vstep, with a stalled band back under the same-cycle check
+       from its second line start after its sink is ready
+     - passed; on the earlier RTL band 3 started every line from line 4
+       11 cycles late
    * - C1
      - Windows of 0.30 ns for each level, with each partition's mean within
        0.10 ns of the top's, all passed while the flat spread reached

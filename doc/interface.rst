@@ -607,12 +607,15 @@ then stated from the RTL alone.
        start, or from the one after it when the stall ends within a band's
        last 32 pixels.
      - workload, skew_borders (every band's line period and the same-cycle
-       check)
+       check), backpressure (band 3's sink held for nine cycles in line 3, in
+       step with the others from line 4)
    * - Strip-buffer read and write on one bank
      - The read wins and the word waits in the partition's two-word write
        queue. They never address one word, because a line is read only once
        it is written and is overwritten only once no line needs it.
-     - workload (999 pixels per 1,000 cycles), backpressure
+     - workload (999 pixels per 1,000 cycles), backpressure, upward_hold and
+       slope_turn in skew_borders (a two-line step up and a falling line end
+       at dv0 = 0, both reading lines kept below the next line)
    * - APB access while the core is in reset
      - An access to a register other than ID completes with ``pslverr`` = 1
        and read data 0 and raises no request, so a write has no effect. ID
