@@ -179,6 +179,49 @@ foreach net [[ord::get_db_block] getNets] {
   puts "eco: clock net [$net getName] of [llength $loads] loads split under $groups buffers"
 }
 
+# In the partition a clock wire slower than 0.35 ns at the slow corner gets a buffer of its driver's cell halfway
+# along, driving that load. On the sixth round's partition a 700 um branch wire took 0.53 ns and its slow edge another
+# 0.38 ns in the buffer at its end, which put 30 port registers 0.65 ns after the mean against sign-off's 0.5 ns. The
+# top's trunk wires are long by design and balanced as a whole, so the top is left out.
+report_worst_slack -max
+set repeaters 0
+foreach net [[ord::get_db_block] getNets] {
+  if {$::env(DESIGN_NAME) ne "bbr_band" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_pin [sta::find_pin [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  set start [get_property $driver_pin arrival_max_rise]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    set load_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load_pin [sta::find_pin $load_name]
+    set arrival [get_property $load_pin arrival_max_rise]
+    if {$start eq "" || $arrival eq "" || $arrival eq "INF" || $arrival - $start <= 0.35} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [$net getName] -load_pins [list $load_pin] \
+      -location [list [ord::dbu_to_microns [expr {($driver_x + $x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $y) / 2}]]] \
+      -buffer_name eco_clock_repeater_$repeaters -net_name eco_clock_repeater_$repeaters
+    incr repeaters
+    puts [format "eco: clock repeater on %s to %s, wire %.3f ns" [$net getName] $load_name [expr {$arrival - $start}]]
+  }
+}
+puts "eco: $repeaters clock repeaters"
+
 # the timer counts antenna diodes as fanout and sign-off does not. On the top, where the partition guard puts a diode
 # beside every gate that a partition output drives, a net over the limit only through its diodes is kept out of the
 # repair: the buffers that split such nets had no wire in this session, and a buf_1 under u_model/wire4475 (six gates,
