@@ -185,6 +185,7 @@ foreach net [[ord::get_db_block] getNets] {
 # top's trunk wires are long by design and balanced as a whole, so the top is left out.
 report_worst_slack -max
 set repeaters 0
+set untimed {}
 foreach net [[ord::get_db_block] getNets] {
   if {$::env(DESIGN_NAME) ne "bbr_band" || ![string match clknet_* [$net getName]]} {
     continue
@@ -198,7 +199,11 @@ foreach net [[ord::get_db_block] getNets] {
   if {$driver eq ""} {
     continue
   }
-  set driver_pin [sta::find_pin [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$driver_pin eq ""} {
+    dict incr untimed [[[$driver getInst] getMaster] getName]
+    continue
+  }
   set start [get_property $driver_pin arrival_max_rise]
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
@@ -206,8 +211,12 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$iterm isInputSignal] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
       continue
     }
-    set load_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load_name "[$inst getName]/[[$iterm getMTerm] getName]"
     set load_pin [sta::find_pin $load_name]
+    if {$load_pin eq ""} {
+      dict incr untimed [[$inst getMaster] getName]
+      continue
+    }
     set arrival [get_property $load_pin arrival_max_rise]
     if {$start eq "" || $arrival eq "" || $arrival eq "INF" || $arrival - $start <= 0.35} {
       continue
@@ -220,7 +229,7 @@ foreach net [[ord::get_db_block] getNets] {
     puts [format "eco: clock repeater on %s to %s, wire %.3f ns" [$net getName] $load_name [expr {$arrival - $start}]]
   }
 }
-puts "eco: $repeaters clock repeaters"
+puts "eco: $repeaters clock repeaters; clock pins without timing, by cell: $untimed"
 
 # the timer counts antenna diodes as fanout and sign-off does not. On the top, where the partition guard puts a diode
 # beside every gate that a partition output drives, a net over the limit only through its diodes is kept out of the
