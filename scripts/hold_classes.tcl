@@ -7,7 +7,7 @@ set classes {bank_inputs partition_inputs port_registers}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set bank RM_IHPSG13_1P_512x64_c2_bm_bist
-set results $build/flow/$level/results/ihp-sg13g2/$level/base
+set results $build/flow/$level/results/ihp-sg13g2/$level/eco
 set parasitics $build/signoff/$level/parasitics
 
 proc fail {message} {

@@ -66,8 +66,8 @@ puts [format "macro area: %.0f um2" $macro_area]
 puts [format "core: %.2f x %.2f um, %.0f um2" [microns [$core dx]] [microns [$core dy]] $core_area]
 puts [format "utilization: %.2f%%" $utilization]
 
-# the plan sizes the partition for 54%; the check allows 2 points either side
-if {$utilization < 52.0 || $utilization > 56.0} {
-  fail [format "%.2f%% is outside 54%% +/- 2 points" $utilization]
+# the plan sizes the partition for 54%; the check allows 1 point either side
+if {$utilization < 53.0 || $utilization > 55.0} {
+  fail [format "%.2f%% is outside 54%% +/- 1 point" $utilization]
 }
 puts "UTILIZATION PASS"

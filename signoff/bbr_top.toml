@@ -80,7 +80,7 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls every
 scheme = "static"
 from = ["paddr", "psel", "pwrite", "pwdata"]
 modes = ["capture"]
-reason = "in capture the tester sets the bus between capture pulses at the shift rate and holds it still through each pulse"
+reason = "in capture the tester holds the bus still from the last shift cycle through the capture pulses and strobes prdata, pready and pslverr only at the shift rate, so the capture constraints give these paths the whole shift period of 40 ns"
 
 [[crossing]]
 scheme = "static"
