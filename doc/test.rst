@@ -34,10 +34,54 @@ capture        0                    pulses at 118 MHz (8.474 ns period)
 
 In shift, ``scan_in`` changes and ``scan_out`` is strobed while ``clk`` is low.
 A chain of n flops shows the bit that entered n cycles earlier, since the
-lockup latches add no cycle. ``scan_en`` changes while ``clk`` is low. Every
-clock gate takes ``scan_en`` as its test enable, so gated registers shift with
-the others. In capture a gated register is clocked only when its functional
-enable is 1.
+lockup latches add no cycle. Every clock gate takes ``scan_en`` as its test
+enable, so gated registers shift with the others. In capture a gated register
+is clocked only when its functional enable is 1.
+
+``scan_en`` must be 0 at least 10 ns before the first capture edge of ``clk``
+and stay 0 until at least 3 ns after the last capture edge. The shift edges
+on either side need the same spacing, so ``scan_en`` falls at least 3 ns
+after the last shift edge and rises at least 10 ns before the next. Both
+times are taken at the ports, from the rising edge of ``clk``.
+
+In capture the tester holds paddr, psel, penable, pwrite and pwdata still
+from the last shift cycle through the capture pulses, and strobes prdata,
+pready and pslverr only in shift.
+
+Scan enable timing
+------------------
+
+The two times above are rounded up, with margin, from the scan enable check
+(``scripts/scan_enable.sh``) on the final layout. It times ``scan_en`` from
+its port to every load that it reaches with ``test_mode`` at 1, which are the
+test enables of the scan flops and clock gates, with sign-off's extraction at
+the slow and fast corners, the specification's clock uncertainty and 5% OCV.
+A load needs a lead of the latest ``scan_en`` arrival plus its setup time and
+the uncertainty, less its earliest clock arrival. It needs a hold of its
+latest clock arrival plus its hold time and the uncertainty, less the
+earliest ``scan_en`` arrival. The check fails when a lead or hold exceeds the
+time given to the tester, and when the tree misses the flow's bound of 16 ns
+from the port. At the top it times both netlists flat, and it also times the
+partition alone from the partition's own port.
+
+==================  ======  ======  =========  =========  =====================
+Layout              Corner  Loads   Lead (ns)  Hold (ns)  Slack to 16 ns (ns)
+==================  ======  ======  =========  =========  =====================
+partition alone     slow    4,435   3.726      1.151      4.724
+partition alone     fast    4,435   1.401      0.693      9.474
+top, flat           slow    25,205  8.467      0.251      -1.630
+top, flat           fast    25,205  3.174      0.215      6.809
+==================  ======  ======  =========  =========  =====================
+
+The figures were measured on the sixth round's final layouts
+(runs/closure_round6.rst), with the extraction of the sign-off run on each. The loads are the scan flops
+(4,425 in the partition, 25,148 flat) and the clock gates (10 and 57). At the
+top the times given to the tester leave a margin of 1.5 ns on the lead and
+2.7 ns on the hold. The flat tree misses the flow's bound at the slow corner
+by 1.630 ns, so the check fails at the top. Each level was built to the whole
+16 ns from its own port, and the top's part of the tree (5.6 ns at slow from
+the ``scan_en`` port to the output of the partition's first buffer) adds to
+the partition's.
 
 Chains
 ------
@@ -118,8 +162,8 @@ functions in their Liberty view and the macros as their ports with outputs at
    the chain) measures each chain's shift length against its traced length.
 #. A pseudo-random load follows. Every bit that leaves a chain after its first
    n cycles is compared with the bit that entered n cycles earlier.
-#. ``scan_en`` falls 10 ns before one ``clk`` pulse, 4.237 ns high in an
-   8.474 ns cycle, and rises again at the end of that cycle.
+#. ``scan_en`` falls before one ``clk`` pulse, 4.237 ns high in an 8.474 ns
+   cycle, and rises after it, at the two times that the protocol gives.
 #. An unload shift with a new pseudo-random load behind it takes the captured
    state out. Four registers at each level, whose D input is a buffer, an
    inverter or a two-input gate of other chain flops, are predicted from the

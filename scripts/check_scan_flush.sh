@@ -68,13 +68,18 @@ cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 macro_ports="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
 for file in $cell_lib $macro_ports tests/scan/scan_flush_tb.sv tests/scan/scan_band.sv tests/scan/scan_top.sv \
-    scripts/scan_chains.py $description; do
+    scripts/scan_chains.py scripts/protocol_times.py $description; do
   [ -f "$file" ] || fail "missing $file"
 done
+
+# scan_en around the capture pulse as the test protocol gives it to the tester
+times=$(python3 scripts/protocol_times.py doc/test.rst) || fail "no scan_en times read from doc/test.rst"
+read -r scan_en_lead scan_en_hold <<< "$times"
 
 rm -rf "$out"
 mkdir -p "$out"
 echo "output in $out"
+echo "scan_en at 0 from $scan_en_lead ns before the capture edge to $scan_en_hold ns after it"
 
 # netlists, with fill and decap left out of a database
 designs=(bbr_band)
@@ -202,7 +207,7 @@ for start in 0 1 2; do
   run_start=$SECONDS
   status=0
   timeout 1200 "$out/obj/scan_sim" +verilator+rand+reset+$start +verilator+seed+7 +lengths="$out/traced.hex" \
-    +capture="$out/capture.txt" > "$log" 2>&1 || status=$?
+    +capture="$out/capture.txt" +scan_en_lead=$scan_en_lead +scan_en_hold=$scan_en_hold > "$log" 2>&1 || status=$?
   [ $status -ne 124 ] || fail "shift from start state $start timed out, see $log"
   [ $status -eq 0 ] || fail "shift from start state $start ended with status $status, see $log"
   grep "^chain\|^flush\|^unload\|^capture\|^captured\|^mismatch\|^SCAN FLUSH\|%Error" "$log" \

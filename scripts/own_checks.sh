@@ -44,6 +44,7 @@ check clock_tree scripts/flat_sta.sh clock_tree --out "$out/clock_tree"
 check scan_chains scripts/chain_description.sh --limits --out "$out/scan_chains" "$band/6_final.odb" "$top/6_final.odb"
 check scan_flush scripts/check_scan_flush.sh --out "$out/scan_flush" --description build/handoff/scan/scan_chains.csv \
   "$band/6_final.v" "$top/6_final.v"
+check scan_enable scripts/scan_enable.sh --out "$out/scan_enable"
 check fourstate scripts/check_fourstate.sh
 check bist_netlist scripts/check_bist_netlist.sh --out "$out/bist_netlist" "$band/6_final.v" "$top/6_final.v"
 check utilization env ODB="$band/6_final.odb" openroad -no_splash -exit scripts/utilization.tcl

@@ -102,6 +102,10 @@ module scan_flush_tb;
   int capture_fields [MAX_CAPTURES][10];
   int captures = 0;
 
+  // scan_en at 0 from lead before the capture edge until hold after it, as the tester drives it
+  real scan_en_lead;
+  real scan_en_hold;
+
   initial begin
     string lengths_file;
     string capture_file;
@@ -118,10 +122,18 @@ module scan_flush_tb;
     int    differ_shift;
     real   mean;
     real   excess;
+    real   capture_edge;
 
     $display("zero-delay simulation: cells from their Liberty functions, no timing");
     if (!$value$plusargs("lengths=%s", lengths_file)) begin
       $display("SCAN FLUSH FAIL: no +lengths file");
+      $finish;
+    end
+    if (!$value$plusargs("scan_en_lead=%f", scan_en_lead) || !$value$plusargs("scan_en_hold=%f", scan_en_hold)) begin
+      $display("SCAN FLUSH FAIL: no +scan_en_lead or +scan_en_hold time");
+      $finish;
+    end else if (scan_en_lead <= 0.0 || scan_en_hold < 0.0) begin
+      $display("SCAN FLUSH FAIL: scan_en lead %0.3f ns and hold %0.3f ns out of range", scan_en_lead, scan_en_hold);
       $finish;
     end
     $readmemh(lengths_file, traced);
@@ -219,17 +231,28 @@ module scan_flush_tb;
       failures++;
     end
 
-    // one capture pulse at the capture period with scan_en low
-    #(SHIFT_PERIOD / 4.0);
+    // one capture pulse at the capture period; the shift edges on either side are at least as far from the
+    // scan_en changes
+    capture_edge = $realtime + (scan_en_lead > SHIFT_PERIOD / 2.0 ? scan_en_lead : SHIFT_PERIOD / 2.0);
+    #(capture_edge - scan_en_lead - $realtime);
     scan_en = 1'b0;
-    #(SHIFT_PERIOD / 4.0);
+    #(scan_en_lead);
     clk = 1'b1;
-    #(CAPTURE_PERIOD / 2.0);
-    clk = 1'b0;
-    #(CAPTURE_PERIOD / 2.0);
-    scan_en = 1'b1;
-    $display("capture: one pulse of %0.3f ns high in a %0.3f ns cycle at %0.1f ns", CAPTURE_PERIOD / 2.0,
-             CAPTURE_PERIOD, $realtime - CAPTURE_PERIOD);
+    fork
+      begin
+        #(CAPTURE_PERIOD / 2.0);
+        clk = 1'b0;
+      end
+      begin
+        #(scan_en_hold);
+        scan_en = 1'b1;
+      end
+    join
+    if (scan_en_lead > SHIFT_PERIOD / 2.0) begin
+      #(scan_en_lead - SHIFT_PERIOD / 2.0);
+    end
+    $display("capture: one pulse of %0.3f ns high in a %0.3f ns cycle at %0.1f ns, scan_en at 0 from %0.3f ns before to %0.3f ns after",
+             CAPTURE_PERIOD / 2.0, CAPTURE_PERIOD, capture_edge, scan_en_lead, scan_en_hold);
 
     // unload with a new random load behind it
     unload_start = cycle;
