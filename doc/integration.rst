@@ -373,3 +373,31 @@ correlator macro clock window          macro 2's clock pin 0.031 ns after its re
                                        against -0.02 to +0.15 ns. Flat timing, which includes the read path, is
                                        met.
 =====================================  ==========================================================================
+
+Sixth round as measured
+=======================
+
+The sixth round (runs/closure_round6.rst) laid out both levels with the RTL of commit 705b201. The partition is
+signed off on its repaired database (commit 4cb11e9). The top's sign-off run had passed 23 groups, slack and
+clocks among them, and had no verdict when the round landed.
+
+==========  ==================  ==================  ==========  ==============
+Corner      Earliest            Latest (insertion)  Skew        Limit
+==========  ==================  ==================  ==========  ==============
+slow        3.009 ns            3.529 ns            0.519 ns    5.1 ns, 0.7 ns
+fast        1.398 ns            1.770 ns            0.371 ns    5.1 ns, 0.7 ns
+==========  ==================  ==================  ==========  ==============
+
+The partition drops 0.183% on VDD and 0.151% on VSS at 76.55 mW.
+
+=====================================  ==========================================================================
+Item                                   Figure
+=====================================  ==========================================================================
+correlator macro clock window          macro 0's clock pin 0.029 ns after its read-capture registers at slow,
+                                       against -0.02 to +0.15 ns.
+flat setup outside shift               -0.136 ns at slow from ``scan_in[0]`` to the SCD pin of the partition's
+                                       first scan flop in func, capture, bist and tap. Only shift selects SCD,
+                                       and shift meets it.
+scan enable tree                       17.63 ns from the port to the last load at slow, against the flow's
+                                       16 ns. The tester's 10 ns before and 3 ns after capture are met.
+=====================================  ==========================================================================

@@ -45,3 +45,5 @@ fifth closure round release bars on the partition of 075bafb (signoff --release)
 fifth closure round top before the repair stage (make signoff-top with -o on the partition's targets; flow d92ed02),bbr_top,GDS and sign-off run stopped in its DRC deck (electrical failed on the APB clock root's fanout),-0.017 (sign-off),-0.017,met (sign-off),0,0 router,-,-,-,closure_round5.rst
 fifth closure round top repair stage (make eco-top; stage of ad36990; fourth attempt),bbr_top,repaired database with sign-off of slack electrical antenna clocks routing placement (all pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router,1067431,-,61947,closure_round5.rst
 fifth closure round top whole sign-off on the repaired database (stage of ad36990),bbr_top,whole sign-off run (SIGNOFF FAIL on levels alone; 29 groups pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router and 0 deck,1067431,-,61947,closure_round5.rst
+sixth round partition first repair stage (make views-band; flow 705b201),bbr_band,whole sign-off run stopped in its DRC deck (clocks failed on port skew 0.647 ns),+0.12 (flow),-,+0.09 (flow),0,0 router,-,-,-,closure_round6.rst
+sixth round partition with clock repeaters (repair stage of 6fc5d31; make signoff-band on 4cb11e9),bbr_band,whole sign-off run (SIGNOFF PASS; 29 groups),+0.206 (sign-off),0,+0.085 fast (sign-off),0,0 router and 0 deck,898320,55.04,64461,closure_round6.rst

@@ -18,103 +18,96 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: fifth closure round, not signed off as one design
+## Status: sixth round, repairs laid out; not signed off as one design
 
-The figures below come from the fifth closure round (runs/closure_round5.rst), which was not one clean
-`make signoff`. Sign-off is version 1.6d. Release 1.0 (doc/release.rst) stands as it was made. Release 1.1, one
-uninterrupted `make -j3 signoff RELEASE=1` from an empty build folder on the flow of this commit, has not run.
+The figures below come from the sixth round (runs/closure_round6.rst). Both levels were built from an empty build
+folder by `make -j3 views-band views-top` on commit 705b201, which holds this round's RTL. The partition's repair stage
+and views were made again on commit 6fc5d31, after its first sign-off run failed its port skew, and its sign-off ran on
+commit 4cb11e9. The top's flow, repair stage and views are from the first chain, so the top was laid out with the
+partition's abstract and clock views from before the partition's clock repeater step (mean clock arrival at slow
+1.8634 ns then, 1.8501 ns now). Sign-off is version 1.6d. Release 1.0 (doc/release.rst) stands as it was made.
+Release 1.1, one uninterrupted `make -j3 signoff RELEASE=1` from an empty build folder, has not run.
 
-- **Partition: signed off.** The partition built from an empty build folder by `make signoff-band` on commit 075bafb
-  (flow, repair stage, views and `signoff run signoff/bbr_band.toml --record`) ended `SIGNOFF PASS`, 29 groups passing and none open (22:15 to 00:50 UTC). The same chain on
-  commit 68e35cb, with eight via cuts a level under the grid straps, missed only the drop (0.3095% on VSS against
-  0.3%); commit 075bafb gives the rails' via stacks sixteen cuts, which took it to 0.26%. The same database then
-  passed the release bars (`signoff run signoff/bbr_band.toml --release`, `SIGNOFF PASS`, 30 groups, its figures
-  matching the record), as did the fourth round's repaired partition.
-- **Top: every group passes but levels.** The top was built by the flow of commit d92ed02 around the fourth round's
-  repaired partition, and its repair stage (commit ad36990) ran on the routed database. Its whole sign-off run
-  (`signoff run signoff/bbr_top.toml --record`, 23:46 to 02:22 UTC) ended `SIGNOFF FAIL` with 29 groups passing:
-  slack (setup +0.130 ns, hold +0.079 ns), electrical, antenna, clocks, routing, LVS, the DRC deck (3 of 3), drop
-  (0.64% VDD, 0.82% VSS), power (377.74 mW), gate-level simulation and mutants among them. Levels failed because the
-  partition report beside it is the fourth round's, made before the butterfly's RTL change (the partition's RTL set
-  holds every file of rtl/). The release run signs both levels off on one RTL.
-- **Own checks:** 8 of 9 pass, flat timing among them (setup +0.072 ns at slow, hold +0.079 ns at fast) and the
-  flat clock skew (0.521 ns at slow against 0.7 ns). The clock-tree check fails on one correlator macro's clock
-  lead (macro 2 at -0.031 ns against a window of -0.02 to +0.15 ns), which is listed open.
+- **Partition: signed off.** `make signoff-band` (`signoff run signoff/bbr_band.toml --record`, 11:40 to 13:06 UTC)
+  ended `SIGNOFF PASS`, 29 groups passing and none open: setup +0.206 ns at slow, hold +0.085 ns at fast, port skew
+  0.344 ns, drop 0.183% VDD and 0.151% VSS, DRC deck 3 of 3.
+- **Top:** 23 groups passed and none failed when this commit landed, with the DRC deck, LVS, drop and mutants still running. `make signoff-top` (`signoff run signoff/bbr_top.toml --record` on commit 4cb11e9, from 12:39 UTC) on the repaired database: slack (setup +0.086 ns at slow, hold +0.098 ns at fast, every mode), electrical (46 of 46), clocks (43 of 43), crossings (19 of 19, the TAP's new reset crossing among them), routing, antenna, placement, gate-level simulation, bench (17 of 17), coverage and power passed. The run has no verdict yet, so the top is not signed off.
+- **Own checks:** 5 of 10 pass (scan flush, four-state, BIST netlist, latency, hold classes). Five fail and are listed in signoff/pending: clock_tree (correlator macro 0's clock lead -0.029 ns against -0.02 ns; the flat skew is met at 0.519 ns), flat_timing (-0.136 ns at slow from `scan_in[0]` into the partition's first scan flop, outside shift), scan_chains (chain 5's hop length 0.271 against 0.25), utilization (55.04% against 55%) and scan_enable (the flat tree 1.630 ns over the flow's 16 ns bound at slow; the check ran before the top's sign-off report that ties the parasitics to the layout existed, and failed on its absence).
 
-The top's repair stage needed four attempts on this database; three stopped at different steps (a second load
-repair after hold buffers, an incremental global route with one overflowing edge, guides marked congested), and
-each cause was fixed in the stage. The partition's run above used the repair stage of commit 075bafb, without the
-later three fixes (commits 06cd019, 922fcf3 and ad36990). They act only where the incremental route overflows or a
-clock net is over the fanout limit, and neither happened on the partition.
+What this round changed:
 
-Open:
+- RTL (705b201): the strip buffer keeps two source lines below the next line's lowest while dv0 is below 0.5 (one
+  otherwise); a band starts each line 29 cycles after `line_go` or after its last pixel, and raises `line_ready`
+  from pixel 992, so a band whose compressor stalled starts with the others again from the next line; `rst_n` clears
+  the TAP's synchronizer of the BIST done flag. The testbench has a case for each that fails on the earlier RTL
+  (runs/verification.rst). The specification's Strip buffer, Offsets, Model limits and Line control sections and the
+  interface state the rules as built.
+- Repair stage (6ddadb7, 6fc5d31): in the partition a clock wire slower than 0.35 ns at slow gets a repeater halfway
+  along. Two went in, and the partition's port skew fell from 0.647 to 0.344 ns.
+- Own checks: the scan enable tree is timed on the final layouts (scripts/scan_enable.sh), hold_classes reads the
+  repaired database that sign-off extracted, and utilization holds 54% within one point.
 
-- correlator macro 2's clock pin 0.031 ns after its read-capture registers at slow, against the plan's window of
-  -0.02 to +0.15 ns (macro 0 at -0.038 ns in the fourth round); flat timing over the read path is met. It is in
-  signoff/pending with its figures.
-
-Closed in this round: the top's setup (from -0.161 ns at 4 butterfly endpoints to +0.130 ns, the butterfly's
-partial products now registered), flat timing (+0.072 ns setup at slow, +0.079 ns hold at fast), the flat clock
-skew (0.521 ns at slow from 0.718 ns, on a new tree; the rule that puts latches on leaves found none on a branch),
-the APB clock root's fanout, the partition's drop
-with margin (0.26%), and partition mutant 97 (the `replan_update` case).
+Open, with their figures in signoff/pending: the correlator macro clock window (macro 0 at -0.029 ns against
+-0.02 ns), flat setup on `scan_in[0]` into the partition's first scan flop outside shift (-0.136 ns at slow), chain
+5's hop length (0.271 against 0.25) and the partition's utilization (55.04% against 55%).
 
 ## Targets and results
 
-"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit 075bafb from an empty
-build folder; "top run" is `signoff run signoff/bbr_top.toml --record` on the top's repaired database of this round;
-"own checks" is `scripts/own_checks.sh` on both levels' sign-off netlists and parasitics (the top of this round and
-the fourth round's partition, which the top holds).
+"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit 4cb11e9 (11:40 to
+13:06 UTC); "top run" is `signoff run signoff/bbr_top.toml --record` in `make signoff-top` on the same commit, on the
+top's repaired database of this round (from 12:39 UTC); "own checks" is `scripts/own_checks.sh` on both levels'
+sign-off netlists and parasitics of this round.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
 | Correction interval | <= 48 line times | 46 | partition run, bench |
 | Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks (tb/unit/top_latency.sh) |
-| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 18 of 20; top 30 of 30 and 20 of 20 | partition run; top run |
-| Coverage | 90% lines and branches | band 100% and 100%; top 100% and 99.64% | partition run; top run |
-| Setup, slow corner | >= 0 | partition +0.116 ns; top +0.130 ns | partition run; top run |
-| Hold | >= 0 | partition +0.069 ns at fast; top +0.079 ns at fast | partition run; top run |
+| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 18 of 20 (`signoff run --only mutants` on commit a37ef6a; the top run's group had not ended) | partition run; top run |
+| Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% (earlier RTL 100% and 99.64%; the new misses are the lead's late path) | partition run; top run |
+| Setup, slow corner | >= 0 | partition +0.206 ns; top +0.086 ns | partition run; top run |
+| Hold | >= 0 | partition +0.085 ns at fast; top +0.098 ns at fast | partition run; top run |
 | Electrical | library limits | partition pass; top pass | partition run; top run |
-| Clock-pin slew | <= 150 ps at typical | partition pass; top pass | partition run; top run, clocks |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.350 ns; 0.521 ns slow, 0.324 ns fast, every mode | own checks (scripts/flat_sta.sh clock_tree) |
-| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | -0.031 ns (macro 2) to +0.069 ns; open | own checks (scripts/flat_sta.sh clock_tree) |
-| Flat timing | >= 0 | setup +0.072 ns at slow; hold +0.079 ns at fast; every mode | own checks (scripts/flat_sta.sh flat_timing) |
+| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition pass (port skew 0.344 ns); top pass | partition run; top run, clocks |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.529 ns; 0.519 ns slow, 0.371 ns fast, every mode | own checks (scripts/flat_sta.sh clock_tree) |
+| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | -0.029 ns (macro 0) to +0.004 ns; open | own checks (scripts/flat_sta.sh clock_tree) |
+| Flat timing | >= 0 | setup -0.136 ns at slow (scan_in[0] into the partition's first scan flop, in func, capture, bist and tap); hold +0.085 ns at fast; open | own checks (scripts/flat_sta.sh flat_timing) |
 | Routing | no router marker | partition and top clean | partition run; top run |
 | Global routing at the top | no overflow, no -allow_congestion | 0 overflow in the main route and in the repair stage's incremental route | top flow log (5_1_grt), repair stage log |
 | Antenna | ratio <= 200 | partition pass; top pass | partition run; top run |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs) | partition run; top run |
-| LVS | clean | partition pass; top pass | partition run; top run |
-| IR drop | 0.3% partition, 1.3% top | partition 0.17% VDD, 0.259% VSS; top 0.64% VDD, 0.82% VSS | partition run; top run |
-| Power | figure | partition 76.26 mW; top 377.74 mW | partition run; top run |
-| Partition utilization | 54% +/- 1 | 54.96% | partition run (utilisation) |
-| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2, 14.342 mm2, 1.500 | partition run; top run |
-| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.167 ns (0.35), partition inputs -0.230 ns (0.10), port registers +0.010 ns (0.10) | own checks (scripts/hold_classes.tcl) on the fourth round's partition |
-| Scan chains, scan and BIST on the final netlists | as release 1.0 | 20 chains of 1,256 or 1,257 flops, 0.05% over the mean, 138 lockup latches; BIST from the TAP with faults singly and two at once, 10,247 cycles (zero delay); scan flush, random load and capture through the top's ports pass on 3 start states (zero delay) | own checks |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); still running at landing | partition run; top run |
+| LVS | clean | partition pass; still running at landing | partition run; top run |
+| IR drop | 0.3% partition, 1.3% top | partition 0.183% VDD, 0.151% VSS; still running at landing (0.64% VDD, 0.82% VSS in the fifth round) | partition run; top run |
+| Power | figure | partition 76.55 mW; passed; the figure is written at the run's end, which had not come | partition run; top run |
+| Partition utilization | 54% +/- 1 | 55.04%; open | own checks (scripts/utilization.tcl) |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; the top's die as in the fifth round (14.342 mm2, 1.500), its figure not yet written by this run | partition run; top run |
+| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.065 ns (0.35), partition inputs -0.277 ns (0.10), port registers -0.022 ns (0.10), every class on the safe side | own checks (scripts/hold_classes.tcl) |
+| Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.726 ns and hold 1.151 ns at slow, 4.724 ns inside 16 ns; top flat: lead 8.467 ns slow and 3.174 ns fast, hold 0.251 ns and 0.215 ns, against the protocol's 10 ns and 3 ns; the flat tree 1.630 ns over 16 ns at slow (open) | own checks (scripts/scan_enable.sh) |
+| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,254 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 5's hop length 0.271 (open); BIST from the TAP with faults singly and two at once (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) | own checks |
 
-runs/signoff.csv holds the figures that the runs recorded. runs/closure_round5.rst is the record of this round;
-runs/bbr_top_grid.rst the top's grid with its resistance budget; runs/wire_correlation.rst the fitted wire values;
-runs/repair_stage.rst the repair stage at both levels; runs/runs.csv the table of runs. The layout pictures
-(`runs/bbr_*_route.png`, drawn by `flow/picture.py`; the top's from its routed database before the repair stage) and
-the drop maps (`runs/bbr_*_drop_VSS.png`, `scripts/drop_picture.py` on sign-off's voltage maps) are from this round;
-the clock pictures (`runs/bbr_*_clock.png`) are from the fourth.
+runs/signoff.csv holds the figures that the runs recorded. runs/closure_round6.rst is the record of this round,
+runs/verification.rst that of the bench's new cases and mutants; runs/bbr_top_grid.rst gives the top's grid with its
+resistance budget, runs/wire_correlation.rst the fitted wire values, runs/repair_stage.rst the repair stage at both
+levels and runs/runs.csv the table of runs. The layout pictures (`runs/bbr_*_route.png`, drawn by `flow/picture.py`
+from each level's repaired database) and the drop maps (`runs/bbr_*_drop_VSS.png`, `scripts/drop_picture.py` on
+sign-off's voltage maps) are from this round; the clock pictures (`runs/bbr_*_clock.png`) are from the fourth.
 
 ## Stage times of this round
 
 Wall time of each stage, from the flow's logs (`scripts/stage_times.py`); the partition's flow ran on 8 threads and
-the top's on 7, beside each other and beside sign-off runs, so the times are longer than on a quiet machine:
+the top's on 7, beside each other and beside other runs:
 
-| Stage | Partition (075bafb) | Top (d92ed02) |
+| Stage | Partition (705b201) | Top (705b201) |
 |---|---|---|
-| synthesis | 2.6 min | 0.9 min |
-| floorplan and placement | 5.3 min | 21.0 min |
-| clock tree | 1.4 min | 6.2 min |
-| global routing with repair | 29.7 min | 8.5 min |
-| detailed routing | 24.7 min | 38.5 min |
-| fill, final report and GDS | 3.6 min | 3.3 min |
-| flow in all | 67.4 min | 78.5 min |
-| repair stage | 16 min | 22 min (fourth attempt) |
-| whole sign-off run | 69 min, its DRC deck 69 min | 2 h 36 min, its DRC deck 2 h 36 min |
+| synthesis | 3.1 min | 0.9 min |
+| floorplan and placement | 6.1 min | 21.2 min |
+| clock tree | 1.5 min | 11.8 min |
+| global routing with repair | 41.1 min | 10.1 min |
+| detailed routing | 24.6 min | 55.9 min |
+| fill, final report and GDS | 2.8 min | 4.5 min |
+| flow in all | 79.2 min | 104.4 min |
+| repair stage | 23 min (second run, 6fc5d31) | 16 min |
+| whole sign-off run | 86 min, its DRC deck 85 min | from 12:39 UTC, its DRC deck still running at landing |
 
 ## Layout of the repository
 
@@ -146,9 +139,9 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 14 minutes
-11 seconds with an empty HOME on a clean clone of commit 0cc74d0, beside one sign-off run, and 23 minutes 13 seconds
-on commit ad36990 beside layout runs; later commits change records and documents. `.ci/run` installs what it needs
+`signoff run --early` at both levels and the floorplan and scan check. It took 19 minutes 8 seconds with an empty
+HOME on a clean clone of commit 4cb11e9, beside the top's sign-off run; later commits change records, documents and
+own checks that CI does not run. `.ci/run` installs what it needs
 and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
