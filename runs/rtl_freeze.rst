@@ -85,3 +85,20 @@ captured pixel to the result went from 11,734 to 11,747 cycles (11.43 line times
 stayed 46 line times. ``signoff run signoff/bbr_top.toml --only lock,design,bench,coverage,mutants`` on this RTL
 passed the bench (17 runs, ``bench_correction_line_times`` 46), 100% of lines, 99.64% of branches, and mutants 30
 of 30 and 20 of 20 in control logic (one equivalent in each draw).
+
+Three faults found after the butterfly's change were mended in the RTL of commit 705b201, each with a bench case that
+fails on the RTL before it (runs/verification.rst). The strip buffer's writer kept only one line below the next
+output line's lowest, and only while dv0 was below 0.75, so an upward offset step at dv0 = 0 and a line end that
+falls within a segment both found a needed source line overwritten; it now keeps two lines below the next line's
+lowest while dv0 is below 0.5 and one otherwise, and applies no margin to the lines in flight. A band started each
+line directly after its own last pixel, since its ``line_ready`` rose early in the line, so a band whose compressor
+had stalled stayed behind for good; a band now raises ``line_ready`` from pixel 992 and starts a line 27 cycles
+after go_pending or after its last pixel, whichever is later. The TAP's synchronizer of the BIST done flag was
+cleared only by ``trst_n``, so a BIST_STAT capture while ``rst_n`` was asserted could take the cleared status with
+a stale done; ``rst_n`` now clears it as well, released on ``tck``.
+
+On this RTL ``signoff run --only lock,design,bench,coverage,mutants`` passed at both levels (commit a37ef6a): the
+top's bench 17 of 17, 99.54% of lines and 99.04% of branches, mutants 30 of 30 and 18 of 20; the partition's
+98.88% and 98.36%, mutants 28 of 30 and 15 of 20. The lines no longer reached are the lead's late path, which the
+fixed start time leaves without a case. The workload's throughput stayed 999 pixels per 1,000 cycles and the
+correction interval 46 line times.

@@ -10,7 +10,7 @@ line sequencer, an IEEE 1149.1 TAP, the BIST scheduler and a phase correlator
 whose measured offsets of bands 1 to 3 against band 0 are fed back into their
 warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
-![bbr_top of the fifth closure round, routed: four partitions along the south, the cell-free band above them, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
+![bbr_top of the sixth round, routed and repaired: four partitions along the south, the cell-free band above them, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
