@@ -49,7 +49,8 @@ What this round changed:
 
 Open, with their figures in signoff/pending: the correlator macro clock window (macro 0 at -0.029 ns against
 -0.02 ns), flat setup on `scan_in[0]` into the partition's first scan flop outside shift (-0.136 ns at slow), chain
-5's hop length (0.271 against 0.25) and the partition's utilization (55.04% against 55%).
+5's hop length (0.271 against 0.25), the partition's utilization (55.04% against 55%) and the flat scan enable tree
+(17.63 ns against the flow's 16 ns at slow). Also open: the top's verdict on this round's layout, and release 1.1.
 
 ## Targets and results
 
