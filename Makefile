@@ -222,7 +222,7 @@ $(TOP)/place.done: $(TOP)/gp.done
 	touch $@
 
 # clock tree, routing, fill and GDS; the GDS takes in the routed partition's
-TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/clock_leaves.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
+TOP_CTS := flow/bbr_top/route.mk flow/post_cts.tcl flow/clock_lead.tcl flow/macro_clock.tcl flow/bbr_top/macro_lift.tcl flow/clock_leaves.tcl flow/bbr_top/pre_cts.tcl flow/bbr_top/post_cts.tcl flow/bbr_top/clock_trunk.tcl flow/bbr_top/port_hold.tcl flow/repair_lib.tcl flow/grt_setup.tcl flow/bbr_top/antenna_guard.tcl flow/bbr_top/clock_layers.tcl flow/bbr_top/global_route.tcl
 
 $(TOP)/cts.hash: $(TOP)/place.hash $(BAND)/views.done FORCE
 	$(call hash,$< $(TOP_CTS) $(BAND)/views/*.latency)

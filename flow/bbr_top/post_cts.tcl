@@ -3,6 +3,7 @@
 # tap and delay at the partition inputs, then the shared repair
 source [file join [file dirname [info script]] .. clock_lead.tcl]
 source [file join [file dirname [info script]] .. macro_clock.tcl]
+source [file join [file dirname [info script]] macro_lift.tcl]
 source [file join [file dirname [info script]] .. clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] port_hold.tcl]
@@ -20,9 +21,11 @@ estimate_parasitics -placement
 
 # the correlator macros' read data leave 6.56 ns after their clock at the slow corner, which leaves 1.34 ns for wire,
 # setup and clock difference: each macro's clock buffer first moves up the tree toward a lead of 0.075 ns, then joins
-# the branch of its read-capture registers wherever that branch has room
+# the branch of its read-capture registers wherever that branch has room, and last moves one level up that branch
+# where that brings the lead nearer the middle of the plan's window of -0.02 to 0.15 ns
 macro_clock_lead RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK {A_DOUT* B_DOUT*} 0.075
 macro_clock_share RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK {A_DOUT* B_DOUT*}
+macro_clock_lift RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK {A_DOUT* B_DOUT*}
 
 # the routed partition's latency from its views, one corner a session
 build_band_trunk $::env(BAND_LATENCY_DIR) sg13g2_buf_16 sg13g2_buf_16 24 {u_apb_regs/* scan_lockup_*}
