@@ -32,6 +32,29 @@ On the first real netlist the floorplan check also failed, for the reason that l
 netlist (the top's also on its placed database). The top's run has no Liberty for the partition yet, so paths
 into the partitions are not judged there.
 
+Antennas across the partitions' edges
+=====================================
+
+The partition enters the top as an abstract with no antenna figures, so a top net that drives a gate inside a
+partition, or a partition net that leaves it, is judged by no antenna figure in either level's flow. Sign-off's
+antenna group reads each level's database, and the kit's antenna deck counts a gate as protected by any diode on its
+net, even a diode that only a higher metal joins. ``scripts/antenna_strict.sh`` runs the kit's deck on the top's
+merged GDS with that credit removed: a layer's ratio counts in full on a net whose diode the layers up to it do not
+yet join. The deck is edited at run time in a temporary folder, and the script fails when one of the three edits did
+not take, when the deck stops, times out or writes no report, and on any marker. It is one of the own checks
+(``antenna_strict``).
+
+It was seen to fail on a bad input. ``tests/cases/antenna_gds.py`` writes two layouts, each a 0.13 um2 gate wired
+on Metal1 to a 1 um2 diode that only a Metal2 jumper joins. With 60 um2 of Metal1 (a ratio of about 460)::
+
+    deck: 38 rule categories on /tmp/antcase/bad.gds, 2 s
+    marker Ant.b_Metal1: 1
+    ...
+    ANTENNA STRICT FAIL: 7 markers
+
+The kit's deck, unedited, gave no marker on the same layout. With 5 um2 of Metal1 (a ratio of about 40) the check
+printed ``ANTENNA STRICT PASS: no antenna marker``.
+
 CI
 ==
 

@@ -49,6 +49,8 @@ check fourstate scripts/check_fourstate.sh
 check bist_netlist scripts/check_bist_netlist.sh --out "$out/bist_netlist" "$band/6_final.v" "$top/6_final.v"
 check utilization env ODB="$band/6_final.odb" openroad -no_splash -exit scripts/utilization.tcl
 check latency env LATENCY_OUT="$out/latency" tb/unit/top_latency.sh
+# antennas across the partitions' edges, which sign-off's antenna group and the kit's deck do not judge
+check antenna_strict scripts/antenna_strict.sh --gds "$top/6_final.gds" --out "$out/antenna_strict" --timeout 3500
 # the partition's hold on the flow's estimate against sign-off's extraction, per path class, within the margin that
 # the flow keeps for each class (bank-input delay cells 0.35 ns, hold repair 0.10 ns)
 check hold_classes env MARGINS="bank_inputs 0.35 partition_inputs 0.10 port_registers 0.10" \
