@@ -8,7 +8,7 @@ proc microns {value} {
 }
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set database $root/build/flow/bbr_band/results/ihp-sg13g2/bbr_band/base/6_final.odb
+set database $root/build/flow/bbr_band/results/ihp-sg13g2/bbr_band/eco/6_final.odb
 if {[info exists ::env(ODB)]} {
   set database $::env(ODB)
 }

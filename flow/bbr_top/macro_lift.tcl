@@ -1,11 +1,13 @@
-# After macro_clock_share: a correlator macro's clock buffer that shares its capture registers' branch sits beside
-# their leaf buffers, so its lead comes out near 0 ns, at the lower edge of the plan's window of -0.02 to 0.15 ns,
-# and routing has moved such a lead by up to 0.03 ns either way (three rounds missed the window by 0.009 to 0.018 ns
-# at one macro each). Each buffer is tried on the net one level above its present one, where that net's driver is a
-# buffer and has room under the library's fanout limit of 8, and is kept on whichever of the two nets gives the lead
-# nearest the window's middle.
-proc macro_clock_lift {master clock_pin data_patterns {low -0.02} {high 0.15}} {
+# After the tree step's repair: a correlator macro's clock buffer that shares its capture registers' branch sits
+# beside their leaf buffers, so its lead comes out near 0 ns, at the lower edge of the plan's window of -0.02 to
+# 0.15 ns, and routing has moved such a lead by up to 0.04 ns (three rounds missed the window by 0.009 to 0.018 ns at
+# one macro each). One level up the branch the lead is 0.12 to 0.16 ns with the buffer as it is. Each buffer is tried
+# on both nets, each with its own cell and the smaller ones given, and is kept where the lead lies nearest the
+# window's middle with the slew at the macro's clock pin within max_slew. A net joined must have room under the
+# library's fanout limit of 8. The smaller cells fit the place of the larger, so the placement stays legal.
+proc macro_clock_lift {master clock_pin data_patterns masters {low -0.02} {high 0.15} {max_slew 0.15}} {
   set block [ord::get_db_block]
+  set db [ord::get_db]
   set middle [expr {($low + $high) / 2.0}]
   set results {}
   foreach inst [$block getInsts] {
@@ -40,38 +42,75 @@ proc macro_clock_lift {master clock_pin data_patterns {low -0.02} {high 0.15}} {
     set buffer [$driver getInst]
     set input [$buffer findITerm A]
     set start [$input getNet]
-    set lead_start [macro_clock_lift_lead $name $clock_pin $captures]
+    set start_master [$buffer getMaster]
 
+    set nets [list $start]
     set source [$start getFirstOutput]
-    set upper NULL
     if {$source ne "NULL" && [string match "sg13g2_buf_*" [[[$source getInst] getMaster] getName]]} {
       set upper [[[$source getInst] findITerm A] getNet]
-    }
-    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} {
-      puts [format "macro clock lift %s: no buffered net above %s, lead %.3f ns kept" $name [$start getName] $lead_start]
-      lappend results $lead_start
-      continue
-    }
-    set loads 0
-    foreach iterm [$upper getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+      if {$upper ne "NULL" && [$upper getFirstOutput] ne "NULL"} {
+        set loads 0
+        foreach iterm [$upper getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads < 8} {
+          lappend nets $upper
+        } else {
+          puts "macro clock lift $name: [$upper getName] is at the fanout limit"
+        }
       }
     }
-    if {$loads >= 8} {
-      puts [format "macro clock lift %s: %s is at the fanout limit, lead %.3f ns kept" $name [$upper getName] $lead_start]
-      lappend results $lead_start
-      continue
+    set cells [list $start_master]
+    foreach cell_name $masters {
+      set cell [$db findMaster $cell_name]
+      if {$cell eq "NULL"} {
+        error "macro_clock_lift: no cell $cell_name"
+      }
+      if {$cell ne $start_master} {
+        lappend cells $cell
+      }
     }
 
     $buffer setDoNotTouch 0
-    $input disconnect
-    $input connect $upper
+    set best {}
+    set best_error 0.0
+    set tried {}
+    foreach net $nets {
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+      }
+      foreach cell $cells {
+        $buffer swapMaster $cell
+        estimate_parasitics -placement
+        set lead [macro_clock_lift_lead $name $clock_pin $captures]
+        set slew [get_property [get_pins $name/$clock_pin] slew_max]
+        lappend tried [format "%s %s %.3f/%.3f" [$net getName] [$cell getName] $lead $slew]
+        if {$slew > $max_slew} {
+          continue
+        }
+        set error [expr {abs($lead - $middle)}]
+        if {$best eq "" || $error < $best_error} {
+          set best [list $net $cell $lead]
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "macro_clock_lift: no net and cell keep the slew at $name/$clock_pin within $max_slew ns ([join $tried {, }])"
+    }
+    lassign $best net cell lead
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    $buffer swapMaster $cell
+    $buffer setDoNotTouch 1
     estimate_parasitics -placement
-    set lead_upper [macro_clock_lift_lead $name $clock_pin $captures]
-    if {abs($lead_upper - $middle) < abs($lead_start - $middle)} {
-      $buffer setDoNotTouch 1
-      # the net left behind loses its driver if the macro's buffer was its only load
+    # the net left behind loses its driver if the macro's buffer was its only load
+    if {$net ne $start} {
       set left 0
       foreach iterm [$start getITerms] {
         if {[$iterm isInputSignal]} {
@@ -82,20 +121,12 @@ proc macro_clock_lift {master clock_pin data_patterns {low -0.02} {high 0.15}} {
         odb::dbInst_destroy [$source getInst]
         odb::dbNet_destroy $start
         estimate_parasitics -placement
-        set lead_upper [macro_clock_lift_lead $name $clock_pin $captures]
       }
-      puts [format "macro clock lift %s: buffer fed from %s, lead %.3f ns (%.3f ns from %s)" \
-        $name [$upper getName] $lead_upper $lead_start [$start getName]]
-      lappend results $lead_upper
-    } else {
-      $input disconnect
-      $input connect $start
-      $buffer setDoNotTouch 1
-      estimate_parasitics -placement
-      puts [format "macro clock lift %s: from %s the lead would be %.3f ns, %.3f ns from %s kept" \
-        $name [$upper getName] $lead_upper $lead_start [$start getName]]
-      lappend results $lead_start
     }
+    set lead [macro_clock_lift_lead $name $clock_pin $captures]
+    puts [format "macro clock lift %s: %s fed from %s, lead %.3f ns (tried net cell lead/slew: %s)" \
+      $name [$cell getName] [$net getName] $lead [join $tried {, }]]
+    lappend results $lead
   }
   if {[llength $results] == 0} {
     error "macro_clock_lift: no instance of $master"
