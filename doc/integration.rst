@@ -84,6 +84,11 @@ capture at 118 MHz on ``clk``. Each chain ends in a flop of the top, which
 launches ``scan_out`` on the rising edge. The TAP is not on the chains. The
 APB inputs must stay unchanged from the last shift cycle through the capture
 pulses, and the tester must strobe the APB outputs only in shift.
+Outside shift, ``scan_in`` and ``scan_out`` carry no data: the top's constraints of
+the func, capture, bist and tap modes make the paths from ``scan_in`` and to
+``scan_out`` false, since with ``scan_en`` at 0 no scan input reaches a
+register (sign-off's equivalence of the final netlists with the RTL, with
+``scan_en`` held at 0). Shift times them at 25 MHz.
 
 Memory BIST of all 20 macros is run from the TAP with ``test_mode`` at 0,
 through the BIST_CTRL and BIST_STAT data registers described in the interface

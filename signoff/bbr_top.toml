@@ -69,6 +69,13 @@ from = ["u_band*.bist_fail", "u_band*.bist_fail_addr", "u_bist_sched.pass", "u_m
 to = ["u_tap.dr_shift"]
 reason = "BIST results settle before the done flag and then hold until rst_n. The TAP captures them only after it has seen done through its synchronizer, which rst_n clears at once together with the results"
 
+# scan data outside shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "capture", "bist", "tap"]
+reason = "scan_in reaches only the scan data inputs of the chains' first elements, which with scan_en held at 0 in these modes take their functional inputs (the equivalence of the final netlists with the RTL, proved with scan_en at 0). The modes' constraints make scan_in a false path; shift times it at 25 MHz against clk"
+
 # test modes
 [[crossing]]
 scheme = "other"
