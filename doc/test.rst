@@ -177,14 +177,17 @@ The whole sequence runs from three start states of the registers (all 0, all
 1 and random), and the results must agree.
 
 ==========================================  ===============================
-Result                                      Development run
+Result                                      Seventh round's final netlists
 ==========================================  ===============================
 chains whose shift length equals the trace  20 of 20
-bits compared in flush and load             51,181, none wrong
+bits compared in flush and load             52,752, none wrong
 registers predicted in capture              20 (4 per level), none wrong
-predictions that differ from a hold         9
-predictions that differ from a shift        7
+predictions that differ from a hold         11
+predictions that differ from a shift        9
 ==========================================  ===============================
+
+The figures are those of ``scripts/check_scan_flush.sh`` among the own checks
+of the run record Seventh round, the same from each of the three start states.
 
 
 Memory BIST

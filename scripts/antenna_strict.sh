@@ -35,6 +35,9 @@ decks="$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 [ -f "$gds" ] || fail "missing $gds"
 
 mkdir -p "$out"
+# the deck resolves a relative report path against the GDS's folder, so both paths are made absolute
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 work=$(mktemp -d /tmp/antenna_strict.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
