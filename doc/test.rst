@@ -69,22 +69,18 @@ Layout              Corner  Loads   Lead (ns)  Hold (ns)  Slack to 16 ns (ns)
 ==================  ======  ======  =========  =========  =====================
 partition alone     slow    4,435   3.726      1.151      4.724
 partition alone     fast    4,435   1.401      0.693      9.474
-top, flat           slow    25,205  8.467      0.251      -1.630
-top, flat           fast    25,205  3.174      0.215      6.809
+top, flat           slow    25,205  8.185      0.618      -1.304
+top, flat           fast    25,205  2.993      0.407      7.018
 ==================  ======  ======  =========  =========  =====================
 
-The figures were measured on the final layouts of the run record Sixth round,
+The figures were measured on the final layouts of the run record Seventh round,
 with the extraction of the sign-off run on each. The loads are the scan flops
 (4,425 in the partition, 25,148 flat) and the clock gates (10 and 57). The
-check passes on the partition. At the top its timing sessions were run on the
-extraction while that sign-off run was still going, and the check itself,
-which also needs the run's report, failed there on its absence. The times
-given to the tester leave a margin of 1.5 ns on the lead and 2.7 ns on the
-hold at the top. The flat tree misses the flow's bound at the slow corner by
-1.630 ns, so the check will fail at the top. Each level was built to the whole
-16 ns from its own port, and the top's part of the tree (5.6 ns at slow from
-the ``scan_en`` port to the output of the partition's first buffer) adds to
-the partition's.
+check passes on the partition and fails at the top: the times given to the
+tester leave a margin of 1.8 ns on the lead and 2.4 ns on the hold there, but
+the flat tree misses the flow's bound at the slow corner by 1.304 ns. Each
+level was built to the whole 16 ns from its own port, and the top's part of
+the tree adds to the partition's.
 
 Chains
 ------

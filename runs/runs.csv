@@ -47,3 +47,5 @@ fifth closure round top repair stage (make eco-top; stage of ad36990; fourth att
 fifth closure round top whole sign-off on the repaired database (stage of ad36990),bbr_top,whole sign-off run (SIGNOFF FAIL on levels alone; 29 groups pass),+0.130 (sign-off),0,+0.079 fast (sign-off),0,0 router and 0 deck,1067431,-,61947,closure_round5.rst
 sixth round partition first repair stage (make views-band; flow 705b201),bbr_band,whole sign-off run stopped in its DRC deck (clocks failed on port skew 0.647 ns),+0.12 (flow),-,+0.09 (flow),0,0 router,-,-,-,closure_round6.rst
 sixth round partition with clock repeaters (repair stage of 6fc5d31; make signoff-band on 4cb11e9),bbr_band,whole sign-off run (SIGNOFF PASS; 29 groups),+0.206 (sign-off),0,+0.085 fast (sign-off),0,0 router and 0 deck,898320,55.04,64461,closure_round6.rst
+seventh round partition sign-off again (make signoff-band in the worktree of 7c27cf4; databases of the sixth round),bbr_band,whole sign-off run (SIGNOFF PASS; 29 groups; every figure as in the sixth round),+0.206 (sign-off),0,+0.085 fast (sign-off),0,0 router and 0 deck,898320,55.04,64577,closure_round7.rst
+seventh round top from the tree step on the partition's views with repeaters (make views-top on 290880c),bbr_top,whole sign-off run (SIGNOFF FAIL on antenna and crossings; 28 groups pass),+0.072 (sign-off),0,+0.087 fast (sign-off),0,0 router and 0 deck,1066847,-,62052,closure_round7.rst
