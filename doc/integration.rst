@@ -379,30 +379,31 @@ correlator macro clock window          macro 2's clock pin 0.031 ns after its re
                                        met.
 =====================================  ==========================================================================
 
-Sixth round as measured
-=======================
+Seventh round as measured
+=========================
 
-The sixth round (runs/closure_round6.rst) laid out both levels with the RTL of commit 705b201. The partition is
-signed off on its repaired database (commit 4cb11e9). The top's sign-off run had passed 23 groups, slack and
-clocks among them, and had no verdict when the round landed.
+The seventh round (runs/closure_round7.rst) holds the partition of the sixth round, signed off again with the same
+figures, and a top laid out again from its tree step on that partition's final views (commit 290880c). The top is
+not signed off: its sign-off run passed 28 groups, slack, clocks, the DRC deck, LVS and levels among them, and failed
+on one antenna net and on a crossing entry added since.
 
 ==========  ==================  ==================  ==========  ==============
 Corner      Earliest            Latest (insertion)  Skew        Limit
 ==========  ==================  ==================  ==========  ==============
-slow        3.009 ns            3.529 ns            0.519 ns    5.1 ns, 0.7 ns
-fast        1.398 ns            1.770 ns            0.371 ns    5.1 ns, 0.7 ns
+slow        2.994 ns            3.550 ns            0.555 ns    5.1 ns, 0.7 ns
+fast        1.374 ns            1.777 ns            0.403 ns    5.1 ns, 0.7 ns
 ==========  ==================  ==================  ==========  ==============
 
-The partition drops 0.183% on VDD and 0.151% on VSS at 76.55 mW.
+Flat timing over both levels with sign-off's parasitics meets setup by 0.072 ns at slow and hold by 0.070 ns at
+fast, in every mode. The correlator macros' clock pins lead their read-capture registers by 0.077 to 0.130 ns at
+slow. The partition drops 0.183% on VDD and 0.151% on VSS at 76.55 mW; the top drops 0.55% on VDD and 0.86% on VSS
+at 381.39 mW.
 
 =====================================  ==========================================================================
 Item                                   Figure
 =====================================  ==========================================================================
-correlator macro clock window          macro 0's clock pin 0.029 ns after its read-capture registers at slow,
-                                       against -0.02 to +0.15 ns.
-flat setup outside shift               -0.136 ns at slow from ``scan_in[0]`` to the SCD pin of the partition's
-                                       first scan flop in func, capture, bist and tap. Only shift selects SCD,
-                                       and shift meets it.
-scan enable tree                       17.63 ns from the port to the last load at slow, against the flow's
+antenna                                ``pwdata[24]`` runs on Metal2 up the channel between ``u_band1`` and
+                                       ``u_band2`` to its buffer, ratio 689 against 200 at the buffer's input.
+scan enable tree                       17.304 ns from the port to the last load at slow, against the flow's
                                        16 ns. The tester's 10 ns before and 3 ns after capture are met.
 =====================================  ==========================================================================
