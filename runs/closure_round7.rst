@@ -88,7 +88,10 @@ and 18 of 20, coverage 99.54% and 99.04%. Levels passed: the top now holds the p
 sign-off judged.
 
 The crossings entry for ``scan_in`` (f389379) was checked by ``signoff run signoff/bbr_top.toml --only crossings``
-on the same database (18:09 UTC): 20 of 20, ``SIGNOFF PARTIAL``. The whole run has not been repeated with it.
+on the same database (18:09 UTC): 20 of 20, ``SIGNOFF PARTIAL``. Then ``signoff run signoff/bbr_top.toml --only``
+with every group but the DRC deck, on commit 1c36046 and the same database (20:33 to 20:52 UTC), passed 28 groups,
+crossings among them, with antenna open on its row in signoff/pending: ``SIGNOFF PARTIAL``. The whole run has not
+been repeated with the entry.
 
 The antenna net is one of the APB bus wires. The bus ports stand on the south edge and their buffers north of the
 partitions, so each bus wire runs about 2.5 mm up the 25 um channel between ``u_band1`` and ``u_band2``, on Metal2 or
@@ -153,7 +156,8 @@ Noticed and left
   partitions). Which bus wire the router puts on Metal2 in the channel is chance; the sixth round's top had none.
 - The strict antenna check flags an input gate inside correlator macro 2 at about 245 in both rounds. The macro's view
   carries no antenna figures, so neither the flow's repair nor sign-off's antenna group sees it.
-- The top's whole sign-off run has not been repeated with the ``scan_in`` crossing entry; only its crossings group has.
+- The top's whole sign-off run has not been repeated with the ``scan_in`` crossing entry; every group but the DRC
+  deck has, on the same database.
 - The scan enable tree's bound is still not split between the levels. Splitting it needs the partition laid out again.
 - The first form of the macro clock lift (7c27cf4) decided on the tree step's estimates before the repair, where one
   level up read 0.14 to 0.16 ns; after the repair the same move read 0.12 to 0.14 ns. The kept form decides after the

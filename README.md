@@ -30,7 +30,7 @@ was made; release 1.1, one uninterrupted `make -j3 signoff RELEASE=1` from an em
   the worktree of commit 7c27cf4, whose partition inputs are those of 290880c) ended `SIGNOFF PASS`, 29 groups passing
   and none open, with the sixth round's figures to the last digit: setup +0.206 ns at slow, hold +0.085 ns at fast,
   port skew 0.344 ns, drop 0.183% VDD, 76.55 mW, DRC deck 3 of 3.
-- **Top: not signed off.** `make signoff-top` (`signoff run signoff/bbr_top.toml --record` on commit 290880c, 17:40 to 20:25 UTC) on the repaired database ended `SIGNOFF FAIL`: 28 groups passed, among them slack (setup +0.072 ns at slow, hold +0.087 ns at fast, every mode), electrical, clocks, routing, LVS, the DRC deck (3 of 3, ending 166 minutes into the run), drop (0.86%), power (381.39 mW), mutants and levels, which now passes because both levels hold the same partition. Two failed. Antenna: one APB bus wire, `pwdata[24]`, runs on Metal2 up the channel between `u_band1` and `u_band2` to its buffer, ratio 689 against 200 (listed in signoff/pending). Crossings: the new false path on `scan_in` made it an untimed input outside shift, with no crossing entry; the entry is now in the configuration (f389379), and `signoff run --only crossings` on the same database passed 20 of 20. The whole run has not been repeated.
+- **Top: not signed off.** `make signoff-top` (`signoff run signoff/bbr_top.toml --record` on commit 290880c, 17:40 to 20:25 UTC) on the repaired database ended `SIGNOFF FAIL`: 28 groups passed, among them slack (setup +0.072 ns at slow, hold +0.087 ns at fast, every mode), electrical, clocks, routing, LVS, the DRC deck (3 of 3, ending 166 minutes into the run), drop (0.86%), power (381.39 mW), mutants and levels, which now passes because both levels hold the same partition. Two failed. Antenna: one APB bus wire, `pwdata[24]`, runs on Metal2 up the channel between `u_band1` and `u_band2` to its buffer, ratio 689 against 200 (listed in signoff/pending). Crossings: the new false path on `scan_in` made it an untimed input outside shift, with no crossing entry; the entry is now in the configuration (f389379). `signoff run signoff/bbr_top.toml --only` with every group but the DRC deck, on commit 1c36046 and the same database (20:33 to 20:52 UTC), then passed 28 groups, crossings among them (20 of 20), with antenna open on its row in signoff/pending: `SIGNOFF PARTIAL`. The whole run has not been repeated.
 - **Own checks:** 7 of 11 pass: flat timing (setup +0.072 ns at slow, hold +0.070 ns at fast), clock tree (skew 0.555 ns slow, macro leads 0.077 to 0.130 ns), scan flush, four-state, BIST netlist, latency and hold classes. Four fail and are listed in signoff/pending: scan_chains (chain 5's hop length 0.271 against 0.25), utilization (55.04% against 55%), scan_enable (the flat tree 1.304 ns over the flow's 16 ns at slow; the protocol's 10 ns and 3 ns are met) and antenna_strict (10 gates on 3 top nets over 200, `pwdata[24]` among them).
 
 What this round changed:
