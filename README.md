@@ -140,9 +140,9 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 19 minutes 48 seconds with an empty
-HOME on a clean clone of commit 98e3d4e, beside the top's sign-off run, and 20 minutes 56 seconds on commit 290880c;
-later commits change records, documents and the wording of pending rows alone. `.ci/run` installs what it needs
+`signoff run --early` at both levels and the floorplan and scan check. It took 17 minutes 31 seconds with an empty
+HOME on a clean clone of commit ea0b6bd, 19 minutes 48 seconds on commit 98e3d4e beside the top's sign-off run, and
+20 minutes 56 seconds on commit 290880c; later commits change the README alone. `.ci/run` installs what it needs
 and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
