@@ -41,7 +41,7 @@ module bbr_strip_ctrl (
   // line w reuses the slot of line w - 8, which must lie below the lowest line
   // of the line being read, of a started line the reads have not reached, and
   // two lines below the lowest line of the next line (one line below from
-  // dv0 = 0.5 on), or of the last started line while the next is unknown.
+  // dv0 = 1/3 on), or of the last started line while the next is unknown.
   // Those kept lines serve later output lines that need lower lines than the
   // next: offset steps up and a falling line end. reused holds w - 7
   function automatic logic below(input logic signed [16:0] line, input logic [15:0] low, input logic [1:0] keep);

@@ -108,10 +108,12 @@ module bbr_warp (
     end
   end
 
-  // below 0.5 lines per line an offset step can move line starts up, so the
-  // writer keeps two lines below the next line rather than one
-  assign slow_descent = (active_present && $signed(active_dv0) < 32'sh0080_0000) ||
-                        (shadow_present && $signed(shadow_word[5]) < 32'sh0080_0000);
+  // below 1/3 line per line an offset step up can move the lowest line needed
+  // two lines below that of the last line planned before it, so the writer
+  // keeps two lines below the next line rather than one (0x0055_5556: dv0 at
+  // most 0x0055_5555, the largest value below 1/3)
+  assign slow_descent = (active_present && $signed(active_dv0) < 32'sh0055_5556) ||
+                        (shadow_present && $signed(shadow_word[5]) < 32'sh0055_5556);
 
   // line state
   logic [15:0]        line_number;
