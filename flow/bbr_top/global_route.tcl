@@ -27,6 +27,30 @@ if {[info exists ::route_settings_only]} {
   return
 }
 
+# corridor wires off Metal2
+# The router joins a port buffer's diodes from Metal3, so a port wire that climbs a corridor on Metal2 reaches the
+# buffer's gate with no diode below Metal3 (pwdata[24], ratio 689 against 200). Metal2 is blocked in every corridor
+# beside a partition, where no cell stands, and the vertical runs take Metal4.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set core [$block getCoreArea]
+set edges [list [$core xMin]]
+set low 0
+set high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bbr_band"} {
+    set box [$inst getBBox]
+    lappend edges [$box xMin] [$box xMax]
+    set low [$box yMin]
+    set high [$box yMax]
+  }
+}
+lappend edges [$core xMax]
+set edges [lsort -integer $edges]
+foreach {left right} $edges {
+  odb::dbObstruction_create $block $metal2 $left $low $right $high
+}
+puts "corridor Metal2 blockages: [expr {[llength $edges] / 2}]"
+
 source [file join [file dirname [info script]] antenna_guard.tcl]
 
 # scan_en (7,213 pins) and the synchronized core reset (4,234 pins) reach this stage unbuffered; their trees are
