@@ -64,9 +64,10 @@ different times.
 
 With the compressor always ready, pixel k of output line y leaves all four
 bands in the same cycle. After a band's compressor has stalled, the bands are
-back in step from the next line start, or from the one after it when the
-stall ends within the band's last 32 pixels of a line. The latency and the
-throughput are given in the specification's section Pipeline and latency.
+back in step from the next line start, or from the one after it when pixel
+975 or a later pixel of the line waits at the band's port during the stall.
+The latency and the throughput are given in the specification's section
+Pipeline and latency.
 
 
 Partition ports
@@ -604,8 +605,8 @@ then stated from the RTL alone.
      - The new line starts 29 cycles after ``line_go`` reaches the partitions,
        or directly after the last pixel of the current line if that is later.
        After a compressor stall the bands are back in step from the next line
-       start, or from the one after it when the stall ends within a band's
-       last 32 pixels.
+       start, or from the one after it when pixel 975 or a later pixel of the
+       line waits at the band's port during the stall.
      - workload, skew_borders (every band's line period and the same-cycle
        check), backpressure (band 3's sink held for nine cycles in line 3, in
        step with the others from line 4)

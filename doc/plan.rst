@@ -126,21 +126,25 @@ line W - 8 lies below the lowest line needed by each of these lines:
 
 and at least R lines below the lowest line needed by the next output line,
 taken with its pending vertical step. R is 2 while the active or the present
-shadow segment has DV0 below 0.5 lines per line, and 1 otherwise. While the
+shadow segment has DV0 below 1/3 line per line, and 1 otherwise. While the
 next line is not known, the lines of the last started line are kept in its
 place, or lines 0 to 7 before the first line starts.
 
 The R lines kept below the next line serve later lines that need lower lines
-than the next one: an offset step up, which can move line starts up only while
-dv0 is below 0.5, and a line end that falls within a segment or at a
-segment's first line. Section Model limits bounds both to R lines. With
-R = 1, or with a next line of five lines or fewer, the writer can also write
-the source line that the line after next needs, so the line period stays
-1,025 cycles where the source lines come in time. With a next line of six
-lines and R = 2 it can write a new source line only once the output line that
-needs it is the next line. While dv0 is below 0.5 such a line then waits for
-that source line's input, an estimated 40 cycles beyond the line period, at
-most every other line.
+than the next one: an offset step up and a line end that falls within a
+segment or at a segment's first line. Section Model limits bounds both to R
+lines. An offset step up moves line starts up only while dv0 is below 0.5.
+A step of STEP_V = 2 lines spreads over four lines at half a line each, so
+their starts move up by at most 2 - 4 * dv0 lines in all. From dv0 = 1/3 on
+that is at most two thirds of a line, the lowest line needed falls by at most
+one line, and R = 1 serves the step.
+
+While the current line is read, the writer must also write the source line
+that the line after next needs, so that the line period stays 1,025 cycles
+where the source lines come in time. The next line's lines, the R lines kept
+below them and that source line fit in the eight lines when the next line
+needs at most 7 - R lines: six with R = 1 and five with R = 2. Section Model
+limits bounds the slope wherever R can be 2.
 
 An output line frees its lines once the read of its last pixel is issued
 rather than at the next ``line_go``, because with dv0 = 2 and a half-line
@@ -258,8 +262,8 @@ ends, and ``line_go`` reaches the pins three cycles later, so its last pixel
 falls in the cycle before that start. All four therefore start together and a
 line still takes 1,025 cycles. A band whose compressor has stalled holds
 pixels in its output buffer and raises ``line_ready`` late, so the bands are
-back in step from the next line start, or from the one after it when the
-stall ends within the band's last 32 pixels.
+back in step from the next line start, or from the one after it when pixel
+975 or a later pixel of the line waits at the band's port during the stall.
 
 Segments
 --------
@@ -387,9 +391,10 @@ stored::
 The horizontal offset follows the target at once, and the vertical offset
 moves toward it by at most half a line per output line, so the strip buffer
 always holds the lines of the next output line. A step up moves line starts
-up only while dv0 is below 0.5, by at most STEP_V for one correction, and the
-writer then keeps two lines below the next line for it (section Strip
-buffer). Section Model limits bounds STEP_V accordingly. The start
+up only while dv0 is below 0.5, by at most STEP_V for one correction. The
+writer keeps two lines below the next line for it while dv0 is below 1/3 and
+one line from 1/3 on (section Strip buffer). Section Model limits bounds
+STEP_V accordingly. The start
 coordinates of line y are::
 
     us = u0 + (au << 24)
@@ -419,22 +424,31 @@ The output is defined only for models within these limits:
 * 0.5 <= du <= 1.5,
 * 0 <= dv0 <= 2, so that line starts move up only through offset steps,
 * no output line of a band needs a source line more than R lines below the
-  lowest line needed by an earlier output line of the band, where R is that
-  of the earlier line (section Strip buffer), offset steps included,
+  lowest line needed by an earlier output line of the band, where R is 2 if
+  the earlier line's segment has DV0 below 1/3, and 1 otherwise, offset steps
+  included,
 * STEP_V at most 2 lines (0x0200, its reset value) while a band's dv0 is below
   0.5.
 
+The line period of 1,025 cycles (section Pipeline and latency) also needs
+\|1023 * dv\| < 1 line in every segment whose DV0 is below 1/3 and in the
+segments just before and after it. R can be 2 while such a segment is the
+active or the shadow segment, and the eight lines then hold a next line of
+five lines at most beside the kept lines and the source line written for the
+line after it (section Strip buffer). A steeper slope there makes lines wait
+for their source lines.
+
 The strip buffer keeps only R lines below the next line, so a lower line may
 already be overwritten. A single vertical step of up to two lines keeps the
-third limit on a segment whose dv does not change (DDV = 0) and whose line end
+fourth limit on a segment whose dv does not change (DDV = 0) and whose line end
 does not fall at its first line. A line end that falls within a segment (DDV
 below -dv0 / 1023), a second upward correction before the line starts have
 moved down past the first, or a falling line end together with a step can
 break it.
 
-Four of the eight buffered lines serve the taps and two the change of the
-integer line along a line. The other two are kept below the next line or are
-being written.
+Four of the eight buffered lines serve the taps, up to two the change of the
+integer line along a line, R are kept below the next line and one is written
+for the line after it.
 
 
 Filters
