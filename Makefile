@@ -367,6 +367,8 @@ check-cases:
 	python3 tb/upward_hold_case.py --check
 	python3 tb/slope_turn_case.py --check
 	python3 tb/stall_realign_case.py --check
+	python3 tb/kept_line_case.py --check
+	python3 tb/steep_descent_case.py --check
 
 check-fourstate:
 	scripts/check_fourstate.sh

@@ -1331,6 +1331,9 @@ module bbr_top_tb;
   // The slope_turn and upward_hold cases follow in the same run. In both a band stands still while the lowest source
   // line that it needs falls two lines below that of earlier lines, through a turning slope or through an upward
   // offset step, so the writer must still hold those lines.
+  // The kept_line and steep_descent cases follow at dv0 between 1/3 and 0.5 with a steep slope, where the writer
+  // keeps one line below the next line. In kept_line an upward step of band 1 needs that line, and in steep_descent
+  // lines of six source lines must still start 1,025 cycles apart.
   task automatic run_skew_borders();
     set_flow(1'b0, 1'b0);
     stream_case("skew_borders");
@@ -1338,6 +1341,10 @@ module bbr_top_tb;
     stream_case("slope_turn");
     check_line_periods(1, lines_expected - 1);
     stream_case("upward_hold");
+    check_line_periods(1, lines_expected - 1);
+    stream_case("kept_line");
+    check_line_periods(1, lines_expected - 1);
+    stream_case("steep_descent");
     check_line_periods(1, lines_expected - 1);
   endtask
 
