@@ -616,7 +616,10 @@ then stated from the RTL alone.
        it is written and is overwritten only once no line needs it.
      - workload (999 pixels per 1,000 cycles), backpressure, upward_hold and
        slope_turn in skew_borders (a two-line step up and a falling line end
-       at dv0 = 0, both reading lines kept below the next line)
+       at dv0 = 0, both reading lines kept below the next line), kept_line in
+       skew_borders (a two-line step up at dv0 = 0.34 with a steep slope,
+       reading the one kept line) and steep_descent in skew_borders (six
+       source lines a line at dv0 = 0.42, 1,025 cycles a line)
    * - APB access while the core is in reset
      - An access to a register other than ID completes with ``pslverr`` = 1
        and read data 0 and raises no request, so a write has no effect. ID

@@ -315,8 +315,9 @@ before their sum, because products and sum together do not fit one period at
 the slow corner.
 
 Inside a line the throughput is one pixel per band per cycle. With the detector
-and the compressor always ready and the source lines written before they are
-needed, a line takes 1,025 cycles, the fill cycle and 1,024 pixels, so 999
+and the compressor always ready, the source lines written before they are
+needed and the slope within the bound that section Model limits sets below
+dv0 = 1/3, a line takes 1,025 cycles, the fill cycle and 1,024 pixels, so 999
 pixels leave each band per 1,000 cycles.
 
 The output line rate follows the input. A line whose source lines are not yet
