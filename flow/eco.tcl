@@ -345,29 +345,33 @@ log_cmd global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # the incremental route marks an overflowing net's guides congested even with -allow_congestion, and the detailed
-# router then refuses them all (DRT-0352): such guides are written again unmarked
-set unmarked 0
-foreach net [[ord::get_db_block] getNets] {
-  set guides [$net getGuides]
-  set congested 0
-  foreach guide $guides {
-    if {[$guide isCongested]} {
-      set congested 1
-      break
+# router then refuses them all (DRT-0352): such guides are written again unmarked. The antenna repair's own reroute
+# marks them too (the eighth round's partition stopped on it).
+proc unmark_congested_guides {} {
+  set unmarked 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
     }
+    if {!$congested} {
+      continue
+    }
+    foreach guide $guides {
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+    }
+    incr unmarked
   }
-  if {!$congested} {
-    continue
-  }
-  foreach guide $guides {
-    set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-    $copy setIsJumper [$guide isJumper]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-    odb::dbGuide_destroy $guide
-  }
-  incr unmarked
+  puts "eco: guides of $unmarked congested nets written again unmarked"
 }
-puts "eco: guides of $unmarked congested nets written again unmarked"
+unmark_congested_guides
 
 # the new guides against the main route's: a guide inside a blockage of its layer means the reroute lost it
 set obstructions [obstruction_keys]
@@ -400,6 +404,7 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_e
 # diodes go in after the reroute, while the fillers are out and the rows have room for them
 if {[check_antennas]} {
   repair_antennas
+  unmark_congested_guides
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 15 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
