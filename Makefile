@@ -39,6 +39,11 @@ endef
 # their own first. The partition's repaired database is the one that its sign-off, its views and the top read
 # (runs/repair_stage.rst). The top's repaired database is likewise the one that its sign-off, views and hand-off
 # read, after the stage's trial on the fourth round's top (runs/repair_stage.rst).
+# A second pass on the first's result runs when the first left setup, hold or antenna violations on its own
+# extraction (flow/eco_residue.sh). Its clock repeaters have no parasitics in the first pass, so the first pass's
+# hold repair cannot see the clock that they delay (the eighth round's partition read -0.08 ns hold after it).
+eco_variant = $(CURDIR)/$(FLOW)/$(1)/$(2)/ihp-sg13g2/$(1)/eco
+eco_residue = flow/eco_residue.sh $(call eco_variant,$(1),logs)/$(2).log $(call eco_variant,$(1),reports)/eco_antennas.log
 define eco
 	mkdir -p $(FLOW)/$(1)/results/ihp-sg13g2/$(1)/eco
 	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
@@ -46,6 +51,15 @@ define eco
 	ECO_INPUT=$(CURDIR)/$(FLOW)/$(1)/results/ihp-sg13g2/$(1)/base $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
+	residue=$$($(call eco_residue,$(1),eco)) || exit 1; \
+	if [ "$$residue" = again ]; then \
+		ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+			RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco2_extract && \
+		ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco2 && \
+		$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds && \
+		$(call eco_residue,$(1),eco2); \
+	fi
 endef
 
 # a stage's hash file is rewritten only when the hash of its inputs changes, so stages
@@ -132,7 +146,7 @@ route-band: $(BAND)/route.done
 final-band: $(BAND)/final.done
 
 $(BAND)/eco.hash: $(BAND)/cts.hash FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl)
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh)
 
 $(BAND)/eco.done: $(BAND)/eco.hash $(BAND)/final.done
 	$(call eco,bbr_band,$(BAND_RTL))
@@ -265,7 +279,7 @@ route-top: $(TOP)/route.done
 final-top: $(TOP)/final.done
 
 $(TOP)/eco.hash: $(TOP)/cts.hash FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl)
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh)
 
 $(TOP)/eco.done: $(TOP)/eco.hash $(TOP)/final.done
 	$(call eco,bbr_top,$(TOP_RTL))

@@ -402,7 +402,9 @@ puts "eco: $rerouted nets with new guides, $blocked of them inside a blockage ($
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 15 -verbose 1
 
 # diodes go in after the reroute, while the fillers are out and the rows have room for them
-if {[check_antennas]} {
+# up to three rounds, since a diode's own reroute can leave a net over the limit (one net on the eighth round's
+# partition after a single round)
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   unmark_congested_guides
   log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 15 -verbose 1
