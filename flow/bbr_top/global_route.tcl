@@ -14,6 +14,9 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # the strip's centre, where the line sequencer broadcasts and the correlator gathers, is short of horizontal tracks:
 # Metal3 keeps more of its capacity for routing here than in the partition
 set_global_routing_layer_adjustment Metal3 0.3
+# and Metal5, which no pin reaches, keeps more of its own: the eighth round's placement left 88 overflowing Metal5
+# and 28 Metal3 edges there (x 1,600 to 1,800 um, y 2,400 to 2,850 um, above u_band1) after 30 iterations at 0.15
+set_global_routing_layer_adjustment Metal5 0.08
 
 # The corridors (channels and die margins with the partitions' side margins) and the cell-free band above the
 # partitions hold no cells, but they keep the layer adjustments of the rest of the die: with region adjustments of 0.1
