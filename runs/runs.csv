@@ -49,3 +49,7 @@ sixth round partition first repair stage (make views-band; flow 705b201),bbr_ban
 sixth round partition with clock repeaters (repair stage of 6fc5d31; make signoff-band on 4cb11e9),bbr_band,whole sign-off run (SIGNOFF PASS; 29 groups),+0.206 (sign-off),0,+0.085 fast (sign-off),0,0 router and 0 deck,898320,55.04,64461,closure_round6.rst
 seventh round partition sign-off again (make signoff-band in the worktree of 7c27cf4; databases of the sixth round),bbr_band,whole sign-off run (SIGNOFF PASS; 29 groups; every figure as in the sixth round),+0.206 (sign-off),0,+0.085 fast (sign-off),0,0 router and 0 deck,898320,55.04,64577,closure_round7.rst
 seventh round top from the tree step on the partition's views with repeaters (make views-top on 290880c),bbr_top,whole sign-off run (SIGNOFF FAIL on antenna and crossings; 28 groups pass),+0.072 (sign-off),0,+0.087 fast (sign-off),0,0 router and 0 deck,1066847,-,62052,closure_round7.rst
+eighth round partition repair stage in one pass (make views-band views-top on 0b9f122),bbr_band,repair stage (setup +0.07 and hold -0.08 on its extraction; one antenna net),+0.07 (stage),-,-0.08 fast (stage),0,-,-,-,-,closure_round8.rst
+eighth round partition with the keep threshold (flow 5206d0a; repair stage in two passes on f41633e; make signoff-band),bbr_band,whole sign-off run (SIGNOFF FAIL on clocks and electrical; 27 groups pass),+0.069 (sign-off),0,+0.010 fast (sign-off),0,0 router and 0 deck,895789,54.94,64255,closure_round8.rst
+eighth round top global route with the corridor blockages (tree step on 0b9f122),bbr_top,global route stopped (GRT-0116),-,-,-,121,-,-,-,-,closure_round8.rst
+eighth round top global route with Metal5 at 0.08 (62d7cf5; the flow's stage targets run directly),bbr_top,detailed routing (no router marker; no antenna net after four diode rounds),+0.103 (flow),-,+0.10 (flow),0,0 router,-,-,-,closure_round8.rst

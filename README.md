@@ -18,97 +18,99 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: seventh round, both levels laid out on one partition; the partition signed off, the top not
+## Status: eighth round, the RTL changed and neither level signed off on it
 
-The figures below come from the seventh round (runs/closure_round7.rst). The partition is the sixth round's layout (flow
-of 705b201, repair stage of 6fc5d31): its inputs did not change, so make rebuilt none of its stages. The top was laid
-out again from its tree step by `make views-top` on commit 290880c, on the partition's views after its clock repeater
-step, so both levels now hold the same partition. Sign-off is version 1.6d. Release 1.0 (doc/release.rst) stands as it
-was made; release 1.1, one uninterrupted `make -j3 signoff RELEASE=1` from an empty build folder, has not run.
+The RTL of commit 5206d0a keeps the strip buffer's second line below the next line only below dv0 1/3, and the
+specification bounds the slope below that line rate (doc/plan.rst, Strip buffer and Model limits). On it the top's
+bench passes 17 of 17 runs, with 999 pixels per 1,000 cycles in the workload, mutants 30 of 30 and 19 of 20 at the
+top and 28 of 30 and 15 of 20 in the partition, coverage 99.54% and 99.04% at the top (runs/verification.rst, Keep
+threshold at dv0 1/3). Sign-off is version 1.6d. Both levels were laid out again on this RTL in the eighth round
+(runs/closure_round8.rst), and neither is signed off:
 
-- **Partition: signed off.** `make signoff-band` (`signoff run signoff/bbr_band.toml --record`, 15:30 to 16:41 UTC, in
-  the worktree of commit 7c27cf4, whose partition inputs are those of 290880c) ended `SIGNOFF PASS`, 29 groups passing
-  and none open, with the sixth round's figures to the last digit: setup +0.206 ns at slow, hold +0.085 ns at fast,
-  port skew 0.344 ns, drop 0.183% VDD, 76.55 mW, DRC deck 3 of 3.
-- **Top: not signed off.** `make signoff-top` (`signoff run signoff/bbr_top.toml --record` on commit 290880c, 17:40 to 20:25 UTC) on the repaired database ended `SIGNOFF FAIL`: 28 groups passed, among them slack (setup +0.072 ns at slow, hold +0.087 ns at fast, every mode), electrical, clocks, routing, LVS, the DRC deck (3 of 3, ending 166 minutes into the run), drop (0.86%), power (381.39 mW), mutants and levels, which now passes because both levels hold the same partition. Two failed. Antenna: one APB bus wire, `pwdata[24]`, runs on Metal2 up the channel between `u_band1` and `u_band2` to its buffer, ratio 689 against 200 (listed in signoff/pending). Crossings: the new false path on `scan_in` made it an untimed input outside shift, with no crossing entry; the entry is now in the configuration (f389379). `signoff run signoff/bbr_top.toml --only` with every group but the DRC deck, on commit 1c36046 and the same database (20:33 to 20:52 UTC), then passed 28 groups, crossings among them (20 of 20), with antenna open on its row in signoff/pending: `SIGNOFF PARTIAL`. The whole run has not been repeated.
-- **Own checks:** 7 of 11 pass: flat timing (setup +0.072 ns at slow, hold +0.070 ns at fast), clock tree (skew 0.555 ns slow, macro leads 0.077 to 0.130 ns), scan flush, four-state, BIST netlist, latency and hold classes. Four fail and are listed in signoff/pending: scan_chains (chain 5's hop length 0.271 against 0.25), utilization (55.04% against 55%), scan_enable (the flat tree 1.304 ns over the flow's 16 ns at slow; the protocol's 10 ns and 3 ns are met) and antenna_strict (10 gates on 3 top nets over 200, `pwdata[24]` among them).
+- **Partition: not signed off.** `make signoff-band` (`signoff run signoff/bbr_band.toml --record` on commit f41633e,
+  from 00:52 UTC) ended `SIGNOFF FAIL`. 27 groups passed, among them slack (setup +0.069 ns at slow, hold +0.010 ns at fast), LVS, antenna,
+  routing, the DRC deck (3 of 3), drop (0.13% VDD, 0.24% VSS) and mutants. Two failed, each listed in signoff/pending: clocks (port skew 0.587
+  ns at slow against 0.5 ns, from a tree step whose branches to the logic north of the banks cross both banks) and
+  electrical (two hold buffers at 327.5 fF and 311.7 fF against 300 fF).
+- **Top: not signed off.** The top was placed on the new partition's abstract and routed to the end of detailed routing, with no router marker and no antenna net after the flow's diode repair. Its first
+  global route stopped on 121 overflowing edges in the strip above `u_band1`; with Metal5's adjustment eased
+  (62d7cf5) it ended with none. The corridor blockages that keep port wires off Metal2 (30f5c6b), the fix for the
+  seventh round's antenna net, are in this route. Its repair stage, views and sign-off did not run.
+- **Own checks:** on the new partition, utilization (54.94%, inside 54% +/- 1 for the first time) and hold classes
+  pass; latency and four-state pass on the RTL. The other checks need the top's repaired database and did not run.
 
-What this round changed:
+The last layouts signed off are the seventh round's, on the RTL before 5206d0a (runs/closure_round7.rst): its
+partition `SIGNOFF PASS` with 29 groups, its top `SIGNOFF FAIL` on the antenna net `pwdata[24]` (with every group
+but the DRC deck run again after the crossing entry, `SIGNOFF PARTIAL`). Those layouts no longer match the RTL.
+Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
-- Top tree step (290880c): after the repair, each correlator macro's clock buffer goes on its capture registers'
-  branch or one level up it, in its own cell or a smaller one, wherever the lead lies nearest the middle of the plan's
-  window. The leads after routing are 0.077 to 0.130 ns at slow, inside -0.02 to 0.15 ns; three rounds had missed the
-  lower edge at one macro.
-- Constraints (5b83d83) and sign-off configuration (f389379): `scan_in` is a false path outside shift at the top, as
-  `scan_out` was, by the equivalence that sign-off proves with `scan_en` at 0, and a listed crossing with the same
-  reason. Flat setup went from -0.136 ns to +0.085 ns at slow on the sixth round's layouts.
-- Own checks: `antenna_strict` runs the kit's antenna deck without the credit of a diode that only a higher metal
-  joins, on the top's merged GDS (runs/flow_checks.rst); `utilization.tcl` reads the repaired partition by default.
-
-Open, with their figures in signoff/pending: the top's antenna net (`pwdata[24]`), the top's whole sign-off run with the `scan_in` crossing entry, chain 5's hop length (0.271 against 0.25), the partition's utilization (55.04% against 55%), the flat scan enable tree (the flat tree 1.304 ns over the flow's 16 ns at slow; the protocol's 10 ns and 3 ns are met) and the strict antenna check's three nets. Also open: release 1.1.
+Open, with their figures in signoff/pending: the partition's port skew and two hold buffers' load, the top's repair
+stage and whole sign-off on this RTL (and with it the antenna row, which the corridor blockages are meant to close),
+chain 5's hop length, the flat scan enable tree and the strict antenna check's nets, all three measured on the seventh
+round's layouts. Also open: release 1.1.
 
 ## Targets and results
 
-"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` (15:30 to 16:41 UTC, worktree of
-commit 7c27cf4); "top run" is `signoff run signoff/bbr_top.toml --record` in `make signoff-top` on commit 290880c, on
-the top's repaired database of this round (from 17:40 UTC); "own checks" is `scripts/own_checks.sh` on both levels'
-repaired databases with sign-off's extraction (17:45 to 19:33 UTC; `antenna_strict` again 19:36 to 20:14 UTC, and
-`scan_enable` again at 20:26 UTC once the top run's report existed).
+"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit f41633e (00:52 to
+01:58 UTC), on the eighth round's partition and the RTL as it stands. "top run (7th)" is the seventh round's
+`signoff run signoff/bbr_top.toml --record` on commit 290880c (17:40 to 20:25 UTC), on the RTL before 5206d0a, whose
+partition was signed off then: its figures are those of a layout that no longer matches the RTL, and the top has no
+sign-off figure on the RTL as it stands. "own checks" is `scripts/own_checks.sh`, on the layouts named in each row.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
 | Correction interval | <= 48 line times | 46 | partition run, bench |
-| Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks (tb/unit/top_latency.sh) |
-| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 18 of 20 | partition run; top run |
-| Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% (the misses are the lead's late path, which the fixed line start no longer reaches) | partition run; top run |
-| Setup, slow corner | >= 0 | partition +0.206 ns; top +0.072 ns | partition run; top run |
-| Hold | >= 0 | partition +0.085 ns at fast; top +0.087 ns at fast | partition run; top run |
-| Electrical | library limits | partition pass; top pass | partition run; top run |
-| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition pass (port skew 0.344 ns); top pass | partition run; top run, clocks |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.550 ns; 0.555 ns slow, 0.403 ns fast, every mode | own checks (scripts/flat_sta.sh clock_tree) |
-| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.077 ns (macro 0) to +0.130 ns (macro 3); +0.032 to +0.056 ns at fast | own checks (scripts/flat_sta.sh clock_tree) |
-| Flat timing | >= 0 | setup +0.072 ns at slow (func, capture, bist and tap); hold +0.070 ns at fast | own checks (scripts/flat_sta.sh flat_timing) |
-| Routing | no router marker | partition and top clean | partition run; top run |
-| Global routing at the top | no overflow, no -allow_congestion | 0 overflow in the main route and in the repair stage's incremental route | top flow log (5_1_grt), repair stage log |
-| Antenna | ratio <= 200 | partition pass; top fails on one net (`pwdata[24]`, 689 on Metal2; open) | partition run; top run |
-| Antenna across the partitions' edges, strict | ratio <= 200 | 10 gates on 3 top nets over 200, none at a partition's edge (open) | own checks (scripts/antenna_strict.sh) |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs) | partition run; top run |
-| LVS | clean | partition pass; top pass (11 of 11) | partition run; top run |
-| IR drop | 0.3% partition, 1.3% top | partition 0.183% VDD, 0.151% VSS; top 0.55% VDD, 0.86% VSS (pass) | partition run; top run |
-| Power | figure | partition 76.55 mW; top 381.39 mW | partition run; top run |
-| Partition utilization | 54% +/- 1 | 55.04%; open | own checks (scripts/utilization.tcl) |
-| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run |
-| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.065 ns (0.35), partition inputs -0.277 ns (0.10), port registers -0.022 ns (0.10), every class on the safe side | own checks (scripts/hold_classes.tcl) |
-| Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.726 ns and hold 1.151 ns at slow, 4.724 ns inside 16 ns; top flat: lead 8.185 ns slow and 2.993 ns fast, hold 0.618 ns and 0.407 ns, against the protocol's 10 ns and 3 ns; the flat tree 1.304 ns over 16 ns at slow (open) | own checks (scripts/scan_enable.sh) |
-| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,254 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 5's hop length 0.271 (open); BIST from the TAP with faults singly and two at once (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) | own checks |
+| Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks on the RTL of 7ba4fec (tb/unit/top_latency.sh) |
+| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 19 of 20 | partition run; `signoff run --only` on 7ba4fec (runs/verification.rst) |
+| Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% (the misses are the lead's late path, which the fixed line start no longer reaches) | partition run; `signoff run --only` on 7ba4fec |
+| Setup, slow corner | >= 0 | partition +0.069 ns; top +0.072 ns (7th) | partition run; top run (7th) |
+| Hold | >= 0 | partition +0.010 ns at fast; top +0.087 ns at fast (7th) | partition run; top run (7th) |
+| Electrical | library limits | partition fails: two hold buffers at 327.5 fF and 311.7 fF against 300 fF (open); top pass (7th) | partition run; top run (7th) |
+| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition fails: port skew 0.587 ns at slow (open); top pass (7th) | partition run; top run (7th), clocks |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.550 ns; 0.555 ns slow, 0.403 ns fast, every mode (7th); not run on the eighth round | own checks on the seventh round's layouts (scripts/flat_sta.sh clock_tree) |
+| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.077 ns (macro 0) to +0.130 ns (macro 3); +0.032 to +0.056 ns at fast (7th) | own checks on the seventh round's layouts |
+| Flat timing | >= 0 | setup +0.072 ns at slow (func, capture, bist and tap); hold +0.070 ns at fast (7th) | own checks on the seventh round's layouts (scripts/flat_sta.sh flat_timing) |
+| Routing | no router marker | partition clean; top clean (7th) | partition run; top run (7th) |
+| Global routing at the top | no overflow, no -allow_congestion | eighth round: 121 overflowing edges with Metal5 at 0.15, none at 0.08 (62d7cf5) | top flow log (5_1_grt) |
+| Antenna | ratio <= 200 | partition pass; top fails on one net (`pwdata[24]`, 689 on Metal2, 7th; open); the eighth round's top route has no antenna net after the flow's diode repair (the flow's check; sign-off has not judged it) | partition run; top run (7th); top flow log (5_2_route) |
+| Antenna across the partitions' edges, strict | ratio <= 200 | 10 gates on 3 top nets over 200, none at a partition's edge (7th, open) | own checks on the seventh round's GDS (scripts/antenna_strict.sh) |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs, 7th) | partition run; top run (7th) |
+| LVS | clean | partition pass (10 of 10); top pass (11 of 11, 7th) | partition run; top run (7th) |
+| IR drop | 0.3% partition, 1.3% top | partition 0.13% VDD, 0.24% VSS; top 0.55% VDD, 0.86% VSS (7th) | partition run; top run (7th) |
+| Power | figure | partition 76.21 mW; top 381.39 mW (7th) | partition run; top run (7th) |
+| Partition utilization | 54% +/- 1 | 54.94% | own checks on the eighth round's partition (scripts/utilization.tcl) |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run (7th) |
+| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.025 ns (0.35), partition inputs -0.251 ns (0.10), port registers -0.018 ns (0.10), every class on the safe side | own checks on the eighth round's partition (scripts/hold_classes.tcl) |
+| Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.726 ns and hold 1.151 ns at slow, 4.724 ns inside 16 ns; top flat: lead 8.185 ns slow and 2.993 ns fast, hold 0.618 ns and 0.407 ns, against the protocol's 10 ns and 3 ns; the flat tree 1.304 ns over 16 ns at slow (7th, open) | own checks on the seventh round's layouts (scripts/scan_enable.sh) |
+| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,254 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 5's hop length 0.271 (open); BIST from the TAP with faults singly and two at once (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) (7th) | own checks on the seventh round's layouts |
 
-runs/signoff.csv holds the figures that the runs recorded. runs/closure_round7.rst is the record of this round and
-runs/closure_round6.rst that of the round that laid out the partition; runs/verification.rst gives the bench's cases
-and mutants, runs/bbr_top_grid.rst the top's grid with its resistance budget, runs/wire_correlation.rst the fitted
-wire values, runs/repair_stage.rst the repair stage at both levels, runs/flow_checks.rst the flow's own guards and the
-strict antenna check, and runs/runs.csv the table of runs. The top's layout picture (`runs/bbr_top_route.png`, drawn by
-`flow/picture.py` from the repaired database) and its drop map (`runs/bbr_top_drop_VSS.png`, `scripts/drop_picture.py`
-on the top run's VSS voltages, worst 10.37 mV) are from this round; the partition's picture and drop map are from the
-sixth, whose partition this round keeps; the clock pictures (`runs/bbr_*_clock.png`) are from the fourth.
+runs/signoff.csv holds the figures that the runs recorded; its partition rows are this round's, its top rows the
+seventh round's. runs/closure_round8.rst is the record of this round and runs/closure_round7.rst that of the last
+round with a signed-off partition; runs/verification.rst gives the bench's cases and mutants, runs/bbr_top_grid.rst
+the top's grid with its resistance budget, runs/wire_correlation.rst the fitted wire values, runs/repair_stage.rst
+the repair stage at both levels, runs/flow_checks.rst the flow's own guards and the strict antenna check, and
+runs/runs.csv the table of runs. The partition's layout picture (`runs/bbr_band_route.png`, drawn by
+`flow/picture.py` from its routed database before the repair stage) is from this round; the top's picture and drop
+map (`runs/bbr_top_route.png`, `runs/bbr_top_drop_VSS.png`) are from the seventh round, the partition's drop map from
+the sixth, and the clock pictures (`runs/bbr_*_clock.png`) from the fourth.
 
 ## Stage times
 
-Wall time of each stage, from the flow's logs (`scripts/stage_times.py`). The partition's stages are the sixth round's
-(8 threads, beside the top's flow); in this round the top ran again from its tree step (7 threads, beside the
-partition's sign-off run):
+Wall time of each stage of the eighth round, from the flow's logs (`scripts/stage_times.py`). The partition ran on
+8 threads and the top on 7, side by side:
 
-| Stage | Partition (705b201) | Top (synthesis and placement 705b201, the rest 290880c) |
+| Stage | Partition (5206d0a) | Top (placement 5206d0a, tree step 0b9f122, routing 62d7cf5) |
 |---|---|---|
-| synthesis | 3.1 min | 0.9 min |
-| floorplan and placement | 6.1 min | 21.2 min |
-| clock tree | 1.5 min | 12.7 min |
-| global routing with repair | 41.1 min | 7.6 min |
-| detailed routing | 24.6 min | 53.2 min |
-| fill, final report and GDS | 2.8 min | 3.7 min |
-| flow in all | 79.2 min | 99.4 min |
-| repair stage | 23 min (second run, 6fc5d31) | 22.6 min with its extractions (this round) |
-| whole sign-off run | 72 min in this round, the DRC deck ending last (beside the top's flow) | 165 min (17:40 to 20:25 UTC), its DRC deck ending last, beside the own checks |
+| synthesis | 2.9 min | 0.8 min |
+| floorplan and placement | 6.2 min | 24.2 min |
+| clock tree | 1.7 min | 10.6 min |
+| global routing with repair | 38.1 min | 11.2 min (the run with no overflow; the first stopped after 8.8 min) |
+| detailed routing | 18.7 min | 46.8 min |
+| fill, final report and GDS | 2.8 min | not run |
+| flow in all | 70.2 min | - |
+| repair stage | 38 min in two passes (f41633e) | not run |
+| whole sign-off run | 66 min (00:52 to 01:58 UTC), the DRC deck ending last, beside the top's routing | not run; 165 min in the seventh round |
 
 ## Layout of the repository
 
