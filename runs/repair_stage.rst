@@ -193,3 +193,26 @@ DRC deck                        not finished                   not run
 The figures before come from the top's whole sign-off run on the routed database, which had not finished its DRC
 deck when this trial ended. The DRC deck, LVS and the rest of sign-off were not run on the repaired database. The
 stage leaves the correlator's butterfly short of setup, so the top is not closed by it.
+
+Second pass
+===========
+
+On the eighth round's partition the stage's first pass put four clock repeaters on the level-5 wires that cross the
+banks and then repaired hold on its extraction, which holds no parasitics for the repeaters' new nets. After the
+reroute its own extraction read hold at -0.08 ns at fast (``u_warp/next_v0[18]``, capture clock 1.566 ns against a
+launch at 0.867 ns), and one antenna net was left after the single round of diode repair. The stage now reads its
+first pass's final slacks and antenna report (``flow/eco_residue.sh``, which fails when either is missing) and, when
+setup, hold or an antenna net is left, runs a second pass on the first pass's result, whose extraction holds the
+repeaters. Diode repair runs up to three rounds in each pass.
+
+==============================  =============================  =============================
+Stage's own extraction          first pass (f41633e)           second pass
+==============================  =============================  =============================
+setup                           +0.07 ns                       +0.07 ns
+hold                            -0.08 ns                       +0.02 ns
+antenna nets                    0 (one before the rounds)      0
+==============================  =============================  =============================
+
+The second pass added two more repeaters on the same wire and left two hold buffers over their load limit, which the
+partition's sign-off then failed on (runs/closure_round8.rst). The repeaters on those wires could stand only at the
+banks' north edge and shortened nothing, so the step does not help where a clock wire crosses a macro.
