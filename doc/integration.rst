@@ -384,8 +384,9 @@ Seventh round as measured
 
 These are the figures of layouts on the RTL before commit 5206d0a, which changed the strip buffer's keep threshold.
 The eighth round laid both levels out on the RTL as it stands (runs/closure_round8.rst). Its partition failed
-sign-off on port skew (0.587 ns against 0.5 ns) and on two hold buffers' load, and its top was routed but not
-repaired or signed off, so no layout of the current RTL is signed off yet.
+sign-off on port skew (0.587 ns against 0.5 ns) and on two hold buffers' load. Its top was routed and repaired,
+and six of its sign-off groups passed (setup +0.303 ns at slow, hold +0.097 ns at fast, no antenna net), but its
+whole sign-off has not run, so no layout of the current RTL is signed off yet.
 
 The seventh round (runs/closure_round7.rst) holds the partition of the sixth round, signed off again with the same
 figures, and a top laid out again from its tree step on that partition's final views (commit 290880c). The top is

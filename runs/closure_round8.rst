@@ -6,8 +6,9 @@ stage. The RTL keeps the strip buffer's second line below the next line only bel
 line period of 1,025 cycles at slow line rates with steep slopes (runs/verification.rst, Keep threshold at dv0 1/3).
 The top's corridors beside the partitions are closed to Metal2, so that the port wires that climb them take Metal4
 and meet their buffers' diodes below the gate. The new partition's sign-off failed on the port skew of its clock tree
-and on two hold buffers' load, and the top was routed but neither repaired nor signed off. Both levels therefore still
-need a run that is signed off with these changes.
+and on two hold buffers' load, and the top was routed and repaired but not signed off as a whole. Both levels therefore still
+need a run that is signed off with these changes. The top's groups that ran on its repaired database passed, and
+its antenna net is mended.
 
 =========  ======================================================================================================
 Commit     Change
@@ -117,8 +118,24 @@ no pin is reached on it. The flow's global-route stage run again from the same t
 against its 0.3 ns margin, and no antenna violation. Detailed routing from there (01:31 to 02:17 UTC, 46.8 minutes) ended with no router marker and no antenna net, after
 four rounds of the flow's diode repair (6, 3, 1 and then 0 nets over the limit).
 
-The top has no repaired database and no views from this round, and its sign-off did not run. Its tree step read the
-partition's first views, so a clean ``make views-top`` will read the second and build it again.
+The top's repair stage was then run by its commands directly (the Makefile's recipe, 02:21 to 02:57 UTC, after
+the final report and GDS): one pass, 179 nets routed again, setup +0.16 ns and hold +0.10 ns on its own extraction,
+no antenna net, so ``flow/eco_residue.sh`` called for no second pass. ``signoff run signoff/bbr_top.toml --only
+antenna,routing,parasitics,slack,electrical,clocks`` on that database (02:58 to 03:05 UTC, ``SIGNOFF FAIL``):
+
+==========================  ==============================================================================
+Group                       Result
+==========================  ==============================================================================
+slack                       99 of 99: setup +0.3025 ns at slow, hold +0.0971 ns at fast
+electrical, clocks          46 of 46, 43 of 43
+routing, parasitics         6 of 6, 3 of 3
+antenna                     no net over the limit; the group failed on its pending item alone ("nothing fails
+                            under the pending row bbr_top:antenna: remove the row"), and the row is gone
+==========================  ==============================================================================
+
+The corridor blockages mend the seventh round's antenna net. The top's views, its whole sign-off (the DRC deck, LVS,
+gate-level simulation and the rest) and the own checks did not run. Its tree step read the partition's first views,
+so a clean ``make views-top`` will read the second and build it again.
 
 Own checks and hand-off
 -----------------------

@@ -53,3 +53,4 @@ eighth round partition repair stage in one pass (make views-band views-top on 0b
 eighth round partition with the keep threshold (flow 5206d0a; repair stage in two passes on f41633e; make signoff-band),bbr_band,whole sign-off run (SIGNOFF FAIL on clocks and electrical; 27 groups pass),+0.069 (sign-off),0,+0.010 fast (sign-off),0,0 router and 0 deck,895789,54.94,64255,closure_round8.rst
 eighth round top global route with the corridor blockages (tree step on 0b9f122),bbr_top,global route stopped (GRT-0116),-,-,-,121,-,-,-,-,closure_round8.rst
 eighth round top global route with Metal5 at 0.08 (62d7cf5; the flow's stage targets run directly),bbr_top,detailed routing (no router marker; no antenna net after four diode rounds),+0.103 (flow),-,+0.10 (flow),0,0 router,-,-,-,closure_round8.rst
+eighth round top repair stage and six sign-off groups (62d7cf5; signoff run --only antenna,routing,parasitics,slack,electrical,clocks),bbr_top,six sign-off groups pass (antenna failed on its stale pending row alone; row removed),+0.303 (sign-off),0,+0.097 fast (sign-off),0,0 router,-,-,-,closure_round8.rst

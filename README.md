@@ -35,7 +35,13 @@ threshold at dv0 1/3). Sign-off is version 1.6d. Both levels were laid out again
 - **Top: not signed off.** The top was placed on the new partition's abstract and routed to the end of detailed routing, with no router marker and no antenna net after the flow's diode repair. Its first
   global route stopped on 121 overflowing edges in the strip above `u_band1`; with Metal5's adjustment eased
   (62d7cf5) it ended with none. The corridor blockages that keep port wires off Metal2 (30f5c6b), the fix for the
-  seventh round's antenna net, are in this route. Its repair stage, views and sign-off did not run.
+  seventh round's antenna net, are in this route. Its repair stage (run by the stage's commands directly, one pass,
+  setup +0.16 ns and hold +0.10 ns on its extraction) was followed by `signoff run signoff/bbr_top.toml --only
+  antenna,routing,parasitics,slack,electrical,clocks` (02:58 to 03:05 UTC): slack 99 of 99 (setup +0.303 ns at slow,
+  hold +0.097 ns at fast), electrical 46 of 46, clocks 43 of 43, routing 6 of 6, and antenna with no net over the
+  limit (the group failed only because the pending row for the seventh round's net was still there; the row is
+  gone). Its views, its whole sign-off and the own checks did not run, and its tree step read the partition's first
+  views.
 - **Own checks:** on the new partition, utilization (54.94%, inside 54% +/- 1 for the first time) and hold classes
   pass; latency and four-state pass on the RTL. The other checks need the top's repaired database and did not run.
 
@@ -44,8 +50,8 @@ partition `SIGNOFF PASS` with 29 groups, its top `SIGNOFF FAIL` on the antenna n
 but the DRC deck run again after the crossing entry, `SIGNOFF PARTIAL`). Those layouts no longer match the RTL.
 Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
-Open, with their figures in signoff/pending: the partition's port skew and two hold buffers' load, the top's repair
-stage and whole sign-off on this RTL (and with it the antenna row, which the corridor blockages are meant to close),
+Open, with their figures in signoff/pending: the partition's port skew and two hold buffers' load, the top's whole
+sign-off on this RTL,
 chain 5's hop length, the flat scan enable tree and the strict antenna check's nets, all three measured on the seventh
 round's layouts. Also open: release 1.1.
 
@@ -55,7 +61,9 @@ round's layouts. Also open: release 1.1.
 01:58 UTC), on the eighth round's partition and the RTL as it stands. "top run (7th)" is the seventh round's
 `signoff run signoff/bbr_top.toml --record` on commit 290880c (17:40 to 20:25 UTC), on the RTL before 5206d0a, whose
 partition was signed off then: its figures are those of a layout that no longer matches the RTL, and the top has no
-sign-off figure on the RTL as it stands. "own checks" is `scripts/own_checks.sh`, on the layouts named in each row.
+whole sign-off on the RTL as it stands. "top groups (8th)" is `signoff run signoff/bbr_top.toml --only
+antenna,routing,parasitics,slack,electrical,clocks` on the eighth round's repaired top (62d7cf5, 02:58 to 03:05
+UTC). "own checks" is `scripts/own_checks.sh`, on the layouts named in each row.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -64,16 +72,16 @@ sign-off figure on the RTL as it stands. "own checks" is `scripts/own_checks.sh`
 | Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks on the RTL of 7ba4fec (tb/unit/top_latency.sh) |
 | Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 19 of 20 | partition run; `signoff run --only` on 7ba4fec (runs/verification.rst) |
 | Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% (the misses are the lead's late path, which the fixed line start no longer reaches) | partition run; `signoff run --only` on 7ba4fec |
-| Setup, slow corner | >= 0 | partition +0.069 ns; top +0.072 ns (7th) | partition run; top run (7th) |
-| Hold | >= 0 | partition +0.010 ns at fast; top +0.087 ns at fast (7th) | partition run; top run (7th) |
-| Electrical | library limits | partition fails: two hold buffers at 327.5 fF and 311.7 fF against 300 fF (open); top pass (7th) | partition run; top run (7th) |
-| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition fails: port skew 0.587 ns at slow (open); top pass (7th) | partition run; top run (7th), clocks |
+| Setup, slow corner | >= 0 | partition +0.069 ns; top +0.303 ns | partition run; top groups (8th) |
+| Hold | >= 0 | partition +0.010 ns at fast; top +0.097 ns at fast | partition run; top groups (8th) |
+| Electrical | library limits | partition fails: two hold buffers at 327.5 fF and 311.7 fF against 300 fF (open); top pass (46 of 46) | partition run; top groups (8th) |
+| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition fails: port skew 0.587 ns at slow (open); top pass (43 of 43) | partition run; top groups (8th), clocks |
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.550 ns; 0.555 ns slow, 0.403 ns fast, every mode (7th); not run on the eighth round | own checks on the seventh round's layouts (scripts/flat_sta.sh clock_tree) |
 | Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.077 ns (macro 0) to +0.130 ns (macro 3); +0.032 to +0.056 ns at fast (7th) | own checks on the seventh round's layouts |
 | Flat timing | >= 0 | setup +0.072 ns at slow (func, capture, bist and tap); hold +0.070 ns at fast (7th) | own checks on the seventh round's layouts (scripts/flat_sta.sh flat_timing) |
-| Routing | no router marker | partition clean; top clean (7th) | partition run; top run (7th) |
+| Routing | no router marker | partition clean; top clean | partition run; top groups (8th) |
 | Global routing at the top | no overflow, no -allow_congestion | eighth round: 121 overflowing edges with Metal5 at 0.15, none at 0.08 (62d7cf5) | top flow log (5_1_grt) |
-| Antenna | ratio <= 200 | partition pass; top fails on one net (`pwdata[24]`, 689 on Metal2, 7th; open); the eighth round's top route has no antenna net after the flow's diode repair (the flow's check; sign-off has not judged it) | partition run; top run (7th); top flow log (5_2_route) |
+| Antenna | ratio <= 200 | partition pass; top: no net over the limit on the eighth round's repaired top (the seventh round's `pwdata[24]`, 689 on Metal2, is mended by the corridor blockages) | partition run; `signoff run --only antenna,...` on the eighth round's top (02:58 UTC) |
 | Antenna across the partitions' edges, strict | ratio <= 200 | 10 gates on 3 top nets over 200, none at a partition's edge (7th, open) | own checks on the seventh round's GDS (scripts/antenna_strict.sh) |
 | DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs, 7th) | partition run; top run (7th) |
 | LVS | clean | partition pass (10 of 10); top pass (11 of 11, 7th) | partition run; top run (7th) |
@@ -100,17 +108,17 @@ the sixth, and the clock pictures (`runs/bbr_*_clock.png`) from the fourth.
 Wall time of each stage of the eighth round, from the flow's logs (`scripts/stage_times.py`). The partition ran on
 8 threads and the top on 7, side by side:
 
-| Stage | Partition (5206d0a) | Top (placement 5206d0a, tree step 0b9f122, routing 62d7cf5) |
+| Stage | Partition (5206d0a) | Top (placement 5206d0a, tree step 0b9f122, routing and repair 62d7cf5) |
 |---|---|---|
 | synthesis | 2.9 min | 0.8 min |
 | floorplan and placement | 6.2 min | 24.2 min |
 | clock tree | 1.7 min | 10.6 min |
 | global routing with repair | 38.1 min | 11.2 min (the run with no overflow; the first stopped after 8.8 min) |
 | detailed routing | 18.7 min | 46.8 min |
-| fill, final report and GDS | 2.8 min | not run |
-| flow in all | 70.2 min | - |
-| repair stage | 38 min in two passes (f41633e) | not run |
-| whole sign-off run | 66 min (00:52 to 01:58 UTC), the DRC deck ending last, beside the top's routing | not run; 165 min in the seventh round |
+| fill, final report and GDS | 2.8 min | 4.2 min |
+| flow in all | 70.2 min | 97.8 min (the stages above) |
+| repair stage | 38 min in two passes (f41633e) | 31 min in one pass (62d7cf5) |
+| whole sign-off run | 66 min (00:52 to 01:58 UTC), the DRC deck ending last, beside the top's routing | not run (six groups in 7 min); 165 min in the seventh round |
 
 ## Layout of the repository
 
@@ -142,9 +150,9 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 17 minutes 31 seconds with an empty
-HOME on a clean clone of commit ea0b6bd, 19 minutes 48 seconds on commit 98e3d4e beside the top's sign-off run, and
-20 minutes 56 seconds on commit 290880c; later commits change the README alone. `.ci/run` installs what it needs
+`signoff run --early` at both levels and the floorplan and scan check. It took 24 minutes 7 seconds with an empty
+HOME on a clean clone of commit b810361, beside the top's repair stage, and 23 minutes 5 seconds on commit 51d0d83
+beside the partition's flow; later commits change records and documents alone. `.ci/run` installs what it needs
 and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
