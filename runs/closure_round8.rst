@@ -140,10 +140,12 @@ so a clean ``make views-top`` will read the second and build it again.
 Own checks and hand-off
 -----------------------
 
-Not run on this round's layouts, other than ``utilization`` and ``hold_classes`` above, ``latency`` and
-``fourstate`` on the RTL (runs/verification.rst): the flat checks, the scan chains, scan flush, scan enable, BIST on
-the netlists and the strict antenna check need the top's repaired database and sign-off. The hand-off was not
-written.
+``utilization`` and ``hold_classes`` ran on the partition (above), ``latency`` and ``fourstate`` on the RTL
+(runs/verification.rst). ``scan_chains`` on both repaired databases (03:08 UTC) failed: chain 6's hop length is 0.253
+of a random order's against 0.25 (173,314 um), the 20 chains together 0.134, lengths 1,255 to 1,261 flops, 138
+lockup latches; the seventh round's worst was chain 5 at 0.271. ``bist_netlist`` on both repaired netlists passed (03:12 to 03:19 UTC). Not run: the flat checks, scan
+flush, scan enable and the strict antenna check, which need the top's whole sign-off run or its merged GDS. The
+hand-off was not written.
 
 CI
 --

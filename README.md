@@ -43,7 +43,9 @@ threshold at dv0 1/3). Sign-off is version 1.6d. Both levels were laid out again
   gone). Its views, its whole sign-off and the own checks did not run, and its tree step read the partition's first
   views.
 - **Own checks:** on the new partition, utilization (54.94%, inside 54% +/- 1 for the first time) and hold classes
-  pass; latency and four-state pass on the RTL. The other checks need the top's repaired database and did not run.
+  pass; latency and four-state pass on the RTL. scan_chains on both repaired databases fails on chain 6's hop length
+  (0.253 against 0.25). The flat checks, scan flush, scan enable and strict antenna need the top's whole sign-off or
+  its GDS with views and did not run; BIST on the repaired netlists of both levels passes.
 
 The last layouts signed off are the seventh round's, on the RTL before 5206d0a (runs/closure_round7.rst): its
 partition `SIGNOFF PASS` with 29 groups, its top `SIGNOFF FAIL` on the antenna net `pwdata[24]` (with every group
@@ -52,8 +54,8 @@ Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
 Open, with their figures in signoff/pending: the partition's port skew and two hold buffers' load, the top's whole
 sign-off on this RTL,
-chain 5's hop length, the flat scan enable tree and the strict antenna check's nets, all three measured on the seventh
-round's layouts. Also open: release 1.1.
+chain 6's hop length (0.253 against 0.25 on this round's layouts), and the flat scan enable tree and the strict
+antenna check's nets, both measured on the seventh round's layouts. Also open: release 1.1.
 
 ## Targets and results
 
@@ -91,7 +93,7 @@ UTC). "own checks" is `scripts/own_checks.sh`, on the layouts named in each row.
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run (7th) |
 | Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.025 ns (0.35), partition inputs -0.251 ns (0.10), port registers -0.018 ns (0.10), every class on the safe side | own checks on the eighth round's partition (scripts/hold_classes.tcl) |
 | Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.726 ns and hold 1.151 ns at slow, 4.724 ns inside 16 ns; top flat: lead 8.185 ns slow and 2.993 ns fast, hold 0.618 ns and 0.407 ns, against the protocol's 10 ns and 3 ns; the flat tree 1.304 ns over 16 ns at slow (7th, open) | own checks on the seventh round's layouts (scripts/scan_enable.sh) |
-| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,254 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 5's hop length 0.271 (open); BIST from the TAP with faults singly and two at once (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) (7th) | own checks on the seventh round's layouts |
+| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,255 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 6's hop length 0.253 (open); BIST from the TAP with faults singly and two at once passes (zero delay); scan flush, random load and capture through the top's ports pass (zero delay, 7th) | own checks: scan_chains and bist_netlist on the eighth round's repaired databases (03:08 to 03:19 UTC), scan flush on the seventh round's |
 
 runs/signoff.csv holds the figures that the runs recorded; its partition rows are this round's, its top rows the
 seventh round's. runs/closure_round8.rst is the record of this round and runs/closure_round7.rst that of the last
