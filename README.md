@@ -152,9 +152,10 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 24 minutes 7 seconds with an empty
-HOME on a clean clone of commit b810361, beside the top's repair stage, and 23 minutes 5 seconds on commit 51d0d83
-beside the partition's flow; later commits change records and documents alone. `.ci/run` installs what it needs
+`signoff run --early` at both levels and the floorplan and scan check. It took 20 minutes 47 seconds with an empty
+HOME on a clean clone of commit 110f343 with the machine to itself, 24 minutes 7 seconds on commit b810361 beside the
+top's repair stage, and 23 minutes 5 seconds on commit 51d0d83 beside the partition's flow; later commits change the
+verification record and this README alone. `.ci/run` installs what it needs
 and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
