@@ -40,8 +40,11 @@ endef
 # (runs/repair_stage.rst). The top's repaired database is likewise the one that its sign-off, views and hand-off
 # read, after the stage's trial on the fourth round's top (runs/repair_stage.rst).
 # A second pass on the first's result runs when the first left setup, hold or antenna violations on its own
-# extraction (flow/eco_residue.sh). Its clock repeaters have no parasitics in the first pass, so the first pass's
-# hold repair cannot see the clock that they delay (the eighth round's partition read -0.08 ns hold after it).
+# extraction (flow/eco_residue.sh), and a third on the second's likewise. Each pass repairs on the parasitics of the
+# routes before its own reroute: the first pass's clock repeaters had none, so its hold repair could not see the clock
+# that they delay (the eighth round's partition read -0.08 ns hold after it), and the ninth round's partition read
+# -0.05 ns of setup after its second pass, at a bank port register whose clock the first pass's straight bank crossing
+# had moved.
 eco_variant = $(CURDIR)/$(FLOW)/$(1)/$(2)/ihp-sg13g2/$(1)/eco
 eco_residue = flow/eco_residue.sh $(call eco_variant,$(1),logs)/$(2).log $(call eco_variant,$(1),reports)/eco_antennas.log
 define eco
@@ -58,7 +61,15 @@ define eco
 		ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
 			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco2 && \
 		$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds && \
-		$(call eco_residue,$(1),eco2); \
+		residue=$$($(call eco_residue,$(1),eco2)) || exit 1; \
+		if [ "$$residue" = again ]; then \
+			ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+				RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco3_extract && \
+			ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
+				RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco3 && \
+			$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds && \
+			$(call eco_residue,$(1),eco3); \
+		fi; \
 	fi
 endef
 
@@ -146,7 +157,7 @@ route-band: $(BAND)/route.done
 final-band: $(BAND)/final.done
 
 $(BAND)/eco.hash: $(BAND)/cts.hash FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh)
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh flow/bbr_band/clock_crossings.tcl)
 
 $(BAND)/eco.done: $(BAND)/eco.hash $(BAND)/final.done
 	$(call eco,bbr_band,$(BAND_RTL))

@@ -183,9 +183,22 @@ foreach net [[ord::get_db_block] getNets] {
 # along, driving that load. On the sixth round's partition a 700 um branch wire took 0.53 ns and its slow edge another
 # 0.38 ns in the buffer at its end, which put 30 port registers 0.65 ns after the mean against sign-off's 0.5 ns. The
 # top's trunk wires are long by design and balanced as a whole, so the top is left out.
+# A wire that crosses a macro gets no repeater: its midpoint lies over the macro, and the legalized buffer stood at the
+# macro's edge, where it added a stage and shortened nothing (the eighth round's partition: the latest register clock
+# from 2.918 ns to 3.249 ns at slow). The partition's wires across its banks are routed straight instead
+# (bbr_band/clock_crossings.tcl, after the reroute below).
 report_worst_slack -max
 set repeaters 0
 set untimed {}
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu 10.0]
+    lappend macro_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
 foreach net [[ord::get_db_block] getNets] {
   if {$::env(DESIGN_NAME) ne "bbr_band" || ![string match clknet_* [$net getName]]} {
     continue
@@ -222,8 +235,23 @@ foreach net [[ord::get_db_block] getNets] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
+    set mid_x [expr {($driver_x + $x) / 2}]
+    set mid_y [expr {($driver_y + $y) / 2}]
+    set over ""
+    foreach macro $macro_boxes {
+      lassign $macro name bx1 by1 bx2 by2
+      if {$mid_x > $bx1 && $mid_x < $bx2 && $mid_y > $by1 && $mid_y < $by2} {
+        set over $name
+        break
+      }
+    }
+    if {$over ne ""} {
+      puts [format "eco: no clock repeater on %s to %s, wire %.3f ns: its midpoint lies over %s" [$net getName] \
+        $load_name [expr {$arrival - $start}] $over]
+      continue
+    }
     insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [$net getName] -load_pins [list $load_pin] \
-      -location [list [ord::dbu_to_microns [expr {($driver_x + $x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $y) / 2}]]] \
+      -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
       -buffer_name eco_clock_repeater_$repeaters -net_name eco_clock_repeater_$repeaters
     incr repeaters
     puts [format "eco: clock repeater on %s to %s, wire %.3f ns" [$net getName] $load_name [expr {$arrival - $start}]]
@@ -372,6 +400,13 @@ proc unmark_congested_guides {} {
   puts "eco: guides of $unmarked congested nets written again unmarked"
 }
 unmark_congested_guides
+
+# the partition's clock wires across its banks on straight guides of their own (bbr_band/clock_crossings.tcl)
+set crossings {}
+if {$::env(DESIGN_NAME) eq "bbr_band"} {
+  source [file join [file dirname [info script]] bbr_band clock_crossings.tcl]
+  set crossings [clock_crossings RM_IHPSG13_1P_512x64_c2_bm_bist 10.0]
+}
 
 # the new guides against the main route's: a guide inside a blockage of its layer means the reroute lost it
 set obstructions [obstruction_keys]
