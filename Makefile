@@ -40,7 +40,7 @@ endef
 # (runs/repair_stage.rst). The top's repaired database is likewise the one that its sign-off, views and hand-off
 # read, after the stage's trial on the fourth round's top (runs/repair_stage.rst).
 # A second pass on the first's result runs when the first left setup, hold or antenna violations on its own
-# extraction (flow/eco_residue.sh), and a third on the second's likewise. Each pass repairs on the parasitics of the
+# extraction (flow/eco_residue.sh), and so on up to four passes. Each pass repairs on the parasitics of the
 # routes before its own reroute: the first pass's clock repeaters had none, so its hold repair could not see the clock
 # that they delay (the eighth round's partition read -0.08 ns hold after it), and the ninth round's partition read
 # -0.05 ns of setup after its second pass, at a bank port register whose clock the first pass's straight bank crossing
@@ -55,22 +55,15 @@ define eco
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds
 	residue=$$($(call eco_residue,$(1),eco)) || exit 1; \
-	if [ "$$residue" = again ]; then \
+	for pass in 2 3 4; do \
+		[ "$$residue" = again ] || break; \
 		ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
-			RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco2_extract && \
+			RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco$${pass}_extract && \
 		ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
-			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco2 && \
+			RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco$$pass && \
 		$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds && \
-		residue=$$($(call eco_residue,$(1),eco2)) || exit 1; \
-		if [ "$$residue" = again ]; then \
-			ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
-				RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco3_extract && \
-			ECO_INPUT=$(call eco_variant,$(1),results) $(call orfs,$(1),$(2)) FLOW_VARIANT=eco run \
-				RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco3 && \
-			$(call orfs,$(1),$(2)) FLOW_VARIANT=eco do-6_report do-gds && \
-			$(call eco_residue,$(1),eco3); \
-		fi; \
-	fi
+		residue=$$($(call eco_residue,$(1),eco$$pass)) || exit 1; \
+	done
 endef
 
 # a stage's hash file is rewritten only when the hash of its inputs changes, so stages
@@ -157,7 +150,7 @@ route-band: $(BAND)/route.done
 final-band: $(BAND)/final.done
 
 $(BAND)/eco.hash: $(BAND)/cts.hash FORCE
-	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh flow/bbr_band/clock_crossings.tcl)
+	$(call hash,$< flow/eco.tcl flow/eco_extract.tcl flow/eco_residue.sh flow/bbr_band/bank_crossings.tcl)
 
 $(BAND)/eco.done: $(BAND)/eco.hash $(BAND)/final.done
 	$(call eco,bbr_band,$(BAND_RTL))

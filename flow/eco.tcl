@@ -186,7 +186,7 @@ foreach net [[ord::get_db_block] getNets] {
 # A wire that crosses a macro gets no repeater: its midpoint lies over the macro, and the legalized buffer stood at the
 # macro's edge, where it added a stage and shortened nothing (the eighth round's partition: the latest register clock
 # from 2.918 ns to 3.249 ns at slow). The partition's wires across its banks are routed straight instead
-# (bbr_band/clock_crossings.tcl, after the reroute below).
+# (bbr_band/bank_crossings.tcl, after the reroute below).
 report_worst_slack -max
 set repeaters 0
 set untimed {}
@@ -327,6 +327,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_capacitance -max_slew -max_fanout -violators
 
+# in the partition, a buffer that the long-wire repair left in a side column of a bank stack, on a crossing with less
+# than 0.1 ns of setup slack, moves beside its driver; its output net is routed straight after the reroute
+# (bbr_band/bank_crossings.tcl)
+set critical_crossings {}
+if {$::env(DESIGN_NAME) eq "bbr_band"} {
+  source [file join [file dirname [info script]] bbr_band bank_crossings.tcl]
+  set critical_crossings [critical_crossing_buffers RM_IHPSG13_1P_512x64_c2_bm_bist 10.0 0.1]
+}
+
 # the new nets' wires, from placement, against the library's limits; this replaces the extracted parasitics, so
 # timing is not repaired after it
 estimate_parasitics -placement
@@ -401,11 +410,11 @@ proc unmark_congested_guides {} {
 }
 unmark_congested_guides
 
-# the partition's clock wires across its banks on straight guides of their own (bbr_band/clock_crossings.tcl)
-set crossings {}
+# the partition's clock wires across its banks, and the output nets of the buffers moved above, on straight guides of
+# their own (bbr_band/bank_crossings.tcl)
 if {$::env(DESIGN_NAME) eq "bbr_band"} {
-  source [file join [file dirname [info script]] bbr_band clock_crossings.tcl]
-  set crossings [clock_crossings RM_IHPSG13_1P_512x64_c2_bm_bist 10.0]
+  clock_crossings RM_IHPSG13_1P_512x64_c2_bm_bist 10.0
+  straight_nets RM_IHPSG13_1P_512x64_c2_bm_bist 10.0 $critical_crossings
 }
 
 # the new guides against the main route's: a guide inside a blockage of its layer means the reroute lost it
