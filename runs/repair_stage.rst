@@ -216,3 +216,64 @@ antenna nets                    0 (one before the rounds)      0
 The second pass added two more repeaters on the same wire and left two hold buffers over their load limit, which the
 partition's sign-off then failed on (runs/closure_round8.rst). The repeaters on those wires could stand only at the
 banks' north edge and shortened nothing, so the step does not help where a clock wire crosses a macro.
+
+Straight crossings of the banks
+===============================
+
+The partition's port skew missed in the eighth round (0.587 ns against 0.5 ns) although the tree step had balanced
+the tree: on the tree step's own estimate, with straight wires, the port registers' clocks lay within 0.08 ns of
+their own mean. The routed partition's did not. Over a bank only TopMetal1 runs upright, since the banks obstruct Metal1 to Metal4, and the
+global router, which gives clock nets no preference, routed most of the clock wires that cross banks 1 and 0 round
+the stack through the columns beside it. ``clknet_5_29_0_clk_regs`` had 2.7 mm of guides on Metal2 to Metal5 for a
+driver south of bank 1 and two loads 0.9 mm away north of bank 0, and the routed net carried 0.41 pF and 2.2 kOhm of
+resistors in all: 0.76 ns from its driver's output to its load's output at slow, against 0.16 ns on a branch of the
+same level beside the stack. A
+trial global route of the eighth round's tree-step database with TopMetal1 at full capacity (not kept) still sent
+the same nets round the stack, so the detour is the router's cost and not a lack of tracks. The stage's clock
+repeaters on these wires could stand only at bank 0's north edge.
+
+The partition's stage now does three things (flow/bbr_band/bank_crossings.tcl, flow/eco.tcl):
+
+* after its reroute, a clock net whose driver stands south of a bank stack, within the stack's width, and whose
+  loads all stand north of it gets guides of its own: Metal5 from each pin to one TopMetal1 column that no supply
+  strap touches, and the column across the stack. The detailed router follows them. A net whose guides already span
+  no more than 1.3 times its pins' half perimeter is left alone, so a later pass keeps the first pass's wires;
+* before its reroute, a buffer that the placement stage's long-wire repair left in a side column, on a crossing with
+  less than 0.1 ns of setup slack at its output, moves beside its driver, and its output net gets the same guides
+  after the reroute. With the north band's clock earlier, ``g_bank[0].u_port/men`` missed setup by 0.04 to 0.05 ns
+  through ``g_bank[0].u_port/wire9136``, which stood in the west column: 1.6 mm of guides for a driver and a load
+  0.5 mm apart, which sizing alone did not mend;
+* the clock repeater step leaves out a wire whose midpoint lies over a macro, where the legalized buffer only added
+  a stage.
+
+The stage runs up to four passes, each on the last one's result, while a pass leaves setup, hold or an antenna net on
+its own extraction.
+
+Port registers' clock against the mean of all registers, at slow (a timing session of the stage's own extraction,
+``report`` of each port register's clock pin; sign-off's figure on the eighth round's repaired partition was 0.587 ns
+for the same database):
+
+=================================================  ================  ================
+Partition                                          latest            earliest
+=================================================  ================  ================
+eighth round, routed, before the repair stage      +0.526 ns         -0.102 ns
+eighth round, after its two passes (f41633e)       +0.584 ns         -0.086 ns
+ninth round, after the passes of 9c03380           +0.154 ns         -0.047 ns
+=================================================  ================  ================
+
+The passes on the ninth round's partition, each on its own extraction after its reroute:
+
+==================  ==========  ==========  ================================================================
+Pass (9c03380)      setup       hold        what it did
+==================  ==========  ==========  ================================================================
+first               -0.31 ns    -0.23 ns    8 clock nets straight across the banks, 428 nets routed again,
+                                            no clock repeater (4 wires over bank 0 left out)
+second              +0.05 ns    +0.10 ns    repair on the first's extraction; 2 buffers moved beside their
+                                            drivers and their nets straight; 1 clock net straight again
+==================  ==========  ==========  ================================================================
+
+The first pass's misses are those of the clock it moved: bank 1's ``A_DIN[27]`` for hold, from a launching
+register whose clock is now earlier, and ``g_bank[0].u_port/wen`` for setup. Before the data crossings were in the
+stage, passes of 2c37d5d's stage on the same database ended at -0.05 ns (second) and -0.04 ns (third) at
+``g_bank[0].u_port/men``, and a fourth pass with 9c03380's stage on the third's result ended at +0.03 ns; the
+database that sign-off read is that of the whole run of 9c03380's stage from the routed partition.

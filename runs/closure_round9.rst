@@ -1,0 +1,70 @@
+Ninth round: straight crossings of the banks
+============================================
+
+This round mends the eighth round's partition in its repair stage, on the eighth round's routed database, and lays
+the top out again from its tree step on the mended partition's views. The RTL is that of the eighth round (5206d0a)
+and did not change. The eighth round's partition had failed sign-off on its port skew and on two hold buffers' load
+(runs/closure_round8.rst).
+
+=========  ======================================================================================================
+Commit     Change
+=========  ======================================================================================================
+2c37d5d    Partition repair stage: clock nets across the banks on straight guides of their own; no clock repeater
+           where a clock wire's midpoint lies over a macro; a third pass (flow/bbr_band/clock_crossings.tcl,
+           flow/eco.tcl, Makefile).
+9c03380    Partition repair stage: a long-wire buffer in a side column on a critical crossing moves beside its
+           driver and its output net is routed straight too; the passes become a loop of up to four
+           (flow/bbr_band/bank_crossings.tcl in place of clock_crossings.tcl).
+=========  ======================================================================================================
+
+Partition
+---------
+
+The cause of the port skew was not the tree step's structure, as the eighth round's record supposed, but the global
+router's detours. On the tree step's own estimate, with straight wires, the port registers' clocks lay within 0.08
+ns of their own mean. In the routed partition the clock wires that cross banks 1 and 0 went round the bank stack
+through the columns beside it: ``clknet_5_29_0_clk_regs`` had 2.7 mm of guides for loads 0.9 mm away, 0.41 pF and
+0.76 ns of stage delay at slow, against 0.16 ns on a branch of the same level beside the stack (runs/repair_stage.rst,
+Straight crossings of the banks). A trial global route of the eighth round's tree-step database with TopMetal1 at
+full capacity (not kept) sent the same nets round the stack. A tree-step change that moved the crossing buffers north
+of the banks (tried on the tree step, not kept) would have moved the crossing to another wire of the same kind, so
+the mend went into the repair stage, where the routes are known.
+
+The partition's stages up to detailed routing are the eighth round's (the flow of 5206d0a, whose inputs a build of
+9c03380 reads unchanged), and the repair stage ran from that routed database:
+
+* On 2c37d5d, by hand from the stage's commands: the first pass routed 8 clock nets straight across the banks and
+  ended at setup -0.31 ns and hold -0.23 ns on its own extraction, the second at -0.05 ns and +0.09 ns, the third at
+  -0.04 ns and +0.09 ns, each at ``g_bank[0].u_port/men``. Sizing alone did not mend that path, whose long-wire
+  buffer stood in the west column. A fourth pass with 9c03380's stage on the third's result ended at +0.03 ns and
+  +0.09 ns. These trial databases were not kept.
+* ``make views-band`` on 9c03380 (05:28 to 06:11 UTC, 8 threads): the whole stage again from the routed partition,
+  in two passes. The first pass was the same as the trial's; the second moved ``g_bank[0].u_port/wire9136`` and
+  ``u_strip_ctrl/wire7533`` beside their drivers, routed their nets and one clock net straight, and ended at setup
+  +0.05 ns and hold +0.10 ns with no antenna net, so no third pass ran. Its views give a mean clock arrival of
+  1.7981 ns at slow (2.0325 ns in the eighth round).
+
+In a timing session on the stage's own extraction the port registers' latest clock stands 0.154 ns after the mean
+of all registers at slow, against 0.584 ns on the eighth round's repaired partition.
+
+``make signoff-band`` on 9c03380 (``signoff run signoff/bbr_band.toml --record``, 06:11 to 07:35 UTC, beside the
+top's routing and repair) ended ``SIGNOFF PASS`` with 29 groups:
+
+==========================  ==============================================================================
+Group                       Result
+==========================  ==============================================================================
+clocks                      20 of 20: port skew 0.147 ns at slow (0.587 ns in the eighth round), clock skew
+                            0.431 ns, clock-pin slew 38.8 ps at typical
+electrical                  37 of 37 (the eighth round's two hold buffers over 300 fF are gone)
+slack                       78 of 78: setup +0.047 ns at slow, hold +0.089 ns at fast
+antenna, routing            pass; 6 of 6
+bench, coverage, mutants    15 of 15; 98.88% lines and 98.36% branches; 28 of 30 and 15 of 20
+gatesim, lvs                24 of 24; 10 of 10
+power, ir                   75.67 mW; drop 0.240% VSS and 0.130% VDD
+DRC deck                    3 of 3, 83 minutes
+==========================  ==============================================================================
+
+Own checks on the partition (``scripts/own_checks.sh`` with ``utilization`` and ``hold_classes``, 07:14 to 07:28
+UTC): utilization 54.91% on the repaired database (54.94% in sign-off's count), and every hold class within its
+margin (estimate less extraction: bank inputs -0.073 ns against 0.35 ns, partition inputs -0.387 ns against 0.10
+ns, port registers -0.013 ns against 0.10 ns, each on the safe side).
