@@ -68,3 +68,21 @@ Own checks on the partition (``scripts/own_checks.sh`` with ``utilization`` and 
 UTC): utilization 54.91% on the repaired database (54.94% in sign-off's count), and every hold class within its
 margin (estimate less extraction: bank inputs -0.073 ns against 0.35 ns, partition inputs -0.387 ns against 0.10
 ns, port registers -0.013 ns against 0.10 ns, each on the safe side).
+
+Top
+---
+
+The top was laid out again from its tree step (its synthesis and placement are the eighth round's, on the
+partition's tree-step abstract, which did not change), by ``make -o build/flow/bbr_band/views.done -o
+build/flow/bbr_band/eco.done views-top`` on 9c03380 (05:34 to 07:11 UTC, 7 threads). It started while the
+partition's repair stage was running again under make, so its tree step read the partition's views of the trial's
+third pass: a mean clock arrival of 1.7987 ns at slow, 0.9332 ns at fast and 1.2463 ns at typical, against 1.7981,
+0.9326 and 1.2458 ns in the views of the partition as signed off (the latency files' other figures differ by up to
+0.031 ns in the latest register). A clean ``make views-top`` reads the signed-off partition's views and builds the
+top's tree step again. The top's final GDS was merged after the partition's stage had ended, with the partition's
+signed-off GDS.
+
+The flow's stages took 10.9 minutes for the tree step, 11.7 for global routing with its repair (no overflow), 47.0 for
+detailed routing (no router marker, and no antenna net after the flow's diode rounds) and 4.8 for the final report
+and GDS. Setup after routing read +0.11 ns and hold +0.05 ns on the repair stage's extraction; the stage's one pass
+(06:49 to 07:09 UTC) ended at setup +0.11 ns and hold +0.09 ns with no antenna net, so no second pass ran.

@@ -10,7 +10,7 @@ line sequencer, an IEEE 1149.1 TAP, the BIST scheduler and a phase correlator
 whose measured offsets of bands 1 to 3 against band 0 are fed back into their
 warps. The correlator's two patch spectra live in four two-port 512x32 SRAMs.
 
-![bbr_top of the seventh round, routed and repaired: four partitions along the south, the cell-free band above them, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
+![bbr_top of the ninth round, routed and repaired: four partitions along the south, the cell-free band above them, the top strip and its correlator macros along the north](runs/bbr_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and doc/integration.rst is written for the chip
@@ -18,44 +18,34 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: eighth round, the RTL changed and neither level signed off on it
+## Status: ninth round, the partition signed off, the top's sign-off running
 
-The RTL of commit 5206d0a keeps the strip buffer's second line below the next line only below dv0 1/3, and the
-specification bounds the slope below that line rate (doc/plan.rst, Strip buffer and Model limits). On it the top's
-bench passes 17 of 17 runs, with 999 pixels per 1,000 cycles in the workload, mutants 30 of 30 and 19 of 20 at the
-top and 28 of 30 and 15 of 20 in the partition, coverage 99.54% and 99.04% at the top (runs/verification.rst, Keep
-threshold at dv0 1/3). Sign-off is version 1.6d. Both levels were laid out again on this RTL in the eighth round
-(runs/closure_round8.rst), and neither is signed off:
+The RTL is that of commit 5206d0a, which keeps the strip buffer's second line below the next line only below dv0 1/3;
+the specification bounds the slope below that line rate (doc/plan.rst, Strip buffer and Model limits). On it the
+top's bench passes 17 of 17 runs, with 999 pixels per 1,000 cycles in the workload (runs/verification.rst, Keep
+threshold at dv0 1/3). Sign-off is version 1.6d. The ninth round (runs/closure_round9.rst) mended the eighth
+round's partition in its repair stage and laid the top out again from its tree step:
 
-- **Partition: not signed off.** `make signoff-band` (`signoff run signoff/bbr_band.toml --record` on commit f41633e,
-  from 00:52 UTC) ended `SIGNOFF FAIL`. 27 groups passed, among them slack (setup +0.069 ns at slow, hold +0.010 ns at fast), LVS, antenna,
-  routing, the DRC deck (3 of 3), drop (0.13% VDD, 0.24% VSS) and mutants. Two failed, each listed in signoff/pending: clocks (port skew 0.587
-  ns at slow against 0.5 ns, from a tree step whose branches to the logic north of the banks cross both banks) and
-  electrical (two hold buffers at 327.5 fF and 311.7 fF against 300 fF).
-- **Top: not signed off.** The top was placed on the new partition's abstract and routed to the end of detailed routing, with no router marker and no antenna net after the flow's diode repair. Its first
-  global route stopped on 121 overflowing edges in the strip above `u_band1`; with Metal5's adjustment eased
-  (62d7cf5) it ended with none. The corridor blockages that keep port wires off Metal2 (30f5c6b), the fix for the
-  seventh round's antenna net, are in this route. Its repair stage (run by the stage's commands directly, one pass,
-  setup +0.16 ns and hold +0.10 ns on its extraction) was followed by `signoff run signoff/bbr_top.toml --only
-  antenna,routing,parasitics,slack,electrical,clocks` (02:58 to 03:05 UTC): slack 99 of 99 (setup +0.303 ns at slow,
-  hold +0.097 ns at fast), electrical 46 of 46, clocks 43 of 43, routing 6 of 6, and antenna with no net over the
-  limit (the group failed only because the pending row for the seventh round's net was still there; the row is
-  gone). Its views, its whole sign-off and the own checks did not run, and its tree step read the partition's first
-  views.
-- **Own checks:** on the new partition, utilization (54.94%, inside 54% +/- 1 for the first time) and hold classes
-  pass; latency and four-state pass on the RTL. scan_chains on both repaired databases fails on chain 6's hop length
-  (0.253 against 0.25). The flat checks, scan flush, scan enable and strict antenna need the top's whole sign-off or
-  its GDS with views and did not run; BIST on the repaired netlists of both levels passes.
+- **Partition: signed off.** `make signoff-band` (`signoff run signoff/bbr_band.toml --record` on commit 9c03380,
+  06:11 to 07:35 UTC) ended `SIGNOFF PASS` with 29 groups: setup +0.047 ns at slow, hold +0.089 ns at fast, port
+  skew 0.147 ns (0.587 ns in the eighth round), electrical 37 of 37, LVS 10 of 10, the DRC deck 3 of 3, drop 0.24%
+  VSS and 0.13% VDD, 75.67 mW. The repair stage now routes the clock wires that cross the banks, and the data wires
+  on critical crossings, straight over them on TopMetal1, where the global router had sent them round the bank stack
+  (runs/repair_stage.rst, Straight crossings of the banks). Its stages up to detailed routing are the eighth round's.
+- **Top: sign-off running.** Laid out again from its tree step on the mended partition's views (global routing with
+  no overflow, detailed routing with no router marker and no antenna net, setup +0.11 ns and hold +0.09 ns on the
+  repair stage's extraction). Its tree step read the views of a trial pass of the partition's repair stage, whose
+  mean clock arrival differs from the signed-off views' by 0.6 ps (runs/closure_round9.rst). `signoff run
+  signoff/bbr_top.toml --record` on 9c03380 started at 07:12 UTC.
+- **Own checks** on this round's layouts: flat timing passes (setup +0.047 ns at slow, hold +0.060 ns at fast),
+  scan flush, BIST on both netlists, four-state, utilization (54.91%) and hold classes pass; scan_chains fails on
+  chain 6's hop length (0.254 against 0.25, listed). The flat clock tree, strict antenna and scan enable checks were
+  running or waiting for the top's sign-off.
 
-The last layouts signed off are the seventh round's, on the RTL before 5206d0a (runs/closure_round7.rst): its
-partition `SIGNOFF PASS` with 29 groups, its top `SIGNOFF FAIL` on the antenna net `pwdata[24]` (with every group
-but the DRC deck run again after the crossing entry, `SIGNOFF PARTIAL`). Those layouts no longer match the RTL.
 Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
-Open, with their figures in signoff/pending: the partition's port skew and two hold buffers' load, the top's whole
-sign-off on this RTL,
-chain 6's hop length (0.253 against 0.25 on this round's layouts), and the flat scan enable tree and the strict
-antenna check's nets, both measured on the seventh round's layouts. Also open: release 1.1.
+Open, with their figures in signoff/pending: the top's whole sign-off, chain 6's hop length, and the flat scan enable
+tree and the strict antenna check's nets, both measured on the seventh round's layouts. Also open: release 1.1.
 
 ## Targets and results
 
