@@ -185,18 +185,7 @@ judge() {
         return 1
       fi
       ;;
-    clock_tree:*_max)
-      if above "$2" "$max_insertion"; then
-        echo "insertion above $max_insertion ns: $1 $2"
-        return 1
-      fi
-      ;;
-    clock_tree:*_skew)
-      if above "$2" "$max_skew"; then
-        echo "skew above $max_skew ns: $1 $2"
-        return 1
-      fi
-      ;;
+    # the correlator macros' lead first: the insertion pattern below would also match corr_lead_max
     clock_tree:corr_lead_min)
       if above -0.02 "$2"; then
         echo "correlator macro clock more than 0.02 ns after its capture registers: $1 $2"
@@ -206,6 +195,18 @@ judge() {
     clock_tree:corr_lead_max)
       if above "$2" 0.15; then
         echo "correlator macro clock more than 0.15 ns ahead of its capture registers: $1 $2"
+        return 1
+      fi
+      ;;
+    clock_tree:*_max)
+      if above "$2" "$max_insertion"; then
+        echo "insertion above $max_insertion ns: $1 $2"
+        return 1
+      fi
+      ;;
+    clock_tree:*_skew)
+      if above "$2" "$max_skew"; then
+        echo "skew above $max_skew ns: $1 $2"
         return 1
       fi
       ;;
