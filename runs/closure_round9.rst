@@ -86,3 +86,56 @@ The flow's stages took 10.9 minutes for the tree step, 11.7 for global routing w
 detailed routing (no router marker, and no antenna net after the flow's diode rounds) and 4.8 for the final report
 and GDS. Setup after routing read +0.11 ns and hold +0.05 ns on the repair stage's extraction; the stage's one pass
 (06:49 to 07:09 UTC) ended at setup +0.11 ns and hold +0.09 ns with no antenna net, so no second pass ran.
+
+The top's first sign-off run (``signoff run signoff/bbr_top.toml --record`` on 9c03380, from 07:12 UTC) did not end.
+At 07:31 UTC the kernel's out-of-memory killer stopped two of the DRC deck's four KLayout processes (9.5 and 11.3 GB
+each), which ran beside the partition's DRC deck, the strict antenna check's KLayout session on the top's GDS and the
+flat timing session, and the run ended with them at 07:31 UTC without a verdict or a report. Before it stopped, 23 groups had
+passed, slack, clocks, electrical, antenna, routing, crossings, macros, gatesim and power among them. The two other
+KLayout processes were left running without their parent and were stopped at 08:40 UTC. The whole run was started
+again at 08:40 UTC with nothing else heavy on the machine.
+
+Own checks and hand-off
+-----------------------
+
+``scripts/own_checks.sh`` ran in parts as the inputs came (07:14 to 08:24 UTC), on both repaired databases and, for
+the flat checks, with the top's parasitics of the first sign-off run above, extracted from the same database before
+that run ended:
+
+==============  ========  ==========================================================================================
+Check           Result    Figure
+==============  ========  ==========================================================================================
+flat_timing     pass      setup +0.047 ns at slow, hold +0.060 ns at fast, every mode
+clock_tree      fail      insertion 3.445 ns, skew 0.526 ns at slow and 0.371 ns at fast; correlator macro 0's clock
+                          0.151 ns ahead of its read-capture registers at slow against 0.15 ns (listed)
+scan_chains     fail      chain 6's hop length 0.254 of a random order's against 0.25 (listed); 20 chains of 1,255 to
+                          1,261 flops, 138 lockup latches
+scan_flush      pass      three start states, through the top's ports, on the chain description of this round
+bist_netlist    pass      faults singly and two at once, on both repaired netlists
+fourstate       pass      31 control outputs known from 314.5 ns
+latency         pass      10 cycles from strip-buffer address to output in every band
+utilization     pass      54.91%
+hold_classes    pass      every class on the safe side of its margin
+antenna_strict  fail      3 gates inside the partition at 200.3 to 200.5 against 200 (listed)
+==============  ========  ==========================================================================================
+
+The flat clock check first passed (07:22 UTC). Its case statement judged the correlator macros' upper lead under
+the insertion pattern, which came first, so the 0.15 ns bound had never been applied; e60b26d puts the lead cases
+first, and the check then failed on macro 0 at 0.151 ns (08:02 UTC). The seventh round's leads (0.077 to 0.130 ns)
+were inside the bound, so its pass stands.
+
+The strict antenna check's three gates are the input of the port buffer ``output745`` (200.5 on Metal1 and Metal2),
+the input of ``u_warp/fanout1339`` (200.5 up to Metal4, its wire in the west column beside the banks) and the D pin
+of ``g_bank[0].u_port/capture[58]`` from bank 0's read data (200.3 up to Metal5). The deck reports them in the
+partition's cell, so they stand in each of its four copies. None lies at a partition's edge, and sign-off's antenna
+group passes at both levels. The seventh round's gate inside correlator macro 2 is not among them.
+
+The partition's hand-off (``scripts/handoff.sh bbr_band``, 07:36 UTC) gave ``HANDOFF PASS``, and the chain
+description of both levels (``scripts/chain_description.sh``, 07:15 UTC) was written for the scan flush.
+``latency`` passed on the RTL (10 cycles in every band).
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on clean clones passed on commit 419d84f (22 minutes 7 seconds, beside the top's
+first sign-off run and the own checks) and on commit e60b26d (24 minutes 13 seconds, beside the top's sign-off).
