@@ -35,17 +35,21 @@ round's partition in its repair stage and laid the top out again from its tree s
 - **Top: sign-off running.** Laid out again from its tree step on the mended partition's views (global routing with
   no overflow, detailed routing with no router marker and no antenna net, setup +0.11 ns and hold +0.09 ns on the
   repair stage's extraction). Its tree step read the views of a trial pass of the partition's repair stage, whose
-  mean clock arrival differs from the signed-off views' by 0.6 ps (runs/closure_round9.rst). `signoff run
-  signoff/bbr_top.toml --record` on 9c03380 started at 07:12 UTC.
-- **Own checks** on this round's layouts: flat timing passes (setup +0.047 ns at slow, hold +0.060 ns at fast),
-  scan flush, BIST on both netlists, four-state, utilization (54.91%) and hold classes pass; scan_chains fails on
-  chain 6's hop length (0.254 against 0.25, listed). The flat clock tree, strict antenna and scan enable checks were
-  running or waiting for the top's sign-off.
+  mean clock arrival differs from the signed-off views' by 0.6 ps (runs/closure_round9.rst). Its first sign-off run
+  (from 07:12 UTC) ended without a verdict when the out-of-memory killer stopped its DRC deck beside other runs, after
+  23 groups had passed; `signoff run signoff/bbr_top.toml --record` on 9c03380 was started again at 08:40 UTC.
+- **Own checks** on this round's layouts (runs/closure_round9.rst): flat timing passes (setup +0.047 ns at slow, hold
+  +0.060 ns at fast), as do scan flush, BIST on both netlists, four-state, latency, utilization (54.91%) and hold
+  classes. Listed in signoff/pending: the flat clock check (correlator macro 0's clock 0.151 ns ahead of its capture
+  registers against 0.15 ns; the check's upper bound had not been applied before e60b26d), chain 6's hop length
+  (0.254 against 0.25) and the strict antenna check (3 gates inside the partition at 200.3 to 200.5). The scan
+  enable check waits for the top's sign-off report.
 
 Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
-Open, with their figures in signoff/pending: the top's whole sign-off, chain 6's hop length, and the flat scan enable
-tree and the strict antenna check's nets, both measured on the seventh round's layouts. Also open: release 1.1.
+Open, with their figures in signoff/pending: the top's sign-off verdict, the flat clock check's macro lead, chain 6's
+hop length, the strict antenna check's three gates and the flat scan enable tree (measured on the seventh round's
+layouts). Also open: release 1.1.
 
 ## Targets and results
 
