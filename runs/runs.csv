@@ -54,3 +54,6 @@ eighth round partition with the keep threshold (flow 5206d0a; repair stage in tw
 eighth round top global route with the corridor blockages (tree step on 0b9f122),bbr_top,global route stopped (GRT-0116),-,-,-,121,-,-,-,-,closure_round8.rst
 eighth round top global route with Metal5 at 0.08 (62d7cf5; the flow's stage targets run directly),bbr_top,detailed routing (no router marker; no antenna net after four diode rounds),+0.103 (flow),-,+0.10 (flow),0,0 router,-,-,-,closure_round8.rst
 eighth round top repair stage and six sign-off groups (62d7cf5; signoff run --only antenna,routing,parasitics,slack,electrical,clocks),bbr_top,six sign-off groups pass (antenna failed on its stale pending row alone; row removed),+0.303 (sign-off),0,+0.097 fast (sign-off),0,0 router,-,-,-,closure_round8.rst
+ninth round partition repair stage with straight bank crossings (2c37d5d by hand; three passes; trial not kept),bbr_band,repair stage (third pass),-0.04 (stage),-,+0.09 (stage),-,0 router,-,-,-,closure_round9.rst
+ninth round partition repair stage (9c03380; make views-band; two passes) and make signoff-band,bbr_band,SIGNOFF PASS (29 groups),+0.047 (sign-off),0,+0.089 fast (sign-off),0,0 (DRC deck 3 of 3),894973,54.94,64357,closure_round9.rst
+ninth round top from its tree step on the mended partition's views (9c03380; make views-top),bbr_top,repair stage (one pass; no router marker; no antenna net),+0.11 (stage),0,+0.09 (stage),0,0 router,-,-,-,closure_round9.rst

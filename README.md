@@ -53,68 +53,67 @@ layouts). Also open: release 1.1.
 
 ## Targets and results
 
-"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit f41633e (00:52 to
-01:58 UTC), on the eighth round's partition and the RTL as it stands. "top run (7th)" is the seventh round's
-`signoff run signoff/bbr_top.toml --record` on commit 290880c (17:40 to 20:25 UTC), on the RTL before 5206d0a, whose
-partition was signed off then: its figures are those of a layout that no longer matches the RTL, and the top has no
-whole sign-off on the RTL as it stands. "top groups (8th)" is `signoff run signoff/bbr_top.toml --only
-antenna,routing,parasitics,slack,electrical,clocks` on the eighth round's repaired top (62d7cf5, 02:58 to 03:05
-UTC). "own checks" is `scripts/own_checks.sh`, on the layouts named in each row.
+"partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit 9c03380 (06:11 to
+07:35 UTC), on the ninth round's partition and the RTL as it stands. "top run" is `signoff run signoff/bbr_top.toml
+--record` on commit 9c03380 (from 08:40 UTC, its DRC deck still running at landing), on the ninth round's top, which holds that partition. "own
+checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 to 08:24 UTC
+(runs/closure_round9.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
 | Correction interval | <= 48 line times | 46 | partition run, bench |
-| Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks on the RTL of 7ba4fec (tb/unit/top_latency.sh) |
-| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 19 of 20 | partition run; `signoff run --only` on 7ba4fec (runs/verification.rst) |
-| Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% (the misses are the lead's late path, which the fixed line start no longer reaches) | partition run; `signoff run --only` on 7ba4fec |
-| Setup, slow corner | >= 0 | partition +0.069 ns; top +0.303 ns | partition run; top groups (8th) |
-| Hold | >= 0 | partition +0.010 ns at fast; top +0.097 ns at fast | partition run; top groups (8th) |
-| Electrical | library limits | partition fails: two hold buffers at 327.5 fF and 311.7 fF against 300 fF (open); top pass (46 of 46) | partition run; top groups (8th) |
-| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition fails: port skew 0.587 ns at slow (open); top pass (43 of 43) | partition run; top groups (8th), clocks |
-| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.550 ns; 0.555 ns slow, 0.403 ns fast, every mode (7th); not run on the eighth round | own checks on the seventh round's layouts (scripts/flat_sta.sh clock_tree) |
-| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.077 ns (macro 0) to +0.130 ns (macro 3); +0.032 to +0.056 ns at fast (7th) | own checks on the seventh round's layouts |
-| Flat timing | >= 0 | setup +0.072 ns at slow (func, capture, bist and tap); hold +0.070 ns at fast (7th) | own checks on the seventh round's layouts (scripts/flat_sta.sh flat_timing) |
-| Routing | no router marker | partition clean; top clean | partition run; top groups (8th) |
-| Global routing at the top | no overflow, no -allow_congestion | eighth round: 121 overflowing edges with Metal5 at 0.15, none at 0.08 (62d7cf5) | top flow log (5_1_grt) |
-| Antenna | ratio <= 200 | partition pass; top: no net over the limit on the eighth round's repaired top (the seventh round's `pwdata[24]`, 689 on Metal2, is mended by the corridor blockages) | partition run; `signoff run --only antenna,...` on the eighth round's top (02:58 UTC) |
-| Antenna across the partitions' edges, strict | ratio <= 200 | 10 gates on 3 top nets over 200, none at a partition's edge (7th, open) | own checks on the seventh round's GDS (scripts/antenna_strict.sh) |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs, 7th) | partition run; top run (7th) |
-| LVS | clean | partition pass (10 of 10); top pass (11 of 11, 7th) | partition run; top run (7th) |
-| IR drop | 0.3% partition, 1.3% top | partition 0.13% VDD, 0.24% VSS; top 0.55% VDD, 0.86% VSS (7th) | partition run; top run (7th) |
-| Power | figure | partition 76.21 mW; top 381.39 mW (7th) | partition run; top run (7th) |
-| Partition utilization | 54% +/- 1 | 54.94% | own checks on the eighth round's partition (scripts/utilization.tcl) |
-| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run (7th) |
-| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.025 ns (0.35), partition inputs -0.251 ns (0.10), port registers -0.018 ns (0.10), every class on the safe side | own checks on the eighth round's partition (scripts/hold_classes.tcl) |
-| Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.726 ns and hold 1.151 ns at slow, 4.724 ns inside 16 ns; top flat: lead 8.185 ns slow and 2.993 ns fast, hold 0.618 ns and 0.407 ns, against the protocol's 10 ns and 3 ns; the flat tree 1.304 ns over 16 ns at slow (7th, open) | own checks on the seventh round's layouts (scripts/scan_enable.sh) |
-| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,255 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 6's hop length 0.253 (open); BIST from the TAP with faults singly and two at once passes (zero delay); scan flush, random load and capture through the top's ports pass (zero delay, 7th) | own checks: scan_chains and bist_netlist on the eighth round's repaired databases (03:08 to 03:19 UTC), scan flush on the seventh round's |
+| Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks (tb/unit/top_latency.sh) |
+| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top pass, figures in the running top run | partition run; top run |
+| Coverage | 90% lines and branches | band 98.88% and 98.36%; top pass, figures in the running top run | partition run; top run |
+| Setup, slow corner | >= 0 | partition +0.047 ns; top slack group pass (99 of 99) in the running top run | partition run; top run |
+| Hold | >= 0 | partition +0.089 ns at fast; top slack group pass at fast | partition run; top run |
+| Electrical | library limits | partition pass (37 of 37); top pass (46 of 46) | partition run; top run |
+| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition 38.8 ps, port skew 0.147 ns; top pass (43 of 43) | partition run; top run |
+| Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.445 ns; 0.526 ns slow, 0.371 ns fast, every mode | own checks (scripts/flat_sta.sh clock_tree) |
+| Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.030 ns (macro 3) to +0.151 ns (macro 0), over by 1 ps (open) | own checks |
+| Flat timing | >= 0 | setup +0.047 ns at slow; hold +0.060 ns at fast (every mode) | own checks (scripts/flat_sta.sh flat_timing) |
+| Routing | no router marker | partition clean; top pass (6 of 6) | partition run; top run |
+| Global routing at the top | no overflow, no -allow_congestion | no overflow | top flow log (5_1_grt, ninth round) |
+| Antenna | ratio <= 200 | partition pass; top pass (1 of 1) | partition run; top run |
+| Antenna across the partitions' edges, strict | ratio <= 200 | 3 gates inside the partition at 200.3 to 200.5, none at a partition's edge (open) | own checks on the top's GDS (scripts/antenna_strict.sh) |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); top running | partition run; top run |
+| LVS | clean | partition pass (10 of 10); top pass (11 of 11) | partition run; top run |
+| IR drop | 0.3% partition, 1.3% top | partition 0.13% VDD, 0.24% VSS; top pass (2 of 2) | partition run; top run |
+| Power | figure | partition 75.67 mW; top group pass (5 of 5) | partition run; top run |
+| Partition utilization | 54% +/- 1 | 54.91% | own checks (scripts/utilization.tcl) |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (the eighth round's floorplan, unchanged) | partition run; top run |
+| Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.073 ns (0.35), partition inputs -0.387 ns (0.10), port registers -0.013 ns (0.10), every class on the safe side | own checks (scripts/hold_classes.tcl) |
+| Scan enable tree | the protocol's times; the flow's 16 ns | not run on this round's layouts: it needs the top's sign-off report (the seventh round's flat tree was 1.304 ns over 16 ns at slow, open) | own checks (scripts/scan_enable.sh) |
+| Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,255 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 6's hop length 0.254 (open); BIST from the TAP with faults singly and two at once passes (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) | own checks (scan_chains, bist_netlist, scan_flush) |
 
-runs/signoff.csv holds the figures that the runs recorded; its partition rows are this round's, its top rows the
-seventh round's. runs/closure_round8.rst is the record of this round and runs/closure_round7.rst that of the last
-round with a signed-off partition; runs/verification.rst gives the bench's cases and mutants, runs/bbr_top_grid.rst
-the top's grid with its resistance budget, runs/wire_correlation.rst the fitted wire values, runs/repair_stage.rst
-the repair stage at both levels, runs/flow_checks.rst the flow's own guards and the strict antenna check, and
-runs/runs.csv the table of runs. The partition's layout picture (`runs/bbr_band_route.png`, drawn by
-`flow/picture.py` from its routed database before the repair stage) is from this round; the top's picture and drop
-map (`runs/bbr_top_route.png`, `runs/bbr_top_drop_VSS.png`) are from the seventh round, the partition's drop map from
-the sixth, and the clock pictures (`runs/bbr_*_clock.png`) from the fourth.
+runs/signoff.csv holds the figures that the runs recorded, both levels' from this round. runs/closure_round9.rst is
+the record of this round; runs/verification.rst gives the bench's cases and mutants, runs/bbr_top_grid.rst the top's
+grid with its resistance budget, runs/wire_correlation.rst the fitted wire values, runs/repair_stage.rst the repair
+stage at both levels (with this round's straight crossings of the banks), runs/flow_checks.rst the flow's own guards
+and the strict antenna check, and runs/runs.csv the table of runs. The partition's layout picture
+(`runs/bbr_band_route.png`, drawn by `flow/picture.py` from its routed database before the repair stage) is that of
+the eighth round's routing, which this round's partition keeps; the top's picture (`runs/bbr_top_route.png`) is this
+round's, its drop map (`runs/bbr_top_drop_VSS.png`) the seventh round's, the partition's drop map the sixth round's,
+and the clock pictures (`runs/bbr_*_clock.png`) the fourth round's.
 
 ## Stage times
 
-Wall time of each stage of the eighth round, from the flow's logs (`scripts/stage_times.py`). The partition ran on
-8 threads and the top on 7, side by side:
+Wall time of each stage, from the flow's logs (`scripts/stage_times.py`). The partition ran on 8 threads and the top
+on 7, side by side. The partition's stages up to the final report are the eighth round's; the top's synthesis and
+placement are the eighth round's, and its stages from the tree step on are this round's:
 
-| Stage | Partition (5206d0a) | Top (placement 5206d0a, tree step 0b9f122, routing and repair 62d7cf5) |
+| Stage | Partition (5206d0a) | Top (placement 5206d0a; tree step on 9c03380) |
 |---|---|---|
 | synthesis | 2.9 min | 0.8 min |
 | floorplan and placement | 6.2 min | 24.2 min |
-| clock tree | 1.7 min | 10.6 min |
-| global routing with repair | 38.1 min | 11.2 min (the run with no overflow; the first stopped after 8.8 min) |
-| detailed routing | 18.7 min | 46.8 min |
-| fill, final report and GDS | 2.8 min | 4.2 min |
-| flow in all | 70.2 min | 97.8 min (the stages above) |
-| repair stage | 38 min in two passes (f41633e) | 31 min in one pass (62d7cf5) |
-| whole sign-off run | 66 min (00:52 to 01:58 UTC), the DRC deck ending last, beside the top's routing | not run (six groups in 7 min); 165 min in the seventh round |
+| clock tree | 1.7 min | 10.9 min |
+| global routing with repair | 38.1 min | 11.7 min |
+| detailed routing | 18.7 min | 47.0 min |
+| fill, final report and GDS | 2.8 min | 4.9 min |
+| flow in all | 70.2 min | 99.4 min (the stages above) |
+| repair stage | 43 min in two passes with views (9c03380) | 22 min in one pass with views (9c03380) |
+| whole sign-off run | 84 min (06:11 to 07:35 UTC), the DRC deck ending last, beside the top's routing | the first run ended by the out-of-memory killer after 19 minutes; the second from 08:40 UTC, its DRC deck still running at 11:28 UTC |
 
 ## Layout of the repository
 
