@@ -379,37 +379,40 @@ correlator macro clock window          macro 2's clock pin 0.031 ns after its re
                                        met.
 =====================================  ==========================================================================
 
-Seventh round as measured
-=========================
+Ninth round as measured
+=======================
 
-These are the figures of layouts on the RTL before commit 5206d0a, which changed the strip buffer's keep threshold.
-The eighth round laid both levels out on the RTL as it stands (runs/closure_round8.rst). Its partition failed
-sign-off on port skew (0.587 ns against 0.5 ns) and on two hold buffers' load. Its top was routed and repaired,
-and six of its sign-off groups passed (setup +0.303 ns at slow, hold +0.097 ns at fast, no antenna net), but its
-whole sign-off has not run, so no layout of the current RTL is signed off yet.
-
-The seventh round (runs/closure_round7.rst) holds the partition of the sixth round, signed off again with the same
-figures, and a top laid out again from its tree step on that partition's final views (commit 290880c). The top is
-not signed off: its sign-off run passed 28 groups, slack, clocks, the DRC deck, LVS and levels among them, and failed
-on one antenna net and on a crossing entry added since.
+These are the figures of the ninth round (runs/closure_round9.rst), on the RTL as it stands (commit 5206d0a). The
+partition is the eighth round's routed partition after the repair stage of commit 9c03380, which routes the clock
+wires that cross its banks, and the data wires on critical crossings, straight over them on TopMetal1; it is signed
+off (``SIGNOFF PASS``, port skew 0.147 ns). The top was laid out again from its tree step on that partition's views,
+and its sign-off run on 9c03380 had passed every group but the DRC deck, which was still running, when this was
+written.
 
 ==========  ==================  ==================  ==========  ==============
 Corner      Earliest            Latest (insertion)  Skew        Limit
 ==========  ==================  ==================  ==========  ==============
-slow        2.994 ns            3.550 ns            0.555 ns    5.1 ns, 0.7 ns
-fast        1.374 ns            1.777 ns            0.403 ns    5.1 ns, 0.7 ns
+slow        2.919 ns            3.445 ns            0.526 ns    5.1 ns, 0.7 ns
+fast        1.316 ns            1.686 ns            0.371 ns    5.1 ns, 0.7 ns
 ==========  ==================  ==================  ==========  ==============
 
-Flat timing over both levels with sign-off's parasitics meets setup by 0.072 ns at slow and hold by 0.070 ns at
-fast, in every mode. The correlator macros' clock pins lead their read-capture registers by 0.077 to 0.130 ns at
-slow. The partition drops 0.183% on VDD and 0.151% on VSS at 76.55 mW; the top drops 0.55% on VDD and 0.86% on VSS
-at 381.39 mW.
+The figures are the same in every mode. Flat timing over both levels with sign-off's parasitics meets setup by
+0.047 ns at slow and hold by 0.060 ns at fast, in every mode. The correlator macros' clock pins lead their
+read-capture registers by 0.030 to 0.151 ns at slow. The partition drops 0.130% on VDD and 0.240% on VSS at
+75.67 mW; the top's drop and power groups pass in that run (its figures
+are in its report).
 
 =====================================  ==========================================================================
 Item                                   Figure
 =====================================  ==========================================================================
-antenna                                ``pwdata[24]`` runs on Metal2 up the channel between ``u_band1`` and
-                                       ``u_band2`` to its buffer, ratio 689 against 200 at the buffer's input.
-scan enable tree                       17.304 ns from the port to the last load at slow, against the flow's
-                                       16 ns. The tester's 10 ns before and 3 ns after capture are met.
+correlator macro clock window          macro 0's clock pin 0.151 ns ahead of its read-capture registers at slow,
+                                       against -0.02 to +0.15 ns. Flat timing, which includes the read path, is
+                                       met.
+strict antenna check                   3 gates inside the partition at 200.3 to 200.5 in the kit's deck without
+                                       the credit of a diode that only a higher metal joins; none at a
+                                       partition's edge. Sign-off's antenna group passes at both levels.
+scan enable tree                       not measured on these layouts: the check needs the top's sign-off report.
+                                       On the seventh round's layouts the flat tree was 17.304 ns from the port
+                                       to the last load at slow, against the flow's 16 ns; the tester's 10 ns
+                                       before and 3 ns after capture were met.
 =====================================  ==========================================================================
