@@ -139,3 +139,19 @@ CI
 
 ``.ci/run`` with an empty ``HOME`` on clean clones passed on commit 419d84f (22 minutes 7 seconds, beside the top's
 first sign-off run and the own checks) and on commit e60b26d (24 minutes 13 seconds, beside the top's sign-off).
+
+Left open
+---------
+
+* The top's second sign-off run had passed 27 groups (slack 99 of 99, clocks 43 of 43, electrical 46 of 46, LVS 11
+  of 11, antenna, routing, mutants, coverage, gatesim, drop and power among them) when this record was written; its
+  DRC deck (two of its KLayout sessions, 2 h 36 min in at 11:33 UTC) and the levels check had not reported. The top
+  has no verdict from this round, so it is not signed off, and the hand-off of the top and the scan enable check,
+  which need its report, did not run.
+* Correlator macro 0's clock lead is 1 ps over the plan's window at slow (flat clock check).
+* Chain 6's hop length (0.254 against 0.25) needs a new placement.
+* The strict antenna check's three gates inside the partition.
+* The placement stage's long-wire repair leaves buffers on bank crossings in the side columns; a listing on the
+  repaired partition found at least 40 before it stopped on an unconnected pin. The repair stage moves only those on
+  paths with less than 0.1 ns of setup slack. The placement stage was not changed.
+* The scan enable bound is not split between the levels; release 1.1 has not run.
