@@ -18,7 +18,7 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: ninth round, the partition signed off, the top's sign-off running
+## Status: ninth round, the partition signed off, the top without a verdict
 
 The RTL is that of commit 5206d0a, which keeps the strip buffer's second line below the next line only below dv0 1/3;
 the specification bounds the slope below that line rate (doc/plan.rst, Strip buffer and Model limits). On it the
@@ -37,7 +37,10 @@ round's partition in its repair stage and laid the top out again from its tree s
   repair stage's extraction). Its tree step read the views of a trial pass of the partition's repair stage, whose
   mean clock arrival differs from the signed-off views' by 0.6 ps (runs/closure_round9.rst). Its first sign-off run
   (from 07:12 UTC) ended without a verdict when the out-of-memory killer stopped its DRC deck beside other runs, after
-  23 groups had passed; `signoff run signoff/bbr_top.toml --record` on 9c03380 was started again at 08:40 UTC.
+  23 groups had passed. `signoff run signoff/bbr_top.toml --record` on 9c03380, started again at 08:40 UTC, had
+  passed 27 groups (slack 99 of 99, clocks, electrical, LVS 11 of 11, antenna, routing, mutants, coverage, drop,
+  power) when this was written, with its DRC deck and the levels check still running, so the top has no verdict from
+  this round and its hand-off and the scan enable check did not run.
 - **Own checks** on this round's layouts (runs/closure_round9.rst): flat timing passes (setup +0.047 ns at slow, hold
   +0.060 ns at fast), as do scan flush, BIST on both netlists, four-state, latency, utilization (54.91%) and hold
   classes. Listed in signoff/pending: the flat clock check (correlator macro 0's clock 0.151 ns ahead of its capture
