@@ -386,8 +386,7 @@ These are the figures of the ninth round (runs/closure_round9.rst), on the RTL a
 partition is the eighth round's routed partition after the repair stage of commit 9c03380, which routes the clock
 wires that cross its banks, and the data wires on critical crossings, straight over them on TopMetal1; it is signed
 off (``SIGNOFF PASS``, port skew 0.147 ns). The top was laid out again from its tree step on that partition's views,
-and its sign-off run on 9c03380 had passed every group but the DRC deck, which was still running, when this was
-written.
+and its sign-off on 9c03380 ended ``SIGNOFF PASS``.
 
 ==========  ==================  ==================  ==========  ==============
 Corner      Earliest            Latest (insertion)  Skew        Limit
@@ -399,8 +398,7 @@ fast        1.316 ns            1.686 ns            0.371 ns    5.1 ns, 0.7 ns
 The figures are the same in every mode. Flat timing over both levels with sign-off's parasitics meets setup by
 0.047 ns at slow and hold by 0.060 ns at fast, in every mode. The correlator macros' clock pins lead their
 read-capture registers by 0.030 to 0.151 ns at slow. The partition drops 0.130% on VDD and 0.240% on VSS at
-75.67 mW; the top's drop and power groups pass in that run (its figures
-are in its report).
+75.67 mW; the top drops 0.56% on VDD and 0.79% on VSS at 377.23 mW.
 
 =====================================  ==========================================================================
 Item                                   Figure

@@ -95,6 +95,12 @@ passed, slack, clocks, electrical, antenna, routing, crossings, macros, gatesim 
 KLayout processes were left running without their parent and were stopped at 08:40 UTC. The whole run was started
 again at 08:40 UTC with nothing else heavy on the machine.
 
+The second run, ``signoff run signoff/bbr_top.toml --record`` on 9c03380 (08:40 to 11:40 UTC, alone on the machine),
+ended ``SIGNOFF PASS`` with 30 groups: setup +0.111 ns at slow, hold +0.093 ns at fast, port skew 0.173 ns,
+electrical 46 of 46, clocks 43 of 43, LVS 11 of 11, the DRC deck 3 of 3 (its two longest KLayout sessions 2 h 43 min),
+levels, drop 0.56% VDD and 0.79% VSS, 377.23 mW, bench 17 of 17, mutants 30 of 30 and 19 of 20, coverage 99.54% and
+99.04%. The top's hand-off (``scripts/handoff.sh bbr_top``, 11:40 UTC) gave ``HANDOFF PASS``.
+
 Own checks and hand-off
 -----------------------
 
@@ -143,11 +149,6 @@ first sign-off run and the own checks) and on commit e60b26d (24 minutes 13 seco
 Left open
 ---------
 
-* The top's second sign-off run had passed 27 groups (slack 99 of 99, clocks 43 of 43, electrical 46 of 46, LVS 11
-  of 11, antenna, routing, mutants, coverage, gatesim, drop and power among them) when this record was written; its
-  DRC deck (two of its KLayout sessions, 2 h 36 min in at 11:33 UTC) and the levels check had not reported. The top
-  has no verdict from this round, so it is not signed off, and the hand-off of the top and the scan enable check,
-  which need its report, did not run.
 * Correlator macro 0's clock lead is 1 ps over the plan's window at slow (flat clock check).
 * Chain 6's hop length (0.254 against 0.25) needs a new placement.
 * The strict antenna check's three gates inside the partition.

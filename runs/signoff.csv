@@ -22,17 +22,17 @@ bbr_top,bench_cycles,151833
 bbr_top,bench_load_from_ns,357138
 bbr_top,bench_load_to_ns,435310
 bbr_top,bench_pixels_per_kcycle,999
-bbr_top,cell_area_um2,1.06685e+06
+bbr_top,cell_area_um2,1.0657e+06
 bbr_top,core_area_um2,1.42473e+07
 bbr_top,die_area_um2,1.43419e+07
 bbr_top,die_aspect,1.5
-bbr_top,excepted_endpoints,23462
+bbr_top,excepted_endpoints,23459
 bbr_top,exceptions,37
-bbr_top,hold_slack_ns,0.08673
+bbr_top,hold_slack_ns,0.092806
 bbr_top,max_delays_ns,78.474
 bbr_top,period_ns,8.474
-bbr_top,power_mw,381.386
-bbr_top,setup_slack_ns,0.071561
+bbr_top,power_mw,377.231
+bbr_top,setup_slack_ns,0.111123
 bbr_top,synth_cells,48797
-bbr_top,timed_endpoints,104413
-bbr_top,wire_length_um,5.7194e+06
+bbr_top,timed_endpoints,104420
+bbr_top,wire_length_um,5.69037e+06

@@ -18,7 +18,7 @@ integration team. doc/test.rst describes the scan chains and memory BIST for
 production test, doc/design_review.rst keeps the review findings and the run
 that covers each, and doc/release.rst describes release 1.0.
 
-## Status: ninth round, the partition signed off, the top without a verdict
+## Status: ninth round, both levels signed off
 
 The RTL is that of commit 5206d0a, which keeps the strip buffer's second line below the next line only below dv0 1/3;
 the specification bounds the slope below that line rate (doc/plan.rst, Strip buffer and Model limits). On it the
@@ -32,15 +32,14 @@ round's partition in its repair stage and laid the top out again from its tree s
   VSS and 0.13% VDD, 75.67 mW. The repair stage now routes the clock wires that cross the banks, and the data wires
   on critical crossings, straight over them on TopMetal1, where the global router had sent them round the bank stack
   (runs/repair_stage.rst, Straight crossings of the banks). Its stages up to detailed routing are the eighth round's.
-- **Top: sign-off running.** Laid out again from its tree step on the mended partition's views (global routing with
-  no overflow, detailed routing with no router marker and no antenna net, setup +0.11 ns and hold +0.09 ns on the
-  repair stage's extraction). Its tree step read the views of a trial pass of the partition's repair stage, whose
-  mean clock arrival differs from the signed-off views' by 0.6 ps (runs/closure_round9.rst). Its first sign-off run
-  (from 07:12 UTC) ended without a verdict when the out-of-memory killer stopped its DRC deck beside other runs, after
-  23 groups had passed. `signoff run signoff/bbr_top.toml --record` on 9c03380, started again at 08:40 UTC, had
-  passed 27 groups (slack 99 of 99, clocks, electrical, LVS 11 of 11, antenna, routing, mutants, coverage, drop,
-  power) when this was written, with its DRC deck and the levels check still running, so the top has no verdict from
-  this round and its hand-off and the scan enable check did not run.
+- **Top: signed off.** `signoff run signoff/bbr_top.toml --record` on 9c03380 (08:40 to 11:40 UTC) ended `SIGNOFF
+  PASS` with 30 groups: setup +0.111 ns at slow, hold +0.093 ns at fast, port skew 0.173 ns, electrical 46 of 46, LVS
+  11 of 11, the DRC deck 3 of 3, levels, drop 0.56% VDD and 0.79% VSS, 377.23 mW, mutants 30 of 30 and 19 of 20,
+  coverage 99.54% and 99.04%. It was laid out again from its tree step on the mended partition's views (no overflow,
+  no router marker, no antenna net). Its tree step read the views of a trial pass of the partition's repair stage,
+  whose mean clock arrival differs from the signed-off views' by 0.6 ps, so a clean make rebuilds it from the tree
+  step (runs/closure_round9.rst). Its first sign-off run (07:12 UTC) was ended by the out-of-memory killer beside
+  other runs.
 - **Own checks** on this round's layouts (runs/closure_round9.rst): flat timing passes (setup +0.047 ns at slow, hold
   +0.060 ns at fast), as do scan flush, BIST on both netlists, four-state, latency, utilization (54.91%) and hold
   classes. Listed in signoff/pending: the flat clock check (correlator macro 0's clock 0.151 ns ahead of its capture
@@ -50,7 +49,7 @@ round's partition in its repair stage and laid the top out again from its tree s
 
 Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
-Open, with their figures in signoff/pending: the top's sign-off verdict, the flat clock check's macro lead, chain 6's
+Open, with their figures in signoff/pending: the flat clock check's macro lead, chain 6's
 hop length, the strict antenna check's three gates and the flat scan enable tree (measured on the seventh round's
 layouts). Also open: release 1.1.
 
@@ -58,7 +57,7 @@ layouts). Also open: release 1.1.
 
 "partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit 9c03380 (06:11 to
 07:35 UTC), on the ninth round's partition and the RTL as it stands. "top run" is `signoff run signoff/bbr_top.toml
---record` on commit 9c03380 (from 08:40 UTC, its DRC deck still running at landing), on the ninth round's top, which holds that partition. "own
+--record` on commit 9c03380 (08:40 to 11:40 UTC, SIGNOFF PASS), on the ninth round's top, which holds that partition. "own
 checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 to 08:24 UTC
 (runs/closure_round9.rst).
 
@@ -67,25 +66,25 @@ checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 
 | Throughput | >= 996 pixels per 1,000 cycles | 999 | partition run, bench |
 | Correction interval | <= 48 line times | 46 | partition run, bench |
 | Address to output latency | <= 12 cycles, equal in every band | 10 cycles in every band, 11 runs named (crossing and band 1 of vstep carry no measured pixel by design) | own checks (tb/unit/top_latency.sh) |
-| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top pass, figures in the running top run | partition run; top run |
-| Coverage | 90% lines and branches | band 98.88% and 98.36%; top pass, figures in the running top run | partition run; top run |
-| Setup, slow corner | >= 0 | partition +0.047 ns; top slack group pass (99 of 99) in the running top run | partition run; top run |
-| Hold | >= 0 | partition +0.089 ns at fast; top slack group pass at fast | partition run; top run |
+| Mutants | 26 of 30, 14 of 20 | band 28 of 30 and 15 of 20; top 30 of 30 and 19 of 20 | partition run; top run |
+| Coverage | 90% lines and branches | band 98.88% and 98.36%; top 99.54% and 99.04% | partition run; top run |
+| Setup, slow corner | >= 0 | partition +0.047 ns; top +0.111 ns | partition run; top run |
+| Hold | >= 0 | partition +0.089 ns at fast; top +0.093 ns at fast | partition run; top run |
 | Electrical | library limits | partition pass (37 of 37); top pass (46 of 46) | partition run; top run |
-| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition 38.8 ps, port skew 0.147 ns; top pass (43 of 43) | partition run; top run |
+| Clock-pin slew, port skew | <= 150 ps at typical, <= 0.5 ns | partition 38.8 ps, port skew 0.147 ns; top pass (43 of 43), port skew 0.173 ns | partition run; top run |
 | Clock insertion, skew (flat) | <= 5.1 ns, <= 0.7 ns | 3.445 ns; 0.526 ns slow, 0.371 ns fast, every mode | own checks (scripts/flat_sta.sh clock_tree) |
 | Correlator macro clock lead (flat) | -0.02 to +0.15 ns at slow | +0.030 ns (macro 3) to +0.151 ns (macro 0), over by 1 ps (open) | own checks |
 | Flat timing | >= 0 | setup +0.047 ns at slow; hold +0.060 ns at fast (every mode) | own checks (scripts/flat_sta.sh flat_timing) |
-| Routing | no router marker | partition clean; top pass (6 of 6) | partition run; top run |
+| Routing | no router marker | partition clean; top clean (6 of 6) | partition run; top run |
 | Global routing at the top | no overflow, no -allow_congestion | no overflow | top flow log (5_1_grt, ninth round) |
-| Antenna | ratio <= 200 | partition pass; top pass (1 of 1) | partition run; top run |
+| Antenna | ratio <= 200 | partition pass; top pass | partition run; top run |
 | Antenna across the partitions' edges, strict | ratio <= 200 | 3 gates inside the partition at 200.3 to 200.5, none at a partition's edge (open) | own checks on the top's GDS (scripts/antenna_strict.sh) |
-| DRC deck | no marker | partition pass (3 of 3 deck runs); top running | partition run; top run |
+| DRC deck | no marker | partition pass (3 of 3 deck runs); top pass (3 of 3 deck runs) | partition run; top run |
 | LVS | clean | partition pass (10 of 10); top pass (11 of 11) | partition run; top run |
-| IR drop | 0.3% partition, 1.3% top | partition 0.13% VDD, 0.24% VSS; top pass (2 of 2) | partition run; top run |
-| Power | figure | partition 75.67 mW; top group pass (5 of 5) | partition run; top run |
+| IR drop | 0.3% partition, 1.3% top | partition 0.13% VDD, 0.24% VSS; top 0.56% VDD, 0.79% VSS | partition run; top run |
+| Power | figure | partition 75.67 mW; top 377.23 mW | partition run; top run |
 | Partition utilization | 54% +/- 1 | 54.91% | own checks (scripts/utilization.tcl) |
-| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (the eighth round's floorplan, unchanged) | partition run; top run |
+| Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run |
 | Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.073 ns (0.35), partition inputs -0.387 ns (0.10), port registers -0.013 ns (0.10), every class on the safe side | own checks (scripts/hold_classes.tcl) |
 | Scan enable tree | the protocol's times; the flow's 16 ns | not run on this round's layouts: it needs the top's sign-off report (the seventh round's flat tree was 1.304 ns over 16 ns at slow, open) | own checks (scripts/scan_enable.sh) |
 | Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,255 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 6's hop length 0.254 (open); BIST from the TAP with faults singly and two at once passes (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) | own checks (scan_chains, bist_netlist, scan_flush) |
@@ -116,7 +115,7 @@ placement are the eighth round's, and its stages from the tree step on are this 
 | fill, final report and GDS | 2.8 min | 4.9 min |
 | flow in all | 70.2 min | 99.4 min (the stages above) |
 | repair stage | 43 min in two passes with views (9c03380) | 22 min in one pass with views (9c03380) |
-| whole sign-off run | 84 min (06:11 to 07:35 UTC), the DRC deck ending last, beside the top's routing | the first run ended by the out-of-memory killer after 19 minutes; the second from 08:40 UTC, its DRC deck still running at 11:28 UTC |
+| whole sign-off run | 84 min (06:11 to 07:35 UTC), the DRC deck ending last, beside the top's routing | 180 min (08:40 to 11:40 UTC), the DRC deck ending last; the first run was ended by the out-of-memory killer after 19 minutes |
 
 ## Layout of the repository
 
