@@ -57,3 +57,4 @@ eighth round top repair stage and six sign-off groups (62d7cf5; signoff run --on
 ninth round partition repair stage with straight bank crossings (2c37d5d by hand; three passes; trial not kept),bbr_band,repair stage (third pass),-0.04 (stage),-,+0.09 (stage),-,0 router,-,-,-,closure_round9.rst
 ninth round partition repair stage (9c03380; make views-band; two passes) and make signoff-band,bbr_band,SIGNOFF PASS (29 groups),+0.047 (sign-off),0,+0.089 fast (sign-off),0,0 (DRC deck 3 of 3),894973,54.94,64357,closure_round9.rst
 ninth round top from its tree step on the mended partition's views (9c03380; make views-top),bbr_top,repair stage (one pass; no router marker; no antenna net),+0.11 (stage),0,+0.09 (stage),0,0 router,-,-,-,closure_round9.rst
+ninth round top sign-off, second run (9c03380; signoff run signoff/bbr_top.toml --record),bbr_top,SIGNOFF PASS (30 groups),+0.111 (sign-off),0,+0.093 fast (sign-off),0,0 (DRC deck 3 of 3),1065700,-,-,closure_round9.rst
