@@ -45,20 +45,19 @@ round's partition in its repair stage and laid the top out again from its tree s
   classes. Listed in signoff/pending: the flat clock check (correlator macro 0's clock 0.151 ns ahead of its capture
   registers against 0.15 ns; the check's upper bound had not been applied before e60b26d), chain 6's hop length
   (0.254 against 0.25) and the strict antenna check (3 gates inside the partition at 200.3 to 200.5). The scan
-  enable check waits for the top's sign-off report.
+  enable check meets the tester's times; its flat tree is 0.914 ns over the flow's 16 ns at slow (listed).
 
 Release 1.0 (doc/release.rst) stands as it was made; release 1.1 has not run.
 
 Open, with their figures in signoff/pending: the flat clock check's macro lead, chain 6's
-hop length, the strict antenna check's three gates and the flat scan enable tree (measured on the seventh round's
-layouts). Also open: release 1.1.
+hop length, the strict antenna check's three gates and the flat scan enable tree (0.914 ns over 16 ns). Also open: release 1.1.
 
 ## Targets and results
 
 "partition run" is `signoff run signoff/bbr_band.toml --record` in `make signoff-band` on commit 9c03380 (06:11 to
 07:35 UTC), on the ninth round's partition and the RTL as it stands. "top run" is `signoff run signoff/bbr_top.toml
 --record` on commit 9c03380 (08:40 to 11:40 UTC, SIGNOFF PASS), on the ninth round's top, which holds that partition. "own
-checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 to 08:24 UTC
+checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 to 11:47 UTC
 (runs/closure_round9.rst).
 
 | Target | Limit | Result | Run |
@@ -86,7 +85,7 @@ checks" is `scripts/own_checks.sh` on this round's layouts, in parts from 07:14 
 | Partition utilization | 54% +/- 1 | 54.91% | own checks (scripts/utilization.tcl) |
 | Die area, aspect | 2.70-2.80 mm2, 14.10-14.60 mm2, 1.495-1.505 | 2.754 mm2; 14.342 mm2 (4,638.2 by 3,092.13 um, 1.500) | partition run; top run |
 | Per-class hold, estimate against extraction | within the flow's margins | bank inputs -0.073 ns (0.35), partition inputs -0.387 ns (0.10), port registers -0.013 ns (0.10), every class on the safe side | own checks (scripts/hold_classes.tcl) |
-| Scan enable tree | the protocol's times; the flow's 16 ns | not run on this round's layouts: it needs the top's sign-off report (the seventh round's flat tree was 1.304 ns over 16 ns at slow, open) | own checks (scripts/scan_enable.sh) |
+| Scan enable tree | the protocol's times; the flow's 16 ns | partition alone: lead 3.891 ns and hold 0.652 ns at slow, inside 16 ns by 4.641 ns; top flat: lead 7.896 ns slow and 2.829 ns fast, hold 0.723 ns and 0.543 ns, against the protocol's 10 ns and 3 ns; the flat tree 0.914 ns over 16 ns at slow (open) | own checks (scripts/scan_enable.sh, 11:47 UTC) |
 | Scan chains, scan and BIST on the final netlists | as release 1.0; hop length <= 0.25 of a random order's | 20 chains of 1,255 to 1,261 flops, 0.29% over the mean, 138 lockup latches; chain 6's hop length 0.254 (open); BIST from the TAP with faults singly and two at once passes (zero delay); scan flush, random load and capture through the top's ports pass (zero delay) | own checks (scan_chains, bist_netlist, scan_flush) |
 
 runs/signoff.csv holds the figures that the runs recorded, both levels' from this round. runs/closure_round9.rst is
