@@ -123,6 +123,9 @@ latency         pass      10 cycles from strip-buffer address to output in every
 utilization     pass      54.91%
 hold_classes    pass      every class on the safe side of its margin
 antenna_strict  fail      3 gates inside the partition at 200.3 to 200.5 against 200 (listed)
+scan_enable     fail      the tester's times met (lead 7.896 ns slow, 2.829 ns fast, against 10 ns; hold 0.723 ns
+                          and 0.543 ns against 3 ns); the flat tree 16.914 ns against the flow's 16 ns (listed;
+                          11:47 UTC, on the top's second sign-off run)
 ==============  ========  ==========================================================================================
 
 The flat clock check first passed (07:22 UTC). Its case statement judged the correlator macros' upper lead under
