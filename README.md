@@ -39,7 +39,7 @@ round's partition in its repair stage and laid the top out again from its tree s
   no router marker, no antenna net). Its tree step read the views of a trial pass of the partition's repair stage,
   whose mean clock arrival differs from the signed-off views' by 0.6 ps, so a clean make rebuilds it from the tree
   step (runs/closure_round9.rst). Its first sign-off run (07:12 UTC) was ended by the out-of-memory killer beside
-  other runs.
+  other runs. The hand-off (`scripts/handoff.sh`) gave HANDOFF PASS at both levels.
 - **Own checks** on this round's layouts (runs/closure_round9.rst): flat timing passes (setup +0.047 ns at slow, hold
   +0.060 ns at fast), as do scan flush, BIST on both netlists, four-state, latency, utilization (54.91%) and hold
   classes. Listed in signoff/pending: the flat clock check (correlator macro 0's clock 0.151 ns ahead of its capture
@@ -146,10 +146,9 @@ with NumPy. `.ci/run` installs what Debian or PyPI provide if it is missing.
 It compares the model's cases with the committed ones, runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 four-state reset check, the flow of `bbr_band` through global placement,
-`signoff run --early` at both levels and the floorplan and scan check. It took 20 minutes 47 seconds with an empty
-HOME on a clean clone of commit 110f343 with the machine to itself, 24 minutes 7 seconds on commit b810361 beside the
-top's repair stage, and 23 minutes 5 seconds on commit 51d0d83 beside the partition's flow; later commits change the
-verification record and this README alone. `.ci/run` installs what it needs
+`signoff run --early` at both levels and the floorplan and scan check. It took 24 minutes 13 seconds with an empty
+HOME on a clean clone of commit e60b26d beside the top's sign-off run, and 22 minutes 7 seconds on commit 419d84f;
+later commits change records, the README, the integration notes, signoff/pending and the run tables alone. `.ci/run` installs what it needs
 and runs `make ci`.
 
 `TMPDIR=/tmp make -j3 signoff` (outside CI) builds both levels to GDS and their views, runs `signoff run --record`
